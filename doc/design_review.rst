@@ -1,0 +1,175 @@
+Postville-GPF design review
+===========================
+
+The plan of Postville-GPF was reviewed against the specification by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Only faults shown by a failing case were
+kept. The plan was then fixed, and the Postville-GPF specification and
+interface specification carry the fixes. Cases R1 to R12 come from the first
+round and S1 to S6 from the second.
+
+The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
+models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
+(the lane pipeline, cycle by cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gather decides to merge onto a pending line in the cycle that line
+       is loaded for draining. It is pushed at the list head after the walk
+       has left the head, so it is never delivered and its frontier hangs. In
+       the mirror case a draining hit reads the line register after it was
+       reloaded with the next line.
+     - serious
+     - No drain starts while stage 2 or 3 holds a lookup of its way, the
+       line register is not reloaded while a draining hit of its line is in
+       stage 2, and a draining hit takes its word in stage 2.
+     - ``gpf_lane_pipeline``, ``+test=drain_race``
+   * - R2
+     - Two frontiers share hot lines and each beat carries both tags. One
+       delta for each run of a tag gives 2 to 8 deltas a cycle against one
+       tracker update, and a run left open when a source idles is never
+       flushed.
+     - serious
+     - 64 tag counters in the distributor and in each merger, one nonzero
+       counter offered a cycle, five sources served round robin, the last
+       flag sent with the final issued delta.
+     - ``gpf_messages``, ``+test=interleave``
+   * - R3
+     - Handshake outputs stay live for several edges after ``rst_n`` falls,
+       credit returned before the slice leaves reset is dropped, and a
+       one-cycle ``rst_n`` lets the NoC leave reset before the slice enters
+       it.
+     - serious
+     - Handshake outputs closed at reset, minimum reset widths, and
+       ``out_sK_active`` so that the array returns credit only to a slice
+       that can take it.
+     - ``+test=core_reset``, ``+test=credit``
+   * - R4
+     - Clock gates are closed during reset. Idle units never capture
+       their synchronous reset and pending way states survive it.
+     - serious
+     - Each gate's enable includes its unit's reset.
+     - four-state reset simulation, ``+test=core_reset``
+   * - R5
+     - With no output credit, or when a walk and a draining hit meet, a lane
+       has two pairs for one slot and one is lost.
+     - serious
+     - A four-deep pair FIFO in each lane, and a stall in stage 2 when the
+       FIFO cannot take a draining hit's pair.
+     - ``gpf_lane_pipeline``, ``+test=credit``
+   * - R6
+     - A stored edge line costs a write and a read of one single-port pair,
+       so short or unaligned ranges hold the block near 26 gathers a cycle.
+     - serious
+     - Cut-through from the R register to the dispatch, chunks cut on line
+       boundaries, lane input queues of 16 with two writes a cycle, and the
+       workload's conditions stated.
+     - ``+test=workload``, ``+test=random``
+   * - R7
+     - Taken against an ideal clock at the pins, an insertion delay of 0.4 to
+       0.6 ns leaves the AXI4 outputs 60 to 160 ps short and the R inputs
+       short of hold.
+     - serious
+     - I/O delays counted from the mean clock arrival at the port registers,
+       port registers within 30 ps of the mean, slice port bands balanced as
+       groups.
+     - flat timing, sign-off clocks and sdc checks
+   * - R8
+     - An AHB reset in the cycle after a configuration write is handed to the
+       crossing lets the core sample zeros or a second request.
+     - minor
+     - The crossing's request and data hold through ``hresetn`` until
+       acknowledged.
+     - ``+test=ahb_reset``
+   * - R9
+     - The offset-to-edge path has seven stages, not six, and a registered
+       command queue or a gate wake-up adds more.
+     - minor
+     - Seven stages stated, the command queue presents a command in the cycle
+       it is written when empty, the streamer's gate opens on the command.
+     - ``+test=latency``
+   * - R10
+     - Two 32-bit counts fill the tracker's 64-bit word and leave no room
+       for the last and error flags.
+     - minor
+     - The flags are kept in flops.
+     - ``gpf_messages``, ``+test=corners``
+   * - R11
+     - The plan claimed that a line is never requested twice, but each slice
+       can fetch the same hot line.
+     - minor
+     - Merging is stated as per slice, and the workload states its merge
+       degree per slice.
+     - ``+test=workload``
+   * - R12
+     - The die arithmetic did not close, 45 + 4 x 104 + 4 x 12 = 509 um
+       at 1.50:1.
+     - minor
+     - Sizes derived again, fixed at RTL freeze from the synthesized areas.
+     - floorplan check
+   * - S1
+     - A lane receives 129 gathers on one line. Stages 2 and 3 always hold a
+       lookup of its way, so its drain cannot start, and the 129th gather
+       waits for a slot that only that drain can free. The lane and then the
+       slice hang.
+     - serious
+     - A drain may start when stage 3 holds no lookup of its way and the
+       lookup in stage 2 is stalled, which is then decided again as a
+       draining hit.
+     - ``gpf_lane_pipeline``, ``+test=drain_race``
+   * - S2
+     - A lookup stalls in stage 2 after its tags were bypassed. When the
+       lookup ahead leaves, the stale macro word matches a way now pending
+       with another line, and the gather returns that line's property under
+       its own ID.
+     - serious
+     - While stage 2 stalls, its held tags are updated by each miss-table
+       write to its set.
+     - ``gpf_lane_pipeline``, ``+test=corners``
+   * - S3
+     - The array alone is reset while the slice holds 16 credits and
+       returns 16 more, so the slice sends 32 beats into 16 places. A core
+       reset alone with beats still buffered has the same effect.
+     - serious
+     - A ready level from the array, with credit cleared and no beat sent
+       while it is low, and credit granted only for free places after a
+       reset.
+     - ``+test=credit``, ``+test=core_reset``
+   * - S4
+     - The asynchronously asserted reset drops ``out_sK_valid``,
+       ``fd_valid`` and ``fi_ready`` at any time against ``clk``, so a
+       neighbor that is not in reset can sample them in its setup window and
+       corrupt its state.
+     - serious
+     - Reset assertion is synchronized, the ports are closed from ``clk``
+       flops, and the logic behind them enters reset at least two cycles
+       later, within the minimum reset width.
+     - ``+test=core_reset``, ``+test=credit``
+   * - S5
+     - All lanes allocate in two consecutive cycles, 16 miss requests
+       against at most two AR slots, and nothing holds or stalls the
+       requests that the read port cannot take. A lost request leaves its
+       way pending and its frontier never completes.
+     - serious
+     - A four-deep miss request queue in each lane, and an allocating lookup
+       stalls in stage 2 unless the queue has room, drains continuing.
+     - ``gpf_lane_pipeline``, ``+test=random``
+   * - S6
+     - Gathers revisit lines with about 30 waiters as they drain. The walk
+       has priority for the pair FIFO, so each draining hit blocks stage 2
+       for most of a walk, and a lane reaches 0.5 lookups a cycle.
+     - serious
+     - A draining hit has priority over the walk for the pair FIFO, and the
+       walk pauses in that cycle.
+     - ``+test=workload``, ``gpf_lane_pipeline``
+
+None of the covering tests, models or checks has been run yet.

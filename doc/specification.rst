@@ -1,0 +1,820 @@
+Postville-GPF specification
+===========================
+
+Postville-GPF is the graph neighbor prefetcher of one compute cluster of the
+graph analytics accelerator. It accepts the vertices of a frontier, reads the
+edge range of each vertex from the offset array, streams the neighbor IDs of
+that range from the edge array, fetches the property of each neighbor and
+sends (neighbor ID, property) pairs to the processing array. Gathers that fall
+on a property line already requested are merged onto that line, so a slice
+reads a property line once however many of its gathers wait on it.
+
+The block is built in ASAP7 for 1.1 GHz at the slow corner as four identical
+hardened slices (``gpf_slice``) and a top level (``gpf_top``). At the planned
+size it has about 300,000 cells and 83 SRAM macros. The chip carries eight
+copies, one per cluster. The ports and registers are specified in the
+Postville-GPF interface specification, and the chip-level obligations are in
+the Postville-GPF integration notes.
+
+This manual states the design as planned. Synthesis, layout and the testbench
+have not been run on it yet. Each cell count, area, throughput and slack
+below is therefore a planned figure unless the text says otherwise.
+
+
+Function
+--------
+
+Graph data
+~~~~~~~~~~
+
+The graph is held in compressed sparse row form as three arrays of 32-bit
+little-endian words: offsets, neighbor IDs and vertex properties. A 512-bit
+line holds 16 words, word i in bits [32i+31:32i]. Addresses are 40-bit byte
+addresses and the three array bases are 64-byte aligned.
+
+The offset words of vertex v, off[v] and off[v+1], lie at off_base + 4v and
+off_base + 4v + 4. The neighbors of v are the edge indices off[v] to
+off[v+1] - 1, and edge index e lies at edge_base + 4e. The property of
+neighbor n lies at prop_base + 4n. Its property line index is n >> 4, a 28-bit
+value, and its word in that line is n[3:0].
+
+The degree of v is off[v+1] - off[v] as a 32-bit unsigned difference. A vertex
+of degree 0 issues no gather. When off[v+1] is less than off[v] the vertex is
+treated as having degree 0 and its frontier is marked with an error, because
+the offsets of a valid graph never decrease. A cluster's graph partition holds
+fewer than 2^32 edges, so 32-bit offsets suffice.
+
+Data flow
+~~~~~~~~~
+
+A frontier is a set of vertices that share a 6-bit tag, the last of them
+flagged. The top accepts vertices into its intake FIFO. The offset reader
+fetches the line or lines that hold off[v] and off[v+1] over the offset AXI4
+port and writes them to the offset buffer. A line shared by consecutive
+vertices is read once. The distributor extracts the two offsets, from the R
+register when the line has just arrived and from the offset buffer otherwise,
+splits the edge range into chunks and sends each chunk as a command to a
+slice. It adds the edge count of each chunk to the issued count of the
+frontier.
+
+In the slice the edge streamer reads the chunk's edge lines over the slice's
+AXI4 port. The edge dispatch unpacks each line into up to 16 gathers and places
+each gather in the input queue of the lane that owns its property line. The
+lane looks the line up in its miss table. A gather on a line that is not in
+flight allocates a way and sends a miss request, and a gather on a line in
+flight is queued behind it. A returned property line is held in the fill buffer
+until its lane drains it, walking the waiters of the line and producing one
+pair for each. The output merger packs one pair from each lane into a 512-bit
+beat, sends the beat to the processing array against credit and adds the pairs
+to the delivered count of their frontiers. When the last vertex of a frontier
+has been issued and its delivered count equals its issued count, the
+completion tracker reports the frontier done.
+
+
+Levels, clocks, resets and modes
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``gpf_top``
+     - top level
+     - no parameters, instances ``u_slice0`` to ``u_slice3`` of ``gpf_slice``
+   * - ``gpf_slice``
+     - hardened partition
+     - parameter ``NUM_LANES``, planned 8, accepted 4 to 8
+   * - ``clk``
+     - core clock
+     - 1.1 GHz (0.909 ns), all units except the register interface
+   * - ``hclk``
+     - fabric clock
+     - 400 MHz (2.5 ns), AHB-Lite interface only, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset
+     - active low, asserted asynchronously, synchronized in the top
+   * - ``hresetn``
+     - fabric reset
+     - active low, the same scheme in the ``hclk`` domain
+   * - ``func``
+     - mode
+     - functional, ``scan_en`` at 0
+   * - ``shift``
+     - mode
+     - scan shift at 100 MHz (10 ns) on both clock ports, ``scan_en`` at 1
+
+Setup and hold must be met in both modes at the SS corner (0.63 V, 100 C) and
+at the FF corner, with
+5% on-chip variation on cells and nets, early and late. The setup uncertainty
+is 27 ps on ``clk`` and 75 ps on ``hclk``, and the hold uncertainty is 8 ps on
+both. The shift mode keeps the uncertainties of the functional clocks.
+
+The only paths between ``clk`` and ``hclk`` are the two crossings of the
+register interface. The configuration crossing carries ``ENABLE``, the three
+bases, the AXI attributes and the clearing of the error record from ``hclk`` to
+``clk``. The status crossing carries the busy flag, the error record and the
+done count the other way. Both are request and acknowledge handshakes whose
+data is held until acknowledged, built from the ``gpf_sync`` synchronizer.
+Their paths are bounded by a maximum delay of one core period and have no hold
+relation.
+
+The top synchronizes ``rst_n`` and derives three resets from it. The AXI4
+handshake outputs are gated by the output of a ``gpf_reset_sync``, which is
+asserted asynchronously. The handshake outputs towards the frontier source and
+the processing array are closed by flops from a second copy of ``rst_n``
+synchronized on assertion as well. The core logic reset is that copy delayed by
+four cycles and pipelined to each slice, and the slice treats the reset on its
+``rst_n`` port as synchronous. The cycle-level sequence and the behavior of a
+reset of one domain alone are specified in the interface specification, in the
+section on resets.
+
+Every flop on a scan chain has a synchronous reset, because the kit's scan
+flops have no asynchronous one. Only the reset synchronizers and the
+clock-domain synchronizers are left off the chains and use asynchronous
+resets.
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``gpf_intake``
+     - frontier FIFO of vertex, tag and last flag
+   * - ``gpf_offset_reader``
+     - offset line reads over ``axi_off``, writes to the offset buffer
+   * - ``gpf_offset_buffer``
+     - 64 lines of 512 bits in two ``gpf_sram_1rw_64x256``, low and high
+       half at one address
+   * - ``gpf_distributor``
+     - offset extraction, chunking, slice choice, command credit, issued
+       counters
+   * - ``gpf_completion``
+     - completion tracker for 64 frontier tags in one
+       ``gpf_sram_1r1w_64x64``, done queue
+   * - ``gpf_regs``
+     - AHB-Lite registers in the ``hclk`` domain and both crossings
+
+The offset reader reads one line for a vertex, or two when v mod 16 is 15,
+because off[v+1] is then the first word of the next line. Two lines that lie in
+one 4 KB page are read as one burst of two beats, and two lines on either side
+of a page boundary are read as two single-beat reads. A line that the previous
+vertex has already requested is not read again.
+
+The distributor cuts the range of a vertex into chunks of at most 256 edges.
+The first chunk runs from off[v] to a line boundary. Each later chunk
+starts on a line boundary, and a chunk spans at most 16 edge lines. Each
+chunk goes to the slice with the most command credit, round robin among
+slices with equal credit. The distributor holds ``CMD_QUEUE_DEPTH`` = 4
+credits for each slice after reset, spends one for each command and regains
+one for each ``cmd_credit`` pulse. A vertex of degree 0 produces no command and
+completes without reaching a slice.
+
+The register interface is specified in the interface specification, in the
+section on registers.
+
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``gpf_cmd_queue``
+     - chunk commands (``cmd_tag``, ``cmd_begin``, ``cmd_count``), four
+       entries, a credit pulse for each entry freed
+   * - ``gpf_edge_streamer``
+     - AXI4 bursts for the edge lines of a chunk, never across 4 KB, each
+       issued only when the edge buffer has room for it
+   * - ``gpf_edge_buffer``
+     - 64 edge lines in two ``gpf_sram_1rw_64x256``
+   * - ``gpf_edge_dispatch``
+     - unpacks edge lines into gathers and writes them to the lane input
+       queues
+   * - ``gpf_lane`` (``NUM_LANES``)
+     - lookup pipeline, miss table, queue bank, way state, line register,
+       waiter walk, pair FIFO, miss request queue
+   * - ``gpf_read_port``
+     - AR arbitration between the streamer and the lanes' miss requests, R
+       routing by ID
+   * - ``gpf_fill_buffer``
+     - 64 returned property lines in two ``gpf_sram_1rw_64x256``, drained to
+       their lanes
+   * - ``gpf_output_merger``
+     - one pair slot for each lane, beat assembly, output credit, delivered
+       counters for 64 tags
+
+The edge dispatch takes an edge line straight from the R register when it can,
+and from the edge buffer otherwise. It unpacks the 16 neighbor IDs with their
+valid mask and the chunk's tag and writes each gather to the input queue of
+its lane. Each input queue is 16 deep and takes up to two writes a cycle, so a
+line occupies the dispatch for as many cycles as the busiest lane needs.
+
+Each property line belongs to one lane of a slice, given by
+``gpf_pkg::line_fold(n >> 4) % NUM_LANES``, where ``line_fold`` folds the
+28-bit line index into 8 bits by XOR of its bytes. Lines merge only inside a
+lane, and a slice never has one line in flight twice. The four slices can each
+fetch the same line.
+
+The read port arbitrates between the streamer's bursts and the lanes' miss
+requests for the slice's AR channel and routes each R beat by its ID to the
+edge path or the fill buffer. The fill buffer drains each line to its lane over
+a 512-bit drain bus that reaches all lanes.
+
+The output merger takes one entry a cycle from each lane's pair FIFO into the
+lane's slot of the next beat. A beat is sent when credit is available, and the
+delivered counters of the beat's tags are incremented as it leaves. Entries
+that are delivered without a pair are counted in the same way, leave no pair
+in a beat and need no credit.
+
+
+Lane pipeline
+-------------
+
+A lane holds a two-way, 64-set miss table in one ``gpf_sram_1r1w_64x64`` and a
+128-slot queue bank in one ``gpf_sram_1r1w_128x64``. The set of property line L
+is ``gpf_pkg::line_set(L)``, bits [8:3] of the line index. Each way stores the
+full 28-bit line index in a 32-bit field, way 0 in bits [31:0] and way 1 in
+bits [63:32] of the word, and is written with the write mask of its half. The
+macro is written only on allocation. The state of each way (free, pending,
+draining) and the head of its waiter list are held in flops. A returning line
+therefore needs no macro access and takes no lookup slot. A queue-bank slot
+holds the neighbor ID and frontier tag of a waiter and, until its line returns,
+the slot of the next waiter on that line.
+
+The pipeline starts one lookup a cycle.
+
+1. The input queue presents a gather and the miss table is read at its set.
+   The set is compared with the sets of the two lookups ahead.
+2. Both ways' tags are compared with the line, and the lane decides to merge,
+   allocate, take a draining hit or stall. The decision is registered.
+3. A merging or allocating waiter is written to the queue bank with the list
+   head of its way as its next pointer, and becomes the new head. On
+   allocation the tag is written to the miss table, the way becomes pending
+   and a miss request enters the miss request queue.
+
+A tag written in stage 3 is visible to a macro read only from the next cycle,
+so a lookup can miss the allocations of the two lookups ahead of it. Stage 2
+therefore replaces the macro data of a way by the tag that stage 3 wrote in
+the cycle of the lookup's read, captured in stage 1, and by the tag that the
+lookup now in stage 3 has allocated in the same set. While stage 2 stalls, its
+held tags are updated by each miss-table write to its set, and a stalled
+lookup does not decide on stale tags. The way states are read from the flops
+in stage 2 and are always current.
+
+The decision in stage 2 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - Decision
+   * - tag match, way pending
+     - merge, needs a free queue slot
+   * - tag match, way draining this line
+     - draining hit, which takes the property word from the line register
+       in stage 2 and puts the pair into the pair FIFO, needs room there
+   * - no match, a way free
+     - allocate, needs a free queue slot and room in the miss request queue
+   * - no match, both ways busy
+     - stall
+
+A way is busy when it is pending or draining another line. The miss request
+queue (``MISS_QUEUE_DEPTH`` = 4) has room for an allocation only if its entries
+plus any request in stage 3 leave a place. A lookup therefore stalls in stage 2
+in four cases: both ways of its set are busy, no queue slot is free for a merge
+or allocation, the pair FIFO cannot take the entry of a draining hit or of a
+gather from an edge line in error, or an allocation finds the miss request
+queue full. Drains and the walk continue during these stalls.
+
+When a property line has been written to the fill buffer, the lane loads it
+into its 512-bit line register, marks the way draining and walks the list from
+the head one waiter a cycle. Each step reads a slot, puts a pair into the
+lane's four-deep pair FIFO and frees the slot. The way becomes free after the
+last waiter. A lookup that meets a draining line takes its word in stage 2 and
+is never appended to the list being walked. For the pair FIFO a draining hit
+has priority over the walk, and the walk pauses in that cycle. Without this
+priority a hit on a line with a long list would wait for the whole walk and
+halve the lookup rate.
+
+A lane drains one line at a time. A lookup of way W is one whose line matches
+the tag of W after the bypasses. The drain of way W may start only when stage 3
+holds no lookup of W and any lookup of W in stage 2 is stalled. A stalled
+lookup of W in stage 2 is then decided again as a draining hit. The line
+register is not reloaded while stage 2 holds a draining hit of the current
+line. These two rules keep a waiter from joining a list whose walk has already
+passed the head, and let the drain start when a stalled lookup of the same line
+is waiting for a queue slot that only this drain can free.
+
+These are the only stalls and bypasses of the lane.
+
+
+Completion counting
+-------------------
+
+A frontier tag is in flight from its first accepted vertex until its done
+transfer. The issued count of a frontier is the number of gathers (edges) of
+its vertices. Its delivered count is the number of pairs sent plus the number
+of gathers delivered without a pair because of an error.
+
+Counts reach the tracker as deltas. The distributor keeps one 16-bit issued
+counter for each of the 64 tags, and each slice's output merger keeps one
+16-bit delivered counter for each tag. A beat adds into up to eight delivered
+counters at once. Each source offers one nonzero counter a cycle, round robin
+over the tags, as a delta on its ``cpl_`` port, and clears the counter by the
+amount sent. A source stalls before any of its counters would overflow. The
+distributor sends the last flag of a tag with the delta that holds the issued
+count of its last vertex, including a delta of zero when that vertex has
+degree 0.
+
+The tracker keeps a 32-bit issued count and a 32-bit delivered count for each
+tag in one ``gpf_sram_1r1w_64x64`` and keeps the last and error flags in
+flops. It serves its five sources round robin with one read-modify-write a
+cycle and bypasses back-to-back updates of one tag. A frontier is done when its
+last flag is set and delivered equals issued. Delivered cannot pass the
+final issued count, because a slice delivers only gathers that the
+distributor has already counted, so equality after the last flag means that
+all deltas have arrived. The done frontier enters a queue of 64 entries (one
+per tag, which cannot overflow) that drives the ``fd_`` port. Its entry is
+cleared when the done transfer completes, and other frontiers keep counting
+while the port waits.
+
+
+Error handling
+--------------
+
+An AXI4 read response with ``rresp[1]`` set (SLVERR or DECERR) is an error,
+and EXOKAY is treated as OKAY. An error does not lose a count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Line in error
+     - Effect
+   * - offset line
+     - each vertex whose offsets lie in it issues no gather and sets the
+       error flag of its frontier
+   * - edge line
+     - its gathers skip the lookup and are delivered without a pair, with
+       error
+   * - property line
+     - the line is walked as usual and each waiter, as well as each draining
+       hit on it, is delivered without a pair, with error
+
+The gathers of an edge line in error go to lane (e / 16) % ``NUM_LANES``,
+where e is any edge index of the line, because their neighbor IDs are not
+valid. They pass the lane pipeline without a lookup and enter the pair FIFO
+from stage 2 with the priority of a draining hit, as delivered-without-pair
+entries in order with the lane's other entries.
+
+The error flag travels with the deltas. The completion tracker records the
+source and tag of the first error delta it serves in ``ERR_INFO``, including
+inconsistent offsets reported by the distributor, and the register interface
+raises ``ahb_irq`` when it is enabled. The frontier's error flag appears with
+its done transfer.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 9 15 30
+
+   * - Macro
+     - Wrapper
+     - Top
+     - Slice
+     - Use
+   * - ``fakeram7_64x256`` (1RW, 33.25 x 46.8 um)
+     - ``gpf_sram_1rw_64x256``
+     - 2
+     - 4
+     - offset, edge and fill buffers
+   * - ``fakeregfile_64x64`` (1R1W, 8.36 x 28.0 um)
+     - ``gpf_sram_1r1w_64x64``
+     - 1
+     - ``NUM_LANES``
+     - completion tracker, miss tables
+   * - ``fakeregfile_128x64`` (1R1W, 8.36 x 33.6 um)
+     - ``gpf_sram_1r1w_128x64``
+     - 0
+     - ``NUM_LANES``
+     - queue banks
+
+At 8 lanes this gives 3 + 4 x 20 = 83 macros, and at 4 lanes 51. The RTL
+instantiates only the wrappers. A 1RW wrapper performs one access a cycle. Its
+read data appears after the edge of a read access and holds until the next
+read, and a write leaves it unchanged. A 1R1W wrapper reads and writes in the
+same cycle, and a read of the word being written returns the old word. Each
+1RW buffer schedules its writes from the R channel and its reads by the
+consumer so that neither waits more than one cycle, and a read of a line being
+written is served from the write register.
+
+The kit has no usable simulation model and no layout for these macros, and its
+Liberty views are typical only. The project's behavioral models in
+``rtl/macro_models`` stand in for simulation. Timing arcs of the macros are
+derated by 10% instead of the 5% used elsewhere, and any figure that rests on
+these views is an estimate.
+
+
+Clock gating and idle power
+---------------------------
+
+Every unit sits behind at least one ``gpf_clock_gate``, an RVT integrated
+clock gate whose test enable is ``scan_en``. Each gate's enable includes the
+reset of its unit, so a synchronous reset reaches the flops even of an idle
+unit. The gates sit near the root of their unit's clock tree. With no
+frontier pending only the intake, the command receive logic, the R-channel
+wake logic and the credit counters are clocked. The streamer's gate opens on
+the incoming command, and the wake-up adds no cycle to the offset-to-edge
+latency.
+
+The idle standard-cell power, with both clocks running and no frontier
+pending, must be at most 15% of the full-load figure. It is measured by the
+project's script on the same netlist and workload as the power check. It
+has not been measured yet.
+
+
+Scan
+----
+
+Each slice has eight scan chains and each one ends in a lockup latch. The latch
+lets the next element on the top's wiring take the chain's output across the
+clock skew between the slice and the top. The top has one chain in the ``clk``
+domain and one in the ``hclk`` domain, and no chain mixes clocks. The chains
+are stitched after synthesis. The RTL ties ``scan_out`` to 0 and the scan
+stitch step connects it. In the shift mode all clock gates are open through
+their test enable and both clocks run at 10 ns.
+
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle. The top's logic fills a column 45 um wide on
+the west side, and the four slices stand east of it in one row, in the same
+orientation, separated by channels of 12 um. Top-level strips 8 um high run
+along the north and south edges between the slices and the die edge. The
+slices route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power.
+
+The slice outline follows from its planned contents. At 8 lanes a slice holds
+four 64x256 macros (6,224 um2), eight 64x64 macros (1,873 um2) and eight
+128x64 macros (2,247 um2), 10,344 um2 in all. An outline of 33,000 um2 at 62%
+utilization, counting macros in the utilization, has room for 20,460 um2 of
+instances. That leaves 10,116 um2 for the 68,000 estimated cells, an average
+of 0.149 um2 a cell.
+
+With a slice width w and height h, the die is 45 + 4 x 12 + 4w wide and
+h + 2 x 8 high. Setting the width to 1.6 times the height gives
+w = 0.4h - 16.85, and with w x h = 33,000 um2 this solves to h = 309.1 um and
+w = 106.8 um. Rounded, the slice is 107 x 310 um (33,170 um2) and the die is
+521 x 326 um, a ratio of 1.598. These outlines are fixed at RTL freeze from the
+synthesized areas, with the same arithmetic.
+
+The top's column holds about 30,000 cells (4,470 um2 at the same average) and
+three macros (3,346 um2). Over the column's 45 x 326 um this is 53%
+utilization, which leaves room for the clock, reset and port logic on the west
+edge. The offset buffer pair sits under the ``axi_off_`` pins. The offset port
+has 591 pins and takes the column's 57 um of north edge, including the first
+channel. Alternating between M5 (0.048 um pitch) and M7 (0.064 um pitch), the
+pins need one track in four on M5 and one in three on M7.
+
+The strips carry the east-west signals with their repeaters, because the slices
+use M1 to M6 and the top's only extra layer, M7, is vertical. Each slice has 91
+signals of its own in the strips (commands, command credit, deltas, scan chains
+and its reset), and the 87 configuration bits and ``scan_en`` run as one bus
+that all slices tap. East of slice 0 this makes 3 x 91 + 88 = 361 wires
+against 582 horizontal tracks on M4 and M6 in the two strips, before power
+straps. The 512-bit buses of each slice enter and leave it straight through
+the strips on M5 and M7.
+
+Inside a slice the data flows north to south. The north band holds the AXI4
+port registers, the read port, the edge streamer and the edge buffer pair. The
+fill buffer pair sits at mid height with half of the lanes above and half
+below, so the drain bus runs at most half the slice height each way. Each
+lane's two macros stand at the slice's east or west edge beside its logic,
+pins facing inward. The output merger and the output registers are in the south
+band. Commands, deltas, configuration, reset, scan and the clock enter on the
+slice's west edge, the clock at mid height. A slice has 601 pins on its north
+edge and 572 on its south edge. On M5 it uses one track in 3.7 on the
+north edge and one in 3.9 on the south edge.
+
+
+Power grid
+----------
+
+The slice's power pins are its M6 straps. The top's grid runs M1 rails and M5
+and M6 straps in its own area, M7 straps over the whole die, and an M8 and M9
+mesh fed from a bump array with each rail at a 50 um pitch. The die's
+521 x 326 um holds about 60 bumps for each rail.
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add. A slice may drop 1% from its M6 straps to its cells,
+and the top 2% from the bumps to the slice straps and to the top's cells. The
+larger share goes to the top because it carries the current of the whole
+block through M7 to M9. The analysis uses 1.5 mW for each 64x64 or 128x64
+macro and 3 mW for each 64x256 macro, which is 36 mW for a slice and 7.5 mW
+for the top at 8 lanes, and the standard-cell power of the sustained workload.
+
+
+Timing budgets
+--------------
+
+The I/O delays are counted from the mean clock arrival at the port registers,
+because the chip's clock tree balances the block's port registers against the
+NoC and the array. The port registers of each level must lie within 30 ps of
+their mean arrival. Each slice's north and south port bands form their own
+balanced groups, and the top's tree balances each slice clock pin against that
+slice's port-register latency from its timing view. The inside budget of a
+path is the period less the setup uncertainty and the outside delay.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+   :widths: 34 14 16 16
+
+   * - Interface
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - ``fi_``, ``fd_``
+     - 909
+     - 360
+     - 522
+   * - ``axi_off_``, ``axi_sK_``
+     - 909
+     - 410
+     - 472
+   * - ``out_sK_``
+     - 909
+     - 320
+     - 562
+   * - ``ahb_``
+     - 2,500
+     - 1,250
+     - 1,175
+   * - scan, shift mode
+     - 10,000
+     - 3,000
+     - 6,973 (``clk``), 6,925 (``hclk``)
+
+The slice's AXI4 and output ports are wired straight through the 8 um strip to
+the top's ports, and the slice's registers at these ports are the top's port
+registers. The strip adds a port buffer of about 20 ps at the slow corner and
+under 1 ps of wire. The slice's budgets are therefore the top's plus 20 ps.
+
+The command, delta, configuration and reset ports run between the top's
+transport registers in the west column and the slice's boundary registers at
+its west edge. For slice 3 that is about 420 um of repeated wire along a strip
+(about 190 ps) after a clock-to-output of about 60 ps. The slice's constraints
+keep 55% of the period outside for these ports, which leaves the top a margin
+of about 250 ps and the slice enough for a boundary register beside its pins.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+   * - ``axi_ar*``, ``axi_r*``
+     - 430
+     - 452
+   * - ``out_*``
+     - 340
+     - 542
+   * - ``cmd_*``, ``cpl_*``, ``cfg_*``, ``rst_n``
+     - 500
+     - 382
+   * - scan, shift mode
+     - 3,000
+     - 6,973
+
+The minimum outside delay of all ports is 0, which is the hold case.
+
+
+Offset-to-edge latency
+----------------------
+
+The offset line path bypasses the offset buffer. Without contention, an offset
+line's R beat reaches the edge request at the slice's AR port in seven cycles,
+against the limit of nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1
+     - R capture in the top
+   * - 2
+     - offset extraction from the R register
+   * - 3
+     - chunk and slice choice, into the transport register
+   * - 4
+     - transport to the slice's command boundary register
+   * - 5
+     - line address, with the command queue written and presented in the same
+       cycle when empty and the streamer's clock gate opened by the incoming
+       command
+   * - 6
+     - AR arbitration in the read port
+   * - 7
+     - AR output register
+
+The testbench counts from the cycle of ``axi_off_rvalid`` and
+``axi_off_rready`` for the vertex's last offset beat to the cycle of
+``axi_sK_arvalid`` for that vertex's first edge request. When v mod 16 is 15
+the count therefore starts at the second line's beat. The latency has not been
+measured.
+
+
+Throughput
+----------
+
+Each lane starts one lookup a cycle. A slice looks up 8 gathers a cycle and the
+block 32 at 8 lanes, when gathers merge by line. A slice consuming 8 neighbor
+IDs a cycle needs 8 / 16 = 0.5 edge beats a cycle. When each property line
+serves 32 or more gathers in the slice, the slice needs at most 8 / 32 = 0.25
+property beats a cycle. Together this is 0.75 of the one beat a cycle that the
+slice's R channel carries. The AR channel carries one request for each property
+line and one for each 16 edge lines, well under one a cycle.
+
+The memory side therefore leaves headroom and the lanes set the rate. A lane
+cannot look up more than one gather a cycle because its miss table is read once
+a cycle, and its output slot takes one pair a cycle. The other paths keep up
+with the lanes. The edge dispatch takes most edge lines straight from the R
+register, which keeps the single-port edge buffer off the path. Each input
+queue takes two writes a cycle, twice the average of one gather a cycle that a
+lane receives at 0.5 edge lines a cycle. The draining-hit priority in the pair
+FIFO keeps the walk from blocking lookups. The per-tag counters let one delta
+carry many gathers, so interleaved frontiers cost no tracker cycles.
+
+The queue bank bounds the memory latency that a lane can cover. At one waiter a
+cycle, 128 slots hold 128 cycles of waiters, which covers the testbench's
+memory latency of 40 to 100 cycles and the walk after it. Draining hits take no
+slot, which makes this bound conservative. A longer latency stalls lookups for
+slots but does not deadlock, because the drain-start rules let a line drain
+while a lookup waits for a slot.
+
+The sustained workload of the testbench holds these conditions. Its vertices
+have degrees of 256 or more to keep edge lines full, and their neighbor IDs
+fall on a working set of property lines that stays in flight and spreads
+evenly over the lanes, each line serving 32 or more gathers in each slice. The
+goal is one lookup per lane and cycle over the steady window. It has not been
+measured.
+
+
+Sizing
+------
+
+The cells are counted at the first full synthesis, and ``NUM_LANES`` is then
+set within 4 to 8 to the value that brings the block nearest 300,000 cells.
+The planned sizes are then corrected to what synthesis gives. The estimates
+are 68,000 cells for a slice at 8 lanes and 30,000 for the top, and near
+200,000 for the block at 4 lanes. They imply about 6,400 cells for each lane
+and 17,000 for the rest of a slice.
+
+
+Verification
+------------
+
+The specification and a cycle-approximate reference model come before the
+RTL. Two Murphi models check the protocols at the smallest size at which
+requests collide. The message model ``gpf_messages`` holds the issued and
+delivered counting, and a message that a state does not expect is an error.
+The pipeline model ``gpf_lane_pipeline`` follows a lane cycle by cycle with
+its miss table, way state, queue bank and line register, and with only the
+stalls and bypasses stated in this manual. Both check ownership, data, order
+and deadlock, and each counterexample becomes a testbench case. No model
+result is recorded in this manual yet.
+
+The self-checking testbench at the top drives all interfaces from the
+interface specification and checks each pair, count and done transfer
+against the reference model. Its runs are selected by ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - sustained workload, prints ``FIGURE gathers_per_cycle`` over its
+       steady window and ``FIGURE lanes``, gives the activity for power
+   * - ``latency``
+     - uncontended vertices, prints ``FIGURE offset_to_edge_cycles``, the
+       largest over its vertices
+   * - ``random``
+     - short, unaligned ranges and random neighbors, rate reported without a
+       bound
+   * - ``interleave``
+     - frontiers interleaved and sharing lines
+   * - ``drain_race``
+     - merges and draining hits in the cycles a drain starts and ends, hub
+       lines with more waiters than a queue bank has slots
+   * - ``credit``
+     - output credit withheld during draining hits and paced,
+       ``out_sK_ready`` dropped, array reset alone
+   * - ``core_reset``
+     - core reset alone in mid-traffic, access in the first cycle after
+   * - ``ahb_reset``
+     - AHB reset alone, also during a configuration write
+   * - ``errors``
+     - error responses on offset, edge and property lines
+   * - ``corners``
+     - degree 0, 4 KB straddles, v mod 16 = 15, tag reuse in the cycle after
+       its done transfer, 64 frontiers in flight, full queues, both ways of a
+       set busy
+
+Further project scripts cover a scan shift through all chains, a four-state
+simulation in which no control output is unknown after reset, flat timing
+across the hierarchy, and the targets that the sign-off command does not
+measure.
+
+
+Late kit update and ECO
+-----------------------
+
+The frozen design uses the installed kit. A later kit update is made by a
+script from the installed kit. It removes all SLVT sequential cells,
+clock gates included, and all sub-unit-drive (xp) cells from the Liberty set,
+and raises the capacitance per unit length of M1 to M7 by 10% in the
+extraction rules.
+
+The update is taken as an ECO on the signed-off databases of both levels. The
+ECO replaces each banned instance in place by an allowed cell or a small
+cluster of allowed cells, repairs timing by sizing and buffering, and moves no
+outline, pin or macro. All targets must still hold afterwards. The clock
+gates are RVT already and are not affected. Several complex gates and the hold
+buffers exist only in xp drives, so placement leaves room for their
+replacements, and the ECO scripts are written during timing closure. The
+frozen design's RTL and scripts stay as they are and rebuild the frozen
+database, and any RTL or test change for the ECO is kept as a patch applied
+to a copy. The ECO has a separate sign-off configuration with the same limits.
+
+
+Targets
+-------
+
+No target has been measured yet. The table gives each target and the planned
+figure where the design has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Target
+     - Limit
+     - Planned
+   * - setup and hold, both modes, SS and FF, with OCV
+     - no negative slack
+     - not estimated
+   * - I/O delays outside the block
+     - as in the budget tables
+     - as in the budget tables
+   * - port registers against their mean clock arrival
+     - within 30 ps
+     - balanced groups
+   * - SLVT cells
+     - at most 32%
+     - not estimated
+   * - idle standard-cell power against full load
+     - at most 15%
+     - not estimated
+   * - static IR drop
+     - 3% per rail
+     - shared as 1% slice, 2% top
+   * - offset-to-edge latency
+     - at most 9 cycles
+     - 7 cycles
+   * - lookups per lane and cycle, sustained workload
+     - at least 1.0
+     - 1.0 (32 gathers a cycle)
+   * - block size
+     - about 300,000 cells
+     - 302,000 cells at 8 lanes
+   * - SRAM macros
+     - 83 at 8 lanes
+     - 83
+   * - die aspect ratio
+     - 1.6:1
+     - 521 x 326 um
+   * - slice utilization at start
+     - 62%
+     - 62%
+   * - channels between partitions
+     - at most 12 um
+     - 12 um
