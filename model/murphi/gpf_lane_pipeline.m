@@ -1,0 +1,515 @@
+-- lane lookup pipeline, one rule firing per clock cycle
+--
+-- All gathers fall in one miss-table set, so every lookup ahead is in the
+-- same set and every bypass applies.  Line numbers are a scalarset and the
+-- property data of a line is modelled as its number.  Not modelled: the
+-- stage 1 set compare across sets, fill and edge errors, the word select
+-- within a line and the output merger.
+
+const
+  LINE_COUNT: 3;
+  WAY_COUNT: 2;
+  SLOT_COUNT: 4;
+  PAIR_DEPTH: 2;
+  MISS_DEPTH: 1;
+  FLIGHT_MAX: 9;
+
+type
+  Line: scalarset(LINE_COUNT);
+  Way: 0..WAY_COUNT-1;
+  WayChoice: 0..WAY_COUNT;
+  Slot: 0..SLOT_COUNT-1;
+  Link: 0..SLOT_COUNT;
+  Owner: 0..WAY_COUNT;
+  WayPhase: enum { FREE, PENDING, DRAINING };
+  RequestPhase: enum { NONE, QUEUED, OUTSTANDING, FILLED };
+  Decision: enum { STALL, MERGE, ALLOCATE, HIT };
+
+var
+  -- stage 1
+  s1_valid: boolean;
+  s1_line: Line;
+
+  -- stage 2, with the tags it holds
+  s2_valid: boolean;
+  s2_line: Line;
+  s2_tag: array [Way] of Line;
+
+  -- stage 3
+  s3_valid: boolean;
+  s3_allocate: boolean;
+  s3_way: Way;
+  s3_slot: Slot;
+  s3_line: Line;
+
+  -- miss table set, way state and heads
+  table: array [Way] of Line;
+  phase: array [Way] of WayPhase;
+  head: array [Way] of Link;
+
+  -- queue bank
+  used: array [Slot] of boolean;
+  bank_line: array [Slot] of Line;
+  bank_next: array [Slot] of Link;
+
+  -- miss request queue, memory and fill buffer
+  miss_queue: array [0..MISS_DEPTH-1] of Way;
+  miss_length: 0..MISS_DEPTH;
+  request: array [Way] of RequestPhase;
+  request_line: array [Way] of Line;
+  fill_line: array [Way] of Line;
+
+  -- line register and walk read data
+  line_valid: boolean;
+  line_way: Way;
+  line_data: Line;
+  walk_valid: boolean;
+  walk_slot: Slot;
+  walk_line: Line;
+  walk_next: Link;
+
+  pair_count: 0..PAIR_DEPTH;
+
+  -- reference state, not in the design
+  owner: array [Slot] of Owner;
+  way_line: array [Way] of Line;
+  in_flight: 0..FLIGHT_MAX;
+
+
+function list_start(w: Way): Link;
+begin
+  if phase[w] = DRAINING & walk_valid & line_way = w then return walk_slot; end;
+  if phase[w] = PENDING then return head[w]; end;
+  return SLOT_COUNT;
+end;
+
+-- position of slot s on the list of way w, SLOT_COUNT when absent
+function list_position(w: Way; s: Slot): Link;
+var p: Link; n: Link;
+begin
+  p := list_start(w);
+  n := 0;
+  while p != SLOT_COUNT & n < SLOT_COUNT do
+    if p = s then return n; end;
+    if isundefined(bank_next[p]) then return SLOT_COUNT; end;
+    p := bank_next[p];
+    n := n + 1;
+  end;
+  return SLOT_COUNT;
+end;
+
+function list_length(w: Way): 0..SLOT_COUNT+1;
+var p: Link; n: 0..SLOT_COUNT+1;
+begin
+  p := list_start(w);
+  n := 0;
+  while p != SLOT_COUNT & n <= SLOT_COUNT do
+    n := n + 1;
+    if isundefined(bank_next[p]) then return SLOT_COUNT + 1; end;
+    p := bank_next[p];
+  end;
+  return n;
+end;
+
+function owned_count(w: Owner): 0..SLOT_COUNT;
+var n: 0..SLOT_COUNT;
+begin
+  n := 0;
+  for s: Slot do
+    if owner[s] = w then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function gathers_held(): 0..FLIGHT_MAX;
+begin
+  return (s1_valid ? 1 : 0) + (s2_valid ? 1 : 0) + (s3_valid ? 1 : 0) +
+         (SLOT_COUNT - owned_count(WAY_COUNT)) + pair_count;
+end;
+
+
+startstate
+begin
+  s1_valid := false;
+  undefine s1_line;
+  s2_valid := false;
+  undefine s2_line;
+  undefine s2_tag;
+  s3_valid := false;
+  undefine s3_allocate;
+  undefine s3_way;
+  undefine s3_slot;
+  undefine s3_line;
+  undefine table;
+  for w: Way do
+    phase[w] := FREE;
+    head[w] := SLOT_COUNT;
+    request[w] := NONE;
+  end;
+  for s: Slot do
+    used[s] := false;
+    owner[s] := WAY_COUNT;
+  end;
+  undefine bank_line;
+  undefine bank_next;
+  undefine miss_queue;
+  miss_length := 0;
+  undefine request_line;
+  undefine fill_line;
+  line_valid := false;
+  undefine line_way;
+  undefine line_data;
+  walk_valid := false;
+  undefine walk_slot;
+  undefine walk_line;
+  undefine walk_next;
+  pair_count := 0;
+  undefine way_line;
+  in_flight := 0;
+end;
+
+
+-- inputs of a cycle: a new gather, a returning fill, read port grant,
+-- output credit, and the fill buffer's choice when two lines are ready
+ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean; prefer: Way do
+  rule "cycle"
+    (fill = WAY_COUNT | request[fill] = OUTSTANDING) &
+    (grant -> miss_length > 0) & (pop -> pair_count > 0) &
+    (prefer != 0 -> (request[0] = FILLED & request[1] = FILLED))
+  ==>
+  var
+    effective: array [Way] of Line;
+    match: array [Way] of boolean;
+    matched: boolean;
+    hit_way: Way;
+    slot_free: boolean;
+    free_slot: Slot;
+    way_free: boolean;
+    free_way: Way;
+    decision: Decision;
+    walk_go: boolean;
+    eligible: array [Way] of boolean;
+    drain: boolean;
+    drain_way: Way;
+    pushes: 0..2;
+    read_slot: Link;
+    s1_advance: boolean;
+    written: boolean;
+    written_way: Way;
+    written_line: Line;
+    old_table: array [Way] of Line;
+    old_head: array [Way] of Link;
+    old_line: array [Slot] of Line;
+    old_next: array [Slot] of Link;
+  begin
+    -- values at the start of the cycle
+    old_table := table;
+    old_head := head;
+    old_line := bank_line;
+    old_next := bank_next;
+    written := s3_valid & s3_allocate;
+    if written then
+      written_way := s3_way;
+      written_line := s3_line;
+    else
+      undefine written_way;
+      undefine written_line;
+    end;
+
+    -- stage 2 compare with the bypass from stage 3
+    decision := STALL;
+    matched := false;
+    undefine hit_way;
+    if s2_valid then
+      for w: Way do
+        if s3_valid & s3_allocate & s3_way = w then
+          effective[w] := s3_line;
+        elsif isundefined(s2_tag[w]) then
+          undefine effective[w];
+        else
+          effective[w] := s2_tag[w];
+        end;
+        match[w] := false;
+        if phase[w] != FREE then
+          if isundefined(effective[w]) then
+            error "stage 2 compares a tag that was never written";
+          end;
+          match[w] := (effective[w] = s2_line);
+        end;
+        if match[w] then
+          if matched then error "line held by two ways"; end;
+          matched := true;
+          hit_way := w;
+        end;
+      end;
+
+      slot_free := false;
+      undefine free_slot;
+      for s: Slot do
+        if !slot_free & !used[s] then
+          slot_free := true;
+          free_slot := s;
+        end;
+      end;
+      way_free := false;
+      undefine free_way;
+      for w: Way do
+        if !way_free & phase[w] = FREE then
+          way_free := true;
+          free_way := w;
+        end;
+      end;
+
+      if matched & phase[hit_way] = DRAINING then
+        if pair_count < PAIR_DEPTH then decision := HIT; end;
+      elsif matched then
+        if slot_free then decision := MERGE; end;
+      else
+        if way_free & slot_free &
+           miss_length + ((s3_valid & s3_allocate) ? 1 : 0) < MISS_DEPTH then
+          decision := ALLOCATE;
+        end;
+      end;
+    end;
+
+    cover "merge" decision = MERGE;
+    cover "draining hit" decision = HIT;
+    cover "stall with both ways busy" s2_valid & !matched & !way_free;
+    cover "stall with no free slot" s2_valid & decision = STALL & (matched -> phase[hit_way] = PENDING) & !slot_free;
+    cover "stall on the miss request queue" s2_valid & decision = STALL & !matched & way_free & slot_free;
+    cover "stall on the pair FIFO" s2_valid & decision = STALL & matched & phase[hit_way] = DRAINING;
+    cover "held tags take a write" s2_valid & decision = STALL & written;
+
+    -- walk pauses for a draining hit and for a full pair FIFO
+    walk_go := walk_valid & decision != HIT & pair_count < PAIR_DEPTH;
+
+    -- drain start, S1
+    drain := false;
+    undefine drain_way;
+    for w: Way do
+      eligible[w] := request[w] = FILLED & phase[w] = PENDING & !line_valid &
+                     !(s3_valid & s3_way = w) &
+                     !(s2_valid & matched & hit_way = w & decision != STALL);
+    end;
+    if eligible[prefer] then
+      drain := true;
+      drain_way := prefer;
+    else
+      for w: Way do
+        if !drain & eligible[w] then
+          drain := true;
+          drain_way := w;
+        end;
+      end;
+    end;
+
+    cover "drain under a stalled lookup of its way" drain & s2_valid & matched & hit_way = drain_way;
+    cover "walk paused by a draining hit" walk_valid & decision = HIT;
+    cover "two lines filled" request[0] = FILLED & request[1] = FILLED;
+
+    -- pair FIFO input
+    pushes := 0;
+    if s2_valid & decision = HIT then
+      if !line_valid | line_way != hit_way then error "draining hit without its line"; end;
+      if line_data != s2_line then error "draining hit took another line's word"; end;
+      pushes := pushes + 1;
+    end;
+    if walk_go then
+      if owner[walk_slot] != line_way then error "walk visits a slot of another list"; end;
+      if walk_line != line_data then error "walked pair carries another line's word"; end;
+      pushes := pushes + 1;
+    end;
+    if pushes > 1 then error "two pairs for the pair FIFO in one cycle"; end;
+
+    -- output
+    if pop & pair_count > 0 then
+      pair_count := pair_count - 1;
+      in_flight := in_flight - 1;
+    end;
+    pair_count := pair_count + pushes;
+
+    -- walk step: free the slot, read the next one
+    if walk_go then
+      used[walk_slot] := false;
+      owner[walk_slot] := WAY_COUNT;
+      undefine bank_line[walk_slot];
+      undefine bank_next[walk_slot];
+      if walk_next != SLOT_COUNT then
+        read_slot := walk_next;
+        walk_slot := read_slot;
+        walk_line := old_line[read_slot];
+        walk_next := old_next[read_slot];
+      else
+        if owned_count(line_way) != 0 then error "drained way left a waiter behind"; end;
+        phase[line_way] := FREE;
+        head[line_way] := SLOT_COUNT;
+        undefine table[line_way];
+        undefine way_line[line_way];
+        request[line_way] := NONE;
+        line_valid := false;
+        undefine line_way;
+        undefine line_data;
+        walk_valid := false;
+        undefine walk_slot;
+        undefine walk_line;
+        undefine walk_next;
+      end;
+    end;
+
+    -- drain start loads the line register and reads the head slot
+    if drain then
+      if line_valid | walk_valid then error "line register reloaded during a walk"; end;
+      phase[drain_way] := DRAINING;
+      line_valid := true;
+      line_way := drain_way;
+      line_data := fill_line[drain_way];
+      undefine fill_line[drain_way];
+      read_slot := old_head[drain_way];
+      walk_valid := true;
+      walk_slot := read_slot;
+      walk_line := old_line[read_slot];
+      walk_next := old_next[read_slot];
+    end;
+
+    -- read port takes the oldest miss request
+    if grant & miss_length > 0 then
+      request[miss_queue[0]] := OUTSTANDING;
+      for i: 0..MISS_DEPTH-1 do
+        if i + 1 < miss_length then miss_queue[i] := miss_queue[i + 1]; end;
+      end;
+      miss_length := miss_length - 1;
+      undefine miss_queue[miss_length];
+    end;
+
+    -- stage 3 writes the waiter, and on allocation the tag and the miss request
+    if s3_valid then
+      if used[s3_slot] = false | owner[s3_slot] != WAY_COUNT then
+        error "stage 3 writes a slot it does not hold";
+      end;
+      bank_line[s3_slot] := s3_line;
+      if s3_allocate then
+        bank_next[s3_slot] := SLOT_COUNT;
+        table[s3_way] := s3_line;
+        if miss_length = MISS_DEPTH then error "miss request queue overflow"; end;
+        miss_queue[miss_length] := s3_way;
+        miss_length := miss_length + 1;
+        request[s3_way] := QUEUED;
+        request_line[s3_way] := s3_line;
+      else
+        if phase[s3_way] != PENDING then error "merge onto a way that is not pending"; end;
+        bank_next[s3_slot] := old_head[s3_way];
+      end;
+      head[s3_way] := s3_slot;
+      owner[s3_slot] := s3_way;
+    end;
+
+    -- a fill for an outstanding request
+    if fill != WAY_COUNT then
+      request[fill] := FILLED;
+      fill_line[fill] := request_line[fill];
+    end;
+
+    -- stage 2 result into stage 3
+    s1_advance := s1_valid & (!s2_valid | decision != STALL);
+    if s2_valid & (decision = MERGE | decision = ALLOCATE) then
+      s3_valid := true;
+      s3_allocate := (decision = ALLOCATE);
+      s3_slot := free_slot;
+      s3_line := s2_line;
+      used[free_slot] := true;
+      if decision = ALLOCATE then
+        s3_way := free_way;
+        phase[free_way] := PENDING;
+        way_line[free_way] := s2_line;
+      else
+        s3_way := hit_way;
+      end;
+    else
+      s3_valid := false;
+      undefine s3_allocate;
+      undefine s3_way;
+      undefine s3_slot;
+      undefine s3_line;
+    end;
+
+    -- stage 1 into stage 2; the tags read this cycle miss this cycle's write
+    if s2_valid & decision = STALL then
+      -- held tags take every miss-table write, S2
+      if written then s2_tag[written_way] := written_line; end;
+    elsif s1_advance then
+      s2_valid := true;
+      s2_line := s1_line;
+      s2_tag := old_table;
+      if written then s2_tag[written_way] := written_line; end;
+    else
+      s2_valid := false;
+      undefine s2_line;
+      undefine s2_tag;
+    end;
+
+    -- input queue presents the next gather
+    if !s1_valid | s1_advance then
+      if arrive then
+        s1_valid := true;
+        s1_line := l;
+        in_flight := in_flight + 1;
+      else
+        s1_valid := false;
+        undefine s1_line;
+      end;
+    end;
+  end;
+end;
+
+
+invariant "a line is held by one way at a time"
+  forall w1: Way do forall w2: Way do
+    (w1 != w2 & phase[w1] != FREE & phase[w2] != FREE) -> way_line[w1] != way_line[w2]
+  endforall endforall;
+
+invariant "miss table holds the line of every written way"
+  forall w: Way do
+    (phase[w] != FREE & !(s3_valid & s3_allocate & s3_way = w)) -> table[w] = way_line[w]
+  endforall;
+
+invariant "each slot is free or used once"
+  forall s: Slot do
+    used[s] = (owner[s] != WAY_COUNT | (s3_valid & s3_slot = s)) &
+    !(owner[s] != WAY_COUNT & s3_valid & s3_slot = s)
+  endforall;
+
+invariant "every waiter is on exactly one list, its own"
+  forall s: Slot do
+    owner[s] != WAY_COUNT ->
+      (list_position(owner[s], s) != SLOT_COUNT &
+       forall w: Way do w != owner[s] -> list_position(w, s) = SLOT_COUNT endforall)
+  endforall;
+
+invariant "lists hold only their own waiters"
+  forall w: Way do list_length(w) = owned_count(w) endforall;
+
+invariant "every waiter waits on its own line"
+  forall s: Slot do
+    owner[s] != WAY_COUNT -> (bank_line[s] = way_line[owner[s]] & phase[owner[s]] != FREE)
+  endforall;
+
+invariant "only the draining way holds the line register"
+  forall w: Way do
+    (phase[w] = DRAINING) = (line_valid & line_way = w)
+  endforall &
+  (line_valid = walk_valid) &
+  (line_valid -> line_data = way_line[line_way]);
+
+invariant "requests follow the way state"
+  forall w: Way do
+    (phase[w] = FREE -> request[w] = NONE) &
+    (request[w] != NONE -> request_line[w] = way_line[w]) &
+    (phase[w] = DRAINING -> request[w] = FILLED)
+  endforall;
+
+invariant "no gather lost or duplicated"
+  in_flight = gathers_held();
+
+liveness "every gather is delivered once inputs stop"
+  !s1_valid & !s2_valid & !s3_valid & pair_count = 0 &
+  forall w: Way do phase[w] = FREE endforall;
