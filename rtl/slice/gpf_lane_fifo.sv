@@ -1,0 +1,45 @@
+module gpf_lane_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic [WIDTH-1:0]       pop_data,
+  output logic [COUNT_WIDTH-1:0] count
+);
+
+  // entries shift toward the head, so that the outputs come straight from flops
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pop) begin
+        if (push && count == COUNT_WIDTH'(index + 1)) begin
+          entries[index] <= push_data;
+        end else if (index < DEPTH - 1) begin
+          entries[index] <= entries[(index + 1) % DEPTH];
+        end
+      end else if (push && count == COUNT_WIDTH'(index)) begin
+        entries[index] <= push_data;
+      end
+    end
+  end
+
+  assign pop_data = entries[0];
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+
+endmodule

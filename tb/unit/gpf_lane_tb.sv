@@ -1,0 +1,734 @@
+`timescale 1ns / 1ps
+
+module gpf_lane_tb;
+
+  localparam int PERIOD = 10;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam longint CYCLE_LIMIT = 400000;
+
+  typedef struct {
+    logic [31:0] vertex;
+    logic [5:0]  tag;
+    logic        error;
+  } gather_t;
+
+  typedef struct {
+    logic [27:0] line;
+    logic [5:0]  set;
+    logic        way;
+    longint      ready_cycle;
+  } request_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+
+  logic         gather_valid = 1'b0;
+  logic         gather_ready;
+  logic [31:0]  gather_vertex = '0;
+  logic [5:0]   gather_tag = '0;
+  logic         gather_error = 1'b0;
+  logic         miss_valid;
+  logic         miss_ready = 1'b0;
+  logic [27:0]  miss_line;
+  logic [5:0]   miss_set;
+  logic         miss_way;
+  logic         fill_valid = 1'b0;
+  logic         fill_ready;
+  logic [5:0]   fill_set = '0;
+  logic         fill_way = 1'b0;
+  logic [511:0] fill_data = '0;
+  logic         fill_error = 1'b0;
+  logic         pair_valid;
+  logic         pair_ready = 1'b0;
+  logic [31:0]  pair_vertex;
+  logic [31:0]  pair_property;
+  logic [5:0]   pair_tag;
+  logic         pair_error;
+  logic         idle;
+
+  gpf_lane #(
+    .NUM_LANES(8)
+  ) dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gather_valid(gather_valid),
+    .gather_ready(gather_ready),
+    .gather_vertex(gather_vertex),
+    .gather_tag(gather_tag),
+    .gather_error(gather_error),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line(miss_line),
+    .miss_set(miss_set),
+    .miss_way(miss_way),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_set(fill_set),
+    .fill_way(fill_way),
+    .fill_data(fill_data),
+    .fill_error(fill_error),
+    .pair_valid(pair_valid),
+    .pair_ready(pair_ready),
+    .pair_vertex(pair_vertex),
+    .pair_property(pair_property),
+    .pair_tag(pair_tag),
+    .pair_error(pair_error),
+    .idle(idle)
+  );
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  // bench state
+  longint cycle = 0;
+  longint last_progress = 0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  gather_t gathers [$];
+  request_t requests [$];
+  int expected [bit [38:0]];
+  int outstanding = 0;
+  bit line_held [bit [27:0]];
+  bit error_lines = 1'b0;
+
+  // knobs
+  int gather_rate = 100;
+  int pair_ready_rate = 100;
+  int miss_ready_rate = 100;
+  int fill_rate = 100;
+  bit pair_ready_force_low = 1'b0;
+  bit miss_ready_force_low = 1'b0;
+  int latency_min = 40;
+  int latency_max = 100;
+
+  // counters
+  longint gathers_accepted = 0;
+  longint pairs_received = 0;
+  longint misses_received = 0;
+  longint fills_accepted = 0;
+  longint gated_edges = 0;
+  longint stall_pairs = 0;
+  bit log_pairs = 1'b0;
+  int pair_log [$];
+
+  // offered fill
+  bit fill_offered = 1'b0;
+  int fill_index = 0;
+
+  // transfers seen before the edge, retired after it
+  bit gather_taken = 1'b0;
+  bit fill_taken = 1'b0;
+
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+  end
+
+  // memory model
+  function automatic logic [31:0] property_word(input logic [31:0] vertex);
+    logic [31:0] value;
+    value = vertex * 32'h9e3779b1;
+    value = value ^ (value >> 15) ^ 32'h2545f491;
+    value = value * 32'h85ebca6b;
+    return value ^ (value >> 13);
+  endfunction
+
+  function automatic bit line_has_error(input logic [27:0] line);
+    return error_lines && (line % 13) == 5;
+  endfunction
+
+  function automatic logic [511:0] line_contents(input logic [27:0] line);
+    logic [511:0] data;
+    for (int word = 0; word < 16; word++) begin
+      data[32*word +: 32] = property_word({line, 4'(word)});
+    end
+    return data;
+  endfunction
+
+  function automatic logic [27:0] make_line(input int set, input int high);
+    logic [27:0] line;
+    line = {19'(high), 6'(set), 3'(high >> 19)};
+    return line;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  function automatic bit [38:0] gather_key(input logic error, input logic [5:0] tag, input logic [31:0] vertex);
+    return {error, tag, vertex};
+  endfunction
+
+  // drive after the edge, sample before the next one
+  always begin
+    @(posedge clk);
+    #1;
+    cycle++;
+    drive();
+    #(PERIOD - 3);
+    sample();
+  end
+
+  task automatic drive();
+    int eligible [$];
+    if (!rst_n) begin
+      gather_valid = 1'b0;
+      gather_taken = 1'b0;
+      fill_valid = 1'b0;
+      fill_offered = 1'b0;
+      fill_taken = 1'b0;
+      miss_ready = 1'b0;
+      pair_ready = 1'b0;
+      return;
+    end
+
+    if (gather_taken) begin
+      gather_valid = 1'b0;
+      gather_taken = 1'b0;
+    end
+    if (fill_taken) begin
+      fill_valid = 1'b0;
+      fill_offered = 1'b0;
+      fill_taken = 1'b0;
+    end
+
+    if (!gather_valid && gathers.size() > 0 && $urandom_range(99) < gather_rate) begin
+      gather_valid = 1'b1;
+      gather_vertex = gathers[0].vertex;
+      gather_tag = gathers[0].tag;
+      gather_error = gathers[0].error;
+    end
+
+    if (!fill_offered && $urandom_range(99) < fill_rate) begin
+      foreach (requests[index]) begin
+        if (requests[index].ready_cycle <= cycle && !line_held.exists(requests[index].line)) begin
+          eligible.push_back(index);
+        end
+      end
+      if (eligible.size() > 0) begin
+        fill_index = eligible[$urandom_range(eligible.size() - 1)];
+        fill_offered = 1'b1;
+        fill_valid = 1'b1;
+        fill_set = requests[fill_index].set;
+        fill_way = requests[fill_index].way;
+        fill_data = line_contents(requests[fill_index].line);
+        fill_error = line_has_error(requests[fill_index].line);
+      end
+    end
+
+    pair_ready = !pair_ready_force_low && $urandom_range(99) < pair_ready_rate;
+    miss_ready = !miss_ready_force_low && $urandom_range(99) < miss_ready_rate;
+  endtask
+
+  task automatic sample();
+    bit [38:0] key;
+    bit expected_error;
+    if (!rst_n) begin
+      if (gather_ready || miss_valid || fill_ready || pair_valid) begin
+        fail("handshake offered during reset");
+      end
+      return;
+    end
+
+    // unknowns after reset, seen only by a four-state simulator
+    if ($isunknown({gather_ready, miss_valid, fill_ready, pair_valid, idle})) begin
+      fail("unknown value on a lane output after reset");
+    end
+    if (pair_valid && $isunknown({pair_vertex, pair_tag, pair_error})) begin
+      fail("unknown pair");
+    end
+    if (miss_valid && $isunknown({miss_line, miss_way})) begin
+      fail("unknown miss request");
+    end
+
+    if (gather_valid && gather_ready) begin
+      expected_error = gather_error || line_has_error(gather_vertex[31:4]);
+      key = gather_key(expected_error, gather_tag, gather_vertex);
+      if (expected.exists(key)) begin
+        expected[key]++;
+      end else begin
+        expected[key] = 1;
+      end
+      outstanding++;
+      gathers_accepted++;
+      void'(gathers.pop_front());
+      gather_taken = 1'b1;
+      last_progress = cycle;
+    end
+
+    if (pair_valid && pair_ready) begin
+      key = gather_key(pair_error, pair_tag, pair_vertex);
+      if (!expected.exists(key) || expected[key] == 0) begin
+        fail($sformatf("unexpected pair vertex %h tag %0d error %0d", pair_vertex, pair_tag, pair_error));
+      end else begin
+        expected[key]--;
+        if (expected[key] == 0) begin
+          expected.delete(key);
+        end
+        outstanding--;
+      end
+      if (!pair_error && pair_property != property_word(pair_vertex)) begin
+        fail($sformatf("vertex %h property %h expected %h", pair_vertex, pair_property, property_word(pair_vertex)));
+      end
+      pairs_received++;
+      if (log_pairs) begin
+        pair_log.push_back(int'(pair_tag));
+      end
+      if (miss_ready_force_low) begin
+        stall_pairs++;
+      end
+      last_progress = cycle;
+    end
+
+    if (miss_valid && miss_ready) begin
+      request_t request;
+      if (miss_set != miss_line[8:3]) begin
+        fail($sformatf("miss set %0d does not match line %h", miss_set, miss_line));
+      end
+      foreach (requests[index]) begin
+        if (requests[index].set == miss_set && requests[index].way == miss_way) begin
+          fail($sformatf("set %0d way %0d requested while in flight", miss_set, miss_way));
+        end
+        if (requests[index].line == miss_line) begin
+          fail($sformatf("line %h requested twice while pending", miss_line));
+        end
+      end
+      request.line = miss_line;
+      request.set = miss_set;
+      request.way = miss_way;
+      request.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
+      requests.push_back(request);
+      misses_received++;
+      last_progress = cycle;
+    end
+
+    if (fill_valid && fill_ready) begin
+      requests.delete(fill_index);
+      fill_taken = 1'b1;
+      fills_accepted++;
+      last_progress = cycle;
+    end
+
+    if (cycle - last_progress > longint'(WATCHDOG_CYCLES) && !finished) begin
+      fail("watchdog: no progress");
+      finish_bench();
+    end
+    if (cycle > CYCLE_LIMIT && !finished) begin
+      fail("cycle limit reached");
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    finished = 1'b1;
+    $display("STATS cycles %0d gathers %0d pairs %0d misses %0d fills %0d", cycle, gathers_accepted, pairs_received,
+             misses_received, fills_accepted);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // a run cut short ends here without its verdict
+  final begin
+    if (!finished) begin
+      $display("BENCH FAIL");
+    end
+  end
+
+  // sequence helpers
+  task automatic step(input int count);
+    repeat (count) @(posedge clk);
+    #3;
+  endtask
+
+  task automatic send(input logic [27:0] line, input int word, input int tag, input bit error = 1'b0);
+    gather_t gather;
+    gather.vertex = {line, 4'(word)};
+    gather.tag = 6'(tag);
+    gather.error = error;
+    gathers.push_back(gather);
+  endtask
+
+  task automatic hold(input logic [27:0] line);
+    line_held[line] = 1'b1;
+  endtask
+
+  task automatic release_line(input logic [27:0] line);
+    line_held.delete(line);
+  endtask
+
+  function automatic bit requested(input logic [27:0] line);
+    foreach (requests[index]) begin
+      if (requests[index].line == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit quiet();
+    return gathers.size() == 0 && (!gather_valid || gather_taken) && outstanding == 0 && requests.size() == 0
+           && !fill_offered && idle;
+  endfunction
+
+  task automatic wait_quiet(input string phase, input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("%s: not drained (outstanding %0d, requests %0d, queued %0d, idle %0d)", phase, outstanding,
+                     requests.size(), gathers.size(), idle));
+      finish_bench();
+    end
+    $display("PHASE %s done at cycle %0d", phase, cycle);
+  endtask
+
+  task automatic wait_outstanding(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while ((outstanding > count || gathers.size() > 0) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+  endtask
+
+  task automatic reset_lane(input int cycles);
+    rst_n = 1'b0;
+    step(cycles);
+    gathers.delete();
+    requests.delete();
+    expected.delete();
+    line_held.delete();
+    outstanding = 0;
+    rst_n = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  // random traffic over a working set of lines
+  task automatic random_traffic(input int count, input int line_count, input int set_count, input int error_percent);
+    logic [27:0] lines [];
+    lines = new[line_count];
+    for (int index = 0; index < line_count; index++) begin
+      lines[index] = make_line($urandom_range(set_count - 1), $urandom_range(32'h7ffff) + 1);
+    end
+    for (int index = 0; index < count; index++) begin
+      send(lines[$urandom_range(line_count - 1)], $urandom_range(15), $urandom_range(63),
+           $urandom_range(99) < error_percent);
+    end
+  endtask
+
+  // directed and random cases
+  initial begin
+    int seed;
+    longint start_cycle;
+    longint start_count;
+    longint start_pairs;
+    longint start_misses;
+    longint edges_before;
+    real rate;
+    logic [27:0] line_a;
+    logic [27:0] line_b;
+    logic [27:0] line_c;
+    logic [27:0] line_x;
+    logic [27:0] line_z;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("seed %0d", seed);
+
+    rst_n = 1'b0;
+    step(16);
+    rst_n = 1'b1;
+    step(2);
+    if (!idle) begin
+      fail("not idle after reset");
+    end
+
+    // merges, two lines in one set
+    line_a = make_line(5, 100);
+    line_b = make_line(5, 200);
+    for (int index = 0; index < 20; index++) begin
+      send(index % 2 == 0 ? line_a : line_b, index % 16, index);
+    end
+    wait_quiet("merges");
+    if (misses_received != 2) begin
+      fail($sformatf("merges: %0d requests for two lines", misses_received));
+    end
+
+    // both ways of a set busy
+    line_a = make_line(9, 300);
+    line_b = make_line(9, 301);
+    line_c = make_line(9, 302);
+    hold(line_a);
+    hold(line_b);
+    send(line_a, 1, 1);
+    send(line_b, 2, 1);
+    send(line_c, 3, 1);
+    send(make_line(10, 303), 4, 1);
+    step(300);
+    if (requested(line_c)) begin
+      fail("both ways busy: third line requested while both ways pending");
+    end
+    if (gathers.size() != 0) begin
+      fail("both ways busy: gathers not taken into the lane");
+    end
+    release_line(line_b);
+    wait_outstanding(1, 2000);
+    if (outstanding != 1 || gathers.size() != 0) begin
+      fail("both ways busy: the third line did not take the freed way");
+    end
+    release_line(line_a);
+    wait_quiet("both_ways_busy");
+
+    // every slot held by one line (S1)
+    line_a = make_line(12, 400);
+    hold(line_a);
+    start_count = gathers_accepted;
+    for (int index = 0; index < 200; index++) begin
+      send(line_a, index % 16, index % 64);
+    end
+    step(600);
+    $display("S1: %0d gathers taken with one line holding every slot", gathers_accepted - start_count);
+    if (gathers_accepted - start_count < 129) begin
+      fail("S1: fewer than 128 waiters held");
+    end
+    release_line(line_a);
+    wait_quiet("all_slots_one_line");
+
+    // stale tags in stage 2, merge form (S2)
+    // the allocation of x takes the last slot, so the next lookup of x waits in
+    // stage 2 and must merge once slots return, not allocate a second way.
+    line_a = make_line(20, 500);
+    line_x = make_line(21, 501);
+    hold(line_a);
+    hold(line_x);
+    for (int index = 0; index < 127; index++) begin
+      send(line_a, index % 16, 2);
+    end
+    send(line_x, 1, 3);
+    send(line_x, 2, 3);
+    send(line_x, 3, 3);
+    step(400);
+    release_line(line_a);
+    step(300);
+    release_line(line_x);
+    wait_quiet("stale_bypass_merge");
+
+    // stale tags in stage 2, allocate form (S2)
+    // way 0 of the set last held line z. x allocates way 0 as the fourth queued
+    // request, and z then waits in stage 2 for queue room beside x's write.
+    line_x = make_line(30, 600);
+    line_z = make_line(30, 601);
+    send(line_z, 5, 4);
+    wait_quiet("stale_bypass_setup");
+    miss_ready_force_low = 1'b1;
+    send(make_line(31, 602), 0, 4);
+    send(make_line(32, 603), 0, 4);
+    send(make_line(33, 604), 0, 4);
+    send(line_x, 6, 4);
+    send(line_z, 7, 4);
+    send(line_z, 8, 4);
+    step(100);
+    miss_ready_force_low = 1'b0;
+    wait_quiet("stale_bypass_allocate");
+
+    // sixteen allocations with the request port closed (S5)
+    // a pending line must still drain while they wait.
+    line_b = make_line(40, 700);
+    hold(line_b);
+    for (int index = 0; index < 10; index++) begin
+      send(line_b, index, 5);
+    end
+    step(150);
+    miss_ready_force_low = 1'b1;
+    stall_pairs = 0;
+    for (int index = 0; index < 16; index++) begin
+      send(make_line(41 + (index % 8), 710 + index), index, 5);
+    end
+    step(20);
+    release_line(line_b);
+    step(200);
+    if (stall_pairs < 10) begin
+      fail($sformatf("S5: %0d pairs left while requests were held, 10 expected", stall_pairs));
+    end
+    miss_ready_force_low = 1'b0;
+    wait_quiet("miss_queue_full");
+
+    // draining hits against a walk with the pair port closed (S6, R5)
+    line_a = make_line(50, 800);
+    hold(line_a);
+    for (int index = 0; index < 40; index++) begin
+      send(line_a, index % 16, 6);
+    end
+    step(150);
+    pair_ready_force_low = 1'b1;
+    release_line(line_a);
+    step(150);
+    for (int index = 0; index < 20; index++) begin
+      send(line_a, index % 16, 7);
+    end
+    step(50);
+    pair_log.delete();
+    log_pairs = 1'b1;
+    pair_ready_force_low = 1'b0;
+    pair_ready_rate = 30;
+    step(200);
+    log_pairs = 1'b0;
+    // the held draining hit follows the four walk pairs in the fifo
+    if (pair_log.size() < 5 || pair_log[4] != 7) begin
+      fail($sformatf("S6: pair after the four in the fifo has tag %0d, a draining hit (tag 7) expected",
+                     pair_log.size() < 5 ? -1 : pair_log[4]));
+    end
+    for (int index = 0; index < 20; index++) begin
+      send(line_a, index % 16, 8);
+    end
+    wait_quiet("draining_hits_pair_stall");
+    pair_ready_rate = 100;
+
+    // merge as its line starts draining, offsets swept (R1)
+    latency_min = 0;
+    latency_max = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      line_a = make_line(55, 900 + offset);
+      hold(line_a);
+      send(line_a, 0, 9);
+      send(line_a, 1, 9);
+      step(20);
+      for (int index = 0; index < 6; index++) begin
+        send(line_a, 2 + index, 10);
+      end
+      step(offset);
+      release_line(line_a);
+      wait_quiet($sformatf("merge_at_drain_start_%0d", offset));
+    end
+
+    // draining hit at the last waiter of a walk (R1)
+    for (int offset = 0; offset < 12; offset++) begin
+      line_a = make_line(56, 1000 + offset);
+      hold(line_a);
+      for (int index = 0; index < 5; index++) begin
+        send(line_a, index, 11);
+      end
+      step(30);
+      release_line(line_a);
+      step(offset);
+      send(line_a, 9, 12);
+      send(line_a, 10, 12);
+      wait_quiet($sformatf("hit_at_last_waiter_%0d", offset));
+    end
+
+    // fills without delay against a stream on few lines
+    pair_ready_rate = 70;
+    random_traffic(3000, 6, 3, 0);
+    wait_quiet("drain_races_random");
+    latency_min = 40;
+    latency_max = 100;
+    pair_ready_rate = 100;
+
+    // error fills and error gathers
+    error_lines = 1'b1;
+    random_traffic(3000, 40, 16, 5);
+    wait_quiet("errors");
+    error_lines = 1'b0;
+
+    // random traffic with random handshakes
+    for (int round = 0; round < 4; round++) begin
+      gather_rate = 40 + $urandom_range(60);
+      pair_ready_rate = 30 + $urandom_range(70);
+      miss_ready_rate = 30 + $urandom_range(70);
+      fill_rate = 30 + $urandom_range(70);
+      latency_min = $urandom_range(20);
+      latency_max = latency_min + $urandom_range(100);
+      error_lines = round[0];
+      random_traffic(3000, 8 + 8 * round, 4 + 4 * round, round * 3);
+      wait_quiet($sformatf("random_%0d", round));
+    end
+    gather_rate = 100;
+    pair_ready_rate = 100;
+    miss_ready_rate = 100;
+    fill_rate = 100;
+    error_lines = 1'b0;
+    latency_min = 40;
+    latency_max = 100;
+
+    // lookup rate, gathers merging on lines in flight
+    for (int index = 0; index < 30000; index++) begin
+      int choice;
+      choice = $urandom_range(15);
+      send(make_line(choice, 1200 + choice), $urandom_range(15), $urandom_range(63));
+    end
+    step(300);
+    start_cycle = cycle;
+    start_count = gathers_accepted;
+    start_pairs = pairs_received;
+    start_misses = misses_received;
+    step(25000);
+    rate = real'(gathers_accepted - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE lane_lookups_per_cycle %0.3f", rate);
+    $display("FIGURE lane_pairs_per_cycle %0.3f", real'(pairs_received - start_pairs) / real'(cycle - start_cycle));
+    $display("FIGURE lane_gathers_per_request %0.1f",
+             real'(gathers_accepted - start_count) / real'(misses_received - start_misses));
+    if (rate < 0.95) begin
+      fail($sformatf("lookup rate %0.3f below one a cycle", rate));
+    end
+    wait_quiet("rate");
+
+    // reset in traffic (R4)
+    random_traffic(2000, 16, 8, 2);
+    step(700);
+    edges_before = gated_edges;
+    reset_lane(16);
+    if (gated_edges - edges_before < 16) begin
+      fail("R4: lane clock closed during reset");
+    end
+    step(1);
+    if (!idle || miss_valid || pair_valid) begin
+      fail("R4: lane not empty after reset in traffic");
+    end
+
+    // reset while idle with misses pending and the clock closed (R4)
+    line_a = make_line(60, 1100);
+    line_b = make_line(61, 1101);
+    hold(line_a);
+    hold(line_b);
+    send(line_a, 1, 13);
+    send(line_b, 2, 13);
+    step(50);
+    edges_before = gated_edges;
+    step(100);
+    if (gated_edges != edges_before) begin
+      fail($sformatf("clock gate: %0d edges while waiting on fills only", gated_edges - edges_before));
+    end
+    edges_before = gated_edges;
+    reset_lane(16);
+    if (gated_edges - edges_before < 16) begin
+      fail("R4: lane clock closed during reset");
+    end
+    send(line_a, 3, 14);
+    send(line_b, 4, 14);
+    step(10);
+    if (!requested(line_a) || !requested(line_b)) begin
+      fail("R4: lines pending before reset were not requested again");
+    end
+    wait_quiet("reset_with_misses_pending");
+
+    random_traffic(2000, 12, 6, 0);
+    wait_quiet("after_reset");
+
+    finish_bench();
+  end
+
+endmodule
