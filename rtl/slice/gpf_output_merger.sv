@@ -1,0 +1,242 @@
+module gpf_output_merger #(
+  parameter int NUM_LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  // pairs and error deliveries from the lanes
+  input  logic [NUM_LANES-1:0]       pair_valid,
+  output logic [NUM_LANES-1:0]       pair_ready,
+  input  logic [NUM_LANES-1:0][31:0] pair_vertex,
+  input  logic [NUM_LANES-1:0][31:0] pair_property,
+  input  logic [NUM_LANES-1:0][5:0]  pair_tag,
+  input  logic [NUM_LANES-1:0]       pair_error,
+  // output port
+  output logic                       out_valid,
+  output logic [511:0]               out_data,
+  output logic [7:0]                 out_mask,
+  output logic [47:0]                out_tag,
+  input  logic                       out_credit,
+  output logic                       out_active,
+  input  logic                       out_ready,
+  // delivered deltas
+  output logic                       cpl_valid,
+  input  logic                       cpl_ready,
+  output logic [5:0]                 cpl_tag,
+  output logic [15:0]                cpl_count,
+  output logic                       cpl_error
+);
+
+  localparam int CREDIT_WIDTH = 10;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  // port side on the free running clock
+  logic                       ready_sample;
+  logic                       credit_sample;
+  logic [CREDIT_WIDTH-1:0]    credit;
+  logic                       credit_nonzero;
+
+  // one pair slot per lane
+  logic [NUM_LANES-1:0]       slot_valid;
+  logic [NUM_LANES-1:0][31:0] slot_vertex;
+  logic [NUM_LANES-1:0][31:0] slot_property;
+  logic [NUM_LANES-1:0][5:0]  slot_tag;
+  logic [NUM_LANES-1:0]       slot_error;
+  logic [NUM_LANES-1:0]       slot_pair;
+  logic [NUM_LANES-1:0]       slot_leave;
+  logic [NUM_LANES-1:0]       slot_load;
+  logic                       send;
+  logic                       near_overflow;
+
+  // delivered this cycle, counted the next
+  logic [NUM_LANES-1:0]       counted_valid;
+  logic [NUM_LANES-1:0][5:0]  counted_tag;
+  logic [NUM_LANES-1:0]       counted_error;
+  logic                       counting;
+
+  // per-tag delivered counters
+  logic [gpf_pkg::NUM_TAGS-1:0][gpf_pkg::DELTA_WIDTH-1:0] delivered;
+  logic [gpf_pkg::NUM_TAGS-1:0]        delivered_error;
+  logic [gpf_pkg::NUM_TAGS-1:0]        delivered_nonzero;
+  logic [gpf_pkg::NUM_TAGS-1:0]        delivered_high;
+  logic                       offer_valid;
+  logic [5:0]                 offer_tag;
+  logic [5:0]                 offer_pointer;
+  logic                       offer_load;
+  logic                       offer_any;
+  logic [5:0]                 offer_winner;
+  logic                       delta_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_sample <= 1'b0;
+      credit_sample <= 1'b0;
+      credit <= '0;
+      out_active <= 1'b0;
+    end else begin
+      ready_sample <= out_ready;
+      credit_sample <= out_credit & out_ready;
+      out_active <= 1'b1;
+      if (!ready_sample) begin
+        credit <= '0;
+      end else begin
+        credit <= credit - CREDIT_WIDTH'(send) + CREDIT_WIDTH'(credit_sample);
+      end
+    end
+  end
+
+  assign credit_nonzero = (credit != '0);
+
+  assign gate_enable = (|pair_valid) | (|slot_valid) | out_valid | counting | (|delivered_nonzero) | offer_valid | cpl_valid | !rst_n;
+
+  gpf_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // a beat goes with credit and any pair; error deliveries need no credit
+  assign slot_pair = slot_valid & ~slot_error;
+  assign send = (|slot_pair) & credit_nonzero & ready_sample & !near_overflow;
+  assign slot_leave = !near_overflow ? ((send ? slot_pair : '0) | (slot_valid & slot_error)) : '0;
+  assign pair_ready = ~slot_valid | slot_leave;
+  assign slot_load = pair_valid & pair_ready;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      out_valid <= 1'b0;
+      counted_valid <= '0;
+      counting <= 1'b0;
+    end else begin
+      slot_valid <= slot_load | (slot_valid & ~slot_leave);
+      out_valid <= send;
+      counted_valid <= slot_leave;
+      counting <= |slot_leave;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (slot_load[lane]) begin
+        slot_vertex[lane] <= pair_vertex[lane];
+        slot_property[lane] <= pair_property[lane];
+        slot_tag[lane] <= pair_tag[lane];
+        slot_error[lane] <= pair_error[lane];
+      end
+    end
+    counted_tag <= slot_tag;
+    counted_error <= slot_error;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (send) begin
+      out_data <= '0;
+      out_mask <= '0;
+      out_tag <= '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (slot_pair[lane]) begin
+          out_data[64*lane +: 64] <= {slot_property[lane], slot_vertex[lane]};
+          out_mask[lane] <= 1'b1;
+          out_tag[6*lane +: 6] <= slot_tag[lane];
+        end
+      end
+    end
+  end
+
+  // stop at 2^16 - 32 so that the two counting stages never wrap a counter
+  always_comb begin
+    for (int tag = 0; tag < gpf_pkg::NUM_TAGS; tag++) begin
+      delivered_nonzero[tag] = (delivered[tag] != '0);
+      delivered_high[tag] = &delivered[tag][gpf_pkg::DELTA_WIDTH-1:5];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      near_overflow <= 1'b0;
+    end else begin
+      near_overflow <= |delivered_high;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      delivered <= '0;
+      delivered_error <= '0;
+    end else begin
+      for (int tag = 0; tag < gpf_pkg::NUM_TAGS; tag++) begin
+        logic [3:0] added;
+        logic       errored;
+        added = 4'd0;
+        errored = 1'b0;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          if (counted_valid[lane] & (counted_tag[lane] == 6'(tag))) begin
+            added = added + 4'd1;
+            errored = errored | counted_error[lane];
+          end
+        end
+        if (delta_load & (offer_tag == 6'(tag))) begin
+          delivered[tag] <= {12'd0, added};
+          delivered_error[tag] <= errored;
+        end else begin
+          delivered[tag] <= delivered[tag] + {12'd0, added};
+          delivered_error[tag] <= delivered_error[tag] | errored;
+        end
+      end
+    end
+  end
+
+  // round robin over nonzero counters
+  always_comb begin
+    offer_any = 1'b0;
+    offer_winner = 6'd0;
+    for (int step = gpf_pkg::NUM_TAGS - 1; step >= 0; step--) begin
+      logic [5:0] tag;
+      tag = offer_pointer + 6'd1 + 6'(step);
+      if (delivered_nonzero[tag] & !(offer_valid & (offer_tag == tag))) begin
+        offer_any = 1'b1;
+        offer_winner = tag;
+      end
+    end
+  end
+
+  assign delta_load = offer_valid & !cpl_valid;
+  assign offer_load = offer_any & (!offer_valid | delta_load);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_tag <= 6'd0;
+      offer_pointer <= 6'd63;
+      cpl_valid <= 1'b0;
+    end else begin
+      if (offer_load) begin
+        offer_valid <= 1'b1;
+        offer_tag <= offer_winner;
+        offer_pointer <= offer_winner;
+      end else if (delta_load) begin
+        offer_valid <= 1'b0;
+      end
+      if (delta_load) begin
+        cpl_valid <= 1'b1;
+      end else if (cpl_ready) begin
+        cpl_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (delta_load) begin
+      cpl_tag <= offer_tag;
+      cpl_count <= delivered[offer_tag];
+      cpl_error <= delivered_error[offer_tag];
+    end
+  end
+
+  offer_nonzero : assert property (@(posedge clk) disable iff (!rst_n) !(delta_load & (delivered[offer_tag] == '0)));
+
+endmodule
