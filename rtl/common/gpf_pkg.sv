@@ -36,7 +36,8 @@ package gpf_pkg;
   localparam int NUM_SLICES = 4;
   localparam int TOP_SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + 2;
 
-  // lanes
+  // lanes; chosen from the first full synthesis so that the block comes nearest its planned size
+  localparam int SLICE_LANES = 4;
   localparam int LANE_SETS = 64;
   localparam int LANE_SLOTS = 128;
   localparam int LANE_INPUT_DEPTH = 16;

@@ -1,5 +1,5 @@
 module gpf_slice #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = gpf_pkg::SLICE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
