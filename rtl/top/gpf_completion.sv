@@ -1,0 +1,289 @@
+module gpf_completion (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // issued deltas from the distributor
+  input  logic        issued_valid,
+  output logic        issued_ready,
+  input  logic [5:0]  issued_tag,
+  input  logic [15:0] issued_count,
+  input  logic        issued_last,
+  input  logic        issued_error,
+
+  // delivered deltas from the four slices
+  input  logic [3:0]  delivered_valid,
+  output logic [3:0]  delivered_ready,
+  input  logic [23:0] delivered_tag,
+  input  logic [63:0] delivered_count,
+  input  logic [3:0]  delivered_error,
+
+  // frontier done
+  input  logic        port_open,
+  output logic        fd_valid,
+  input  logic        fd_ready,
+  output logic [5:0]  fd_tag,
+  output logic        fd_error,
+
+  // status
+  input  logic        error_clear,
+  output logic        error_valid,
+  output logic [2:0]  error_source,
+  output logic [5:0]  error_tag,
+  output logic [31:0] frontiers_done,
+  output logic        busy
+);
+
+  logic        gated_clk;
+
+  // source arbitration
+  logic [4:0]  source_valid;
+  logic [4:0]  grant;
+  logic [2:0]  grant_index;
+  logic [2:0]  source_pointer;
+  logic        take;
+  logic [5:0]  take_tag;
+  logic [15:0] take_count;
+  logic        take_error;
+
+  // read stage
+  logic        read_valid;
+  logic [5:0]  read_tag;
+  logic        read_issued;
+  logic [15:0] read_count;
+  logic        read_last;
+  logic        read_error;
+  logic [2:0]  read_source;
+  logic        read_from_write;
+  logic        read_from_written;
+  logic        read_live;
+  logic        read_last_flag;
+  logic [63:0] macro_data;
+  logic [31:0] old_issued;
+  logic [31:0] old_delivered;
+  logic [31:0] new_issued;
+  logic [31:0] new_delivered;
+
+  // write stage and the word written before it
+  logic        write_valid;
+  logic [5:0]  write_tag;
+  logic [31:0] write_issued;
+  logic [31:0] write_delivered;
+  logic        write_last;
+  logic        written_valid;
+  logic [31:0] written_issued;
+  logic [31:0] written_delivered;
+  logic        frontier_done;
+
+  // per-tag flags
+  logic [63:0] live;
+  logic [63:0] last_flag;
+  logic [63:0] error_flag;
+
+  // done queue
+  logic [5:0]  done_queue [64];
+  logic [6:0]  done_write_ptr;
+  logic [6:0]  done_read_ptr;
+  logic        done_empty;
+  logic        done_pop;
+  logic        fd_fire;
+  logic        fd_fired;
+  logic [5:0]  fd_fired_tag;
+
+  // clock gate
+  gpf_clock_gate u_gate (
+    .clk(clk),
+    .enable(issued_valid | (|delivered_valid) | busy | error_clear | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // round robin over the distributor and the four slices
+  assign source_valid = {delivered_valid, issued_valid};
+
+  always_comb begin
+    grant_index = source_pointer;
+    take = 1'b0;
+    for (int step = 5; step >= 1; step--) begin
+      if (source_valid[(32'(source_pointer) + step) % 5]) begin
+        grant_index = 3'((32'(source_pointer) + step) % 5);
+        take = 1'b1;
+      end
+    end
+    grant = take ? 5'(5'd1 << grant_index) : 5'd0;
+  end
+
+  assign issued_ready = grant[0];
+  assign delivered_ready = grant[4:1];
+
+  always_comb begin
+    take_tag = issued_tag;
+    take_count = issued_count;
+    take_error = issued_error;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (grant_index == 3'(slice + 1)) begin
+        take_tag = delivered_tag[6*slice +: 6];
+        take_count = delivered_count[16*slice +: 16];
+        take_error = delivered_error[slice];
+      end
+    end
+  end
+
+  gpf_sram_1r1w_64x64 u_sram_counts (
+    .clk(gated_clk),
+    .read_enable(take),
+    .read_addr(take_tag),
+    .read_data(macro_data),
+    .write_enable(write_valid),
+    .write_addr(write_tag),
+    .write_data({write_delivered, write_issued}),
+    .write_mask({64{1'b1}})
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      source_pointer <= 3'd4;
+      read_valid <= 1'b0;
+      write_valid <= 1'b0;
+      written_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        source_pointer <= grant_index;
+      end
+      read_valid <= take;
+      write_valid <= read_valid;
+      written_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take) begin
+      read_from_write <= read_valid && read_tag == take_tag;
+      read_from_written <= write_valid && write_tag == take_tag;
+      read_live <= live[take_tag] || (read_valid && read_tag == take_tag);
+      read_last_flag <= last_flag[take_tag] || (read_valid && read_tag == take_tag && read_last);
+      read_tag <= take_tag;
+      read_issued <= grant[0];
+      read_count <= take_count;
+      read_last <= grant[0] & issued_last;
+      read_error <= take_error;
+      read_source <= grant_index;
+    end
+  end
+
+  // read-modify-write with bypass of the two newer words, selected at the take
+  always_comb begin
+    if (read_from_write) begin
+      old_issued = write_issued;
+      old_delivered = write_delivered;
+    end else if (read_from_written) begin
+      old_issued = written_issued;
+      old_delivered = written_delivered;
+    end else if (read_live) begin
+      old_issued = macro_data[31:0];
+      old_delivered = macro_data[63:32];
+    end else begin
+      old_issued = '0;
+      old_delivered = '0;
+    end
+    new_issued = old_issued + (read_issued ? {16'd0, read_count} : 32'd0);
+    new_delivered = old_delivered + (read_issued ? 32'd0 : {16'd0, read_count});
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_valid) begin
+      write_tag <= read_tag;
+      write_issued <= new_issued;
+      write_delivered <= new_delivered;
+      write_last <= read_last_flag | read_last;
+    end
+    if (write_valid) begin
+      written_issued <= write_issued;
+      written_delivered <= write_delivered;
+    end
+  end
+
+  assign frontier_done = write_valid && write_last && (write_issued == write_delivered);
+
+  // flags; the entry is cleared in the cycle after the transfer, to keep fd_ready off the flag logic
+  assign fd_fire = fd_valid && fd_ready && port_open;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      live <= '0;
+      last_flag <= '0;
+      error_flag <= '0;
+    end else begin
+      for (int tag = 0; tag < 64; tag++) begin
+        if (fd_fired && fd_fired_tag == 6'(tag)) begin
+          live[tag] <= 1'b0;
+          last_flag[tag] <= 1'b0;
+          error_flag[tag] <= 1'b0;
+        end else if (read_valid && read_tag == 6'(tag)) begin
+          live[tag] <= 1'b1;
+          last_flag[tag] <= last_flag[tag] | read_last;
+          error_flag[tag] <= error_flag[tag] | read_error;
+        end
+      end
+    end
+  end
+
+  // done queue, one entry per tag at most
+  assign done_empty = done_write_ptr == done_read_ptr;
+  assign done_pop = !done_empty && (!fd_valid || fd_fire);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      done_write_ptr <= '0;
+      done_read_ptr <= '0;
+      fd_valid <= 1'b0;
+      fd_fired <= 1'b0;
+      frontiers_done <= '0;
+    end else begin
+      if (frontier_done) begin
+        done_write_ptr <= done_write_ptr + 7'd1;
+      end
+      if (done_pop) begin
+        done_read_ptr <= done_read_ptr + 7'd1;
+        fd_valid <= 1'b1;
+      end else if (fd_fire) begin
+        fd_valid <= 1'b0;
+      end
+      fd_fired <= fd_fire;
+      if (fd_fired) begin
+        frontiers_done <= frontiers_done + 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (frontier_done) begin
+      done_queue[done_write_ptr[5:0]] <= write_tag;
+    end
+    if (fd_fire) begin
+      fd_fired_tag <= fd_tag;
+    end
+    if (done_pop) begin
+      fd_tag <= done_queue[done_read_ptr[5:0]];
+      fd_error <= error_flag[done_queue[done_read_ptr[5:0]]];
+    end
+  end
+
+  // first error since the last clear
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      error_source <= '0;
+      error_tag <= '0;
+    end else if (read_valid && read_error && (!error_valid || error_clear)) begin
+      error_valid <= 1'b1;
+      error_source <= read_source;
+      error_tag <= read_tag;
+    end else if (error_clear) begin
+      error_valid <= 1'b0;
+    end
+  end
+
+  assign busy = (|live) || read_valid || write_valid || written_valid || !done_empty || fd_valid || fd_fired;
+
+endmodule
