@@ -92,6 +92,7 @@ module gpf_regs (
   logic                 cross_pending;
   logic [7:0]           cfg_dirty;
   logic [7:0]           cross_mask;
+  logic                 config_writable;
   logic                 cross_enable;
   logic [39:6]          cross_off_base;
   logic [39:6]          cross_edge_base;
@@ -413,6 +414,10 @@ module gpf_regs (
   end
 
   // core half: configuration capture, field by field
+  // The core also refuses bases and attributes while it is enabled, because after an AHB reset alone the hclk
+  // side reads ENABLE as 0 and no longer blocks such writes.
+  assign config_writable = !cfg_enable || (cross_mask[0] && !cross_enable);
+
   assign {cross_enable, cross_off_base, cross_edge_base, cross_prop_base, cross_arcache, cross_arprot} = cross_data;
 
   always_ff @(posedge clk_gated) begin
@@ -434,25 +439,25 @@ module gpf_regs (
         if (cross_mask[0]) begin
           cfg_enable <= cross_enable;
         end
-        if (cross_mask[1]) begin
+        if (cross_mask[1] && config_writable) begin
           cfg_off_base[31:6] <= cross_off_base[31:6];
         end
-        if (cross_mask[2]) begin
+        if (cross_mask[2] && config_writable) begin
           cfg_off_base[39:32] <= cross_off_base[39:32];
         end
-        if (cross_mask[3]) begin
+        if (cross_mask[3] && config_writable) begin
           cfg_edge_base[31:6] <= cross_edge_base[31:6];
         end
-        if (cross_mask[4]) begin
+        if (cross_mask[4] && config_writable) begin
           cfg_edge_base[39:32] <= cross_edge_base[39:32];
         end
-        if (cross_mask[5]) begin
+        if (cross_mask[5] && config_writable) begin
           cfg_prop_base[31:6] <= cross_prop_base[31:6];
         end
-        if (cross_mask[6]) begin
+        if (cross_mask[6] && config_writable) begin
           cfg_prop_base[39:32] <= cross_prop_base[39:32];
         end
-        if (cross_mask[7]) begin
+        if (cross_mask[7] && config_writable) begin
           cfg_arcache <= cross_arcache;
           cfg_arprot <= cross_arprot;
         end
