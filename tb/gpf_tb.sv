@@ -1,0 +1,1523 @@
+`timescale 1ns/1ps
+
+module gpf_tb;
+
+  import gpf_ref_model::*;
+  import gpf_tb_pkg::*;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_OFF_BASE_LO = 12'h010;
+  localparam bit [11:0] REG_OFF_BASE_HI = 12'h014;
+  localparam bit [11:0] REG_EDGE_BASE_LO = 12'h018;
+  localparam bit [11:0] REG_EDGE_BASE_HI = 12'h01c;
+  localparam bit [11:0] REG_PROP_BASE_LO = 12'h020;
+  localparam bit [11:0] REG_PROP_BASE_HI = 12'h024;
+  localparam bit [11:0] REG_AXI_ATTR = 12'h028;
+  localparam bit [11:0] REG_ERR_INFO = 12'h030;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h034;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h038;
+  localparam bit [11:0] REG_FRONTIERS_DONE = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h4750_4601;
+
+  // clocks and resets
+  real period_ns;
+  string test_name;
+  int seed;
+  int watchdog_cycles;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic judge = 1'b0;
+
+  // frontier ports
+  logic         fi_valid = 1'b0;
+  logic         fi_ready;
+  logic [31:0]  fi_vertex = '0;
+  logic [5:0]   fi_tag = '0;
+  logic         fi_last = 1'b0;
+  logic         fd_valid;
+  logic         fd_ready = 1'b0;
+  logic [5:0]   fd_tag;
+  logic         fd_error;
+
+  // register port
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_irq;
+  logic [33:0]  scan_out;
+
+  // axi and output ports
+  logic         axi_off_arvalid;
+  logic         axi_off_arready;
+  logic [39:0]  axi_off_araddr;
+  logic [5:0]   axi_off_arid;
+  logic [7:0]   axi_off_arlen;
+  logic [2:0]   axi_off_arsize;
+  logic [1:0]   axi_off_arburst;
+  logic [3:0]   axi_off_arcache;
+  logic [2:0]   axi_off_arprot;
+  logic         axi_off_rvalid;
+  logic         axi_off_rready;
+  logic [511:0] axi_off_rdata;
+  logic [5:0]   axi_off_rid;
+  logic [1:0]   axi_off_rresp;
+  logic         axi_off_rlast;
+  logic         s_arvalid [4];
+  logic         s_arready [4];
+  logic [39:0]  s_araddr [4];
+  logic [10:0]  s_arid [4];
+  logic [7:0]   s_arlen [4];
+  logic [2:0]   s_arsize [4];
+  logic [1:0]   s_arburst [4];
+  logic [3:0]   s_arcache [4];
+  logic [2:0]   s_arprot [4];
+  logic         s_rvalid [4];
+  logic         s_rready [4];
+  logic [511:0] s_rdata [4];
+  logic [10:0]  s_rid [4];
+  logic [1:0]   s_rresp [4];
+  logic         s_rlast [4];
+  logic         o_valid [4];
+  logic [511:0] o_data [4];
+  logic [7:0]   o_mask [4];
+  logic [47:0]  o_tag [4];
+  logic         o_credit [4];
+  logic         o_active [4];
+  logic         o_ready [4];
+  gpf_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_en(1'b0),
+    .scan_in(34'h0),
+    .scan_out(scan_out),
+    .fi_valid(fi_valid),
+    .fi_ready(fi_ready),
+    .fi_vertex(fi_vertex),
+    .fi_tag(fi_tag),
+    .fi_last(fi_last),
+    .fd_valid(fd_valid),
+    .fd_ready(fd_ready),
+    .fd_tag(fd_tag),
+    .fd_error(fd_error),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_irq(ahb_irq),
+    .axi_off_arvalid(axi_off_arvalid),
+    .axi_off_arready(axi_off_arready),
+    .axi_off_araddr(axi_off_araddr),
+    .axi_off_arid(axi_off_arid),
+    .axi_off_arlen(axi_off_arlen),
+    .axi_off_arsize(axi_off_arsize),
+    .axi_off_arburst(axi_off_arburst),
+    .axi_off_arcache(axi_off_arcache),
+    .axi_off_arprot(axi_off_arprot),
+    .axi_off_rvalid(axi_off_rvalid),
+    .axi_off_rready(axi_off_rready),
+    .axi_off_rdata(axi_off_rdata),
+    .axi_off_rid(axi_off_rid),
+    .axi_off_rresp(axi_off_rresp),
+    .axi_off_rlast(axi_off_rlast),
+    .axi_s0_arvalid(s_arvalid[0]),
+    .axi_s0_arready(s_arready[0]),
+    .axi_s0_araddr(s_araddr[0]),
+    .axi_s0_arid(s_arid[0]),
+    .axi_s0_arlen(s_arlen[0]),
+    .axi_s0_arsize(s_arsize[0]),
+    .axi_s0_arburst(s_arburst[0]),
+    .axi_s0_arcache(s_arcache[0]),
+    .axi_s0_arprot(s_arprot[0]),
+    .axi_s0_rvalid(s_rvalid[0]),
+    .axi_s0_rready(s_rready[0]),
+    .axi_s0_rdata(s_rdata[0]),
+    .axi_s0_rid(s_rid[0]),
+    .axi_s0_rresp(s_rresp[0]),
+    .axi_s0_rlast(s_rlast[0]),
+    .axi_s1_arvalid(s_arvalid[1]),
+    .axi_s1_arready(s_arready[1]),
+    .axi_s1_araddr(s_araddr[1]),
+    .axi_s1_arid(s_arid[1]),
+    .axi_s1_arlen(s_arlen[1]),
+    .axi_s1_arsize(s_arsize[1]),
+    .axi_s1_arburst(s_arburst[1]),
+    .axi_s1_arcache(s_arcache[1]),
+    .axi_s1_arprot(s_arprot[1]),
+    .axi_s1_rvalid(s_rvalid[1]),
+    .axi_s1_rready(s_rready[1]),
+    .axi_s1_rdata(s_rdata[1]),
+    .axi_s1_rid(s_rid[1]),
+    .axi_s1_rresp(s_rresp[1]),
+    .axi_s1_rlast(s_rlast[1]),
+    .axi_s2_arvalid(s_arvalid[2]),
+    .axi_s2_arready(s_arready[2]),
+    .axi_s2_araddr(s_araddr[2]),
+    .axi_s2_arid(s_arid[2]),
+    .axi_s2_arlen(s_arlen[2]),
+    .axi_s2_arsize(s_arsize[2]),
+    .axi_s2_arburst(s_arburst[2]),
+    .axi_s2_arcache(s_arcache[2]),
+    .axi_s2_arprot(s_arprot[2]),
+    .axi_s2_rvalid(s_rvalid[2]),
+    .axi_s2_rready(s_rready[2]),
+    .axi_s2_rdata(s_rdata[2]),
+    .axi_s2_rid(s_rid[2]),
+    .axi_s2_rresp(s_rresp[2]),
+    .axi_s2_rlast(s_rlast[2]),
+    .axi_s3_arvalid(s_arvalid[3]),
+    .axi_s3_arready(s_arready[3]),
+    .axi_s3_araddr(s_araddr[3]),
+    .axi_s3_arid(s_arid[3]),
+    .axi_s3_arlen(s_arlen[3]),
+    .axi_s3_arsize(s_arsize[3]),
+    .axi_s3_arburst(s_arburst[3]),
+    .axi_s3_arcache(s_arcache[3]),
+    .axi_s3_arprot(s_arprot[3]),
+    .axi_s3_rvalid(s_rvalid[3]),
+    .axi_s3_rready(s_rready[3]),
+    .axi_s3_rdata(s_rdata[3]),
+    .axi_s3_rid(s_rid[3]),
+    .axi_s3_rresp(s_rresp[3]),
+    .axi_s3_rlast(s_rlast[3]),
+    .out_s0_valid(o_valid[0]),
+    .out_s0_data(o_data[0]),
+    .out_s0_mask(o_mask[0]),
+    .out_s0_tag(o_tag[0]),
+    .out_s0_credit(o_credit[0]),
+    .out_s0_active(o_active[0]),
+    .out_s0_ready(o_ready[0]),
+    .out_s1_valid(o_valid[1]),
+    .out_s1_data(o_data[1]),
+    .out_s1_mask(o_mask[1]),
+    .out_s1_tag(o_tag[1]),
+    .out_s1_credit(o_credit[1]),
+    .out_s1_active(o_active[1]),
+    .out_s1_ready(o_ready[1]),
+    .out_s2_valid(o_valid[2]),
+    .out_s2_data(o_data[2]),
+    .out_s2_mask(o_mask[2]),
+    .out_s2_tag(o_tag[2]),
+    .out_s2_credit(o_credit[2]),
+    .out_s2_active(o_active[2]),
+    .out_s2_ready(o_ready[2]),
+    .out_s3_valid(o_valid[3]),
+    .out_s3_data(o_data[3]),
+    .out_s3_mask(o_mask[3]),
+    .out_s3_tag(o_tag[3]),
+    .out_s3_credit(o_credit[3]),
+    .out_s3_active(o_active[3]),
+    .out_s3_ready(o_ready[3])
+  );
+  gpf_axi_memory #(.PORT(0), .ID_WIDTH(6), .SEED(1)) u_memory_off (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(axi_off_arvalid), .arready(axi_off_arready), .araddr(axi_off_araddr), .arid(axi_off_arid),
+    .arlen(axi_off_arlen), .arsize(axi_off_arsize), .arburst(axi_off_arburst), .arcache(axi_off_arcache), .arprot(axi_off_arprot),
+    .rvalid(axi_off_rvalid), .rready(axi_off_rready), .rdata(axi_off_rdata), .rid(axi_off_rid), .rresp(axi_off_rresp), .rlast(axi_off_rlast)
+  );
+
+  gpf_axi_memory #(.PORT(1), .ID_WIDTH(11), .SEED(1)) u_memory_s0 (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(s_arvalid[0]), .arready(s_arready[0]), .araddr(s_araddr[0]), .arid(s_arid[0]),
+    .arlen(s_arlen[0]), .arsize(s_arsize[0]), .arburst(s_arburst[0]), .arcache(s_arcache[0]), .arprot(s_arprot[0]),
+    .rvalid(s_rvalid[0]), .rready(s_rready[0]), .rdata(s_rdata[0]), .rid(s_rid[0]), .rresp(s_rresp[0]), .rlast(s_rlast[0])
+  );
+
+  gpf_axi_memory #(.PORT(2), .ID_WIDTH(11), .SEED(1)) u_memory_s1 (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(s_arvalid[1]), .arready(s_arready[1]), .araddr(s_araddr[1]), .arid(s_arid[1]),
+    .arlen(s_arlen[1]), .arsize(s_arsize[1]), .arburst(s_arburst[1]), .arcache(s_arcache[1]), .arprot(s_arprot[1]),
+    .rvalid(s_rvalid[1]), .rready(s_rready[1]), .rdata(s_rdata[1]), .rid(s_rid[1]), .rresp(s_rresp[1]), .rlast(s_rlast[1])
+  );
+
+  gpf_axi_memory #(.PORT(3), .ID_WIDTH(11), .SEED(1)) u_memory_s2 (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(s_arvalid[2]), .arready(s_arready[2]), .araddr(s_araddr[2]), .arid(s_arid[2]),
+    .arlen(s_arlen[2]), .arsize(s_arsize[2]), .arburst(s_arburst[2]), .arcache(s_arcache[2]), .arprot(s_arprot[2]),
+    .rvalid(s_rvalid[2]), .rready(s_rready[2]), .rdata(s_rdata[2]), .rid(s_rid[2]), .rresp(s_rresp[2]), .rlast(s_rlast[2])
+  );
+
+  gpf_axi_memory #(.PORT(4), .ID_WIDTH(11), .SEED(1)) u_memory_s3 (
+    .clk(clk), .rst_n(rst_n),
+    .arvalid(s_arvalid[3]), .arready(s_arready[3]), .araddr(s_araddr[3]), .arid(s_arid[3]),
+    .arlen(s_arlen[3]), .arsize(s_arsize[3]), .arburst(s_arburst[3]), .arcache(s_arcache[3]), .arprot(s_arprot[3]),
+    .rvalid(s_rvalid[3]), .rready(s_rready[3]), .rdata(s_rdata[3]), .rid(s_rid[3]), .rresp(s_rresp[3]), .rlast(s_rlast[3])
+  );
+
+  gpf_array_model #(.PORT(0)) u_array_s0 (
+    .clk(clk), .judge(judge),
+    .out_valid(o_valid[0]), .out_data(o_data[0]), .out_mask(o_mask[0]), .out_tag(o_tag[0]),
+    .out_credit(o_credit[0]), .out_active(o_active[0]), .out_ready(o_ready[0])
+  );
+
+  gpf_array_model #(.PORT(1)) u_array_s1 (
+    .clk(clk), .judge(judge),
+    .out_valid(o_valid[1]), .out_data(o_data[1]), .out_mask(o_mask[1]), .out_tag(o_tag[1]),
+    .out_credit(o_credit[1]), .out_active(o_active[1]), .out_ready(o_ready[1])
+  );
+
+  gpf_array_model #(.PORT(2)) u_array_s2 (
+    .clk(clk), .judge(judge),
+    .out_valid(o_valid[2]), .out_data(o_data[2]), .out_mask(o_mask[2]), .out_tag(o_tag[2]),
+    .out_credit(o_credit[2]), .out_active(o_active[2]), .out_ready(o_ready[2])
+  );
+
+  gpf_array_model #(.PORT(3)) u_array_s3 (
+    .clk(clk), .judge(judge),
+    .out_valid(o_valid[3]), .out_data(o_data[3]), .out_mask(o_mask[3]), .out_tag(o_tag[3]),
+    .out_credit(o_credit[3]), .out_active(o_active[3]), .out_ready(o_ready[3])
+  );
+
+  gpf_ahb_master u_ahb (
+    .hclk(hclk),
+    .hsel(ahb_hsel), .haddr(ahb_haddr), .htrans(ahb_htrans), .hwrite(ahb_hwrite), .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata), .hready(ahb_hready), .hreadyout(ahb_hreadyout), .hresp(ahb_hresp), .hrdata(ahb_hrdata)
+  );
+
+  // clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns / 2.0) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  initial begin
+    #0.3;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(negedge clk) cycle <= cycle + 1;
+
+  // bench state
+  typedef struct {
+    bit [31:0] vertex;
+    bit [5:0]  tag;
+    bit        last;
+  } fi_item_t;
+
+  fi_item_t fi_queue[$];
+  bit fi_presenting = 0;
+  int fi_valid_percent = 100;
+  int fd_ready_percent = 100;
+  bit fd_hold = 0;
+  bit tag_busy[64] = '{default: 1'b0};
+  int unsigned done_since_reset = 0;
+  int unsigned vertices_accepted = 0;
+  longint unsigned last_progress_cycle = 0;
+  longint unsigned first_accept_cycle = 0;
+  longint unsigned last_done_cycle = 0;
+  int fd_event_tag = -1;
+  event fd_event;
+  event accept_event;
+  int max_in_flight = 0;
+  int unsigned fi_stall_cycles = 0;
+  int reset_low_edges = 0;
+  int reset_quiet_edges = 0;
+  bit irq_check = 0;
+  bit traffic_stop = 0;
+  bit irq_expected = 0;
+  bit fd_held = 0;
+  bit [5:0] fd_held_tag = '0;
+  bit fd_held_error = 0;
+  longint unsigned fi_ready_first_cycle = 0;
+  longint unsigned release_cycle = 0;
+  random_source random;
+
+  // graph under construction
+  bit [31:0] offset_queue[$];
+  bit [31:0] edge_queue[$];
+
+  // frontier intake
+  always @(posedge clk) begin
+    if (bench_ready && judge) begin
+      if (fi_valid && !fi_ready) fi_stall_cycles++;
+      if (fi_valid && fi_ready) begin
+        string reason;
+        reason = model.add_vertex(int'(fi_tag), fi_vertex, fi_last);
+        if (reason != "") fail(reason);
+        if (fi_queue.size() > 0) void'(fi_queue.pop_front());
+        fi_presenting = 0;
+        vertices_accepted++;
+        if (vertices_accepted == 1) first_accept_cycle = cycle;
+        last_progress_cycle = cycle;
+        if (model.flight_count() > max_in_flight) max_in_flight = model.flight_count();
+        -> accept_event;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!fi_presenting && fi_queue.size() > 0 && random != null) begin
+      if (fi_valid_percent >= 100 || random.chance(fi_valid_percent)) fi_presenting = 1;
+    end
+    fi_valid <= fi_presenting;
+    if (fi_presenting) begin
+      fi_vertex <= fi_queue[0].vertex;
+      fi_tag <= fi_queue[0].tag;
+      fi_last <= fi_queue[0].last;
+    end
+  end
+
+  // frontier done
+  always @(posedge clk) begin
+    if (bench_ready && judge) begin
+      if (fd_held && rst_n && reset_quiet_edges > 8) begin
+        if (!fd_valid) fail("fd_valid dropped before fd_ready");
+        else if (fd_tag != fd_held_tag || fd_error != fd_held_error) fail("fd_tag or fd_error changed while waiting for fd_ready");
+      end
+      if (fd_valid && fd_ready) begin
+        string reason;
+        reason = model.take_done(int'(fd_tag), fd_error);
+        if (reason != "") fail(reason);
+        tag_busy[fd_tag] = 0;
+        done_since_reset++;
+        last_progress_cycle = cycle;
+        last_done_cycle = cycle;
+        fd_event_tag = int'(fd_tag);
+        -> fd_event;
+      end
+      fd_held = fd_valid && !fd_ready && rst_n;
+      fd_held_tag = fd_tag;
+      fd_held_error = fd_error;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (random != null) fd_ready <= !fd_hold && (fd_ready_percent >= 100 || random.chance(fd_ready_percent));
+  end
+
+  // ports closed while the core logic is in reset: the top closes them within three edges of rst_n falling
+  always @(posedge clk) begin
+    if (bench_ready) begin
+      if (!rst_n) begin
+        reset_low_edges++;
+        reset_quiet_edges = 0;
+      end else begin
+        reset_low_edges = 0;
+        if (reset_quiet_edges < 1000) reset_quiet_edges++;
+      end
+      if (!rst_n && reset_low_edges >= 4) begin
+        if (fi_ready) fail("fi_ready high while the core is in reset");
+        if (fd_valid) fail("fd_valid high while the core is in reset");
+        for (int k = 0; k < 4; k++) begin
+          if (o_valid[k]) fail($sformatf("out_s%0d_valid high while the core is in reset", k));
+          if (o_active[k]) fail($sformatf("out_s%0d_active high while the core is in reset", k));
+        end
+      end
+      if (rst_n && judge && fi_ready && fi_ready_first_cycle == 0) fi_ready_first_cycle = cycle;
+      if (cycle > longint'(watchdog_cycles)) begin
+        fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
+        $finish;
+      end
+    end
+  end
+
+  // interrupt level
+  always @(posedge hclk) begin
+    if (bench_ready && irq_check && hresetn && ahb_irq !== irq_expected) begin
+      fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, irq_expected));
+    end
+  end
+
+  // graph building
+  function automatic int add_graph_vertex(int degree);
+    int vertex;
+    vertex = offset_queue.size() - 1;
+    for (int i = 0; i < degree; i++) edge_queue.push_back(32'h0);
+    offset_queue.push_back(edge_queue.size());
+    return vertex;
+  endfunction
+
+  function automatic bit [31:0] vertex_begin(int vertex);
+    return offset_queue[vertex];
+  endfunction
+
+  // filler vertices move the next vertex to a chosen position in its offset line
+  function automatic void align_vertex(int modulo, int remainder);
+    while ((offset_queue.size() - 1) % modulo != remainder) void'(add_graph_vertex(0));
+  endfunction
+
+  function automatic void align_edges(int modulo, int remainder);
+    int count;
+    count = 0;
+    while ((edge_queue.size() + count) % modulo != remainder) count++;
+    if (count > 0) void'(add_graph_vertex(count));
+  endfunction
+
+  function automatic void align_offset_page();
+    while (((memory.offset_base + 40'(offset_queue.size()) * 4) & 40'hfff) != 0) void'(add_graph_vertex(0));
+  endfunction
+
+  // the next vertex starts words_before edge words ahead of a 4 KB page boundary
+  function automatic void pad_edges_to_page(int words_before);
+    int count;
+    count = 0;
+    while (((memory.edge_base + (40'(edge_queue.size()) + 40'(count) + 40'(words_before)) * 4) & 40'hfff) != 0) count++;
+    if (count > 0) void'(add_graph_vertex(count));
+  endfunction
+
+  function automatic void set_edge(int vertex, int index, bit [31:0] neighbor);
+    int position;
+    position = int'(offset_queue[vertex]) + index;
+    edge_queue[position] = neighbor;
+  endfunction
+
+  // the design may keep an offset or edge line between vertices, so vertices added later never share a
+  // line with what is published here: pad both arrays past their last line first
+  function automatic void publish_graph();
+    align_edges(16, 0);
+    void'(add_graph_vertex(16));
+    while (offset_queue.size() % 16 != 0) void'(add_graph_vertex(0));
+    repeat (16) void'(add_graph_vertex(0));
+    memory.offsets = new[offset_queue.size()];
+    foreach (offset_queue[i]) memory.offsets[i] = offset_queue[i];
+    memory.edges = new[edge_queue.size()];
+    foreach (edge_queue[i]) memory.edges[i] = edge_queue[i];
+  endfunction
+
+  // a fresh property line index in a given lane
+  function automatic bit [27:0] line_in_lane(int lane);
+    bit [27:0] line;
+    do line = 28'(random.next()) & 28'h00f_ffff; while (lane_of_line(line) != lane);
+    return line;
+  endfunction
+
+  // another line with the same set and lane
+  function automatic bit [27:0] line_same_set(bit [27:0] line);
+    bit [27:0] other;
+    do other = {28'(random.next())} & 28'h0ff_fe00 | (line & 28'h1ff); while (lane_of_line(other) != lane_of_line(line) || other == line);
+    return other;
+  endfunction
+
+  function automatic bit [31:0] neighbor_on(bit [27:0] line);
+    return {line, 4'(random.range(0, 15))};
+  endfunction
+
+  // edges of a vertex spread evenly over the lanes: each line of 16 holds two neighbors of each lane
+  function automatic void fill_spread(int vertex, int degree, int lines_per_lane, bit [27:0] working[8][4]);
+    bit [31:0] line_words[16];
+    for (int base = 0; base < degree; base += 16) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        line_words[2*lane] = neighbor_on(working[lane][random.range(0, lines_per_lane - 1)]);
+        line_words[2*lane+1] = neighbor_on(working[lane][random.range(0, lines_per_lane - 1)]);
+      end
+      for (int i = 15; i > 0; i--) begin
+        int j;
+        bit [31:0] swap;
+        j = int'(random.range(0, i));
+        swap = line_words[i];
+        line_words[i] = line_words[j];
+        line_words[j] = swap;
+      end
+      for (int i = 0; i < 16 && base + i < degree; i++) set_edge(vertex, base + i, line_words[i]);
+    end
+  endfunction
+
+  function automatic void choose_working_set(output bit [27:0] working[8][4]);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = 0; i < 4; i++) working[lane][i] = line_in_lane(lane);
+    end
+  endfunction
+
+  // frontier source
+  task automatic push_frontier(int tag, bit [31:0] vertices[$]);
+    fi_item_t item;
+    if (tag_busy[tag]) fail($sformatf("bench: tag %0d reused while busy", tag));
+    tag_busy[tag] = 1;
+    foreach (vertices[i]) begin
+      item.vertex = vertices[i];
+      item.tag = 6'(tag);
+      item.last = (i == vertices.size() - 1);
+      fi_queue.push_back(item);
+    end
+  endtask
+
+  function automatic int busy_count();
+    int count;
+    count = 0;
+    foreach (tag_busy[t]) if (tag_busy[t]) count++;
+    return count;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // wait until every frontier sent is done; a stall of stall_limit cycles without progress fails
+  task automatic wait_idle(string what, int stall_limit = 6000);
+    last_progress_cycle = cycle;
+    while (busy_count() != 0 || fi_queue.size() != 0) begin
+      longint unsigned pairs_before;
+      pairs_before = pairs_delivered;
+      @(posedge clk);
+      if (pairs_delivered != pairs_before) last_progress_cycle = cycle;
+      if (cycle - last_progress_cycle > longint'(stall_limit)) begin
+        string list;
+        list = "";
+        for (int t = 0; t < 64; t++) begin
+          if (tag_busy[t]) list = {list, $sformatf(" %0d(missing %0d)", t, model.pairs_missing(t))};
+        end
+        fail($sformatf("%s: no progress for %0d cycles; frontiers not done:%s; %0d vertices not accepted",
+                       what, stall_limit, list, fi_queue.size()));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_tag_free(int tag);
+    while (tag_busy[tag]) @(posedge clk);
+  endtask
+
+  // register access
+  task automatic wait_config();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read(REG_STATUS, status);
+      polls++;
+    end while (status[2] && polls < 200);
+    if (status[2]) fail("STATUS.CFG_PENDING stays set");
+  endtask
+
+  task automatic configure(bit [3:0] cache, bit [2:0] prot);
+    u_ahb.write(REG_CTRL, 32'h0);
+    u_ahb.write(REG_OFF_BASE_LO, memory.offset_base[31:0]);
+    u_ahb.write(REG_OFF_BASE_HI, {24'h0, memory.offset_base[39:32]});
+    u_ahb.write(REG_EDGE_BASE_LO, memory.edge_base[31:0]);
+    u_ahb.write(REG_EDGE_BASE_HI, {24'h0, memory.edge_base[39:32]});
+    u_ahb.write(REG_PROP_BASE_LO, memory.prop_base[31:0]);
+    u_ahb.write(REG_PROP_BASE_HI, {24'h0, memory.prop_base[39:32]});
+    u_ahb.write(REG_AXI_ATTR, {25'h0, prot, cache});
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    u_ahb.read_expect(REG_OFF_BASE_LO, memory.offset_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_HI, {24'h0, memory.offset_base[39:32]}, 32'hffff_ffff);
+    u_ahb.read_expect(REG_EDGE_BASE_LO, memory.edge_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_EDGE_BASE_HI, {24'h0, memory.edge_base[39:32]}, 32'hffff_ffff);
+    u_ahb.read_expect(REG_PROP_BASE_LO, memory.prop_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_PROP_BASE_HI, {24'h0, memory.prop_base[39:32]}, 32'hffff_ffff);
+    u_ahb.read_expect(REG_AXI_ATTR, {25'h0, prot, cache}, 32'hffff_ffff);
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arcache = cache;
+      memory_port[p].arprot = prot;
+    end
+    u_ahb.write(REG_CTRL, 32'h1);
+    u_ahb.read_expect(REG_CTRL, 32'h1, 32'hffff_ffff);
+    wait_config();
+  endtask
+
+  // FRONTIERS_DONE counts fd transfers since the core reset
+  task automatic check_done_count();
+    repeat (20) @(posedge hclk);
+    u_ahb.read_expect(REG_FRONTIERS_DONE, done_since_reset, 32'hffff_ffff);
+  endtask
+
+  task automatic check_busy(bit expected);
+    bit [31:0] status;
+    repeat (10) @(posedge hclk);
+    u_ahb.read(REG_STATUS, status);
+    if (status[0] != expected) fail($sformatf("STATUS.BUSY is %0d, expected %0d", status[0], expected));
+  endtask
+
+  // core reset alone: asserted and released away from clock edges
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+    model.cut_all();
+    foreach (tag_busy[t]) tag_busy[t] = 0;
+    done_since_reset = 0;
+    release_cycle = cycle;
+    fi_ready_first_cycle = 0;
+  endtask
+
+  task automatic print_rate(string figure, longint unsigned pairs, longint unsigned cycles);
+    real rate;
+    rate = (cycles == 0) ? 0.0 : real'(pairs) / real'(cycles);
+    $display("FIGURE %s %0.2f", figure, rate);
+  endtask
+
+  // sustained merge-by-line workload
+  task automatic test_workload();
+    bit [27:0] working[8][4];
+    int degrees[4] = '{256, 320, 384, 512};
+    bit [31:0] vertices[$];
+    longint unsigned window_pairs;
+    longint unsigned window_cycle;
+    real load_start;
+    real load_end;
+    real idle_start;
+    real idle_end;
+    int vertex;
+    configure(4'hb, 3'h2);
+    choose_working_set(working);
+    align_edges(16, 0);
+    for (int f = 0; f < 8; f++) begin
+      vertices = {};
+      for (int i = 0; i < 30; i++) begin
+        int degree;
+        degree = degrees[random.range(0, 3)];
+        vertex = add_graph_vertex(degree);
+        fill_spread(vertex, degree, 2, working);
+        vertices.push_back(32'(vertex));
+      end
+      push_frontier(f, vertices);
+    end
+    publish_graph();
+    irq_check = 1;
+
+    // steady window
+    while (pairs_delivered == 0) @(posedge clk);
+    wait_cycles(300);
+    check_busy(1);
+    window_pairs = pairs_delivered;
+    window_cycle = cycle;
+    load_start = $realtime;
+    wait_cycles(1500);
+    window_pairs = pairs_delivered - window_pairs;
+    window_cycle = cycle - window_cycle;
+    load_end = $realtime;
+    if (fi_queue.size() == 0 && busy_count() < 2) fail("workload: the frontiers ran dry inside the steady window");
+    print_rate("gathers_per_cycle", window_pairs, window_cycle);
+    if (model.lane_count() == 0) fail("workload: pair slots fit no lane count from 4 to 8");
+    $display("FIGURE lanes %0d", model.lane_count());
+    wait_idle("workload");
+
+    // idle with clocks running
+    wait_cycles(50);
+    idle_start = $realtime;
+    wait_cycles(600);
+    idle_end = $realtime;
+    $display("FIGURE load_start_ns %0.3f", load_start);
+    $display("FIGURE load_end_ns %0.3f", load_end);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    check_busy(0);
+  endtask
+
+  // offset beat to first edge request, one vertex at a time
+  task automatic test_latency();
+    int targets[$];
+    int worst;
+    int vertex;
+    bit [31:0] vertices[$];
+    configure(4'h7, 3'h1);
+    for (int i = 0; i < 14; i++) begin
+      repeat (16 * int'(random.range(1, 3))) void'(add_graph_vertex(0));
+      align_edges(16, int'(random.range(0, 15)));
+      if (i == 6) align_offset_page();
+      else if (i % 3 == 0) align_vertex(16, 15);
+      else align_vertex(16, int'(random.range(0, 14)));
+      vertex = add_graph_vertex(int'(random.range(16, 64)));
+      for (int e = int'(offset_queue[vertex]); e < int'(offset_queue[vertex + 1]); e++) edge_queue[e] = random.next() & 32'h00ff_ffff;
+      repeat (20) void'(add_graph_vertex(0));
+      targets.push_back(vertex);
+    end
+    publish_graph();
+    irq_check = 1;
+    worst = -1;
+    foreach (targets[i]) begin
+      longint beat;
+      longint request;
+      line_address_t first_line;
+      line_address_t low_line;
+      line_address_t high_line;
+      memory_port[0].beat_cycle.delete();
+      for (int p = 1; p < 5; p++) memory_port[p].request_cycle.delete();
+      vertices = {32'(targets[i])};
+      push_frontier(i, vertices);
+      wait_idle("latency");
+      low_line = memory.offset_line(32'(targets[i]));
+      high_line = memory.offset_line(32'(targets[i] + 1));
+      first_line = memory.edge_line(offset_queue[targets[i]]);
+      beat = -1;
+      request = -1;
+      if (memory_port[0].beat_cycle.exists(low_line)) beat = memory_port[0].beat_cycle[low_line];
+      if (memory_port[0].beat_cycle.exists(high_line) && memory_port[0].beat_cycle[high_line] > beat) beat = memory_port[0].beat_cycle[high_line];
+      for (int p = 1; p < 5; p++) begin
+        if (memory_port[p].request_cycle.exists(first_line)) begin
+          if (request < 0 || memory_port[p].request_cycle[first_line] < request) request = memory_port[p].request_cycle[first_line];
+        end
+      end
+      if (beat < 0 || request < 0) begin
+        fail($sformatf("latency: vertex %0d has no offset beat (%0d) or no first edge request (%0d)", targets[i], beat, request));
+      end else begin
+        $display("latency: vertex %0d (mod 16 = %0d) offset beat at cycle %0d, first edge request at %0d: %0d cycles",
+                 targets[i], targets[i] % 16, beat, request, request - beat);
+        if (int'(request - beat) > worst) worst = int'(request - beat);
+      end
+    end
+    $display("FIGURE offset_to_edge_cycles %0d", worst);
+    if (worst > 9) fail($sformatf("offset to edge latency %0d cycles, above the limit of 9", worst));
+    check_busy(0);
+  endtask
+
+  // short unaligned ranges with random neighbors
+  task automatic test_random();
+    int real_vertices[$];
+    bit [31:0] flat[$];
+    int first[24];
+    int count[24];
+    int taken[24];
+    int tags[24];
+    int remaining;
+    longint unsigned start_pairs;
+    longint unsigned start_cycle;
+    configure(4'h2, 3'h4);
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arready_percent = 70;
+      memory_port[p].gap_percent = 10;
+    end
+    for (int p = 0; p < 4; p++) array_port[p].drain_period = 2;
+    fi_valid_percent = 80;
+    fd_ready_percent = 70;
+    for (int i = 0; i < 500; i++) begin
+      int vertex;
+      int degree;
+      if (random.chance(30)) void'(add_graph_vertex(int'(random.range(0, 20))));
+      degree = random.chance(5) ? 0 : int'(random.range(1, 40));
+      vertex = add_graph_vertex(degree);
+      for (int e = 0; e < degree; e++) set_edge(vertex, e, random.next() & 32'h000f_ffff);
+      real_vertices.push_back(vertex);
+    end
+    publish_graph();
+    irq_check = 1;
+
+    for (int wave = 0; wave < 2; wave++) begin
+      flat.delete();
+      for (int f = 0; f < 24; f++) begin
+        tags[f] = (wave * 24 + f * 5) % 64;
+        first[f] = flat.size();
+        count[f] = int'(random.range(4, 24));
+        taken[f] = 0;
+        for (int i = 0; i < count[f]; i++) begin
+          int pick;
+          pick = int'(random.range(0, real_vertices.size() - 1));
+          flat.push_back(32'(real_vertices[pick]));
+        end
+        tag_busy[tags[f]] = 1;
+      end
+
+      // interleave the frontiers vertex by vertex in random order
+      remaining = 24;
+      while (remaining > 0) begin
+        int f;
+        int position;
+        fi_item_t item;
+        f = int'(random.range(0, 23));
+        if (taken[f] == count[f]) continue;
+        position = first[f] + taken[f];
+        item.vertex = flat[position];
+        item.tag = 6'(tags[f]);
+        taken[f]++;
+        item.last = (taken[f] == count[f]);
+        if (item.last) remaining--;
+        fi_queue.push_back(item);
+      end
+      start_pairs = pairs_delivered;
+      start_cycle = cycle;
+      wait_idle("random");
+      if (wave == 0) print_rate("random_gathers_per_cycle", pairs_delivered - start_pairs, last_done_cycle - start_cycle);
+      for (int p = 0; p < 5; p++) memory_port[p].arready_percent = 100;
+      fd_ready_percent = 100;
+    end
+  endtask
+
+  // frontiers interleaved vertex by vertex on shared hot lines
+  task automatic test_interleave();
+    bit [27:0] working[8][4];
+    int lists[8][18];
+    longint unsigned window_pairs;
+    longint unsigned window_cycle;
+    configure(4'h3, 3'h0);
+    choose_working_set(working);
+    align_edges(16, 0);
+    for (int f = 0; f < 8; f++) begin
+      for (int i = 0; i < 18; i++) begin
+        int vertex;
+        vertex = add_graph_vertex(256);
+        fill_spread(vertex, 256, 4, working);
+        lists[f][i] = vertex;
+      end
+    end
+    publish_graph();
+    irq_check = 1;
+    for (int i = 0; i < 18; i++) begin
+      for (int f = 0; f < 8; f++) begin
+        fi_item_t item;
+        item.vertex = 32'(lists[f][i]);
+        item.tag = 6'(8 + f);
+        item.last = (i == 17);
+        fi_queue.push_back(item);
+      end
+    end
+    for (int f = 0; f < 8; f++) tag_busy[8 + f] = 1;
+    while (pairs_delivered == 0) @(posedge clk);
+    wait_cycles(200);
+    window_pairs = pairs_delivered;
+    window_cycle = cycle;
+    wait_cycles(800);
+    window_pairs = pairs_delivered - window_pairs;
+    window_cycle = cycle - window_cycle;
+    if (fi_queue.size() == 0 && busy_count() < 2) fail("interleave: the frontiers ran dry inside the window");
+    print_rate("interleave_gathers_per_cycle", window_pairs, window_cycle);
+    wait_idle("interleave");
+  endtask
+
+  // one vertex whose gathers fall on a few lines of one lane, with the fill latency of each line set
+  function automatic int directed_vertex(int degree, bit [27:0] lines[$], int latency[$]);
+    int vertex;
+    align_edges(16, 0);
+    vertex = add_graph_vertex(degree);
+    for (int e = 0; e < degree; e++) set_edge(vertex, e, neighbor_on(lines[e % lines.size()]));
+    foreach (lines[i]) begin
+      for (int p = 1; p < 5; p++) memory_port[p].line_latency[memory.prop_line({lines[i], 4'h0})] = latency[i];
+    end
+    return vertex;
+  endfunction
+
+  task automatic drain_race_batch(int batch, int first_tag);
+    bit [27:0] lines[$];
+    int latency[$];
+    bit [31:0] vertices[$];
+    for (int c = 0; c < 8; c++) begin
+      int pattern;
+      int base_latency;
+      int vertex;
+      pattern = (batch + c) % 3;
+      base_latency = 40 + (batch * 8 + c) * 7 % 60;
+      lines = {line_in_lane(c)};
+      latency = {base_latency};
+      if (pattern == 1) begin
+        lines.push_back(line_in_lane(c));
+        latency.push_back(base_latency + 1 + c % 4);
+      end
+      if (pattern == 2) begin
+        lines.push_back(line_same_set(lines[0]));
+        latency.push_back(base_latency + c % 3);
+      end
+      vertex = directed_vertex(256, lines, latency);
+      vertices = {32'(vertex)};
+      push_frontier(first_tag + c, vertices);
+    end
+  endtask
+
+  task automatic test_drain_race();
+    bit [27:0] lines[$];
+    int latency[$];
+    bit [31:0] vertices[$];
+    int hub;
+    configure(4'h3, 3'h0);
+    irq_check = 1;
+    for (int batch = 0; batch < 3; batch++) begin
+      drain_race_batch(batch, 8 * batch);
+      publish_graph();
+      wait_idle("drain_race");
+    end
+
+    // hub lines: more waiters than the queue bank has slots
+    lines = {line_in_lane(3)};
+    latency = {320};
+    hub = directed_vertex(256, lines, latency);
+    vertices = {32'(hub)};
+    push_frontier(40, vertices);
+    lines = {line_in_lane(5)};
+    latency = {100};
+    hub = directed_vertex(512, lines, latency);
+    vertices = {32'(hub), 32'(hub)};
+    push_frontier(41, vertices);
+    publish_graph();
+    wait_idle("drain_race hub");
+  endtask
+
+  // credit withheld, paced, out_ready dropped and the array reset alone
+  task automatic credit_toggle(int on_cycles, int off_cycles);
+    while (busy_count() != 0) begin
+      for (int p = 0; p < 4; p++) array_port[p].withhold = 1;
+      wait_cycles(on_cycles);
+      for (int p = 0; p < 4; p++) array_port[p].withhold = 0;
+      wait_cycles(off_cycles);
+    end
+  endtask
+
+  task automatic test_credit();
+    bit [27:0] working[8][4];
+    bit [31:0] vertices[$];
+    longint unsigned start_pairs;
+    configure(4'h3, 3'h0);
+    irq_check = 1;
+
+    // withheld during draining hits
+    drain_race_batch(0, 0);
+    publish_graph();
+    fork
+      credit_toggle(120, 40);
+      wait_idle("credit withheld");
+    join
+
+    // paced credit
+    choose_working_set(working);
+    align_edges(16, 0);
+    for (int f = 0; f < 4; f++) begin
+      vertices = {};
+      for (int i = 0; i < 6; i++) begin
+        int vertex;
+        vertex = add_graph_vertex(256);
+        fill_spread(vertex, 256, 2, working);
+        vertices.push_back(32'(vertex));
+      end
+      push_frontier(16 + f, vertices);
+    end
+    publish_graph();
+    for (int p = 0; p < 4; p++) array_port[p].credit_period = 5;
+    wait_idle("credit paced");
+    for (int p = 0; p < 4; p++) array_port[p].credit_period = 1;
+
+    // out_ready dropped on two ports, then the array reset alone on the other two
+    for (int f = 0; f < 6; f++) begin
+      vertices = {};
+      for (int i = 0; i < 6; i++) begin
+        int vertex;
+        vertex = add_graph_vertex(256);
+        fill_spread(vertex, 256, 2, working);
+        vertices.push_back(32'(vertex));
+      end
+      push_frontier(24 + f, vertices);
+    end
+    publish_graph();
+    start_pairs = pairs_delivered;
+    while (pairs_delivered < start_pairs + 1000) @(posedge clk);
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(150);
+      array_port[1].ready_drop = 1;
+      array_port[2].ready_drop = 1;
+      wait_cycles(12);
+      array_port[1].ready_drop = 0;
+      array_port[2].ready_drop = 0;
+      wait_cycles(150);
+      array_port[0].array_reset = 1;
+      array_port[3].array_reset = 1;
+      wait_cycles(20);
+      array_port[0].array_reset = 0;
+      array_port[3].array_reset = 0;
+    end
+    wait_idle("credit ready and array reset");
+  endtask
+
+  // core reset alone in mid-traffic, then an access in the first cycle after it
+  task automatic test_core_reset();
+    bit [27:0] working[8][4];
+    bit [27:0] lines[$];
+    int latency[$];
+    bit [31:0] vertices[$];
+    int vertex;
+    int waited;
+    int unsigned accepted_before;
+    configure(4'h5, 3'h3);
+    irq_check = 1;
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arready_percent = 60;
+      memory_port[p].gap_percent = 10;
+    end
+    choose_working_set(working);
+    align_edges(16, 0);
+    for (int f = 0; f < 6; f++) begin
+      vertices = {};
+      for (int i = 0; i < 30; i++) begin
+        vertex = add_graph_vertex(256);
+        fill_spread(vertex, 256, 4, working);
+        vertices.push_back(32'(vertex));
+      end
+      push_frontier(f, vertices);
+    end
+    publish_graph();
+
+    // wait for handshakes in progress on fi, out and axi
+    while (pairs_delivered < 3000) @(posedge clk);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (waited < 400 && !(fi_valid && (o_valid[0] || o_valid[1] || o_valid[2] || o_valid[3])
+                                 && (s_arvalid[0] || s_arvalid[1] || s_rvalid[0] || s_rvalid[1])));
+    $display("core_reset: reset asserted at cycle %0d with fi_valid %0d fi_ready %0d out valid %0d%0d%0d%0d axi_s0 arvalid %0d rvalid %0d",
+             cycle, fi_valid, fi_ready, o_valid[0], o_valid[1], o_valid[2], o_valid[3], s_arvalid[0], s_rvalid[0]);
+    if (waited >= 400) fail("core_reset: no cycle with fi, out and axi transfers in progress together");
+    core_reset_begin();
+    wait_cycles(6);
+    fi_queue.delete();
+    fi_presenting = 0;
+    wait_cycles(14);
+
+    // a frontier waits on fi as the reset ends
+    vertices = {};
+    for (int i = 0; i < 3; i++) begin
+      vertex = add_graph_vertex(64);
+      fill_spread(vertex, 64, 4, working);
+      vertices.push_back(32'(vertex));
+    end
+    publish_graph();
+    core_reset_end();
+    push_frontier(17, vertices);
+    accepted_before = vertices_accepted;
+    @(accept_event);
+    if (fi_ready_first_cycle != cycle) fail($sformatf("core_reset: first vertex accepted at cycle %0d, fi_ready first high at %0d", cycle, fi_ready_first_cycle));
+    $display("core_reset: first vertex after reset accepted %0d cycles after release", cycle - release_cycle);
+    wait_idle("core_reset after reset");
+    check_done_count();
+
+    // reset while the lanes are idle with misses pending, then reuse the same lines
+    for (int p = 0; p < 5; p++) memory_port[p].arready_percent = 100;
+    lines = {line_in_lane(2), line_in_lane(6)};
+    latency = {3000, 3000};
+    vertex = directed_vertex(64, lines, latency);
+    vertices = {32'(vertex)};
+    push_frontier(9, vertices);
+    publish_graph();
+    wait_cycles(400);
+    core_reset_begin();
+    wait_cycles(20);
+    for (int p = 1; p < 5; p++) memory_port[p].line_latency.delete();
+    core_reset_end();
+    vertices = {32'(vertex), 32'(vertex)};
+    push_frontier(9, vertices);
+    wait_idle("core_reset idle misses");
+    check_done_count();
+  endtask
+
+  // ahb reset alone during a configuration write
+  task automatic ahb_reset_pulse(bit [11:0] address, bit [31:0] data);
+    bit [31:0] value;
+    bit error;
+    u_ahb.write(address, data);
+    @(posedge hclk);
+    #0.4;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.transfer(1'b0, REG_ID, 32'h0, 3'b010, 1'b1, value, error);
+    if (error || value != ID_VALUE) fail($sformatf("ahb_reset: first access after hresetn read ID %08h (error %0d)", value, error));
+    u_ahb.read_expect(REG_CTRL, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_LO, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_PROP_BASE_HI, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff);
+    u_ahb.read(REG_AXI_ATTR, value);
+    if (value != 32'h3 && value != 32'h0) fail($sformatf("ahb_reset: AXI_ATTR reads %08h after hresetn", value));
+  endtask
+
+  task automatic ahb_traffic();
+    bit [27:0] working[8][4];
+    bit [31:0] vertices[$];
+    int tag;
+    choose_working_set(working);
+    tag = 0;
+    while (!traffic_stop) begin
+      wait_tag_free(tag);
+      if (traffic_stop) break;
+      vertices = {};
+      for (int i = 0; i < 3; i++) begin
+        int vertex;
+        align_edges(16, 0);
+        vertex = add_graph_vertex(128);
+        fill_spread(vertex, 128, 4, working);
+        vertices.push_back(32'(vertex));
+      end
+      publish_graph();
+      push_frontier(tag, vertices);
+      tag = (tag + 1) % 16;
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic test_ahb_reset();
+    int unsigned accepted_before;
+    bit [31:0] vertices[$];
+    int vertex;
+    configure(4'h9, 3'h5);
+    traffic_stop = 0;
+    fork
+      ahb_traffic();
+      begin
+        while (pairs_delivered < 2000) @(posedge clk);
+        ahb_reset_pulse(REG_CTRL, 32'h1);
+        accepted_before = vertices_accepted;
+        wait_cycles(600);
+        if (vertices_accepted < accepted_before + 6) fail("ahb_reset: intake stopped after the AHB reset");
+        traffic_stop = 1;
+      end
+    join
+    wait_idle("ahb_reset traffic");
+
+    // attribute write handed to the crossing just before hresetn
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_config();
+    align_edges(16, 0);
+    vertex = add_graph_vertex(96);
+    for (int e = 0; e < 96; e++) set_edge(vertex, e, random.next() & 32'h00ff_ffff);
+    publish_graph();
+    vertices = {32'(vertex)};
+    push_frontier(30, vertices);
+    accepted_before = vertices_accepted;
+    wait_cycles(150);
+    if (vertices_accepted != accepted_before) fail("ahb_reset: fi accepted a vertex with CTRL.ENABLE clear");
+    ahb_reset_pulse(REG_AXI_ATTR, {25'h0, 3'h6, 4'he});
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arcache = 4'he;
+      memory_port[p].arprot = 3'h6;
+    end
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    irq_check = 1;
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_config();
+    wait_idle("ahb_reset attribute");
+    check_done_count();
+  endtask
+
+  // axi error responses and the error registers
+  task automatic expect_error_registers(bit irq_enable);
+    bit [31:0] value;
+    string reason;
+    repeat (30) @(posedge hclk);
+    u_ahb.read(REG_ERR_INFO, value);
+    reason = model.check_err_info(value);
+    if (reason != "") fail(reason);
+    u_ahb.read_expect(REG_IRQ_STATUS, {31'h0, model.err_valid}, 32'hffff_ffff);
+    u_ahb.read(REG_STATUS, value);
+    if (value[1] != model.err_valid) fail($sformatf("STATUS.ERROR is %0d, expected %0d", value[1], model.err_valid));
+    if (ahb_irq !== (model.err_valid & irq_enable)) fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, model.err_valid & irq_enable));
+  endtask
+
+  task automatic clear_errors();
+    u_ahb.write(REG_IRQ_STATUS, 32'h1);
+    model.clear_error();
+    expect_error_registers(1);
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] value;
+    bit error;
+    bit [31:0] vertices[$];
+    bit [27:0] bad_line;
+    int v_clean_a;
+    int v_offset_bad;
+    int v_clean_b;
+    int v_edge_bad;
+    int v_edge_bad2;
+    int v_prop_bad;
+    int v_plain;
+    int v_inconsistent;
+    int v_concurrent;
+
+    // reset values, field masks and sizes
+    wait_config();
+    u_ahb.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff);
+    u_ahb.read_expect(REG_CTRL, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_STATUS, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_LO, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_EDGE_BASE_HI, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_AXI_ATTR, 32'h3, 32'hffff_ffff);
+    u_ahb.read_expect(REG_ERR_INFO, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_IRQ_STATUS, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(REG_FRONTIERS_DONE, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(12'h00c, 32'h0, 32'hffff_ffff);
+    u_ahb.read_expect(12'h044, 32'h0, 32'hffff_ffff);
+    u_ahb.write(REG_OFF_BASE_LO, 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_LO, 32'hffff_ffc0, 32'hffff_ffff);
+    u_ahb.write(REG_OFF_BASE_HI, 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_HI, 32'h0000_00ff, 32'hffff_ffff);
+    u_ahb.write(REG_AXI_ATTR, 32'hffff_ffff);
+    u_ahb.read_expect(REG_AXI_ATTR, 32'h0000_007f, 32'hffff_ffff);
+    u_ahb.write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h1, 32'hffff_ffff);
+    u_ahb.write(12'h00c, 32'h1234_5678);
+    u_ahb.read_expect(12'h00c, 32'h0, 32'hffff_ffff);
+    u_ahb.transfer(1'b0, REG_ID, 32'h0, 3'b001, 1'b0, value, error);
+    if (!error) fail("a halfword read of ID did not give ERROR");
+    u_ahb.transfer(1'b1, REG_IRQ_ENABLE, 32'h0, 3'b000, 1'b0, value, error);
+    if (!error) fail("a byte write of IRQ_ENABLE did not give ERROR");
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h1, 32'hffff_ffff);
+    u_ahb.transfer(1'b0, REG_CTRL, 32'h0, 3'b011, 1'b0, value, error);
+    if (!error) fail("a doubleword read of CTRL did not give ERROR");
+    configure(4'h3, 3'h0);
+
+    // graph: every error line is used by exactly one vertex
+    align_vertex(16, 2);
+    v_clean_a = add_graph_vertex(40);
+    align_vertex(16, 5);
+    repeat (16) void'(add_graph_vertex(0));
+    v_offset_bad = add_graph_vertex(30);
+    repeat (16) void'(add_graph_vertex(0));
+    v_clean_b = add_graph_vertex(50);
+    align_edges(16, 0);
+    v_edge_bad = add_graph_vertex(64);
+    align_edges(16, 0);
+    v_edge_bad2 = add_graph_vertex(40);
+    v_prop_bad = add_graph_vertex(48);
+    v_plain = add_graph_vertex(80);
+    repeat (16) void'(add_graph_vertex(0));
+    v_inconsistent = add_graph_vertex(20);
+    repeat (16) void'(add_graph_vertex(0));
+    v_concurrent = add_graph_vertex(120);
+    foreach (edge_queue[e]) edge_queue[e] = (random.next() & 32'h00ff_ffff) | 32'h0100_0000;
+    do bad_line = line_in_lane(4) | 28'h080_0000; while (lane_of_line(bad_line) != 4);
+    for (int e = 0; e < 48; e += 2) set_edge(v_prop_bad, e, neighbor_on(bad_line));
+    for (int e = 0; e < 120; e += 3) set_edge(v_concurrent, e, neighbor_on(bad_line));
+    offset_queue[v_inconsistent + 1] = offset_queue[v_inconsistent] - 5;
+    publish_graph();
+    memory.set_error_line(memory.offset_line(32'(v_offset_bad)));
+    memory.set_error_line(memory.edge_line(offset_queue[v_edge_bad] + 16));
+    memory.set_error_line(memory.edge_line(offset_queue[v_edge_bad2]));
+    memory.set_error_line(memory.prop_line({bad_line, 4'h0}));
+
+    // offset line error, then a second error that must not replace it
+    vertices = {32'(v_clean_a), 32'(v_offset_bad), 32'(v_clean_b)};
+    push_frontier(5, vertices);
+    wait_idle("errors offset");
+    expect_error_registers(1);
+    vertices = {32'(v_edge_bad)};
+    push_frontier(9, vertices);
+    wait_idle("errors edge");
+    expect_error_registers(1);
+    clear_errors();
+
+    // edge line error alone
+    vertices = {32'(v_edge_bad2), 32'(v_clean_a)};
+    push_frontier(9, vertices);
+    wait_idle("errors edge alone");
+    expect_error_registers(1);
+    clear_errors();
+
+    // property line error with the interrupt masked
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+    vertices = {32'(v_prop_bad)};
+    push_frontier(33, vertices);
+    wait_idle("errors property");
+    expect_error_registers(0);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    expect_error_registers(1);
+    clear_errors();
+
+    // EXOKAY is OKAY
+    for (int p = 0; p < 5; p++) memory_port[p].exokay_percent = 50;
+    vertices = {32'(v_plain), 32'(v_clean_b)};
+    push_frontier(40, vertices);
+    wait_idle("errors exokay");
+    expect_error_registers(1);
+    for (int p = 0; p < 5; p++) memory_port[p].exokay_percent = 0;
+
+    // a clean frontier beside one that meets an error
+    vertices = {32'(v_plain), 32'(v_clean_a)};
+    push_frontier(20, vertices);
+    vertices = {32'(v_concurrent)};
+    push_frontier(21, vertices);
+    wait_idle("errors concurrent");
+    expect_error_registers(1);
+    clear_errors();
+
+    // inconsistent offsets set fd_error; ERR_INFO may record them as an offset error or not at all
+    vertices = {32'(v_inconsistent), 32'(v_plain)};
+    push_frontier(12, vertices);
+    wait_idle("errors inconsistent");
+    repeat (30) @(posedge hclk);
+    u_ahb.read(REG_ERR_INFO, value);
+    if (value != 0 && value != {1'b1, 20'h0, 3'd0, 2'b0, 6'd12}) fail($sformatf("ERR_INFO %08h after inconsistent offsets", value));
+    u_ahb.write(REG_IRQ_STATUS, 32'h1);
+    expect_error_registers(1);
+    check_done_count();
+  endtask
+
+  // degree 0, 4 KB straddles, v mod 16 = 15, tag reuse, 64 frontiers in flight, full queues, both ways busy
+  task automatic test_corners();
+    bit [31:0] vertices[$];
+    bit [27:0] lines[$];
+    int latency[$];
+    int zero[4];
+    int plain[4];
+    int straddle[3];
+    int fifteen[4];
+    int reuse;
+    int wide[64];
+    int heavy[$];
+    int ways;
+    bit [27:0] working[8][4];
+    configure(4'h3, 3'h0);
+    irq_check = 1;
+    fd_ready_percent = 60;
+
+    for (int i = 0; i < 4; i++) begin
+      zero[i] = add_graph_vertex(0);
+      plain[i] = add_graph_vertex(int'(random.range(5, 30)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      pad_edges_to_page(10 + 7 * i);
+      straddle[i] = add_graph_vertex((i == 2) ? 700 : int'(random.range(40, 120)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (i == 3) align_offset_page();
+      else align_vertex(16, 15);
+      fifteen[i] = add_graph_vertex(int'(random.range(1, 60)));
+    end
+    reuse = add_graph_vertex(24);
+    for (int t = 0; t < 64; t++) wide[t] = add_graph_vertex(int'(random.range(8, 48)));
+    foreach (edge_queue[e]) edge_queue[e] = random.next() & 32'h003f_ffff;
+    choose_working_set(working);
+    align_edges(16, 0);
+    for (int i = 0; i < 16; i++) begin
+      heavy.push_back(add_graph_vertex(512));
+      fill_spread(heavy[i], 512, 4, working);
+    end
+    publish_graph();
+
+    // degree 0 alone, then mixed with a degree 0 last vertex
+    vertices = {32'(zero[0])};
+    push_frontier(1, vertices);
+    wait_idle("corners degree 0");
+    vertices = {32'(zero[1]), 32'(plain[0]), 32'(zero[2]), 32'(plain[1]), 32'(zero[3])};
+    push_frontier(2, vertices);
+    vertices = {32'(straddle[0]), 32'(straddle[1]), 32'(straddle[2])};
+    push_frontier(3, vertices);
+    vertices = {32'(fifteen[0]), 32'(fifteen[1]), 32'(fifteen[2]), 32'(fifteen[3]), 32'(fifteen[0] + 1), 32'(fifteen[0])};
+    push_frontier(4, vertices);
+    wait_idle("corners ranges");
+
+    // tag reuse in the cycle after fd
+    vertices = {32'(reuse), 32'(plain[2])};
+    push_frontier(7, vertices);
+    for (int round = 0; round < 4; round++) begin
+      @(fd_event iff fd_event_tag == 7);
+      vertices = {32'(plain[round % 4]), 32'(reuse)};
+      push_frontier(7, vertices);
+    end
+    wait_idle("corners tag reuse");
+
+    // 64 frontiers in flight, with the done queue held
+    fd_hold = 1;
+    max_in_flight = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < 64; t++) begin
+        fi_item_t item;
+        item.vertex = 32'(wide[(t + round * 7) % 64]);
+        item.tag = 6'(t);
+        item.last = (round == 2);
+        fi_queue.push_back(item);
+        tag_busy[t] = 1;
+      end
+    end
+    while (fi_queue.size() != 0 && cycle - last_progress_cycle < 3000) @(posedge clk);
+    wait_cycles(300);
+    fd_hold = 0;
+    wait_idle("corners 64 in flight");
+    if (max_in_flight < 64) fail($sformatf("corners: only %0d frontiers were in flight at once", max_in_flight));
+
+    // full queues: output credit starved, then released
+    fd_ready_percent = 100;
+    fi_stall_cycles = 0;
+    for (int p = 0; p < 4; p++) array_port[p].withhold = 1;
+    for (int f = 0; f < 4; f++) begin
+      vertices = {};
+      for (int i = 0; i < 16; i++) vertices.push_back(32'(heavy[(i + 5 * f) % 16]));
+      push_frontier(50 + f, vertices);
+    end
+    wait_cycles(1500);
+    for (int p = 0; p < 4; p++) array_port[p].withhold = 0;
+    wait_idle("corners credit starved");
+    $display("corners: fi held valid with fi_ready low for %0d cycles", fi_stall_cycles);
+    if (fi_stall_cycles == 0) fail("corners: fi_ready never fell with output credit starved");
+
+    // both ways of a set busy: three lines of one set and lane in flight
+    for (int round = 0; round < 3; round++) begin
+      lines = {line_in_lane(round + 1)};
+      lines.push_back(line_same_set(lines[0]));
+      lines.push_back(line_same_set(lines[0]));
+      while (lines[2] == lines[1]) lines[2] = line_same_set(lines[0]);
+      latency = {90, 95, 60};
+      ways = directed_vertex(48 + 16 * round, lines, latency);
+      vertices = {32'(ways)};
+      push_frontier(60 + round, vertices);
+    end
+    publish_graph();
+    wait_idle("corners both ways busy");
+    check_done_count();
+  endtask
+
+  // run
+  initial begin
+    setup();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(64'(seed));
+    memory.offset_base = 40'h1a_3c00_0f40;
+    memory.edge_base = 40'h2b_5000_0a40;
+    memory.prop_base = 40'h63_0000_0000;
+    memory.property_salt = random.next();
+    offset_queue = {32'h0};
+    watchdog_cycles = 40000;
+    if (test_name == "workload") watchdog_cycles = 30000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    // both resets from the start, released one at a time
+    #0.2;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (20) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    judge = 1'b1;
+    repeat (4) @(posedge hclk);
+    u_ahb.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "interleave": test_interleave();
+      "drain_race": test_drain_race();
+      "credit": test_credit();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "errors": test_errors();
+      "corners": test_corners();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of run");
+    if (model.flight_count() != 0) fail($sformatf("%0d frontiers still expected at the end", model.flight_count()));
+    for (int p = 0; p < 4; p++) begin
+      if (array_port[p].empty_beats != 0) $display("note: out_s%0d sent %0d beats with no pair", p, array_port[p].empty_beats);
+    end
+    $display("run %s: %0d vertices, %0d pairs, %0d cycles, pairs placed as %0d lanes per slice", test_name, vertices_accepted, pairs_delivered, cycle, model.lane_count());
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
