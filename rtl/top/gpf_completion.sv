@@ -40,11 +40,21 @@ module gpf_completion (
   logic [4:0]  source_valid;
   logic [4:0]  grant;
   logic [2:0]  grant_index;
-  logic [2:0]  source_pointer;
+  logic [4:0]  source_above;
+  logic [4:0]  source_masked;
+  logic        arbiter_valid;
+  logic [5:0]  arbiter_tag;
+  logic [15:0] arbiter_count;
+  logic        arbiter_error;
+
+  // take register, between the sources and the counter memory
   logic        take;
   logic [5:0]  take_tag;
   logic [15:0] take_count;
   logic        take_error;
+  logic        take_issued;
+  logic        take_last;
+  logic [2:0]  take_source;
 
   // read stage
   logic        read_valid;
@@ -81,7 +91,7 @@ module gpf_completion (
   logic [63:0] error_flag;
 
   // done queue
-  logic [5:0]  done_queue [64];
+  logic [6:0]  done_queue [64];
   logic [6:0]  done_write_ptr;
   logic [6:0]  done_read_ptr;
   logic        done_empty;
@@ -99,33 +109,58 @@ module gpf_completion (
   );
 
   // round robin over the distributor and the four slices
+  // The register source_above marks the sources after the last granted one, so the grant is the
+  // lowest valid source among them, else the lowest valid source.
   assign source_valid = {delivered_valid, issued_valid};
+  assign source_masked = source_valid & source_above;
+  assign arbiter_valid = |source_valid;
 
   always_comb begin
-    grant_index = source_pointer;
-    take = 1'b0;
-    for (int step = 5; step >= 1; step--) begin
-      if (source_valid[(32'(source_pointer) + step) % 5]) begin
-        grant_index = 3'((32'(source_pointer) + step) % 5);
-        take = 1'b1;
+    grant = '0;
+    for (int source = 4; source >= 0; source--) begin
+      if (source_masked != 5'd0 ? source_masked[source] : source_valid[source]) begin
+        grant = 5'(5'd1 << source);
       end
     end
-    grant = take ? 5'(5'd1 << grant_index) : 5'd0;
+    grant_index = 3'd0;
+    for (int source = 1; source < 5; source++) begin
+      if (grant[source]) begin
+        grant_index = 3'(source);
+      end
+    end
   end
 
   assign issued_ready = grant[0];
   assign delivered_ready = grant[4:1];
 
   always_comb begin
-    take_tag = issued_tag;
-    take_count = issued_count;
-    take_error = issued_error;
+    arbiter_tag = grant[0] ? issued_tag : 6'd0;
+    arbiter_count = grant[0] ? issued_count : 16'd0;
+    arbiter_error = grant[0] && issued_error;
     for (int slice = 0; slice < 4; slice++) begin
-      if (grant_index == 3'(slice + 1)) begin
-        take_tag = delivered_tag[6*slice +: 6];
-        take_count = delivered_count[16*slice +: 16];
-        take_error = delivered_error[slice];
-      end
+      arbiter_tag = arbiter_tag | (grant[slice + 1] ? delivered_tag[6*slice +: 6] : 6'd0);
+      arbiter_count = arbiter_count | (grant[slice + 1] ? delivered_count[16*slice +: 16] : 16'd0);
+      arbiter_error = arbiter_error | (grant[slice + 1] && delivered_error[slice]);
+    end
+  end
+
+  // the granted delta is registered before the memory read, because the sources lie far apart
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= arbiter_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (arbiter_valid) begin
+      take_tag <= arbiter_tag;
+      take_count <= arbiter_count;
+      take_error <= arbiter_error;
+      take_issued <= grant[0];
+      take_last <= grant[0] & issued_last;
+      take_source <= grant_index;
     end
   end
 
@@ -142,13 +177,15 @@ module gpf_completion (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      source_pointer <= 3'd4;
+      source_above <= '0;
       read_valid <= 1'b0;
       write_valid <= 1'b0;
       written_valid <= 1'b0;
     end else begin
-      if (take) begin
-        source_pointer <= grant_index;
+      if (arbiter_valid) begin
+        for (int source = 0; source < 5; source++) begin
+          source_above[source] <= (grant & 5'((5'd1 << source) - 5'd1)) != 5'd0;
+        end
       end
       read_valid <= take;
       write_valid <= read_valid;
@@ -163,11 +200,11 @@ module gpf_completion (
       read_live <= live[take_tag] || (read_valid && read_tag == take_tag);
       read_last_flag <= last_flag[take_tag] || (read_valid && read_tag == take_tag && read_last);
       read_tag <= take_tag;
-      read_issued <= grant[0];
+      read_issued <= take_issued;
       read_count <= take_count;
-      read_last <= grant[0] & issued_last;
+      read_last <= take_last;
       read_error <= take_error;
-      read_source <= grant_index;
+      read_source <= take_source;
     end
   end
 
@@ -228,7 +265,8 @@ module gpf_completion (
     end
   end
 
-  // done queue, one entry per tag at most
+  // done queue, one entry per tag at most; an entry keeps the error flag of its frontier, which no
+  // longer changes once the frontier is done
   assign done_empty = done_write_ptr == done_read_ptr;
   assign done_pop = !done_empty && (!fd_valid || fd_fire);
 
@@ -258,14 +296,13 @@ module gpf_completion (
 
   always_ff @(posedge gated_clk) begin
     if (frontier_done) begin
-      done_queue[done_write_ptr[5:0]] <= write_tag;
+      done_queue[done_write_ptr[5:0]] <= {error_flag[write_tag], write_tag};
     end
     if (fd_fire) begin
       fd_fired_tag <= fd_tag;
     end
     if (done_pop) begin
-      fd_tag <= done_queue[done_read_ptr[5:0]];
-      fd_error <= error_flag[done_queue[done_read_ptr[5:0]]];
+      {fd_error, fd_tag} <= done_queue[done_read_ptr[5:0]];
     end
   end
 
@@ -284,6 +321,6 @@ module gpf_completion (
     end
   end
 
-  assign busy = (|live) || read_valid || write_valid || written_valid || !done_empty || fd_valid || fd_fired;
+  assign busy = (|live) || take || read_valid || write_valid || written_valid || !done_empty || fd_valid || fd_fired;
 
 endmodule

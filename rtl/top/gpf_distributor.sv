@@ -35,6 +35,7 @@ module gpf_distributor (
   // chunk commands
   output logic         cmd_valid,
   output logic [1:0]   cmd_slice,
+  output logic [3:0]   cmd_select,
   output logic [5:0]   cmd_tag,
   output logic [31:0]  cmd_begin,
   output logic [8:0]   cmd_count,
@@ -99,30 +100,50 @@ module gpf_distributor (
   logic [31:0] read_lo_word;
   logic [31:0] read_hi_word;
 
+  // prepared vertex
+  logic        fetch_complete;
+  logic        fetch_move;
+  logic [31:0] vertex_line;
+  logic [1:0]  vertex_order;
+  logic        vertex_same_block;
+  logic        vertex_next_block;
+  logic        vertex_carry;
+  logic        prep_valid;
+  logic        prep_consume;
+  logic [5:0]  prep_tag;
+  logic        prep_last;
+  logic [31:0] prep_begin;
+  logic [31:0] prep_limit;
+  logic        prep_same_block;
+  logic        prep_next_block;
+  logic        prep_low_fits;
+  logic [8:0]  prep_short_count;
+  logic [8:0]  prep_long_count;
+  logic        prep_final;
+  logic [8:0]  prep_count;
+  logic [31:0] prep_span;
+  logic        prep_zero;
+  logic        prep_error;
+
   // chunker
   logic        chunk_active;
   logic [31:0] chunk_begin;
-  logic [31:0] chunk_end;
+  logic [31:0] chunk_rest;
   logic [5:0]  chunk_tag;
   logic        chunk_last;
-  logic        fetch_complete;
   logic        vertex_start;
   logic [31:0] range_begin;
-  logic [31:0] range_end;
   logic [5:0]  range_tag;
   logic        range_last;
-  logic        range_line_error;
-  logic        range_reversed;
-  logic        range_empty;
   logic        degree_zero;
-  logic [32:0] chunk_limit;
+  logic        active_final;
+  logic [8:0]  active_count;
   logic        chunk_final;
   logic [8:0]  chunk_count;
   logic        chunk_wanted;
   logic        counter_room;
-  logic        counter_high;
+  logic [7:0]  counter_group_high;
   logic        send;
-  logic        consume;
 
   // slice credit
   logic [2:0]  credit [4];
@@ -139,24 +160,57 @@ module gpf_distributor (
   logic [8:0]  update_count;
   logic        update_last;
   logic        update_error;
-  logic [15:0] update_base;
-  logic [15:0] base_next;
+
+  // apply register, one copy for each group of eight counters
+  logic        apply_valid;
+  logic        apply_done;
+  logic [63:0] apply_hit;
+  logic [8:0]  apply_count [8];
+  logic [7:0]  apply_last;
+  logic [7:0]  apply_error;
 
   // per-tag issued counters
   logic [15:0] counter [64];
   logic [63:0] counter_last;
   logic [63:0] counter_error;
   logic [63:0] pending;
-  logic [15:0] counter_sum;
+  logic [7:0]  pending_group;
   logic        offer_valid;
   logic [5:0]  offer_tag;
   logic        move;
-  logic [63:0] offer_request;
+  logic [7:0]  offer_row;
+  logic [3:0]  offer_row_above;
+  logic [3:0]  offer_groups_above;
+  logic [3:0]  offer_groups_any;
+  logic [2:0]  offer_next_group;
+  logic [7:0]  offer_next_row;
+  logic [3:0]  offer_next_first;
   logic        offer_found;
   logic [5:0]  offer_choice;
-  logic [63:0] offer_above;
-  logic [6:0]  offer_first_above;
-  logic [6:0]  offer_first_any;
+  logic [63:0] offer_select;
+  logic        next_found;
+  logic [5:0]  next_tag;
+  logic        next_usable;
+  logic [63:0] next_select;
+  logic        offer_settled;
+  logic [15:0] offer_gather;
+  logic [15:0] gather_count;
+  logic        gather_last;
+  logic        gather_error;
+  logic        gather_hit;
+  logic [8:0]  gather_apply_count;
+  logic        gather_apply_last;
+  logic        gather_apply_error;
+  logic [15:0] offer_count;
+  logic        offer_last;
+  logic        offer_error;
+
+  // delta output and its spare entry
+  logic        spare_valid;
+  logic [5:0]  spare_tag;
+  logic [15:0] spare_count;
+  logic        spare_last;
+  logic        spare_error;
 
   // clock gates
   gpf_clock_gate u_gate (
@@ -168,7 +222,7 @@ module gpf_distributor (
 
   gpf_clock_gate u_gate_credit (
     .clk(clk),
-    .enable((|cmd_credit) | chunk_active | fetch_complete | !rst_n),
+    .enable((|cmd_credit) | chunk_active | prep_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(credit_clk)
   );
@@ -231,10 +285,10 @@ module gpf_distributor (
       read_back_valid <= read_request && read_grant;
       if (queue_pop) begin
         fetch_valid <= 1'b1;
-      end else if (consume) begin
+      end else if (fetch_move) begin
         fetch_valid <= 1'b0;
       end
-      if (!fetch_valid || consume) begin
+      if (!fetch_valid || fetch_move) begin
         lo_valid <= 1'b0;
         hi_valid <= 1'b0;
       end else begin
@@ -245,7 +299,7 @@ module gpf_distributor (
           hi_valid <= 1'b1;
         end
       end
-      if (consume) begin
+      if (fetch_move) begin
         free_ptr <= fetch_end_ptr;
       end
     end
@@ -295,42 +349,124 @@ module gpf_distributor (
     end
   end
 
-  // chunking: the first chunk ends on a line boundary, later ones start on one
-  assign vertex_start = !chunk_active && fetch_complete;
-  assign range_begin = chunk_active ? chunk_begin : lo_value;
-  assign range_end = chunk_active ? chunk_end : hi_value;
-  assign range_tag = chunk_active ? chunk_tag : fetch_tag;
-  assign range_last = chunk_active ? chunk_last : fetch_last;
-  assign range_line_error = lo_error || hi_error;
-  assign range_reversed = hi_value < lo_value;
-  assign range_empty = hi_value == lo_value;
-  assign degree_zero = vertex_start && (range_line_error || range_reversed || range_empty);
+  // block arithmetic: the carries of six-bit blocks, and the compares of bytes, are combined in
+  // one step rather than rippled
+  function automatic logic [23:0] increment_blocks(input logic [23:0] value);
+    logic [23:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int block = 0; block < 4; block++) begin
+      result[6*block +: 6] = value[6*block +: 6] + {5'd0, carry};
+      carry = carry && (&value[6*block +: 6]);
+    end
+    return result;
+  endfunction
 
-  assign chunk_limit = {{1'b0, range_begin[31:8]} + 25'd1, range_begin[7:4], 4'd0};
-  assign chunk_final = {1'b0, range_end} <= chunk_limit;
-  assign chunk_count = chunk_final ? (range_end[8:0] - range_begin[8:0]) : (9'd256 - {5'd0, range_begin[3:0]});
+  function automatic logic [23:0] decrement_blocks(input logic [23:0] value);
+    logic [23:0] result;
+    logic        borrow;
+    borrow = 1'b1;
+    for (int block = 0; block < 4; block++) begin
+      result[6*block +: 6] = value[6*block +: 6] - {5'd0, borrow};
+      borrow = borrow && (value[6*block +: 6] == 6'd0);
+    end
+    return result;
+  endfunction
 
-  // sends stall while any counter is within three chunks of overflow; the flag is a cycle old, and
-  // the update in flight and this send may add two more chunks
+  function automatic logic [1:0] compare_blocks(input logic [31:0] left, input logic [31:0] right);
+    logic less;
+    logic equal;
+    less = 1'b0;
+    equal = 1'b1;
+    for (int block = 3; block >= 0; block--) begin
+      less = less || (equal && left[8*block +: 8] < right[8*block +: 8]);
+      equal = equal && left[8*block +: 8] == right[8*block +: 8];
+    end
+    return {less, equal};
+  endfunction
+
+  // prepared vertex: the range checks and the first chunk are worked out here, a cycle ahead of
+  // the chunker. It takes a vertex only when empty, and loads while empty, so that its enables come
+  // from a register; the fetch needs three cycles a vertex anyway, so this costs no throughput.
+  assign fetch_move = fetch_complete && !prep_valid;
+  assign vertex_line = {lo_value[31:4], 4'd0};
+  assign vertex_order = compare_blocks(hi_value, lo_value);
+
+  // the first chunk is the last one when the end lies in the 256-edge block of the begin, or in the
+  // next block up to the begin's line; compared without a carry chain
   always_comb begin
-    counter_high = 1'b0;
-    for (int tag = 0; tag < 64; tag++) begin
-      if (counter[tag][15:8] >= 8'hfd) begin
-        counter_high = 1'b1;
+    vertex_same_block = hi_value[31:8] == lo_value[31:8];
+    vertex_next_block = 1'b1;
+    vertex_carry = 1'b1;
+    for (int bit_index = 8; bit_index < 32; bit_index++) begin
+      if (hi_value[bit_index] != (lo_value[bit_index] ^ vertex_carry)) begin
+        vertex_next_block = 1'b0;
       end
+      vertex_carry = vertex_carry & lo_value[bit_index];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      prep_valid <= 1'b0;
+    end else if (fetch_move) begin
+      prep_valid <= 1'b1;
+    end else if (prep_consume) begin
+      prep_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!prep_valid) begin
+      prep_tag <= fetch_tag;
+      prep_last <= fetch_last;
+      prep_begin <= lo_value;
+      prep_limit <= {increment_blocks(lo_value[31:8]), lo_value[7:4], 4'd0};
+      prep_same_block <= vertex_same_block;
+      prep_next_block <= vertex_next_block;
+      prep_low_fits <= hi_value[7:0] <= {lo_value[7:4], 4'd0};
+      prep_short_count <= hi_value[8:0] - lo_value[8:0];
+      prep_long_count <= 9'd256 - {5'd0, lo_value[3:0]};
+      prep_span <= hi_value - vertex_line;
+      prep_zero <= lo_error || hi_error || (|vertex_order);
+      prep_error <= lo_error || hi_error || vertex_order[1];
+    end
+  end
+
+  // chunking: the first chunk ends on a line boundary, later ones start on one; chunk_rest counts
+  // the edges from the begin of the active chunk to the end of the range, and active_final and
+  // active_count are worked out for the active chunk when it is set up
+  assign vertex_start = !chunk_active && prep_valid;
+  assign range_begin = chunk_active ? chunk_begin : prep_begin;
+  assign range_tag = chunk_active ? chunk_tag : prep_tag;
+  assign range_last = chunk_active ? chunk_last : prep_last;
+  assign degree_zero = vertex_start && prep_zero;
+  assign prep_final = prep_same_block || (prep_next_block && prep_low_fits);
+  assign prep_count = prep_final ? prep_short_count : prep_long_count;
+  assign chunk_final = chunk_active ? active_final : prep_final;
+  assign chunk_count = chunk_active ? active_count : prep_count;
+
+  // sends stall while any counter is within five chunks of overflow; the flag is two cycles old,
+  // and the updates and applies in flight and this send may add four more chunks
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      counter_group_high <= '0;
       counter_room <= 1'b1;
     end else begin
-      counter_room <= !counter_high;
+      for (int group = 0; group < 8; group++) begin
+        counter_group_high[group] <= 1'b0;
+        for (int tag = 8 * group; tag < 8 * group + 8; tag++) begin
+          if (counter[tag][15:8] >= 8'hfb) begin
+            counter_group_high[group] <= 1'b1;
+          end
+        end
+      end
+      counter_room <= counter_group_high == 8'd0;
     end
   end
   assign chunk_wanted = chunk_active || (vertex_start && !degree_zero);
   assign send = chunk_wanted && credit_ok && counter_room;
-  assign consume = degree_zero || (vertex_start && send);
+  assign prep_consume = degree_zero || (vertex_start && send);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -342,8 +478,17 @@ module gpf_distributor (
 
   always_ff @(posedge gated_clk) begin
     if (send) begin
-      chunk_begin <= chunk_limit[31:0];
-      chunk_end <= range_end;
+      if (chunk_active) begin
+        chunk_begin <= {increment_blocks(chunk_begin[31:8]), chunk_begin[7:0]};
+        chunk_rest <= {decrement_blocks(chunk_rest[31:8]), chunk_rest[7:0]};
+        active_final <= chunk_rest <= 32'd512;
+        active_count <= chunk_rest <= 32'd512 ? {!chunk_rest[8], chunk_rest[7:0]} : 9'd256;
+      end else begin
+        chunk_begin <= prep_limit;
+        chunk_rest <= {decrement_blocks(prep_span[31:8]), prep_span[7:0]};
+        active_final <= prep_span <= 32'd512;
+        active_count <= prep_span <= 32'd512 ? {!prep_span[8], prep_span[7:0]} : 9'd256;
+      end
       chunk_tag <= range_tag;
       chunk_last <= range_last;
     end
@@ -394,43 +539,57 @@ module gpf_distributor (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
+      cmd_select <= '0;
       update_valid <= 1'b0;
     end else begin
       cmd_valid <= send;
-      update_valid <= send || (degree_zero && (fetch_last || range_line_error || range_reversed));
+      for (int slice = 0; slice < 4; slice++) begin
+        cmd_select[slice] <= send && slice_choice == 2'(slice);
+      end
+      update_valid <= send || (degree_zero && (prep_last || prep_error));
+    end
+  end
+
+  // the command and update fields load every cycle and count only with their valid bits, which
+  // keeps the send decision off their inputs
+  always_ff @(posedge gated_clk) begin
+    if (send) begin
+      cmd_slice <= slice_choice;
+    end
+    cmd_tag <= range_tag;
+    cmd_begin <= range_begin;
+    cmd_count <= chunk_count;
+    update_tag <= range_tag;
+    update_count <= degree_zero ? 9'd0 : chunk_count;
+    update_last <= range_last && (degree_zero || chunk_final);
+    update_error <= degree_zero && prep_error;
+  end
+
+  // apply register: the update is decoded per tag and copied per group, so that each counter
+  // finds its inputs nearby
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+      apply_hit <= '0;
+    end else begin
+      apply_valid <= update_valid;
+      for (int tag = 0; tag < 64; tag++) begin
+        apply_hit[tag] <= update_valid && update_tag == 6'(tag);
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (send) begin
-      cmd_slice <= slice_choice;
-      cmd_tag <= range_tag;
-      cmd_begin <= range_begin;
-      cmd_count <= chunk_count;
-    end
-    if (send || degree_zero) begin
-      update_base <= base_next;
-      update_tag <= range_tag;
-      update_count <= send ? chunk_count : 9'd0;
-      update_last <= range_last && (degree_zero || chunk_final);
-      update_error <= degree_zero && (range_line_error || range_reversed);
+    for (int group = 0; group < 8; group++) begin
+      apply_count[group] <= update_count;
+      apply_last[group] <= update_last;
+      apply_error[group] <= update_error;
     end
   end
 
-  // issued counters; the counter is read a cycle ahead of its update, with the two writes in between
-  // forwarded, so the add starts from a register
-  always_comb begin
-    if (move && offer_tag == range_tag) begin
-      base_next = (update_valid && update_tag == range_tag) ? {7'd0, update_count} : 16'd0;
-    end else if (update_valid && update_tag == range_tag) begin
-      base_next = counter_sum;
-    end else begin
-      base_next = counter[range_tag];
-    end
-  end
-
-  assign counter_sum = update_base + {7'd0, update_count};
-  assign move = offer_valid && (!delta_valid || delta_ready);
+  // issued counters, each with an adder of its own, so that no counter is read through a mux
+  // before its update
+  assign move = offer_valid && offer_settled && !(delta_valid && spare_valid);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -439,14 +598,14 @@ module gpf_distributor (
       end
     end else begin
       for (int tag = 0; tag < 64; tag++) begin
-        if (move && offer_tag == 6'(tag)) begin
-          if (update_valid && update_tag == 6'(tag)) begin
-            counter[tag] <= {7'd0, update_count};
+        if (move && offer_select[tag]) begin
+          if (apply_hit[tag]) begin
+            counter[tag] <= {7'd0, apply_count[tag / 8]};
           end else begin
             counter[tag] <= '0;
           end
-        end else if (update_valid && update_tag == 6'(tag)) begin
-          counter[tag] <= counter_sum;
+        end else if (apply_hit[tag]) begin
+          counter[tag] <= counter[tag] + {7'd0, apply_count[tag / 8]};
         end
       end
     end
@@ -459,86 +618,192 @@ module gpf_distributor (
       pending <= '0;
     end else begin
       for (int tag = 0; tag < 64; tag++) begin
-        if (move && offer_tag == 6'(tag)) begin
-          counter_last[tag] <= update_valid && update_tag == 6'(tag) && update_last;
-          counter_error[tag] <= update_valid && update_tag == 6'(tag) && update_error;
-          pending[tag] <= update_valid && update_tag == 6'(tag);
-        end else if (update_valid && update_tag == 6'(tag)) begin
-          counter_last[tag] <= counter_last[tag] | update_last;
-          counter_error[tag] <= counter_error[tag] | update_error;
+        if (move && offer_select[tag]) begin
+          counter_last[tag] <= apply_hit[tag] && apply_last[tag / 8];
+          counter_error[tag] <= apply_hit[tag] && apply_error[tag / 8];
+          pending[tag] <= apply_hit[tag];
+        end else if (apply_hit[tag]) begin
+          counter_last[tag] <= counter_last[tag] | apply_last[tag / 8];
+          counter_error[tag] <= counter_error[tag] | apply_error[tag / 8];
           pending[tag] <= 1'b1;
         end
       end
     end
   end
 
-  // offer one pending counter a cycle, round robin; the offered tag is masked so it is not chosen twice
-  function automatic logic [6:0] find_first(input logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |bits[8*g +: 8];
-      group_low[g] = 3'd0;
-      for (int b = 7; b >= 0; b--) begin
-        if (bits[8*g + b]) begin
-          group_low[g] = 3'(b);
-        end
+  // offer one pending counter a cycle, round robin: first a pending tag above the offered one in
+  // its group of eight, else the lowest pending tag of the next group with pending tags. The group
+  // summary is a cycle old; a group found empty only delays the offer by a cycle. The offered tag
+  // and the registered next offer are masked so that neither is chosen twice. The only counter
+  // that can empty before the next offer is taken is the one offered then, so it is checked
+  // against that tag.
+  function automatic logic [3:0] lowest_bit(input logic [7:0] bits);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (bits[index]) begin
+        result = {1'b1, 3'(index)};
       end
     end
-    group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] row_taken(input logic [2:0] group, input logic offered, input logic [5:0] offered_tag,
+                                           input logic chosen, input logic [5:0] chosen_tag);
+    logic [7:0] result;
+    result = 8'd0;
+    if (offered && offered_tag[5:3] == group) begin
+      result[offered_tag[2:0]] = 1'b1;
     end
-    return {|group_any, group, group_low[group]};
+    if (chosen && chosen_tag[5:3] == group) begin
+      result[chosen_tag[2:0]] = 1'b1;
+    end
+    return result;
   endfunction
 
   always_comb begin
-    offer_request = pending;
-    if (offer_valid) begin
-      offer_request[offer_tag] = 1'b0;
+    offer_row = pending[8*offer_tag[5:3] +: 8] & ~row_taken(offer_tag[5:3], offer_valid, offer_tag, next_found, next_tag);
+    offer_row_above = lowest_bit(offer_row & 8'(8'hfe << offer_tag[2:0]));
+    offer_groups_above = 4'd0;
+    offer_groups_any = 4'd0;
+    for (int group = 7; group >= 0; group--) begin
+      if (pending_group[group] && 3'(group) > offer_tag[5:3]) begin
+        offer_groups_above = {1'b1, 3'(group)};
+      end
+      if (pending_group[group]) begin
+        offer_groups_any = {1'b1, 3'(group)};
+      end
     end
-    for (int tag = 0; tag < 64; tag++) begin
-      offer_above[tag] = 6'(tag) > offer_tag;
+    offer_next_group = offer_groups_above[3] ? offer_groups_above[2:0] : offer_groups_any[2:0];
+    offer_next_row = pending[8*offer_next_group +: 8]
+                     & ~row_taken(offer_next_group, offer_valid, offer_tag, next_found, next_tag);
+    offer_next_first = lowest_bit(offer_next_row);
+    if (offer_row_above[3]) begin
+      offer_found = 1'b1;
+      offer_choice = {offer_tag[5:3], offer_row_above[2:0]};
+    end else begin
+      offer_found = offer_groups_any[3] && offer_next_first[3];
+      offer_choice = {offer_next_group, offer_next_first[2:0]};
     end
-    offer_first_above = find_first(offer_request & offer_above);
-    offer_first_any = find_first(offer_request);
-    offer_found = offer_first_any[6];
-    offer_choice = offer_first_above[6] ? offer_first_above[5:0] : offer_first_any[5:0];
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      next_found <= 1'b0;
+      next_tag <= '0;
+    end else begin
+      next_found <= offer_found;
+      next_tag <= offer_choice;
+    end
+  end
+
+  assign next_usable = next_found && !(offer_valid && next_tag == offer_tag);
+
+  always_comb begin
+    for (int tag = 0; tag < 64; tag++) begin
+      next_select[tag] = next_tag == 6'(tag);
+    end
+  end
+
+  // offered counter
+  // The counter is gathered through the one-hot select into registers every cycle, with the apply
+  // of that cycle beside it, and the offered value is that gather plus the apply. An offer may
+  // move from its second cycle on, once the gather has seen it.
+  always_comb begin
+    offer_gather = '0;
+    for (int tag = 0; tag < 64; tag++) begin
+      offer_gather = offer_gather | (offer_select[tag] ? counter[tag] : 16'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    gather_count <= offer_gather;
+    gather_last <= (counter_last & offer_select) != 64'd0;
+    gather_error <= (counter_error & offer_select) != 64'd0;
+    gather_hit <= (apply_hit & offer_select) != 64'd0;
+    gather_apply_count <= apply_count[0];
+    gather_apply_last <= apply_last[0];
+    gather_apply_error <= apply_error[0];
+  end
+
+  assign offer_count = gather_count + (gather_hit ? {7'd0, gather_apply_count} : 16'd0);
+  assign offer_last = gather_last || (gather_hit && gather_apply_last);
+  assign offer_error = gather_error || (gather_hit && gather_apply_error);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_tag <= '0;
-      delta_valid <= 1'b0;
+      offer_select <= 64'd1;
+      offer_settled <= 1'b0;
     end else begin
+      offer_settled <= offer_valid && !move;
       if (!offer_valid || move) begin
-        offer_valid <= offer_found;
-        if (offer_found) begin
-          offer_tag <= offer_choice;
+        offer_valid <= next_usable;
+        if (next_usable) begin
+          offer_tag <= next_tag;
+          offer_select <= next_select;
         end
       end
-      if (move) begin
-        delta_valid <= 1'b1;
-      end else if (delta_ready) begin
-        delta_valid <= 1'b0;
-      end
+    end
+  end
+
+  // deltas leave through a two-entry queue, so that the move does not wait on delta_ready
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      delta_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (delta_valid && delta_ready) begin
+      delta_valid <= spare_valid || move;
+      spare_valid <= spare_valid && move;
+    end else if (!delta_valid) begin
+      delta_valid <= move;
+    end else if (move) begin
+      spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (move) begin
+    if (delta_valid && delta_ready) begin
+      if (spare_valid) begin
+        delta_tag <= spare_tag;
+        delta_count <= spare_count;
+        delta_last <= spare_last;
+        delta_error <= spare_error;
+      end else if (move) begin
+        delta_tag <= offer_tag;
+        delta_count <= offer_count;
+        delta_last <= offer_last;
+        delta_error <= offer_error;
+      end
+    end else if (!delta_valid && move) begin
       delta_tag <= offer_tag;
-      delta_count <= counter[offer_tag];
-      delta_last <= counter_last[offer_tag];
-      delta_error <= counter_error[offer_tag];
+      delta_count <= offer_count;
+      delta_last <= offer_last;
+      delta_error <= offer_error;
+    end
+    if (move && delta_valid && (!delta_ready || spare_valid)) begin
+      spare_tag <= offer_tag;
+      spare_count <= offer_count;
+      spare_last <= offer_last;
+      spare_error <= offer_error;
     end
   end
 
-  assign busy = !queue_empty || fetch_valid || chunk_active || cmd_valid || update_valid
-                || (|pending) || offer_valid || delta_valid;
+  // busy summary; apply_done covers the cycle before pending_group shows a new entry
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      pending_group <= '0;
+      apply_done <= 1'b0;
+    end else begin
+      for (int group = 0; group < 8; group++) begin
+        pending_group[group] <= |pending[8*group +: 8];
+      end
+      apply_done <= apply_valid;
+    end
+  end
+
+  assign busy = !queue_empty || fetch_valid || prep_valid || chunk_active || cmd_valid || update_valid || apply_valid
+                || apply_done || (|pending_group) || offer_valid || delta_valid || spare_valid;
 
 endmodule

@@ -85,6 +85,12 @@ module gpf_offset_reader (
   logic [5:0]  skid_id;
   logic [7:0]  skid_len;
   logic [39:0] new_addr;
+  logic        address_ready;
+  logic [33:0] next_line_a_addr;
+  logic [33:0] next_line_b_addr;
+  logic [33:0] line_a_addr;
+  logic [33:0] line_b_addr;
+  logic        address_b;
   logic        ar_load;
   logic [28:0] ar_index;
   logic        ar_two_beat;
@@ -141,7 +147,7 @@ module gpf_offset_reader (
       step_push = !straddle;
     end
     room = ({5'd0, slots_needed} <= slots_free) && (ar_free || !ar_load) && (desc_ready || !step_push);
-    step = vertex_valid && room;
+    step = vertex_valid && address_ready && room && !cfg_update;
   end
 
   assign in_ready = !vertex_valid || (step && step_push);
@@ -156,6 +162,43 @@ module gpf_offset_reader (
       vertex_valid <= 1'b0;
     end else if (in_ready) begin
       vertex_valid <= in_valid;
+    end
+  end
+
+  // line address: base plus index in blocks of seven bits, each added for both carries, so that
+  // no carry ripples through the whole sum
+  function automatic logic [33:0] line_address(input logic [33:0] base, input logic [27:0] index,
+                                               input logic carry_in);
+    logic [33:0] sum;
+    logic        carry;
+    logic [7:0]  block_zero;
+    logic [7:0]  block_one;
+    logic [5:0]  high_one;
+    carry = carry_in;
+    for (int block = 0; block < 4; block++) begin
+      block_zero = {1'b0, base[7*block +: 7]} + {1'b0, index[7*block +: 7]};
+      block_one = {1'b0, base[7*block +: 7]} + {1'b0, index[7*block +: 7]} + 8'd1;
+      sum[7*block +: 7] = carry ? block_one[6:0] : block_zero[6:0];
+      carry = carry ? block_one[7] : block_zero[7];
+    end
+    high_one = base[33:28] + 6'd1;
+    sum[33:28] = carry ? high_one : base[33:28];
+    return sum;
+  endfunction
+
+  assign next_line_a_addr = line_address(cfg_off_base[39:6], vertex[31:4], 1'b0);
+  assign next_line_b_addr = line_address(cfg_off_base[39:6], vertex[31:4], 1'b1);
+
+  always_ff @(posedge gated_clk) begin
+    line_a_addr <= next_line_a_addr;
+    line_b_addr <= next_line_b_addr;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      address_ready <= 1'b0;
+    end else begin
+      address_ready <= !(in_ready && in_valid);
     end
   end
 
@@ -194,7 +237,12 @@ module gpf_offset_reader (
   end
 
   // read address registers
-  assign new_addr = {cfg_off_base[39:6] + {5'd0, ar_index}, 6'd0};
+  // Both line addresses are added from the vertex register into registers of their own, so that
+  // the reuse compare only selects between them; a vertex steps from the cycle after it arrives,
+  // and the reader holds still in the cycle a new base arrives. The second address adds the index
+  // with a carry in.
+  assign address_b = reuse && two_lines;
+  assign new_addr = {address_b ? line_b_addr : line_a_addr, 6'd0};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

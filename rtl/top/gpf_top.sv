@@ -154,11 +154,13 @@ module gpf_top (
 
   // resets
   logic [4:0]  axi_open;
+  logic        core_open;
   logic        reset_sync;
   logic [2:0]  reset_delay;
   logic        core_rst_n;
   logic [3:0]  slice_rst_n;
   logic        port_open;
+  logic [3:0]  slice_port_open;
   logic        hrst_n;
 
   // configuration
@@ -169,6 +171,21 @@ module gpf_top (
   logic [3:0]  cfg_arcache;
   logic [2:0]  cfg_arprot;
   logic        cfg_update;
+  logic        config_clk;
+  logic [1:0]  config_update;
+  logic [39:6] relay_edge_base [4];
+  logic [39:6] relay_prop_base [4];
+  logic [3:0]  relay_arcache [4];
+  logic [2:0]  relay_arprot [4];
+  logic [39:6] config_off_base;
+  logic [39:6] config_edge_base;
+  logic [39:6] config_prop_base;
+  logic [3:0]  config_arcache;
+  logic [2:0]  config_arprot;
+  logic [39:6] slice_edge_base [4];
+  logic [39:6] slice_prop_base [4];
+  logic [3:0]  slice_arcache [4];
+  logic [2:0]  slice_arprot [4];
 
   // intake to reader
   logic        vertex_valid;
@@ -219,6 +236,7 @@ module gpf_top (
   // distributor
   logic        cmd_valid;
   logic [1:0]  cmd_slice;
+  logic [3:0]  cmd_select;
   logic [5:0]  cmd_tag;
   logic [31:0] cmd_begin;
   logic [8:0]  cmd_count;
@@ -304,11 +322,18 @@ module gpf_top (
     .rst_n_sync(axi_open[4])
   );
 
-  // the other ports close one cycle after this synchronizer and the logic resets three cycles later
+  // the other ports close one cycle after this chain and the logic resets three cycles later; its
+  // first synchronizer is a twin of the axi ones, so that these stay beside their ports
+  gpf_reset_sync u_reset_sync_core (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_n_sync(core_open)
+  );
+
   gpf_sync u_sync_reset (
     .clk(clk),
     .rst_n(1'b1),
-    .async_in(axi_open[0]),
+    .async_in(core_open),
     .sync_out(reset_sync)
   );
 
@@ -317,6 +342,7 @@ module gpf_top (
     core_rst_n <= reset_delay[2];
     slice_rst_n <= {4{reset_delay[2]}};
     port_open <= reset_sync & core_rst_n;
+    slice_port_open <= {4{reset_sync & core_rst_n}};
   end
 
   // fabric reset
@@ -391,10 +417,10 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cfg_off_base(cfg_off_base),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
-    .cfg_update(cfg_update),
+    .cfg_off_base(config_off_base),
+    .cfg_arcache(config_arcache),
+    .cfg_arprot(config_arprot),
+    .cfg_update(config_update[0]),
     .in_valid(vertex_valid),
     .in_ready(vertex_ready),
     .in_vertex(vertex_id),
@@ -490,6 +516,7 @@ module gpf_top (
     .read_data(read_data),
     .cmd_valid(cmd_valid),
     .cmd_slice(cmd_slice),
+    .cmd_select(cmd_select),
     .cmd_tag(cmd_tag),
     .cmd_begin(cmd_begin),
     .cmd_count(cmd_count),
@@ -516,13 +543,45 @@ module gpf_top (
       if (!core_rst_n) begin
         transport_valid[slice] <= 1'b0;
       end else begin
-        transport_valid[slice] <= cmd_valid && cmd_slice == 2'(slice);
+        transport_valid[slice] <= cmd_select[slice];
       end
-      if (cmd_valid && cmd_slice == 2'(slice)) begin
+      if (cmd_select[slice]) begin
         transport_tag[slice] <= cmd_tag;
         transport_begin[slice] <= cmd_begin;
         transport_count[slice] <= cmd_count;
       end
+    end
+  end
+
+  // configuration copies for the slices
+  // The configuration passes a central stage and two copies per slice, so the wire across the die
+  // to the far slices is cut in three. The configuration is static while the core is enabled.
+  always_ff @(posedge clk) begin
+    config_update <= {config_update[0], cfg_update};
+  end
+
+  gpf_clock_gate u_gate_config (
+    .clk(clk),
+    .enable(cfg_update | (|config_update) | !core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_off_base <= cfg_off_base;
+    config_edge_base <= cfg_edge_base;
+    config_prop_base <= cfg_prop_base;
+    config_arcache <= cfg_arcache;
+    config_arprot <= cfg_arprot;
+    for (int slice = 0; slice < 4; slice++) begin
+      relay_edge_base[slice] <= config_edge_base;
+      relay_prop_base[slice] <= config_prop_base;
+      relay_arcache[slice] <= config_arcache;
+      relay_arprot[slice] <= config_arprot;
+      slice_edge_base[slice] <= relay_edge_base[slice];
+      slice_prop_base[slice] <= relay_prop_base[slice];
+      slice_arcache[slice] <= relay_arcache[slice];
+      slice_arprot[slice] <= relay_arprot[slice];
     end
   end
 
@@ -595,8 +654,8 @@ module gpf_top (
   // slice 0
   assign axi_s0_arvalid = slice_arvalid[0] & axi_open[1];
   assign axi_s0_rready = slice_rready[0] & axi_open[1];
-  assign out_s0_valid = slice_out_valid[0] & port_open;
-  assign out_s0_active = slice_out_active[0] & port_open;
+  assign out_s0_valid = slice_out_valid[0] & slice_port_open[0];
+  assign out_s0_active = slice_out_active[0] & slice_port_open[0];
 
   gpf_slice u_slice0 (
     .clk(clk),
@@ -604,10 +663,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(slice_scan_out[7:0]),
-    .cfg_edge_base({cfg_edge_base, 6'd0}),
-    .cfg_prop_base({cfg_prop_base, 6'd0}),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
+    .cfg_edge_base({slice_edge_base[0], 6'd0}),
+    .cfg_prop_base({slice_prop_base[0], 6'd0}),
+    .cfg_arcache(slice_arcache[0]),
+    .cfg_arprot(slice_arprot[0]),
     .cmd_valid(transport_valid[0]),
     .cmd_tag(transport_tag[0]),
     .cmd_begin(transport_begin[0]),
@@ -637,16 +696,16 @@ module gpf_top (
     .out_data(out_s0_data),
     .out_mask(out_s0_mask),
     .out_tag(out_s0_tag),
-    .out_credit(out_s0_credit & port_open),
+    .out_credit(out_s0_credit & slice_port_open[0]),
     .out_active(slice_out_active[0]),
-    .out_ready(out_s0_ready & port_open)
+    .out_ready(out_s0_ready & slice_port_open[0])
   );
 
   // slice 1
   assign axi_s1_arvalid = slice_arvalid[1] & axi_open[2];
   assign axi_s1_rready = slice_rready[1] & axi_open[2];
-  assign out_s1_valid = slice_out_valid[1] & port_open;
-  assign out_s1_active = slice_out_active[1] & port_open;
+  assign out_s1_valid = slice_out_valid[1] & slice_port_open[1];
+  assign out_s1_active = slice_out_active[1] & slice_port_open[1];
 
   gpf_slice u_slice1 (
     .clk(clk),
@@ -654,10 +713,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(slice_scan_out[15:8]),
-    .cfg_edge_base({cfg_edge_base, 6'd0}),
-    .cfg_prop_base({cfg_prop_base, 6'd0}),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
+    .cfg_edge_base({slice_edge_base[1], 6'd0}),
+    .cfg_prop_base({slice_prop_base[1], 6'd0}),
+    .cfg_arcache(slice_arcache[1]),
+    .cfg_arprot(slice_arprot[1]),
     .cmd_valid(transport_valid[1]),
     .cmd_tag(transport_tag[1]),
     .cmd_begin(transport_begin[1]),
@@ -687,16 +746,16 @@ module gpf_top (
     .out_data(out_s1_data),
     .out_mask(out_s1_mask),
     .out_tag(out_s1_tag),
-    .out_credit(out_s1_credit & port_open),
+    .out_credit(out_s1_credit & slice_port_open[1]),
     .out_active(slice_out_active[1]),
-    .out_ready(out_s1_ready & port_open)
+    .out_ready(out_s1_ready & slice_port_open[1])
   );
 
   // slice 2
   assign axi_s2_arvalid = slice_arvalid[2] & axi_open[3];
   assign axi_s2_rready = slice_rready[2] & axi_open[3];
-  assign out_s2_valid = slice_out_valid[2] & port_open;
-  assign out_s2_active = slice_out_active[2] & port_open;
+  assign out_s2_valid = slice_out_valid[2] & slice_port_open[2];
+  assign out_s2_active = slice_out_active[2] & slice_port_open[2];
 
   gpf_slice u_slice2 (
     .clk(clk),
@@ -704,10 +763,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(slice_scan_out[23:16]),
-    .cfg_edge_base({cfg_edge_base, 6'd0}),
-    .cfg_prop_base({cfg_prop_base, 6'd0}),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
+    .cfg_edge_base({slice_edge_base[2], 6'd0}),
+    .cfg_prop_base({slice_prop_base[2], 6'd0}),
+    .cfg_arcache(slice_arcache[2]),
+    .cfg_arprot(slice_arprot[2]),
     .cmd_valid(transport_valid[2]),
     .cmd_tag(transport_tag[2]),
     .cmd_begin(transport_begin[2]),
@@ -737,16 +796,16 @@ module gpf_top (
     .out_data(out_s2_data),
     .out_mask(out_s2_mask),
     .out_tag(out_s2_tag),
-    .out_credit(out_s2_credit & port_open),
+    .out_credit(out_s2_credit & slice_port_open[2]),
     .out_active(slice_out_active[2]),
-    .out_ready(out_s2_ready & port_open)
+    .out_ready(out_s2_ready & slice_port_open[2])
   );
 
   // slice 3
   assign axi_s3_arvalid = slice_arvalid[3] & axi_open[4];
   assign axi_s3_rready = slice_rready[3] & axi_open[4];
-  assign out_s3_valid = slice_out_valid[3] & port_open;
-  assign out_s3_active = slice_out_active[3] & port_open;
+  assign out_s3_valid = slice_out_valid[3] & slice_port_open[3];
+  assign out_s3_active = slice_out_active[3] & slice_port_open[3];
 
   gpf_slice u_slice3 (
     .clk(clk),
@@ -754,10 +813,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(slice_scan_out[31:24]),
-    .cfg_edge_base({cfg_edge_base, 6'd0}),
-    .cfg_prop_base({cfg_prop_base, 6'd0}),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
+    .cfg_edge_base({slice_edge_base[3], 6'd0}),
+    .cfg_prop_base({slice_prop_base[3], 6'd0}),
+    .cfg_arcache(slice_arcache[3]),
+    .cfg_arprot(slice_arprot[3]),
     .cmd_valid(transport_valid[3]),
     .cmd_tag(transport_tag[3]),
     .cmd_begin(transport_begin[3]),
@@ -787,11 +846,11 @@ module gpf_top (
     .out_data(out_s3_data),
     .out_mask(out_s3_mask),
     .out_tag(out_s3_tag),
-    .out_credit(out_s3_credit & port_open),
+    .out_credit(out_s3_credit & slice_port_open[3]),
     .out_active(slice_out_active[3]),
-    .out_ready(out_s3_ready & port_open)
+    .out_ready(out_s3_ready & slice_port_open[3])
   );
 
-  assign unused_signals = ^{slice_scan_out, scan_in[33:32], axi_off_rresp[0]};
+  assign unused_signals = ^{slice_scan_out, scan_in[33:32], axi_off_rresp[0], cmd_slice};
 
 endmodule
