@@ -505,8 +505,9 @@ module gpf_lane #(
   assign pair_room = pair_count != PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH);
   assign pair_from_lookup = draining_hit_taken || error_taken;
   assign pair_push = pair_from_lookup || walk_push;
-  assign pair_push_data = pair_from_lookup ? {s2_error || line_error, s2_tag, lookup_word, s2_vertex}
-                                           : {line_error, queue_tag, walk_word, queue_vertex};
+  // lookup pairs come only with s2_priority, walk pairs only without
+  assign pair_push_data = s2_priority ? {s2_error || line_error, s2_tag, lookup_word, s2_vertex}
+                                      : {line_error, queue_tag, walk_word, queue_vertex};
 
   gpf_lane_fifo #(
     .WIDTH(PAIR_ENTRY_WIDTH),
@@ -553,6 +554,7 @@ module gpf_lane #(
                                 draining_hit_taken |-> walk_valid && s2_set == walk_set && hit_way == walk_way);
   pending_count: assert property (@(posedge gated_clk) disable iff (!rst_n)
                                   (pending_ways == '0) == (way_pending == '0));
+  lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (!rst_n) pair_from_lookup |-> s2_priority);
   fill_of_pending: assert property (@(posedge gated_clk) disable iff (!rst_n)
                                     drain_start |-> way_pending[fill_set][fill_way]);
 

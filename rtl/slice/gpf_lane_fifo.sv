@@ -23,15 +23,17 @@ module gpf_lane_fifo #(
     end
   end
 
+  // the first free entry takes push_data in every cycle, so that a late push
+  // reaches only the count
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (pop) begin
-        if (push && count == COUNT_WIDTH'(index + 1)) begin
+        if (count == COUNT_WIDTH'(index + 1)) begin
           entries[index] <= push_data;
         end else if (index < DEPTH - 1) begin
           entries[index] <= entries[(index + 1) % DEPTH];
         end
-      end else if (push && count == COUNT_WIDTH'(index)) begin
+      end else if (count == COUNT_WIDTH'(index)) begin
         entries[index] <= push_data;
       end
     end

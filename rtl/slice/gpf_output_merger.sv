@@ -29,6 +29,28 @@ module gpf_output_merger #(
 
   localparam int CREDIT_WIDTH = 10;
 
+  // lowest set bit, eight groups of eight
+  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index]) begin
+        index = 3'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [5:0] first_set(input logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    for (int group_index = 0; group_index < 8; group_index++) begin
+      group_any[group_index] = |bits[8*group_index +: 8];
+    end
+    group = first_of_eight(group_any);
+    return {group, first_of_eight(bits[8*group +: 8])};
+  endfunction
+
   logic gated_clk;
   logic gate_enable;
 
@@ -63,11 +85,20 @@ module gpf_output_merger #(
   logic [gpf_pkg::NUM_TAGS-1:0]        delivered_high;
   logic                       offer_valid;
   logic [5:0]                 offer_tag;
-  logic [5:0]                 offer_pointer;
   logic                       offer_load;
-  logic                       offer_any;
-  logic [5:0]                 offer_winner;
   logic                       delta_load;
+
+  // round robin search, a cycle ahead of the offer
+  logic                       search_valid;
+  logic [5:0]                 search_tag;
+  logic [5:0]                 search_pointer;
+  logic                       search_load;
+  logic [gpf_pkg::NUM_TAGS-1:0]        search_candidates;
+  logic [gpf_pkg::NUM_TAGS-1:0]        search_upper;
+  logic                       upper_any;
+  logic [5:0]                 upper_first;
+  logic                       lower_any;
+  logic [5:0]                 lower_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +120,7 @@ module gpf_output_merger #(
 
   assign credit_nonzero = (credit != '0);
 
-  assign gate_enable = (|pair_valid) | (|slot_valid) | out_valid | counting | (|delivered_nonzero) | offer_valid | cpl_valid | !rst_n;
+  assign gate_enable = (|pair_valid) | (|slot_valid) | out_valid | counting | (|delivered_nonzero) | search_valid | offer_valid | cpl_valid | !rst_n;
 
   gpf_clock_gate u_clock_gate (
     .clk(clk),
@@ -150,7 +181,6 @@ module gpf_output_merger #(
   // stop at 2^16 - 32 so that the two counting stages never wrap a counter
   always_comb begin
     for (int tag = 0; tag < gpf_pkg::NUM_TAGS; tag++) begin
-      delivered_nonzero[tag] = (delivered[tag] != '0);
       delivered_high[tag] = &delivered[tag][gpf_pkg::DELTA_WIDTH-1:5];
     end
   end
@@ -163,10 +193,12 @@ module gpf_output_merger #(
     end
   end
 
+  // the nonzero flags follow the counters' next values, which never wrap
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       delivered <= '0;
       delivered_error <= '0;
+      delivered_nonzero <= '0;
     end else begin
       for (int tag = 0; tag < gpf_pkg::NUM_TAGS; tag++) begin
         logic [3:0] added;
@@ -182,42 +214,62 @@ module gpf_output_merger #(
         if (delta_load & (offer_tag == 6'(tag))) begin
           delivered[tag] <= {12'd0, added};
           delivered_error[tag] <= errored;
+          delivered_nonzero[tag] <= (added != 4'd0);
         end else begin
           delivered[tag] <= delivered[tag] + {12'd0, added};
           delivered_error[tag] <= delivered_error[tag] | errored;
+          delivered_nonzero[tag] <= delivered_nonzero[tag] | (added != 4'd0);
         end
       end
     end
   end
 
-  // round robin over nonzero counters
+  // the search skips the offered tag, whose counter may clear now, and the
+  // searched tag, which may become the offer. so a tag found stays nonzero.
   always_comb begin
-    offer_any = 1'b0;
-    offer_winner = 6'd0;
-    for (int step = gpf_pkg::NUM_TAGS - 1; step >= 0; step--) begin
-      logic [5:0] tag;
-      tag = offer_pointer + 6'd1 + 6'(step);
-      if (delivered_nonzero[tag] & !(offer_valid & (offer_tag == tag))) begin
-        offer_any = 1'b1;
-        offer_winner = tag;
+    for (int tag = 0; tag < gpf_pkg::NUM_TAGS; tag++) begin
+      search_candidates[tag] = delivered_nonzero[tag] & !(offer_valid & (offer_tag == 6'(tag)))
+                               & !(search_valid & (search_tag == 6'(tag)));
+      search_upper[tag] = search_candidates[tag] & (6'(tag) > search_pointer);
+    end
+  end
+
+  assign upper_any = |search_upper;
+  assign upper_first = first_set(search_upper);
+  assign lower_any = |search_candidates;
+  assign lower_first = first_set(search_candidates);
+
+  assign search_load = !search_valid | offer_load;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+      search_tag <= 6'd0;
+      search_pointer <= 6'd63;
+    end else if (search_load) begin
+      search_valid <= lower_any;
+      if (upper_any) begin
+        search_tag <= upper_first;
+        search_pointer <= upper_first;
+      end else if (lower_any) begin
+        search_tag <= lower_first;
+        search_pointer <= lower_first;
       end
     end
   end
 
   assign delta_load = offer_valid & !cpl_valid;
-  assign offer_load = offer_any & (!offer_valid | delta_load);
+  assign offer_load = search_valid & (!offer_valid | delta_load);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_tag <= 6'd0;
-      offer_pointer <= 6'd63;
       cpl_valid <= 1'b0;
     end else begin
       if (offer_load) begin
         offer_valid <= 1'b1;
-        offer_tag <= offer_winner;
-        offer_pointer <= offer_winner;
+        offer_tag <= search_tag;
       end else if (delta_load) begin
         offer_valid <= 1'b0;
       end
@@ -237,6 +289,8 @@ module gpf_output_merger #(
     end
   end
 
+  nonzero_exact : assert property (@(posedge clk) disable iff (!rst_n) delivered_nonzero[offer_tag] == (delivered[offer_tag] != '0));
+  search_distinct : assert property (@(posedge clk) disable iff (!rst_n) !(search_valid & offer_valid & (search_tag == offer_tag)));
   offer_nonzero : assert property (@(posedge clk) disable iff (!rst_n) !(delta_load & (delivered[offer_tag] == '0)));
 
 endmodule

@@ -121,12 +121,48 @@ module gpf_slice #(
   logic [NUM_LANES-1:0]       lane_idle;
   logic                       unused_inputs;
 
+  // boundary registers for reset and configuration
+  logic                       port_reset_n;
+  logic                       queue_reset_n;
+  logic                       streamer_reset_n;
+  logic                       read_port_reset_n;
+  logic                       edge_buffer_reset_n;
+  logic                       dispatch_reset_n;
+  logic [NUM_LANES-1:0]       lane_reset_n;
+  logic                       fill_buffer_reset_n;
+  logic                       merger_reset_n;
+  logic [39:6]                edge_base;
+  logic [39:6]                prop_base;
+  logic [3:0]                 arcache;
+  logic [2:0]                 arprot;
+
   assign scan_out = 8'd0;
   assign unused_inputs = ^{scan_in, cfg_edge_base[5:0], cfg_prop_base[5:0], lane_idle};
 
+  // one reset register per unit, all released in the same cycle
+  always_ff @(posedge clk) begin
+    port_reset_n <= rst_n;
+    queue_reset_n <= rst_n;
+    streamer_reset_n <= rst_n;
+    read_port_reset_n <= rst_n;
+    edge_buffer_reset_n <= rst_n;
+    dispatch_reset_n <= rst_n;
+    lane_reset_n <= {NUM_LANES{rst_n}};
+    fill_buffer_reset_n <= rst_n;
+    merger_reset_n <= rst_n;
+  end
+
+  // configuration is static while enabled
+  always_ff @(posedge clk) begin
+    edge_base <= cfg_edge_base[39:6];
+    prop_base <= cfg_prop_base[39:6];
+    arcache <= cfg_arcache;
+    arprot <= cfg_arprot;
+  end
+
   // command and credit registers stay on the free running clock
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       command_valid <= 1'b0;
       cmd_credit <= 1'b0;
     end else begin
@@ -145,7 +181,7 @@ module gpf_slice #(
 
   gpf_cmd_queue u_cmd_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(queue_reset_n),
     .scan_en(scan_en),
     .push_valid(command_valid),
     .push_tag(command_tag),
@@ -163,9 +199,9 @@ module gpf_slice #(
     .NUM_LANES(NUM_LANES)
   ) u_edge_streamer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(streamer_reset_n),
     .scan_en(scan_en),
-    .cfg_edge_base(cfg_edge_base[39:6]),
+    .cfg_edge_base(edge_base),
     .command_valid(head_valid),
     .command_tag(head_tag),
     .command_begin(head_begin),
@@ -189,11 +225,11 @@ module gpf_slice #(
     .NUM_LANES(NUM_LANES)
   ) u_read_port (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(read_port_reset_n),
     .scan_en(scan_en),
-    .cfg_prop_base(cfg_prop_base[39:6]),
-    .cfg_arcache(cfg_arcache),
-    .cfg_arprot(cfg_arprot),
+    .cfg_prop_base(prop_base),
+    .cfg_arcache(arcache),
+    .cfg_arprot(arprot),
     .edge_request_valid(edge_request_valid),
     .edge_request_address(edge_request_address),
     .edge_request_length(edge_request_length),
@@ -232,7 +268,7 @@ module gpf_slice #(
 
   gpf_edge_buffer u_edge_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(edge_buffer_reset_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid & beat_edge),
     .beat_data(beat_data),
@@ -248,7 +284,7 @@ module gpf_slice #(
     .NUM_LANES(NUM_LANES)
   ) u_edge_dispatch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dispatch_reset_n),
     .scan_en(scan_en),
     .line_valid(line_valid),
     .line_data(line_data),
@@ -274,7 +310,7 @@ module gpf_slice #(
       .NUM_LANES(NUM_LANES)
     ) u_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_reset_n[lane]),
       .scan_en(scan_en),
       .gather_valid(gather_valid[lane]),
       .gather_ready(gather_ready[lane]),
@@ -306,7 +342,7 @@ module gpf_slice #(
     .NUM_LANES(NUM_LANES)
   ) u_fill_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(fill_buffer_reset_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid & !beat_edge),
     .beat_data(beat_data),
@@ -328,7 +364,7 @@ module gpf_slice #(
     .NUM_LANES(NUM_LANES)
   ) u_output_merger (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(merger_reset_n),
     .scan_en(scan_en),
     .pair_valid(pair_valid),
     .pair_ready(pair_ready),
