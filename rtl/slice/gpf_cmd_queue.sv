@@ -75,6 +75,6 @@ module gpf_cmd_queue (
   end
 
   // the top holds one credit per entry
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push_valid & (count == 3'(gpf_pkg::CMD_QUEUE_DEPTH)) & !head_take));
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid & (count == 3'(gpf_pkg::CMD_QUEUE_DEPTH)) & !head_take));
 
 endmodule

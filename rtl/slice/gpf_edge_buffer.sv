@@ -159,6 +159,6 @@ module gpf_edge_buffer (
     end
   end
 
-  no_overrun : assert property (@(posedge clk) disable iff (!rst_n) stored_count <= 7'd64);
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored_count <= 7'd64);
 
 endmodule

@@ -344,6 +344,6 @@ module gpf_edge_dispatch #(
     end
   end
 
-  chunk_known : assert property (@(posedge clk) disable iff (!rst_n) !(load & !chunk_valid));
+  chunk_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load & !chunk_valid));
 
 endmodule

@@ -286,8 +286,8 @@ module gpf_fill_buffer #(
     end
   end
 
-  beat_lane_exists : assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid & (int'(beat_lane) >= NUM_LANES)));
-  slot_available : assert property (@(posedge clk) disable iff (!rst_n) !(write_load & !slot_free[allocate_slot]));
-  drain_is_head : assert property (@(posedge clk) disable iff (!rst_n) !(drain_valid & (drain_slot != list_head[drain_lane])));
+  beat_lane_exists : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_valid & (int'(beat_lane) >= NUM_LANES)));
+  slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_load & !slot_free[allocate_slot]));
+  drain_is_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_valid & (drain_slot != list_head[drain_lane])));
 
 endmodule

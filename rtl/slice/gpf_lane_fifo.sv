@@ -41,7 +41,7 @@ module gpf_lane_fifo #(
 
   assign pop_data = entries[0];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
 
 endmodule

@@ -91,8 +91,8 @@ module gpf_lane_free_slots #(
     end
   end
 
-  take_when_available: assert property (@(posedge clk) disable iff (!rst_n) take |-> available);
-  release_only_held: assert property (@(posedge clk) disable iff (!rst_n)
+  take_when_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> available);
+  release_only_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       release_valid |-> !free_map[release_slot[SLOT_WIDTH-1:INDEX_WIDTH]]
                                                                  [release_slot[INDEX_WIDTH-1:0]]);
 

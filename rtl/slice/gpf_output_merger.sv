@@ -289,8 +289,8 @@ module gpf_output_merger #(
     end
   end
 
-  nonzero_exact : assert property (@(posedge clk) disable iff (!rst_n) delivered_nonzero[offer_tag] == (delivered[offer_tag] != '0));
-  search_distinct : assert property (@(posedge clk) disable iff (!rst_n) !(search_valid & offer_valid & (search_tag == offer_tag)));
-  offer_nonzero : assert property (@(posedge clk) disable iff (!rst_n) !(delta_load & (delivered[offer_tag] == '0)));
+  nonzero_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) delivered_nonzero[offer_tag] == (delivered[offer_tag] != '0));
+  search_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(search_valid & offer_valid & (search_tag == offer_tag)));
+  offer_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(delta_load & (delivered[offer_tag] == '0)));
 
 endmodule

@@ -237,7 +237,7 @@ module gpf_read_port #(
     end
   end
 
-  skid_has_room : assert property (@(posedge clk) disable iff (!rst_n) !(data_handshake & skid_valid & !beat_free));
-  reserved_bounded : assert property (@(posedge clk) disable iff (!rst_n) fill_reserved <= 7'(FILL_SLOTS));
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_handshake & skid_valid & !beat_free));
+  reserved_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_reserved <= 7'(FILL_SLOTS));
 
 endmodule
