@@ -1,0 +1,80 @@
+#!/bin/sh
+# sh tools/equiv.sh TOP NETLIST STAGES WORK_DIR BLACKBOXES RTL_FILES...
+set -e
+top=$1
+netlist=$2
+stages=$3
+work=$4
+blackboxes=$5
+shift 5
+
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=""
+for vt in RVT LVT SLVT; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    libs="$libs $(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)"
+  done
+done
+for macro in fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64; do
+  libs="$libs $lib_dir/$macro.lib"
+done
+
+# eqcheck refuses paths through links and inputs in its own folder
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+
+box_flags=""
+for box in $blackboxes; do
+  box_flags="$box_flags --blackbox $box"
+done
+lib_flags=""
+for lib in $libs; do
+  lib_flags="$lib_flags --lib $lib"
+done
+gatesyn ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+# the top has data registers without reset in both clock domains, whose start values the reset leaves open
+clocks="clk"
+resets="rst_n: 0"
+unset="fixed"
+if grep -q "input hclk" "$work/in/net.v"; then
+  clocks="clk, hclk"
+  resets="rst_n: 0, hresetn: 0"
+  unset="chosen_after_reset"
+fi
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
+  printf "liberty_files: ["
+  first=1
+  for lib in $libs; do
+    [ $first -eq 1 ] || printf ", "
+    printf "'%s'" "$lib"
+    first=0
+  done
+  echo "]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [$clocks]"
+  echo "reset: {$resets}"
+  echo "reset_cycles: 16"
+  echo "unset_registers: $unset"
+  echo "constants: {scan_en: 0}"
+  echo "control_rule: off"
+  echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"
+  echo "hints: ['in/stages']"
+  echo "threads: 8"
+  echo "budget_wall_s: ${EQUIV_WALL_S:-3000}"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,22 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl
+
+# place and route
+PNR := laypnr
+PNR_THREADS := 8
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_RUN = sh tools/equiv.sh
+EQUIV_WALL_S := 3000
+export EQUIV_WALL_S
