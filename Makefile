@@ -1,0 +1,132 @@
+include tools/tools.mk
+-include model/murphi/model.mk
+
+.DEFAULT_GOAL := all
+
+BUILD := build
+SLICE := $(BUILD)/gpf_slice
+TOP := $(BUILD)/gpf_top
+
+COMMON_RTL := rtl/common/gpf_pkg.sv $(filter-out rtl/common/gpf_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+
+.PHONY: all synth floorplan pdn scan place early equiv check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth-gpf_slice floorplan-gpf_slice pdn-gpf_slice scan-gpf_slice place-gpf_slice abstract-gpf_slice views-gpf_slice
+.PHONY: synth-gpf_top floorplan-gpf_top pdn-gpf_top scan-gpf_top place-gpf_top
+.PHONY: early-gpf_slice early-gpf_top equiv-gpf_slice equiv-gpf_top
+
+all: place
+
+synth: synth-gpf_slice synth-gpf_top
+floorplan: floorplan-gpf_slice floorplan-gpf_top
+pdn: pdn-gpf_slice pdn-gpf_top
+scan: scan-gpf_slice scan-gpf_top
+place: place-gpf_slice place-gpf_top
+
+# A stage runs again only when the checksum of one of its inputs, or of its own command line, differs from
+# that of its last good run. $(1) output, $(2) inputs, $(3) command.
+define stage
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)' | sha256sum; sha256sum $(2); } > $(1).inputs.new
+	@if [ -f $(1) ] && cmp -s $(1).inputs.new $(1).inputs; then \
+	  echo "$(1): inputs unchanged"; rm -f $(1).inputs.new; \
+	else \
+	  rm -f $(1).inputs; start=$$(date +%s); \
+	  $(3) && mv $(1).inputs.new $(1).inputs && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(dir $(1))times.txt; \
+	fi
+endef
+
+pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1)_func.sdc SLICE_LEF=$(SLICE)/gpf_slice.lef SLICE_LIB_DIR=$(SLICE)
+
+# slice
+synth-gpf_slice:
+	$(call stage,$(SLICE)/synth.v,tools/synth.tcl constraints/gpf_slice_func.sdc $(SLICE_RTL),\
+	$(SYNTH_RUN) gpf_slice $(SLICE) constraints/gpf_slice_func.sdc "" $(SLICE_RTL) > $(SLICE)/synth.log 2>&1)
+
+floorplan-gpf_slice: synth-gpf_slice
+	$(call stage,$(SLICE)/floorplan.odb,flow/floorplan.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/synth.v,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/floorplan.log flow/floorplan.tcl > /dev/null)
+
+pdn-gpf_slice: floorplan-gpf_slice
+	$(call stage,$(SLICE)/pdn.odb,flow/pdn.tcl $(FLOW_COMMON) $(SLICE)/floorplan.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/pdn.log flow/pdn.tcl > /dev/null)
+
+scan-gpf_slice: pdn-gpf_slice
+	$(call stage,$(SLICE)/scan.odb,flow/scan_swap.tcl $(FLOW_COMMON) $(SLICE)/pdn.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/scan.log flow/scan_swap.tcl > /dev/null)
+
+place-gpf_slice: scan-gpf_slice
+	$(call stage,$(SLICE)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/place.log flow/place.tcl > /dev/null)
+
+abstract-gpf_slice: place-gpf_slice
+	$(call stage,$(SLICE)/gpf_slice_slow.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
+	$(call pnr_env,gpf_slice) CORNER=slow $(PNR_RUN) -log $(SLICE)/abstract.log flow/abstract.tcl > /dev/null)
+
+# fast and typical views, each in a session of its own, for timing the top at every corner
+views-gpf_slice: abstract-gpf_slice
+	$(call stage,$(SLICE)/gpf_slice_fast.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
+	$(call pnr_env,gpf_slice) CORNER=fast $(PNR_RUN) -log $(SLICE)/abstract_fast.log flow/abstract.tcl > /dev/null)
+	$(call stage,$(SLICE)/gpf_slice_typical.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
+	$(call pnr_env,gpf_slice) CORNER=typical $(PNR_RUN) -log $(SLICE)/abstract_typical.log flow/abstract.tcl > /dev/null)
+
+# top, on the slice's abstract
+synth-gpf_top:
+	$(call stage,$(TOP)/synth.v,tools/synth.tcl constraints/gpf_top_func.sdc $(TOP_RTL),\
+	$(SYNTH_RUN) gpf_top $(TOP) constraints/gpf_top_func.sdc gpf_slice $(TOP_RTL) > $(TOP)/synth.log 2>&1)
+
+floorplan-gpf_top: synth-gpf_top abstract-gpf_slice
+	$(call stage,$(TOP)/floorplan.odb,flow/floorplan.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/synth.v $(SLICE)/gpf_slice.lef $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/floorplan.log flow/floorplan.tcl > /dev/null)
+
+pdn-gpf_top: floorplan-gpf_top
+	$(call stage,$(TOP)/pdn.odb,flow/pdn.tcl $(FLOW_COMMON) $(TOP)/floorplan.odb,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/pdn.log flow/pdn.tcl > /dev/null)
+
+scan-gpf_top: pdn-gpf_top
+	$(call stage,$(TOP)/scan.odb,flow/scan_swap.tcl $(FLOW_COMMON) $(TOP)/pdn.odb,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/scan.log flow/scan_swap.tcl > /dev/null)
+
+place-gpf_top: scan-gpf_top
+	$(call stage,$(TOP)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/place.log flow/place.tcl > /dev/null)
+
+# constraints and taps of each placed level, before routing
+SIGNOFF_CONFIGS ?= signoff
+
+early: early-gpf_slice early-gpf_top
+
+early-gpf_slice: place-gpf_slice
+	signoff run $(SIGNOFF_CONFIGS)/gpf_slice.toml --early $(SLICE)/place.def --out $(BUILD)/signoff/gpf_slice.early
+
+early-gpf_top: place-gpf_top views-gpf_slice
+	signoff run $(SIGNOFF_CONFIGS)/gpf_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/gpf_top.early
+
+# equivalence of each level's last netlist against the rtl
+equiv: equiv-gpf_slice equiv-gpf_top
+
+equiv-gpf_slice: place-gpf_slice
+	$(EQUIV_RUN) gpf_slice $(SLICE)/place.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
+
+equiv-gpf_top: place-gpf_top
+	$(EQUIV_RUN) gpf_top $(TOP)/place.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+
+# floorplan and scan targets of the placed levels
+check-floorplan: place
+	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_floorplan.tcl
+	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_floorplan.tcl
+
+# the check must reject a placed slice whose lane macros face outward
+check-floorplan-bad: place-gpf_slice
+	@$(call pnr_env,gpf_slice) CHECK_CASE=tests/cases/floorplan_outward_macro.tcl $(PNR_RUN) flow/check_floorplan.tcl \
+	  > $(SLICE)/check_floorplan_bad.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|check_floorplan)" $(SLICE)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the bad case passed"; exit 1; fi; \
+	  echo "check-floorplan-bad: failure detected, as expected"
+
+clean-flow:
+	rm -rf $(SLICE) $(TOP)

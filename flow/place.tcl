@@ -1,0 +1,51 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build/scan.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port buffers, so that each port that switches sees one cell
+buffer_ports -buffer_cell $port_buffer
+
+# Global placement aims at the cells' share of the free core plus a margin, and pads every cell by one site,
+# so that the kit update's replacement cells and the hold buffers find room later.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [expr {min(0.92, $cell_area / $free_area + $place_density_margin)}]
+puts [format "placement density %.3f" $density]
+set_placement_padding -global -right $place_padding
+global_placement -timing_driven -density $density
+
+# electrical repair, legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+
+write_db $build/place.odb
+write_verilog $build/place.v
+write_def $build/place.def

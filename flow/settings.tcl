@@ -1,0 +1,77 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set vts {R L SL}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set utilization 0.62
+set aspect 1.6
+set column_width 45.0
+set channel 12.0
+set strip 8.0
+set core_margin 0.54
+set macro_halo 2.0
+set tap_distance 25
+set slice_count 4
+set slice_grid_x 1.728
+set slice_grid_y 2.16
+
+# slice macro bands, measured from the core edges
+set north_band 14.0
+set lane_band 2.0
+set lane_stack_gap 0.54
+set center_gap_min 6.0
+
+# pins
+set pin_layers(north) {M5}
+set pin_layers(south) {M5}
+set pin_layers(west) {M4}
+set offset_port_layers {M5 M7}
+
+# routing layers
+if {$level eq "gpf_slice"} {
+  set signal_layers M2-M6
+  set clock_layers M4-M6
+} else {
+  set signal_layers M2-M7
+  set clock_layers M4-M7
+}
+
+# pdn
+set rail_width 0.018
+set rail_pitch 0.54
+set strap(M5) {0.12 0.072 5.4 0.300}
+set strap(M6) {0.288 0.096 5.4 0.513}
+set sram_strap(M5) {0.12 0.072 2.16 1.0}
+set strap(M7) {0.544 0.096 10.8 2.0}
+set strap(M8) {1.6 0.4 25.0 5.0}
+set strap(M9) {1.6 0.4 25.0 5.0}
+set cut_pitch(M6_M7) {0.078 0.078}
+set cut_pitch(M8_M9) {0.114 0.114}
+set sram_grid_halo 1.0
+
+# scan
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_padding 1
+set place_density_margin 0.08
+set repair_setup_margin 0.0
+set max_utilization 80
+set port_buffer BUFx4_ASAP7_75t_R
+set dont_use {
+  DFFHQx4_ASAP7_75t_*
+  DFFLQx4_ASAP7_75t_*
+  SDF*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_*
+  *xp*_ASAP7_75t_*
+  DFF*_ASAP7_75t_SL
+  DHL*_ASAP7_75t_SL
+  DLL*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_SL
+}
