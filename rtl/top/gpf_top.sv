@@ -682,8 +682,8 @@ module gpf_top (
     .axi_araddr(axi_s0_araddr),
     .axi_arid(axi_s0_arid),
     .axi_arlen(axi_s0_arlen),
-    .axi_arsize(axi_s0_arsize),
-    .axi_arburst(axi_s0_arburst),
+    .axi_arsize(),
+    .axi_arburst(),
     .axi_arcache(axi_s0_arcache),
     .axi_arprot(axi_s0_arprot),
     .axi_rvalid(axi_s0_rvalid & axi_open[1]),
@@ -732,8 +732,8 @@ module gpf_top (
     .axi_araddr(axi_s1_araddr),
     .axi_arid(axi_s1_arid),
     .axi_arlen(axi_s1_arlen),
-    .axi_arsize(axi_s1_arsize),
-    .axi_arburst(axi_s1_arburst),
+    .axi_arsize(),
+    .axi_arburst(),
     .axi_arcache(axi_s1_arcache),
     .axi_arprot(axi_s1_arprot),
     .axi_rvalid(axi_s1_rvalid & axi_open[2]),
@@ -782,8 +782,8 @@ module gpf_top (
     .axi_araddr(axi_s2_araddr),
     .axi_arid(axi_s2_arid),
     .axi_arlen(axi_s2_arlen),
-    .axi_arsize(axi_s2_arsize),
-    .axi_arburst(axi_s2_arburst),
+    .axi_arsize(),
+    .axi_arburst(),
     .axi_arcache(axi_s2_arcache),
     .axi_arprot(axi_s2_arprot),
     .axi_rvalid(axi_s2_rvalid & axi_open[3]),
@@ -832,8 +832,8 @@ module gpf_top (
     .axi_araddr(axi_s3_araddr),
     .axi_arid(axi_s3_arid),
     .axi_arlen(axi_s3_arlen),
-    .axi_arsize(axi_s3_arsize),
-    .axi_arburst(axi_s3_arburst),
+    .axi_arsize(),
+    .axi_arburst(),
     .axi_arcache(axi_s3_arcache),
     .axi_arprot(axi_s3_arprot),
     .axi_rvalid(axi_s3_rvalid & axi_open[4]),
@@ -852,5 +852,16 @@ module gpf_top (
   );
 
   assign unused_signals = ^{slice_scan_out, scan_in[33:32], axi_off_rresp[0], cmd_slice};
+
+  // Size and burst are fixed by the protocol use (64-byte INCR reads). They are driven here rather than from
+  // the slices, whose timing views carry no arc for a constant pin.
+  assign axi_s0_arsize = 3'b110;
+  assign axi_s1_arsize = 3'b110;
+  assign axi_s2_arsize = 3'b110;
+  assign axi_s3_arsize = 3'b110;
+  assign axi_s0_arburst = 2'b01;
+  assign axi_s1_arburst = 2'b01;
+  assign axi_s2_arburst = 2'b01;
+  assign axi_s3_arburst = 2'b01;
 
 endmodule
