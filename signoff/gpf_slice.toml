@@ -1,0 +1,97 @@
+include = "signoff/gpf_slice.limits.toml"
+design = "designs/gpf_slice.json"
+patience = 3
+
+[files]
+synth = "build/gpf_slice/synth.v"
+def = "build/gpf_slice/final.def"
+gds = "build/gpf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gpf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gpf_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+# scan flops and chain ports come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# the slice's own port budgets: the top's budget plus the strip wire on axi and out pins, and 55% of the
+# period outside on the transport pins (commands, deltas, configuration, reset); see the constraints
+[[timing.port]]
+name = "axi_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "c*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "c*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
