@@ -130,3 +130,17 @@ check-floorplan-bad: place-gpf_slice
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
+
+# continuous integration: the test command of the README
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# layout pictures for runs/ and the README, drawn by openroad from the placed DEF
+.PHONY: picture
+picture: place
+	mkdir -p runs
+	LEVEL=gpf_slice PICTURE_DEF=$(SLICE)/place.def PICTURE_PNG=runs/gpf_slice_place.png PICTURE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SLICE)/picture.log 2>&1
+	LEVEL=gpf_top SLICE_LEF=$(SLICE)/gpf_slice.lef PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=runs/gpf_top_place.png \
+	  PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1

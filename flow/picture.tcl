@@ -16,8 +16,4 @@ if {$level eq "gpf_top"} {
 }
 read_def $def
 
-# instances and pins, no routing grid
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.5 $image
+save_image -resolution $::env(PICTURE_RESOLUTION) $image

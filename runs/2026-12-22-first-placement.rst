@@ -1,0 +1,48 @@
+First placement of both levels
+==============================
+
+Both levels were synthesized and placed at four lanes with scan flops swapped in, the clock gates kept, and
+OCV derates and clock uncertainty in the timing, at the slow corner with ideal clocks.
+
+Slice
+-----
+
+The first placement missed by 449.7 ps, with 1,300 failing endpoints. Two causes accounted for nearly all of
+them. Most paths started at ``rst_n``, which the slice's constraints give 55% of the period of outside delay
+for the top's transport wire, and which fanned out combinationally into every unit's synchronous reset and
+clock-gate enable. The worst path ran 47 logic levels from the merger's 64 per-tag delivered counters
+through a rotating round robin to ``offer_pointer``::
+
+  -449.7 47 u_output_merger.delivered[441]$_SDFF_PP0_/QN u_output_merger.offer_pointer[5]$_SDFFE_PP1P_/D
+  -225.3 18 rst_n u_read_port.candidate_line[2]$_DFFE_PP_/D
+  -193.6 16 rst_n u_edge_streamer.free_slots[6]$_SDFF_PP1_/D
+
+The fix registered ``rst_n`` once for each unit and the configuration inputs once at the boundary, gave the
+merger registered nonzero flags and a search for the next offer one cycle ahead in groups of eight, and took
+the lane's pair FIFO data off the push decision. The next placement met timing with 49.5 ps to spare.
+
+Top
+---
+
+The top missed by 667.5 ps. Its logic is spread over the west column, the channels and the strips, so a
+64-way read of the distributor's issued counters with forwarding crossed the die several times in one
+cycle; the configuration went straight from the registers to the far slice's pins::
+
+  -667.5 44 u_distributor.fetch_tag[5]$_DFFE_PP_/QN u_distributor.update_base[1]$_DFFE_PP_/D
+  -424.5 13 u_regs.cfg_edge_base[23]$_SDFFE_PP0P_/QN u_slice3/cfg_edge_base[23]
+  -332.6 25 u_completion.source_pointer[2]$_SDFFE_PP1P_/QN u_completion.read_last_flag$_DFFE_PP_/D
+
+Each counter now adds its own update, the offer is chosen a cycle ahead, the tracker arbitrates on a
+registered mask, the offset addresses are computed into registers, and the configuration crosses the die in
+three register stages. The distributor's new preparation stage adds one cycle to the offset-to-edge path,
+which the latency run measures at 8 cycles against the limit of 9.
+
+============ ========== ========== ========= =========
+Level        WNS before WNS after  TNS after Hold after
+============ ========== ========== ========= =========
+slice        -449.7 ps  +49.5 ps   0         +28.2 ps
+top          -667.5 ps  -72.7 ps   -1.64 ns  +47.9 ps
+============ ========== ========== ========= =========
+
+Not run: clock tree, routing, the fast corner, and the shift mode's timing. The top's remaining misses are in
+the distributor's offer gather and the offset buffer's slot decode.
