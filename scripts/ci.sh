@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+export EQUIV_WALL_S="${EQUIV_WALL_S:-900}"
 passed=0
 failed=0
 open=0
