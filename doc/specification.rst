@@ -331,9 +331,11 @@ of gathers delivered without a pair because of an error.
 Counts reach the tracker as deltas. The distributor keeps one 16-bit issued
 counter for each of the 64 tags, and each slice's output merger keeps one
 16-bit delivered counter for each tag. A beat adds into up to eight delivered
-counters at once. Each source offers one nonzero counter a cycle, round robin
-over the tags, as a delta on its ``cpl_`` port, and clears the counter by the
-amount sent. A source stalls before any of its counters would overflow. The
+counters at once. Each source offers one counter a cycle, round robin over
+the tags, as a delta on its ``cpl_`` port, and clears the counter by the
+amount sent. A counter is offered when it is nonzero or, in the distributor,
+when its tag's last flag is pending, so that a frontier whose last vertex has
+degree 0 still sends its last flag. A source stalls before any of its counters would overflow. The
 distributor sends the last flag of a tag with the delta that holds the issued
 count of its last vertex, including a delta of zero when that vertex has
 degree 0.
@@ -683,9 +685,19 @@ Sizing
 The cells are counted at the first full synthesis, and ``NUM_LANES`` is then
 set within 4 to 8 to the value that brings the block nearest 300,000 cells.
 The planned sizes are then corrected to what synthesis gives. The estimates
-are 68,000 cells for a slice at 8 lanes and 30,000 for the top, and near
-200,000 for the block at 4 lanes. They imply about 6,400 cells for each lane
-and 17,000 for the rest of a slice.
+were 68,000 cells for a slice at 8 lanes and 30,000 for the top.
+
+The first full synthesis gave 167,362 cells for a slice at 8 lanes (11,343
+for each lane and about 76,000 for the rest, most of it the dispatch's
+16-deep input queues with two write ports a lane) and 25,054 for the top, so
+the block came to about 694,000. At 4 lanes a slice synthesizes to 96,467
+cells with 20,900 flops and the top to 29,808, which gives 415,676 cells for
+the block. ``NUM_LANES`` is therefore 4 (``gpf_pkg::SLICE_LANES``), the
+lowest value accepted and the nearest to 300,000. A slice then holds 12
+macros and the block 51. The floorplan below still shows the planning
+arithmetic at 8 lanes. The flow derives the outlines from the synthesized
+areas at 4 lanes, which gives a slice of 112.32 x 319.68 um and a die of
+536.22 x 336.96 um (1.59:1).
 
 
 Verification
@@ -698,8 +710,28 @@ delivered counting, and a message that a state does not expect is an error.
 The pipeline model ``gpf_lane_pipeline`` follows a lane cycle by cycle with
 its miss table, way state, queue bank and line register, and with only the
 stalls and bypasses stated in this manual. Both check ownership, data, order
-and deadlock, and each counterexample becomes a testbench case. No model
-result is recorded in this manual yet.
+and deadlock, and each counterexample becomes a testbench case.
+
+The message model runs at two tags, three lines, one set of two ways and up
+to two gathers a frontier (734,246 states). The pipeline model runs at one
+set of two ways, three lines, four queue slots, a two-deep pair FIFO and a
+one-deep miss request queue (264,623 states). Both pass. The message model
+showed that a source offering only nonzero counters never completes a
+frontier whose last vertex has degree 0, which is why the distributor also
+offers a counter whose last flag is pending. The models fix these points that
+the rules above leave open. A way becomes pending, and its queue slot is
+reserved, at the end of the stage-2 cycle that decides the allocation.
+Stage 1 repeats its miss-table read while it is held, and stage 2 takes the
+stage-3 write of the same cycle into its tags. A slot freed by the walk can
+be used from the next cycle. A draining hit that is stalled when its way is
+freed is decided again as a miss, which costs a second read of that line but
+delivers the right word.
+
+The message model leaves out AXI errors, chunking over several slices, more
+than two sources, output credit and the tracker's read-modify-write
+pipeline. The pipeline model leaves out sets other than one, fill errors,
+edge-error gathers, the word select within a line and the merger. Neither
+checks starvation under input that never stops.
 
 The self-checking testbench at the top drives all interfaces from the
 interface specification and checks each pair, count and done transfer
@@ -778,7 +810,7 @@ figure where the design has one.
 
    * - Target
      - Limit
-     - Planned
+     - Planned, or as synthesized
    * - setup and hold, both modes, SS and FF, with OCV
      - no negative slack
      - not estimated
@@ -799,19 +831,19 @@ figure where the design has one.
      - shared as 1% slice, 2% top
    * - offset-to-edge latency
      - at most 9 cycles
-     - 7 cycles
+     - 7 cycles, 8 as built (a vertex preparation stage)
    * - lookups per lane and cycle, sustained workload
      - at least 1.0
-     - 1.0 (32 gathers a cycle)
+     - 1.0 (16 gathers a cycle at 4 lanes)
    * - block size
      - about 300,000 cells
-     - 302,000 cells at 8 lanes
+     - 415,676 cells synthesized at 4 lanes
    * - SRAM macros
      - 83 at 8 lanes
-     - 83
+     - 51 at 4 lanes
    * - die aspect ratio
      - 1.6:1
-     - 521 x 326 um
+     - 536.22 x 336.96 um at 4 lanes
    * - slice utilization at start
      - 62%
      - 62%
