@@ -125,7 +125,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - A drain may start when stage 3 holds no lookup of its way and the
        lookup in stage 2 is stalled, which is then decided again as a
        draining hit.
-     - ``gpf_lane_pipeline``, ``+test=drain_race``
+     - ``gpf_lane_pipeline``, ``+test=drain_race``, lane unit bench (all slots on one line)
    * - S2
      - A lookup stalls in stage 2 after its tags were bypassed. When the
        lookup ahead leaves, the stale macro word matches a way now pending
@@ -134,7 +134,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - serious
      - While stage 2 stalls, its held tags are updated by each miss-table
        write to its set.
-     - ``gpf_lane_pipeline``, ``+test=corners``
+     - ``gpf_lane_pipeline``, ``+test=corners``, lane unit bench (stale tags, merge and allocate forms)
    * - S3
      - The array alone is reset while the slice holds 16 credits and
        returns 16 more, so the slice sends 32 beats into 16 places. A core
@@ -162,7 +162,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - serious
      - A four-deep miss request queue in each lane, and an allocating lookup
        stalls in stage 2 unless the queue has room, drains continuing.
-     - ``gpf_lane_pipeline``, ``+test=random``
+     - ``gpf_lane_pipeline``, ``+test=random``, lane unit bench (16 allocations with the read port held)
    * - S6
      - Gathers revisit lines with about 30 waiters as they drain. The walk
        has priority for the pair FIFO, so each draining hit blocks stage 2
@@ -170,6 +170,6 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - serious
      - A draining hit has priority over the walk for the pair FIFO, and the
        walk pauses in that cycle.
-     - ``+test=workload``, ``gpf_lane_pipeline``
+     - ``+test=workload``, ``gpf_lane_pipeline``, lane unit bench (draining hits with the FIFO full)
 
 None of the covering tests, models or checks has been run yet.
