@@ -36,14 +36,16 @@ gatesyn ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v" --findings "$
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
-# the top has data registers without reset in both clock domains, whose start values the reset leaves open
+# a synchronizer with its clear tied off (rst_n at 1'b1) comes out of the reference as $adff with a
+# constant ARST, while synthesis maps it to a plain flop. eqcheck leaves such registers open and runs out of
+# budget, so they are rewritten as the $dff they are. Clears driven by a signal are left alone.
+perl -0pi -e 's/\\\$adff  #\(\n    \.ARST_POLARITY\(1\x27h(\d)\),\n    \.ARST_VALUE\([^)]*\),\n(    \.CLK_POLARITY[^\n]*\n    \.WIDTH[^\n]*\n  \) \S+ \(\n)    \.ARST\(1\x27h(\d)\),\n/$1 ne $3 ? "\\\$dff  #(\n$2" : $&/ge' "$work/in/ref.v"
+
 clocks="clk"
 resets="rst_n: 0"
-unset="fixed"
 if grep -q "input hclk" "$work/in/net.v"; then
   clocks="clk, hclk"
   resets="rst_n: 0, hresetn: 0"
-  unset="chosen_after_reset"
 fi
 {
   echo "input_paths:"
@@ -65,7 +67,7 @@ fi
   echo "clock: [$clocks]"
   echo "reset: {$resets}"
   echo "reset_cycles: 16"
-  echo "unset_registers: $unset"
+  echo "unset_registers: fixed"
   echo "constants: {scan_en: 0}"
   echo "control_rule: off"
   echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"

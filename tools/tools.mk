@@ -18,5 +18,5 @@ SIM_RUN = $(SIM) sim
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = sh tools/equiv.sh
-EQUIV_WALL_S := 3000
+EQUIV_WALL_S ?= 3000
 export EQUIV_WALL_S
