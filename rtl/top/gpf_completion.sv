@@ -59,8 +59,8 @@ module gpf_completion (
   // read stage
   logic        read_valid;
   logic [5:0]  read_tag;
-  logic        read_issued;
-  logic [15:0] read_count;
+  logic [15:0] read_issued_count;
+  logic [15:0] read_delivered_count;
   logic        read_last;
   logic        read_error;
   logic [2:0]  read_source;
@@ -200,15 +200,33 @@ module gpf_completion (
       read_live <= live[take_tag] || (read_valid && read_tag == take_tag);
       read_last_flag <= last_flag[take_tag] || (read_valid && read_tag == take_tag && read_last);
       read_tag <= take_tag;
-      read_issued <= take_issued;
-      read_count <= take_count;
+      read_issued_count <= take_issued ? take_count : 16'd0;
+      read_delivered_count <= take_issued ? 16'd0 : take_count;
       read_last <= take_last;
       read_error <= take_error;
       read_source <= take_source;
     end
   end
 
-  // read-modify-write with bypass of the two newer words, selected at the take
+  // read-modify-write with bypass of the two newer words, selected at the take; the adders work in
+  // four-bit carry-select blocks
+  function automatic logic [31:0] add_select(input logic [31:0] left, input logic [15:0] right);
+    logic [31:0] result;
+    logic [4:0]  sum_zero;
+    logic [4:0]  sum_one;
+    logic [31:0] right_wide;
+    logic        carry;
+    carry = 1'b0;
+    right_wide = {16'd0, right};
+    for (int block = 0; block < 8; block++) begin
+      sum_zero = {1'b0, left[4*block +: 4]} + {1'b0, right_wide[4*block +: 4]};
+      sum_one = {1'b0, left[4*block +: 4]} + {1'b0, right_wide[4*block +: 4]} + 5'd1;
+      result[4*block +: 4] = carry ? sum_one[3:0] : sum_zero[3:0];
+      carry = carry ? sum_one[4] : sum_zero[4];
+    end
+    return result;
+  endfunction
+
   always_comb begin
     if (read_from_write) begin
       old_issued = write_issued;
@@ -223,8 +241,8 @@ module gpf_completion (
       old_issued = '0;
       old_delivered = '0;
     end
-    new_issued = old_issued + (read_issued ? {16'd0, read_count} : 32'd0);
-    new_delivered = old_delivered + (read_issued ? 32'd0 : {16'd0, read_count});
+    new_issued = add_select(old_issued, read_issued_count);
+    new_delivered = add_select(old_delivered, read_delivered_count);
   end
 
   always_ff @(posedge gated_clk) begin

@@ -88,6 +88,11 @@ module gpf_distributor (
   logic        hi_error;
   logic        read_back_valid;
   logic [5:0]  read_back_slot;
+  logic [5:0]  head_lo_slot;
+  logic [5:0]  head_hi_slot;
+  logic        fetch_first;
+  logic        lo_ready;
+  logic        hi_ready;
 
   logic        lo_bypass;
   logic        hi_bypass;
@@ -153,10 +158,13 @@ module gpf_distributor (
   logic [1:0]  slice_pointer;
   logic [1:0]  slice_choice;
   logic        credit_ok;
+  logic [2:0]  credit_next [4];
 
   // update register
   logic        update_valid;
   logic [5:0]  update_tag;
+  logic [7:0]  update_group_valid;
+  logic [5:0]  update_group_tag [8];
   logic [8:0]  update_count;
   logic        update_last;
   logic        update_error;
@@ -171,6 +179,7 @@ module gpf_distributor (
 
   // per-tag issued counters
   logic [15:0] counter [64];
+  logic [15:0] counter_sum [64];
   logic [63:0] counter_last;
   logic [63:0] counter_error;
   logic [63:0] pending;
@@ -193,12 +202,29 @@ module gpf_distributor (
   logic        next_usable;
   logic [63:0] next_select;
   logic        offer_settled;
-  logic [15:0] offer_gather;
+  logic        offer_load;
+  logic [5:0]  part_tag;
+  logic        offer_valid_next;
+  logic        offer_settled_next;
+  logic        delta_valid_next;
+  logic        spare_valid_next;
+  logic        load_next;
+  logic        part_load;
+  logic [63:0] part_select;
+  logic [15:0] part_gather [8];
+  logic [15:0] part_count [8];
+  logic [7:0]  part_last;
+  logic [7:0]  part_error;
+  logic        part_hit;
+  logic [8:0]  part_apply_count;
+  logic        part_apply_last;
+  logic        part_apply_error;
+  logic        offer_hit;
+  logic [5:0]  apply_tag;
   logic [15:0] gather_count;
   logic        gather_last;
   logic        gather_error;
-  logic        gather_hit;
-  logic [8:0]  gather_apply_count;
+  logic [9:0]  gather_apply_count;
   logic        gather_apply_last;
   logic        gather_apply_error;
   logic [15:0] offer_count;
@@ -262,12 +288,26 @@ module gpf_distributor (
 
   assign lo_bypass = bypass_valid && bypass_id == lo_id && bypass_last == lo_beat_last;
   assign hi_bypass = bypass_valid && bypass_id == hi_id && bypass_last == hi_beat_last;
-  assign lo_read_back = read_back_valid && read_back_slot == lo_slot;
-  assign hi_read_back = read_back_valid && read_back_slot == hi_slot;
-  assign lo_need = fetch_valid && !lo_valid && !lo_bypass && !lo_read_back && slot_ready[lo_slot];
-  assign hi_need = fetch_valid && !hi_valid && !hi_bypass && !hi_read_back && slot_ready[hi_slot];
+  assign lo_read_back = read_back_valid && read_back_slot == lo_slot && lo_ready;
+  assign hi_read_back = read_back_valid && read_back_slot == hi_slot && hi_ready;
+  assign lo_need = fetch_valid && !lo_valid && !lo_bypass && !lo_read_back && (fetch_first || lo_ready);
+  assign hi_need = fetch_valid && !hi_valid && !hi_bypass && !hi_read_back && (fetch_first || hi_ready);
   assign read_request = lo_need || hi_need;
   assign read_slot = lo_need ? lo_slot : hi_slot;
+
+  // slot ready flags, registered
+  // The flags are looked up into registers so that the read request does not wait on the 64-way
+  // select. In the first cycle of a fetch the line is read without its flag, and the data is taken
+  // only if the flag, registered in that cycle, shows the line was written. A flag of a fetched slot
+  // only rises while the fetch waits (the reader clears it with the descriptor push), so a flag one
+  // cycle old can only delay a read by a cycle.
+  assign head_lo_slot = queue_head[17:12];
+  assign head_hi_slot = queue_head[11] ? queue_head[30:25] : queue_head[17:12];
+
+  always_ff @(posedge gated_clk) begin
+    lo_ready <= slot_ready[lo_slot];
+    hi_ready <= slot_ready[hi_slot];
+  end
 
   assign bypass_lo_word = bypass_data[32*lo_word +: 32];
   assign bypass_hi_word = bypass_data[32*hi_word +: 32];
@@ -280,9 +320,11 @@ module gpf_distributor (
       lo_valid <= 1'b0;
       hi_valid <= 1'b0;
       read_back_valid <= 1'b0;
+      fetch_first <= 1'b0;
       free_ptr <= '0;
     end else begin
       read_back_valid <= read_request && read_grant;
+      fetch_first <= queue_pop;
       if (queue_pop) begin
         fetch_valid <= 1'b1;
       end else if (fetch_move) begin
@@ -313,17 +355,16 @@ module gpf_distributor (
       fetch_tag <= queue_head[9:4];
       fetch_last <= queue_head[10];
       fetch_end_ptr <= queue_head[44:38];
-      lo_slot <= queue_head[17:12];
+      lo_slot <= head_lo_slot;
       lo_id <= queue_head[23:18];
       lo_beat_last <= queue_head[24];
       lo_word <= queue_head[3:0];
+      hi_slot <= head_hi_slot;
       if (queue_head[11]) begin
-        hi_slot <= queue_head[30:25];
         hi_id <= queue_head[36:31];
         hi_beat_last <= queue_head[37];
         hi_word <= 4'd0;
       end else begin
-        hi_slot <= queue_head[17:12];
         hi_id <= queue_head[23:18];
         hi_beat_last <= queue_head[24];
         hi_word <= queue_head[3:0] + 4'd1;
@@ -506,11 +547,22 @@ module gpf_distributor (
       end
     end
     candidate = credit_max & credit_nonzero;
-    credit_ok = |candidate;
     slice_choice = slice_pointer;
     for (int step = 4; step >= 1; step--) begin
       if (candidate[2'(slice_pointer + 2'(step))]) begin
         slice_choice = 2'(slice_pointer + 2'(step));
+      end
+    end
+  end
+
+  // the credit check is registered: some slice has credit exactly when the slice of most credit has
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      credit_next[slice] = credit[slice];
+      if (send && slice_choice == 2'(slice) && !cmd_credit[slice]) begin
+        credit_next[slice] = credit[slice] - 3'd1;
+      end else if (!(send && slice_choice == 2'(slice)) && cmd_credit[slice]) begin
+        credit_next[slice] = credit[slice] + 3'd1;
       end
     end
   end
@@ -520,15 +572,13 @@ module gpf_distributor (
       for (int slice = 0; slice < 4; slice++) begin
         credit[slice] <= 3'd4;
       end
+      credit_ok <= 1'b1;
       slice_pointer <= 2'd3;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        if (send && slice_choice == 2'(slice) && !cmd_credit[slice]) begin
-          credit[slice] <= credit[slice] - 3'd1;
-        end else if (!(send && slice_choice == 2'(slice)) && cmd_credit[slice]) begin
-          credit[slice] <= credit[slice] + 3'd1;
-        end
+        credit[slice] <= credit_next[slice];
       end
+      credit_ok <= credit_next[0] != 3'd0 || credit_next[1] != 3'd0 || credit_next[2] != 3'd0 || credit_next[3] != 3'd0;
       if (send) begin
         slice_pointer <= slice_choice;
       end
@@ -541,12 +591,16 @@ module gpf_distributor (
       cmd_valid <= 1'b0;
       cmd_select <= '0;
       update_valid <= 1'b0;
+      update_group_valid <= '0;
     end else begin
       cmd_valid <= send;
       for (int slice = 0; slice < 4; slice++) begin
         cmd_select[slice] <= send && slice_choice == 2'(slice);
       end
       update_valid <= send || (degree_zero && (prep_last || prep_error));
+      for (int group = 0; group < 8; group++) begin
+        update_group_valid[group] <= send || (degree_zero && (prep_last || prep_error));
+      end
     end
   end
 
@@ -560,13 +614,16 @@ module gpf_distributor (
     cmd_begin <= range_begin;
     cmd_count <= chunk_count;
     update_tag <= range_tag;
+    for (int group = 0; group < 8; group++) begin
+      update_group_tag[group] <= range_tag;
+    end
     update_count <= degree_zero ? 9'd0 : chunk_count;
     update_last <= range_last && (degree_zero || chunk_final);
     update_error <= degree_zero && prep_error;
   end
 
-  // apply register: the update is decoded per tag and copied per group, so that each counter
-  // finds its inputs nearby
+  // apply register: the update is copied per group and decoded per tag there, so that each
+  // counter finds its inputs nearby
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       apply_valid <= 1'b0;
@@ -574,7 +631,7 @@ module gpf_distributor (
     end else begin
       apply_valid <= update_valid;
       for (int tag = 0; tag < 64; tag++) begin
-        apply_hit[tag] <= update_valid && update_tag == 6'(tag);
+        apply_hit[tag] <= update_group_valid[tag / 8] && update_group_tag[tag / 8] == 6'(tag);
       end
     end
   end
@@ -585,11 +642,34 @@ module gpf_distributor (
       apply_last[group] <= update_last;
       apply_error[group] <= update_error;
     end
+    apply_tag <= update_tag;
   end
 
   // issued counters, each with an adder of its own, so that no counter is read through a mux
   // before its update
   assign move = offer_valid && offer_settled && !(delta_valid && spare_valid);
+
+  // counter adders in four-bit carry-select blocks
+  function automatic logic [15:0] add_select(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] result;
+    logic [4:0]  sum_zero;
+    logic [4:0]  sum_one;
+    logic        carry;
+    carry = 1'b0;
+    for (int block = 0; block < 4; block++) begin
+      sum_zero = {1'b0, left[4*block +: 4]} + {1'b0, right[4*block +: 4]};
+      sum_one = {1'b0, left[4*block +: 4]} + {1'b0, right[4*block +: 4]} + 5'd1;
+      result[4*block +: 4] = carry ? sum_one[3:0] : sum_zero[3:0];
+      carry = carry ? sum_one[4] : sum_zero[4];
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int tag = 0; tag < 64; tag++) begin
+      counter_sum[tag] = add_select(counter[tag], {7'd0, apply_count[tag / 8]});
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -605,7 +685,7 @@ module gpf_distributor (
             counter[tag] <= '0;
           end
         end else if (apply_hit[tag]) begin
-          counter[tag] <= counter[tag] + {7'd0, apply_count[tag / 8]};
+          counter[tag] <= counter_sum[tag];
         end
       end
     end
@@ -699,36 +779,79 @@ module gpf_distributor (
 
   assign next_usable = next_found && !(offer_valid && next_tag == offer_tag);
 
+  // offered counter
+  // The counter is gathered in two registered steps: first into a register beside each group of
+  // eight, then into one. The first step selects the tag that the offer register holds in the next
+  // cycle, by a load flag worked out a cycle ahead, so the gathered value is two cycles old when the
+  // offer has settled, and the applies of those two cycles are summed beside it. An offer may move
+  // from its second cycle on, as with a single step.
+  assign offer_load = !offer_valid || move;
+  assign offer_hit = apply_valid && apply_tag == offer_tag;
+
   always_comb begin
+    offer_valid_next = offer_load ? next_usable : offer_valid;
+    offer_settled_next = offer_valid && !move;
+    delta_valid_next = delta_valid;
+    spare_valid_next = spare_valid;
+    if (delta_valid && delta_ready) begin
+      delta_valid_next = spare_valid || move;
+      spare_valid_next = spare_valid && move;
+    end else if (!delta_valid) begin
+      delta_valid_next = move;
+    end else if (move) begin
+      spare_valid_next = 1'b1;
+    end
+    load_next = !offer_valid_next || (offer_settled_next && !(delta_valid_next && spare_valid_next));
     for (int tag = 0; tag < 64; tag++) begin
       next_select[tag] = next_tag == 6'(tag);
     end
   end
 
-  // offered counter
-  // The counter is gathered through the one-hot select into registers every cycle, with the apply
-  // of that cycle beside it, and the offered value is that gather plus the apply. An offer may
-  // move from its second cycle on, once the gather has seen it.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      part_load <= 1'b1;
+    end else begin
+      part_load <= load_next;
+    end
+  end
+
+  assign part_tag = part_load ? next_tag : offer_tag;
+  assign part_select = part_load ? next_select : offer_select;
+
   always_comb begin
-    offer_gather = '0;
-    for (int tag = 0; tag < 64; tag++) begin
-      offer_gather = offer_gather | (offer_select[tag] ? counter[tag] : 16'd0);
+    for (int group = 0; group < 8; group++) begin
+      part_gather[group] = '0;
+      for (int tag = 8 * group; tag < 8 * group + 8; tag++) begin
+        part_gather[group] = part_gather[group] | (part_select[tag] ? counter[tag] : 16'd0);
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    gather_count <= offer_gather;
-    gather_last <= (counter_last & offer_select) != 64'd0;
-    gather_error <= (counter_error & offer_select) != 64'd0;
-    gather_hit <= (apply_hit & offer_select) != 64'd0;
-    gather_apply_count <= apply_count[0];
-    gather_apply_last <= apply_last[0];
-    gather_apply_error <= apply_error[0];
+    for (int group = 0; group < 8; group++) begin
+      part_count[group] <= part_gather[group];
+      part_last[group] <= (counter_last[8*group +: 8] & part_select[8*group +: 8]) != 8'd0;
+      part_error[group] <= (counter_error[8*group +: 8] & part_select[8*group +: 8]) != 8'd0;
+    end
+    part_hit <= apply_valid && apply_tag == part_tag;
+    part_apply_count <= apply_count[0];
+    part_apply_last <= apply_last[0];
+    part_apply_error <= apply_error[0];
   end
 
-  assign offer_count = gather_count + (gather_hit ? {7'd0, gather_apply_count} : 16'd0);
-  assign offer_last = gather_last || (gather_hit && gather_apply_last);
-  assign offer_error = gather_error || (gather_hit && gather_apply_error);
+  always_ff @(posedge gated_clk) begin
+    gather_count <= part_count[0] | part_count[1] | part_count[2] | part_count[3]
+                    | part_count[4] | part_count[5] | part_count[6] | part_count[7];
+    gather_last <= |part_last;
+    gather_error <= |part_error;
+    gather_apply_count <= (part_hit ? {1'b0, part_apply_count} : 10'd0) + (offer_hit ? {1'b0, apply_count[0]} : 10'd0);
+    gather_apply_last <= (part_hit && part_apply_last) || (offer_hit && apply_last[0]);
+    gather_apply_error <= (part_hit && part_apply_error) || (offer_hit && apply_error[0]);
+  end
+
+  assign offer_count = gather_count + {6'd0, gather_apply_count};
+  assign offer_last = gather_last || gather_apply_last;
+  assign offer_error = gather_error || gather_apply_error;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -737,13 +860,11 @@ module gpf_distributor (
       offer_select <= 64'd1;
       offer_settled <= 1'b0;
     end else begin
-      offer_settled <= offer_valid && !move;
-      if (!offer_valid || move) begin
-        offer_valid <= next_usable;
-        if (next_usable) begin
-          offer_tag <= next_tag;
-          offer_select <= next_select;
-        end
+      offer_settled <= offer_settled_next;
+      offer_valid <= offer_valid_next;
+      if (offer_load && next_usable) begin
+        offer_tag <= next_tag;
+        offer_select <= next_select;
       end
     end
   end
@@ -753,13 +874,9 @@ module gpf_distributor (
     if (!rst_n) begin
       delta_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (delta_valid && delta_ready) begin
-      delta_valid <= spare_valid || move;
-      spare_valid <= spare_valid && move;
-    end else if (!delta_valid) begin
-      delta_valid <= move;
-    end else if (move) begin
-      spare_valid <= 1'b1;
+    end else begin
+      delta_valid <= delta_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 

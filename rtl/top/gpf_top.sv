@@ -246,6 +246,17 @@ module gpf_top (
   logic [15:0] issued_count;
   logic        issued_last;
   logic        issued_error;
+  logic        delta_valid;
+  logic        delta_ready;
+  logic [5:0]  delta_tag;
+  logic [15:0] delta_count;
+  logic        delta_last;
+  logic        delta_error;
+  logic        issued_spare_valid;
+  logic [5:0]  issued_spare_tag;
+  logic [15:0] issued_spare_count;
+  logic        issued_spare_last;
+  logic        issued_spare_error;
   logic        distributor_busy;
 
   // completion
@@ -257,6 +268,7 @@ module gpf_top (
   logic [31:0] frontiers_done;
   logic        completion_busy;
   logic        core_busy;
+  logic [5:0]  unit_busy;
 
   // command transport
   logic        transport_clk;
@@ -387,7 +399,17 @@ module gpf_top (
     .error_clear(error_clear)
   );
 
-  assign core_busy = intake_busy | reader_busy | buffer_busy | distributor_busy | completion_busy;
+  // busy flags, registered by unit before they are combined
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      unit_busy <= '0;
+    end else begin
+      unit_busy <= {intake_busy, reader_busy, buffer_busy, distributor_busy, issued_valid | issued_spare_valid,
+                    completion_busy};
+    end
+  end
+
+  assign core_busy = |unit_busy;
 
   // frontier intake
   gpf_intake u_intake (
@@ -521,12 +543,12 @@ module gpf_top (
     .cmd_begin(cmd_begin),
     .cmd_count(cmd_count),
     .cmd_credit(slice_cmd_credit),
-    .delta_valid(issued_valid),
-    .delta_ready(issued_ready),
-    .delta_tag(issued_tag),
-    .delta_count(issued_count),
-    .delta_last(issued_last),
-    .delta_error(issued_error),
+    .delta_valid(delta_valid),
+    .delta_ready(delta_ready),
+    .delta_tag(delta_tag),
+    .delta_count(delta_count),
+    .delta_last(delta_last),
+    .delta_error(delta_error),
     .busy(distributor_busy)
   );
 
@@ -617,6 +639,45 @@ module gpf_top (
       delivered_tag[6*slice +: 6] = cpl_entry[slice][cpl_read_ptr[slice]][5:0];
       delivered_count[16*slice +: 16] = cpl_entry[slice][cpl_read_ptr[slice]][21:6];
       delivered_error[slice] = cpl_entry[slice][cpl_read_ptr[slice]][22];
+    end
+  end
+
+  // issued delta relay
+  // Deltas pass through a two-entry register between the distributor and the tracker, so that
+  // neither the valid nor the ready crosses between them in the cycle of the arbitration.
+  assign delta_ready = !issued_spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      issued_valid <= 1'b0;
+      issued_spare_valid <= 1'b0;
+    end else if (!issued_valid || issued_ready) begin
+      issued_valid <= issued_spare_valid || delta_valid;
+      issued_spare_valid <= 1'b0;
+    end else if (delta_valid && !issued_spare_valid) begin
+      issued_spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!issued_valid || issued_ready) begin
+      if (issued_spare_valid) begin
+        issued_tag <= issued_spare_tag;
+        issued_count <= issued_spare_count;
+        issued_last <= issued_spare_last;
+        issued_error <= issued_spare_error;
+      end else begin
+        issued_tag <= delta_tag;
+        issued_count <= delta_count;
+        issued_last <= delta_last;
+        issued_error <= delta_error;
+      end
+    end
+    if (!issued_spare_valid) begin
+      issued_spare_tag <= delta_tag;
+      issued_spare_count <= delta_count;
+      issued_spare_last <= delta_last;
+      issued_spare_error <= delta_error;
     end
   end
 
