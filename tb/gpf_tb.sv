@@ -385,6 +385,9 @@ module gpf_tb;
         if (!fd_valid) fail("fd_valid dropped before fd_ready");
         else if (fd_tag != fd_held_tag || fd_error != fd_held_error) fail("fd_tag or fd_error changed while waiting for fd_ready");
       end
+      if (fd_valid && !fd_held && rst_n && reset_quiet_edges > 8 && model.pairs_missing(int'(fd_tag)) != 0) begin
+        fail($sformatf("fd_valid rose for tag %0d with %0d pairs still missing", fd_tag, model.pairs_missing(int'(fd_tag))));
+      end
       if (fd_valid && fd_ready) begin
         string reason;
         reason = model.take_done(int'(fd_tag), fd_error);
@@ -507,6 +510,16 @@ module gpf_tb;
     bit [27:0] other;
     do other = {28'(random.next())} & 28'h0ff_fe00 | (line & 28'h1ff); while (lane_of_line(other) != lane_of_line(line) || other == line);
     return other;
+  endfunction
+
+  // a line of a given set whose fold is 0, so that it lies in lane 0 at every lane count
+  function automatic bit [27:0] line_fold_zero(int set);
+    bit [27:0] line;
+    line = 28'(random.next()) & 28'h00f_0006;
+    line[8:3] = 6'(set);
+    line[0] = line[8] ^ line[16];
+    line[15:8] = line[7:0] ^ line[23:16];
+    return line;
   endfunction
 
   function automatic bit [31:0] neighbor_on(bit [27:0] line);
@@ -1107,6 +1120,31 @@ module gpf_tb;
     push_frontier(9, vertices);
     wait_idle("core_reset idle misses");
     check_done_count();
+
+    // reset while fd_valid waits for fd_ready; the port closes by the fourth edge at the latest
+    fd_hold = 1;
+    vertices = {32'(vertex)};
+    push_frontier(11, vertices);
+    waited = 0;
+    while (!fd_valid && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!fd_valid) fail("core_reset: fd_valid never rose with fd_ready held low");
+    wait_cycles(5);
+    core_reset_begin();
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(posedge clk);
+      #0.01;
+      if (edge_index == 4 && fd_valid) fail($sformatf("core_reset: fd_valid still high %0d edges after rst_n fell", edge_index));
+    end
+    wait_cycles(16);
+    fd_hold = 0;
+    core_reset_end();
+    vertices = {32'(vertex)};
+    push_frontier(11, vertices);
+    wait_idle("core_reset with fd waiting");
+    check_done_count();
   endtask
 
   // ahb reset alone during a configuration write
@@ -1158,6 +1196,7 @@ module gpf_tb;
     int unsigned accepted_before;
     bit [31:0] vertices[$];
     int vertex;
+    int waited;
     configure(4'h9, 3'h5);
     traffic_stop = 0;
     fork
@@ -1195,6 +1234,35 @@ module gpf_tb;
     u_ahb.write(REG_CTRL, 32'h1);
     wait_config();
     wait_idle("ahb_reset attribute");
+
+    // attributes written with ENABLE clear while every slice holds a request, which must not change
+    for (int p = 1; p < 5; p++) memory_port[p].arready_percent = 0;
+    align_edges(256, 0);
+    vertex = add_graph_vertex(1024);
+    for (int e = 0; e < 1024; e++) set_edge(vertex, e, random.next() & 32'h00ff_ffff);
+    publish_graph();
+    vertices = {32'(vertex)};
+    push_frontier(31, vertices);
+    waited = 0;
+    while (!(s_arvalid[0] && s_arvalid[1] && s_arvalid[2] && s_arvalid[3]) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) fail("ahb_reset: the slices do not all hold a request");
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_config();
+    u_ahb.write(REG_AXI_ATTR, {25'h0, 3'h3, 4'h6});
+    u_ahb.read_expect(REG_AXI_ATTR, {25'h0, 3'h3, 4'h6}, 32'hffff_ffff);
+    wait_config();
+    wait_cycles(40);
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arcache = 4'h6;
+      memory_port[p].arprot = 3'h3;
+    end
+    for (int p = 1; p < 5; p++) memory_port[p].arready_percent = 100;
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_config();
+    wait_idle("ahb_reset attribute under waiting requests");
     check_done_count();
   endtask
 
@@ -1232,6 +1300,10 @@ module gpf_tb;
     int v_plain;
     int v_inconsistent;
     int v_concurrent;
+    int lone[4];
+    int wrap[70];
+    bit [27:0] lone_line[4];
+    line_address_t lone_address[4];
 
     // reset values, field masks and sizes
     wait_config();
@@ -1349,6 +1421,47 @@ module gpf_tb;
     if (value != 0 && value != {1'b1, 20'h0, 3'd0, 2'b0, 6'd12}) fail($sformatf("ERR_INFO %08h after inconsistent offsets", value));
     u_ahb.write(REG_IRQ_STATUS, 32'h1);
     expect_error_registers(1);
+
+    // offset slots reused after the offset error: vertices on offset lines of their own stay clean
+    for (int i = 0; i < 70; i++) begin
+      repeat (15) void'(add_graph_vertex(0));
+      wrap[i] = add_graph_vertex(2);
+      for (int e = 0; e < 2; e++) set_edge(wrap[i], e, (random.next() & 32'h00ff_ffff) | 32'h0100_0000);
+    end
+    publish_graph();
+    for (int f = 0; f < 2; f++) begin
+      vertices = {};
+      for (int i = 0; i < 35; i++) vertices.push_back(32'(wrap[35 * f + i]));
+      push_frontier(24 + f, vertices);
+    end
+    wait_idle("errors offset slots reused");
+    expect_error_registers(1);
+
+    // a lone gather on an error property line, with its slice idle otherwise; the round robin of an
+    // idle distributor gives each slice one of these in turn
+    for (int round = 0; round < 4; round++) begin
+      align_edges(16, 0);
+      lone[round] = add_graph_vertex(1);
+      lone_line[round] = line_in_lane(round);
+      lone_address[round] = memory.prop_line({lone_line[round], 4'h0});
+      set_edge(lone[round], 0, neighbor_on(lone_line[round]));
+      memory.set_error_line(lone_address[round]);
+    end
+    publish_graph();
+    model.clear_error();
+    for (int round = 0; round < 4; round++) begin
+      vertices = {32'(lone[round])};
+      push_frontier(44 + round, vertices);
+      wait_idle("errors lone property");
+      expect_error_registers(1);
+      clear_errors();
+    end
+    for (int p = 1; p < 5; p++) begin
+      bit seen;
+      seen = 0;
+      foreach (lone_address[round]) if (memory_port[p].request_cycle.exists(lone_address[round])) seen = 1;
+      if (!seen) fail($sformatf("errors: slice %0d read none of the lone error lines", p - 1));
+    end
     check_done_count();
   endtask
 
@@ -1366,6 +1479,10 @@ module gpf_tb;
     int heavy[$];
     int ways;
     bit [27:0] working[8][4];
+    int pile[4];
+    bit [27:0] hub_line;
+    bit [27:0] pile_lines[$];
+    bit line_taken[bit [27:0]];
     configure(4'h3, 3'h0);
     irq_check = 1;
     fd_ready_percent = 60;
@@ -1449,6 +1566,42 @@ module gpf_tb;
     wait_idle("corners credit starved");
     $display("corners: fi held valid with fi_ready low for %0d cycles", fi_stall_cycles);
     if (fi_stall_cycles == 0) fail("corners: fi_ready never fell with output credit starved");
+
+    // one lane holds every slot of its fill buffer: with out_ready low, a hub line stops the lane's walk
+    // and the fills of 80 further lines of that lane arrive behind it
+    hub_line = line_fold_zero(63);
+    line_taken[hub_line] = 1;
+    for (int i = 0; i < 80; i++) begin
+      bit [27:0] line;
+      do line = line_fold_zero(i % 64); while (line_taken.exists(line));
+      line_taken[line] = 1;
+      pile_lines.push_back(line);
+    end
+    for (int copy = 0; copy < 4; copy++) begin
+      align_edges(256, 0);
+      pile[copy] = add_graph_vertex(92);
+      for (int e = 0; e < 12; e++) set_edge(pile[copy], e, neighbor_on(hub_line));
+      foreach (pile_lines[i]) set_edge(pile[copy], 12 + i, neighbor_on(pile_lines[i]));
+    end
+    publish_graph();
+    for (int p = 1; p < 5; p++) begin
+      memory_port[p].beat_cycle.delete();
+      memory_port[p].line_latency[memory.prop_line({hub_line, 4'h0})] = 40;
+      foreach (pile_lines[i]) memory_port[p].line_latency[memory.prop_line({pile_lines[i], 4'h0})] = 250;
+    end
+    for (int p = 0; p < 4; p++) array_port[p].ready_drop = 1;
+    vertices = {32'(pile[0]), 32'(pile[1]), 32'(pile[2]), 32'(pile[3])};
+    push_frontier(56, vertices);
+    wait_cycles(900);
+    for (int p = 1; p < 5; p++) begin
+      int returned;
+      returned = 0;
+      foreach (pile_lines[i]) if (memory_port[p].beat_cycle.exists(memory.prop_line({pile_lines[i], 4'h0}))) returned++;
+      if (returned < 64) fail($sformatf("corners: slice %0d returned only %0d lines of one lane with out_ready low", p - 1, returned));
+    end
+    for (int p = 0; p < 4; p++) array_port[p].ready_drop = 0;
+    wait_idle("corners one lane fills the fill buffer");
+    for (int p = 1; p < 5; p++) memory_port[p].line_latency.delete();
 
     // both ways of a set busy: three lines of one set and lane in flight
     for (int round = 0; round < 3; round++) begin
