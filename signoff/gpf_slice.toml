@@ -95,3 +95,9 @@ name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
+
+# the slice's unit bench, with every chunk, pair and delta on this one slice
+[[extra_bench]]
+top = "gpf_slice_tb"
+files = ["tb/unit/gpf_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=7"]
