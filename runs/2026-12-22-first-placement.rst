@@ -41,8 +41,23 @@ which the latency run measures at 8 cycles against the limit of 9.
 Level        WNS before WNS after  TNS after Hold after
 ============ ========== ========== ========= =========
 slice        -449.7 ps  +49.5 ps   0         +28.2 ps
-top          -667.5 ps  -72.7 ps   -1.64 ns  +47.9 ps
+top          -667.5 ps  -87.1 ps   -0.62 ns  +44.6 ps
 ============ ========== ========== ========= =========
 
-Not run: clock tree, routing, the fast corner, and the shift mode's timing. The top's remaining misses are in
-the distributor's offer gather and the offset buffer's slot decode.
+A second round split the distributor's offer gather into two register steps beside and across its groups
+of eight counters, registered the offset buffer's slot flags for the fetched lines, and gave the issued
+deltas and the busy flags registers of their own. With the slice of that time the top went from -138.4 ps to
+-87.1 ps (TNS -5.47 ns to -0.62 ns). Placement of the top is unstable: small RTL changes moved its worst
+path between units by up to 150 ps, because the top's logic is spread over the column, the channels and the
+strips. The remaining misses are the distributor's gather (-87.1 ps, 14 levels, mostly repeaters), the
+reset pipeline to the far slice (-50.4 ps) and the tracker's source take (-32.6 ps)::
+
+  -87.1 14 u_distributor.part_last[5]$_DFF_P_/QN u_distributor.gather_last$_DFF_P_/D
+  -50.4 13 reset_delay[2]$_DFF_P_/QN slice_rst_n[3]$_DFF_P_/D
+  -32.6 16 cpl_used[1][0]$_SDFFE_PP0P_/QN u_completion.take_tag[3]$_DFFE_PP_/D
+
+A fence of the top's registers in the west column was tried once and made the top far worse (-2,396 ps),
+so it was dropped. The next attempt should keep the top's units together by placement regions sized to
+their logic and a repeater stage for the reset to each slice.
+
+Not run: clock tree, routing, the fast corner, and the shift mode's timing.

@@ -64,4 +64,16 @@ each run that decided something.
      - not run
      - 3,709
 
-Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``.
+   * - offer gather and slot flags in two steps (commit fec6947)
+     - top
+     - placement
+     - -87.1
+     - -0.62
+     - +44.6
+     - not run
+     - not run
+     - 4,551
+
+Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``.
+The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
+placements of commit fec6947.
