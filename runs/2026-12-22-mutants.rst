@@ -15,25 +15,31 @@ passed both bars, but six mutants survived:
 
 Each was built from the check's own mutated netlist and run against a stronger bench.
 
-============ ================================================================ ===================
-Survivor     Test added, or why no port can show it                             On the mutant
-============ ================================================================ ===================
-11           the slot's error flag is rewritten by every line written into it,  not caught
-             and read only behind a ready flag that the same write sets, so a
-             stale value is never read; a slot-wrap case after an offset error
-             stays in as coverage
-13           fd_ready held low so fd_valid waits when rst_n falls; fd_valid     caught
-             must be 0 by the fourth edge
-25           all 64 fill slots held by one lane behind a stalled walk, which    caught (hang)
-             stops the fill buffer's clock under the mutant
-93           ENABLE cleared and AXI_ATTR rewritten while each slice has a       caught
-             request waiting on arready
-95           a lone gather on an error property line in an idle slice, which    caught (hang)
-             the mutant never counts
-96           an offer dropped while cpl_valid is busy is found again, since     not caught
-             only a sent delta clears its counter; only fd timing changes,
-             which the specification does not bound
-============ ================================================================ ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Survivor
+     - Test added, or why no port can show it
+     - On the mutant
+   * - 11
+     - The slot's error flag is rewritten by every line written into it and read only behind a ready flag that the same write sets, so a stale value is never read. A slot-wrap case after an offset error stays in as coverage.
+     - not caught
+   * - 13
+     - fd_ready is held low so that fd_valid waits when rst_n falls, and fd_valid must be 0 by the fourth edge.
+     - caught
+   * - 25
+     - All 64 fill slots are held by one lane behind a stalled walk, which stops the fill buffer's clock under the mutant.
+     - caught (hang)
+   * - 93
+     - ENABLE is cleared and AXI_ATTR rewritten while each slice has a request waiting on arready.
+     - caught
+   * - 95
+     - A lone gather on an error property line reaches an idle slice, which the mutant never counts.
+     - caught (hang)
+   * - 96
+     - An offer dropped while cpl_valid is busy is found again, since only a sent delta clears its counter. Only the fd timing changes, which the specification does not bound.
+     - not caught
 
 The ten runs take 5.1 s together after the change. The new checks that end in a hang rely on the bench's
 6,000-cycle stall limit.
