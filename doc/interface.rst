@@ -733,11 +733,12 @@ until the acknowledge returns. ``CFG_PENDING`` reads 1 after the reset until
 that acknowledge. A write whose data phase the reset interrupts has no effect.
 
 After an AHB reset the ``hclk`` side reads ``CTRL.ENABLE`` as 0 while the core
-may still be enabled, so base and ``AXI_ATTR`` writes are no longer locked. To
-avoid changing the configuration under frontiers in flight, software first
-writes ``CTRL`` with ``ENABLE`` at 0, waits for ``CFG_PENDING`` and
-``STATUS.BUSY`` to read 0, then writes the bases and ``AXI_ATTR`` and sets
-``ENABLE`` again.
+may still be enabled, so it no longer blocks base and ``AXI_ATTR`` writes. The
+core refuses them instead. It applies the bases and ``AXI_ATTR`` only while
+its own copy of ``ENABLE`` is 0, or when the same transfer clears ``ENABLE``.
+To change the configuration after an AHB reset alone, software writes
+``CTRL`` with ``ENABLE`` at 0, waits for ``CFG_PENDING`` and ``STATUS.BUSY``
+to read 0, then writes the bases and ``AXI_ATTR`` and sets ``ENABLE`` again.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
