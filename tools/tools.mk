@@ -14,6 +14,8 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
+# four-state run of a file list and a top module; exits 1 on $$error
+SIM_FOUR_STATE = $(SIM) sim -f $(1) --top $(2) --seed 1
 
 # equivalence
 EQUIV := eqcheck
