@@ -144,3 +144,13 @@ picture: place
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	LEVEL=gpf_top SLICE_LEF=$(SLICE)/gpf_slice.lef PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=runs/gpf_top_place.png \
 	  PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# four-state reset simulation of the top: no control output unknown at the end of reset or after it
+.PHONY: reset-check
+reset-check:
+	mkdir -p $(BUILD)/reset_check
+	{ grep -E 'rtl/|FLOW_HOME' tb/bench_files.txt | sed 's#\$$FLOW_HOME#$(FLOW_HOME)#'; echo tb/gpf_reset_check_tb.sv; } \
+	  > $(BUILD)/reset_check/files.f
+	$(call SIM_FOUR_STATE,$(BUILD)/reset_check/files.f,gpf_reset_check_tb) > $(BUILD)/reset_check/sim.log 2>&1 || \
+	  { tail -n 5 $(BUILD)/reset_check/sim.log; exit 1; }
+	tail -n 1 $(BUILD)/reset_check/sim.log
