@@ -11,7 +11,12 @@ module gpf_slice_tb;
   localparam int RANDOM_EDGES = 32768;
   localparam int SATURATE_EDGES = 65536;
   localparam int SPREAD_EDGES = 32768;
-  localparam int EDGE_COUNT = RANDOM_EDGES + SATURATE_EDGES + SPREAD_EDGES;
+  localparam int DIRECTED_EDGES = 256 * gpf_pkg::SLICE_LANES;
+  localparam int DIRECTED_FIRST = RANDOM_EDGES + SATURATE_EDGES + SPREAD_EDGES;
+  localparam int PROBE_FIRST = DIRECTED_FIRST + DIRECTED_EDGES;
+  localparam int EDGE_COUNT = PROBE_FIRST + 32;
+  localparam int DIRECTED_SET = 47;
+  localparam int DIRECTED_HOLD_CYCLES = 3000;
   localparam int RANDOM_COMMANDS = 400;
   localparam int RANDOM_LINES = 1024;
   localparam int WORKING_LINES_PER_LANE = 2;
@@ -140,6 +145,15 @@ module gpf_slice_tb;
   bit          bad_edge_line [int unsigned];
   bit          bad_property_line [int unsigned];
 
+  // drain hold: one line a lane, all in one set
+  int unsigned directed_line [NUM_LANES];
+  int          directed_fetches [NUM_LANES];
+
+  // second reset: one miss a lane from a single edge line
+  int unsigned probe_line [NUM_LANES];
+  int          probe_order [$];
+  bit          second_reset_done = 1'b0;
+
   // scoreboard
   int          expected_pairs [longint unsigned];
   int          expected_total [64];
@@ -170,8 +184,8 @@ module gpf_slice_tb;
   command_t commands [$];
   int       command_credit = 4;
   int       commands_sent = 0;
-  int       phase_boundary [3];
-  longint   phase_expected [3];
+  int       phase_boundary [6];
+  longint   phase_expected [6];
   longint   first_command_cycle = -1;
   longint   first_edge_request_cycle = -1;
 
@@ -295,7 +309,7 @@ module gpf_slice_tb;
     end
 
     // the same working set drawn at random, so lanes see uneven shares per line
-    for (int edge_index = RANDOM_EDGES + SATURATE_EDGES; edge_index < EDGE_COUNT; edge_index++) begin
+    for (int edge_index = RANDOM_EDGES + SATURATE_EDGES; edge_index < DIRECTED_FIRST; edge_index++) begin
       neighbor[edge_index] = working[random_below(working.size())] * 16 + random_below(16);
     end
 
@@ -312,7 +326,7 @@ module gpf_slice_tb;
     phase_expected[0] = total_expected;
 
     // saturating chunks: full aligned lines
-    for (int first = RANDOM_EDGES; first < EDGE_COUNT; first += 256) begin
+    for (int first = RANDOM_EDGES; first < DIRECTED_FIRST; first += 256) begin
       command_t command;
       command.tag = (first / 256) % 4;
       command.count = 256;
@@ -326,12 +340,76 @@ module gpf_slice_tb;
     end
     phase_boundary[2] = commands.size();
     phase_expected[2] = total_expected;
+
+    // drain hold: 256 gathers of one line a lane, so that the walk outlasts the output
+    // buffering. every edge line holds all four lines, so that no lane blocks the others.
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int unsigned line = 32'h0002_0000 + 32'(DIRECTED_SET) * 8; ; line += 32'h200) begin
+        if (lane_of_line(line) == lane) begin
+          directed_line[lane] = line;
+          break;
+        end
+      end
+    end
+    for (int edge_index = 0; edge_index < DIRECTED_EDGES; edge_index++) begin
+      neighbor[DIRECTED_FIRST + edge_index] = directed_line[edge_index % NUM_LANES] * 16 + random_below(16);
+    end
+    for (int first = DIRECTED_FIRST; first < PROBE_FIRST; first += 256) begin
+      command_t command;
+      command.tag = 8 + (first - DIRECTED_FIRST) / 256;
+      command.count = 256;
+      command.first = first;
+      commands.push_back(command);
+      expect_command(command);
+    end
+    phase_boundary[3] = commands.size();
+    phase_expected[3] = total_expected;
+
+    // a last miss from lane 1 before the second reset, then one miss a lane after it
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int unsigned line = 32'h0004_0000 + 32'(lane) * 32'h48; ; line += 8) begin
+        if (lane_of_line(line) == lane) begin
+          probe_line[lane] = line;
+          break;
+        end
+      end
+      neighbor[PROBE_FIRST + 16 + lane] = probe_line[lane] * 16 + 32'(lane);
+    end
+    for (int unsigned line = 32'h0005_0000; ; line += 8) begin
+      if (lane_of_line(line) == 1) begin
+        neighbor[PROBE_FIRST] = line * 16;
+        break;
+      end
+    end
+    begin
+      command_t command;
+      command.tag = 20;
+      command.count = 1;
+      command.first = PROBE_FIRST;
+      commands.push_back(command);
+      expect_command(command);
+      phase_boundary[4] = commands.size();
+      phase_expected[4] = total_expected;
+      command.tag = 21;
+      command.count = NUM_LANES;
+      command.first = PROBE_FIRST + 16;
+      commands.push_back(command);
+      expect_command(command);
+      phase_boundary[5] = commands.size();
+      phase_expected[5] = total_expected;
+    end
   end
 
   // reset
   initial begin
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
+    wait (phase == 8);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    second_reset_done = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -352,7 +430,7 @@ module gpf_slice_tb;
       if (credit > 4) begin
         fail("command credit above the queue depth");
       end
-      if (credit > 0 && commands_sent < commands.size() && (phase > 2 || commands_sent < phase_boundary[phase]) && random_below(100) < ((phase != 0) ? 100 : 30)) begin
+      if (credit > 0 && commands_sent < commands.size() && commands_sent < phase_boundary[(phase < 3) ? phase : (phase < 4) ? 2 : (phase < 7) ? 3 : (phase < 9) ? 4 : 5] && random_below(100) < ((phase != 0) ? 100 : 30)) begin
         command_t command;
         command = commands[commands_sent];
         cmd_valid <= 1'b1;
@@ -411,6 +489,16 @@ module gpf_slice_tb;
             fail($sformatf("property line %h requested twice", line));
           end
           property_in_flight[line] = 1'b1;
+          if (phase >= 9) begin
+            probe_order.push_back(int'(axi_arid[9:7]));
+          end
+          if (phase == 4) begin
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+              if (line == directed_line[lane]) begin
+                directed_fetches[lane]++;
+              end
+            end
+          end
         end
         requests.push_back(request);
       end
@@ -606,6 +694,65 @@ module gpf_slice_tb;
         3: begin
           if (cycle > idle_start + 200) begin
             phase <= 4;
+            hold_credit <= 1'b1;
+            idle_start = cycle;
+          end
+        end
+
+        // a gather that meets its line draining takes the word there, so each
+        // line is fetched once while the array holds its credit
+        4: begin
+          if (cycle > idle_start + DIRECTED_HOLD_CYCLES) begin
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+              if (directed_fetches[lane] != 1) begin
+                fail($sformatf("lane %0d line %h fetched %0d times during the drain hold", lane, directed_line[lane], directed_fetches[lane]));
+              end
+            end
+            phase <= 5;
+            hold_credit <= 1'b0;
+          end
+        end
+        5: begin
+          if (total_delivered == phase_expected[3] && commands_sent == phase_boundary[3]) begin
+            phase <= 6;
+            idle_start = cycle;
+          end
+        end
+        6: begin
+          if (cycle > idle_start + 200) begin
+            phase <= 7;
+          end
+        end
+        7: begin
+          if (total_delivered == phase_expected[4] && commands_sent == phase_boundary[4]) begin
+            phase <= 8;
+          end
+        end
+        8: begin
+          if (second_reset_done) begin
+            phase <= 9;
+          end
+        end
+
+        // the reset clears the miss arbiter too, so the misses of one edge line
+        // leave in lane order as after the first reset
+        9: begin
+          if (total_delivered == phase_expected[5] && commands_sent == phase_boundary[5]) begin
+            if (probe_order.size() != NUM_LANES) begin
+              fail($sformatf("%0d property reads after the second reset, expected %0d", probe_order.size(), NUM_LANES));
+            end
+            foreach (probe_order[index]) begin
+              if (probe_order[index] != index) begin
+                fail($sformatf("property read %0d after the second reset from lane %0d", index, probe_order[index]));
+              end
+            end
+            phase <= 10;
+            idle_start = cycle;
+          end
+        end
+        10: begin
+          if (cycle > idle_start + 200) begin
+            phase <= 11;
           end
         end
         default: begin
