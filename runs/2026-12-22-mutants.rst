@@ -57,4 +57,10 @@ slice's check then passed (441 s), with seven survivors that still want better t
   survivor 98 (control): rtl/slice/gpf_read_port.sv:109: read_port_reset_n stuck at 1 in '!rst_n', gate_enable
   survivor 105 (control): rtl/slice/gpf_lane.sv:410: g_lane[2].u_lane.drain_start stuck at 0 ..., way_draining
 
-These have not been analysed yet.
+Three of them got directed cases in the slice's unit bench, each seen to fail on its mutant: a hold of
+every lane's walk on a draining line with credit withheld, which must read each line once (catches 26 and
+105), and a second reset in mid-run after which misses must leave in lane order (catches 98). The other
+four show at no port. Survivor 2 delays only when edge lines leave the buffer (3.90 to 3.89 gathers a
+cycle). Survivor 7 picks a lane's second word a cycle later, in the same order. Survivor 24 reloads a
+register that is read only in the cycle where its value is the same either way. Survivor 90 needs a core
+reset shorter than the specified 16 cycles.
