@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set density [expr {min(0.92, $cell_area / $free_area + $place_density_margin)}]
+set density [expr {max($density, $place_density_floor($level))}]
 puts [format "placement density %.3f" $density]
 set_placement_padding -global -right $place_padding
 global_placement -timing_driven -density $density

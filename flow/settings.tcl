@@ -61,6 +61,10 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # placement
 set place_padding 1
 set place_density_margin 0.08
+# The top's cells cover under a fifth of the free core, so a target from the cell area spreads every unit
+# evenly over the column, channels and strips. A floor on the target keeps each unit's logic together.
+set place_density_floor(gpf_slice) 0.0
+set place_density_floor(gpf_top) 0.60
 set repair_setup_margin 0.0
 set max_utilization 80
 set port_buffer BUFx4_ASAP7_75t_R
