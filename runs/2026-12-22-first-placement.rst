@@ -41,7 +41,7 @@ which the latency run measures at 8 cycles against the limit of 9.
 Level        WNS before WNS after  TNS after Hold after
 ============ ========== ========== ========= =========
 slice        -449.7 ps  +49.5 ps   0         +28.2 ps
-top          -667.5 ps  -87.1 ps   -0.62 ns  +44.6 ps
+top          -667.5 ps  -12.5 ps   -18.4 ps  +41.6 ps
 ============ ========== ========== ========= =========
 
 A second round split the distributor's offer gather into two register steps beside and across its groups
@@ -57,7 +57,18 @@ reset pipeline to the far slice (-50.4 ps) and the tracker's source take (-32.6 
   -32.6 16 cpl_used[1][0]$_SDFFE_PP0P_/QN u_completion.take_tag[3]$_DFFE_PP_/D
 
 A fence of the top's registers in the west column was tried once and made the top far worse (-2,396 ps),
-so it was dropped. The next attempt should keep the top's units together by placement regions sized to
-their logic and a repeater stage for the reset to each slice.
+because it crowded the column.
+
+A third round looked at where the failing paths' cells sat in the placed DEF. The global placement target,
+computed from the cell area over the whole free core plus a margin, came to 0.262, so the placer spread
+every unit evenly over the column, the channels and the strips. Half the distributor's cells were outside
+the column, its 64 counters ran from x 135 to 534 um, and the eight part registers of the gather sat in
+channels 2 and 3 while the gather register sat in channel 1. A floor of 0.60 on the top's target keeps the
+distributor within x 303 um and 97% of the tracker in the column, and the top then places at -12.5 ps
+(TNS -18.4 ps, hold +41.6 ps). Targets of 0.45, 0.50, 0.55 and 0.70 gave -31.9, -105.7, -42.5 and
+-91.9 ps, so the result is sensitive to small changes, and a placement region for the distributor would
+make it steadier. The remaining miss is real adder depth in the offset reader::
+
+  -12.5 14 u_offset_reader.vertex[25] u_offset_reader.line_b_addr[30]
 
 Not run: clock tree, routing, the fast corner, and the shift mode's timing.

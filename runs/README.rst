@@ -74,6 +74,16 @@ each run that decided something.
      - not run
      - 4,551
 
+   * - density floor for the top (commit 6ed9b3c)
+     - top
+     - placement
+     - -12.5
+     - -0.018
+     - +41.6
+     - not run
+     - not run
+     - 4,551
+
 Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
-placements of commit fec6947.
+placements of commit 6ed9b3c.
