@@ -15,6 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 .PHONY: all synth floorplan pdn scan place early equiv check-floorplan check-floorplan-bad clean-flow
 .PHONY: synth-gpf_slice floorplan-gpf_slice pdn-gpf_slice scan-gpf_slice place-gpf_slice abstract-gpf_slice views-gpf_slice
+.PHONY: cts-gpf_slice grt-gpf_slice route-gpf_slice cts-gpf_top grt-gpf_top route-gpf_top
 .PHONY: synth-gpf_top floorplan-gpf_top pdn-gpf_top scan-gpf_top place-gpf_top
 .PHONY: early-gpf_slice early-gpf_top equiv-gpf_slice equiv-gpf_top
 
@@ -63,6 +64,18 @@ place-gpf_slice: scan-gpf_slice
 	$(call stage,$(SLICE)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/place.log flow/place.tcl > /dev/null)
 
+cts-gpf_slice: place-gpf_slice
+	$(call stage,$(SLICE)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null)
+
+grt-gpf_slice: cts-gpf_slice
+	$(call stage,$(SLICE)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/cts.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/grt.log flow/grt.tcl > /dev/null)
+
+route-gpf_slice: grt-gpf_slice
+	$(call stage,$(SLICE)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/grt.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/route.log flow/route.tcl > /dev/null)
+
 abstract-gpf_slice: place-gpf_slice
 	$(call stage,$(SLICE)/gpf_slice_slow.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
 	$(call pnr_env,gpf_slice) CORNER=slow $(PNR_RUN) -log $(SLICE)/abstract.log flow/abstract.tcl > /dev/null)
@@ -94,6 +107,18 @@ scan-gpf_top: pdn-gpf_top
 place-gpf_top: scan-gpf_top
 	$(call stage,$(TOP)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/place.log flow/place.tcl > /dev/null)
+
+cts-gpf_top: place-gpf_top
+	$(call stage,$(TOP)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/place.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/cts.log flow/cts.tcl > /dev/null)
+
+grt-gpf_top: cts-gpf_top
+	$(call stage,$(TOP)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/cts.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/grt.log flow/grt.tcl > /dev/null)
+
+route-gpf_top: grt-gpf_top
+	$(call stage,$(TOP)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/grt.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/route.log flow/route.tcl > /dev/null)
 
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff

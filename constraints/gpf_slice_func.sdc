@@ -69,3 +69,7 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_input_delay {*}$core_clock -max [expr {round(0.5 * $period)}] [get_ports scan_in*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -max [expr {round(0.5 * $period)}] [get_ports scan_out*]
+
+# Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
+# only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
+set_false_path -to [get_ports scan_out*]

@@ -86,6 +86,10 @@ set_input_delay {*}$fabric_clock -max 1250 [get_ports {scan_in[33]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[33]}]
 
+# Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
+# only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
+set_false_path -to [get_ports scan_out*]
+
 # resets are asynchronous inputs; each is bounded to one period of its domain and goes through a synchronizer
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -55,6 +55,26 @@ proc macro_list {master pattern} {
   lsort -dictionary $found
 }
 
+# A mirrored macro has its pins in the last 0.024 um of its east edge. Where an M5 track runs over them the
+# router lands a via on the pin, whose M4 enclosure then meets the ends of the macro's own supply bars, so
+# the macro is moved east until its pin column falls between two M5 tracks.
+proc clear_of_tracks {x width} {
+  set tech [[ord::get_db] getTech]
+  set grid [[ord::get_db_block] findTrackGrid [$tech findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set origin [ord::dbu_to_microns $origin]
+  set step [ord::dbu_to_microns $step]
+  set pin 0.024
+  set edge [expr {$x + $width}]
+  set phase [expr {fmod($edge - $origin, $step)}]
+  set target [expr {($pin + $step) / 2}]
+  if {$phase > $pin + 0.004 && $phase < $step - 0.004} {
+    return $x
+  }
+  set shift [expr {fmod($target - $phase + $step, $step)}]
+  expr {round(($x + $shift) * 1000) / 1000.0}
+}
+
 proc macro_size {master} {
   set lib_master [[ord::get_db] findMaster $master]
   list [ord::dbu_to_microns [$lib_master getWidth]] [ord::dbu_to_microns [$lib_master getHeight]]
@@ -193,7 +213,7 @@ if {$level eq "gpf_slice"} {
   if {$center_gap < $center_gap_min} {
     error [format "slice too narrow: %.2f um between the buffer pairs" $center_gap]
   }
-  set west_ram_x [expr {$core_lx + $lane_column + $macro_halo}]
+  set west_ram_x [clear_of_tracks [expr {$core_lx + $lane_column + $macro_halo}] $ram_width]
   set east_ram_x [expr {$core_ux - $lane_column - $macro_halo - $ram_width}]
   set middle [expr {($core_ly + $core_uy) / 2}]
 
@@ -236,7 +256,7 @@ if {$level eq "gpf_slice"} {
     set queue [lindex $queues $lane]
     set position [expr {$lane / 2}]
     if {$lane % 2 == 0} {
-      set x $core_lx
+      set x [clear_of_tracks $core_lx $tag_width]
       set orientation MY
     } else {
       set x [expr {$core_ux - $tag_width}]
@@ -269,11 +289,11 @@ if {$level eq "gpf_slice"} {
   }
   set y [expr {$core_uy - $strip_height - $ram_height}]
   foreach ram $offset_rams {
-    place_macro -macro_name $ram -location [list [expr {$core_lx + $macro_halo}] $y] -orientation MY
+    place_macro -macro_name $ram -location [list [clear_of_tracks [expr {$core_lx + $macro_halo}] $ram_width] $y] -orientation MY
     set y [expr {$y - $ram_height - 2 * $macro_halo}]
   }
   place_macro -macro_name [lindex $counts 0] \
-    -location [list [expr {$core_lx + $macro_halo}] [expr {$y + $ram_height - $tag_height}]] -orientation MY
+    -location [list [clear_of_tracks [expr {$core_lx + $macro_halo}] $tag_width] [expr {$y + $ram_height - $tag_height}]] -orientation MY
 }
 
 # taps, with rows cut around the macros

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build/grt.odb
+set repair_corners {slow fast}
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+write_db $build/droute.odb
+
+# The estimates before routing put the clock tree about twice as late as extraction does, so hold is
+# repaired again on extracted wires, and the changed nets are routed once more.
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/route_extracted.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/route_extracted.spef
+  }
+}
+extract_corners
+report_stage droute
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+extract_corners
+report_stage route
+
+write_db $build/route.odb
+write_def $build/route.def
