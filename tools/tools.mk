@@ -22,3 +22,11 @@ EQUIV := eqcheck
 EQUIV_RUN = sh tools/equiv.sh
 EQUIV_WALL_S ?= 3000
 export EQUIV_WALL_S
+
+# scan shift simulation of a placed netlist: cell models without specify blocks, four states from X
+SIM_NETLIST = $(SIM) sim -nospecify --seed 1 --threads 4
+
+# gate-level workload runs of the power targets (scripts/targets): a file list with the testbench and the
+# dump module as tops, registers from all ones as in the gate-level check, no specify blocks
+SIM_GATE_THREADS := 4
+SIM_GATE_RUN = $(SIM) sim -f $(1) --top gpf_tb --top power_dump --timescale 1ns/1ps -nospecify -initreg 1 --threads $(SIM_GATE_THREADS)
