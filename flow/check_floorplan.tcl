@@ -243,8 +243,9 @@ if {$level eq "gpf_slice"} {
   check [expr {$beyond == 0}] "offset port above the column ($beyond beyond)"
 }
 
-# scan flops swapped, synchronizers left
+# scan flops swapped, synchronizers left plain
 set plain 0
+set synchronizers 0
 set scan 0
 set unconnected 0
 # follows a net back through buffers and inverters to the port that feeds it, with the inverters counted
@@ -279,7 +280,17 @@ proc net_source {net} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF[A-Za-z0-9]+)_ASAP7} $master -> kind] && [dict exists $scan_map $kind]} {
-    incr plain
+    set synchronizer 0
+    foreach pattern $scan_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set synchronizer 1
+      }
+    }
+    if {$synchronizer} {
+      incr synchronizers
+    } else {
+      incr plain
+    }
   }
   if {[string match SDF* $master]} {
     incr scan
@@ -289,7 +300,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check [expr {$plain == 0 && $scan > 0}] "flops with a scan twin swapped: $scan scan flops, $plain left"
+check [expr {$plain == 0 && $scan > 0}] "flops with a scan twin swapped: $scan scan flops, $plain left, $synchronizers synchronizer flops kept"
 check [expr {$unconnected == 0}] "every scan flop's SE fed by scan_en through buffers and inverter pairs ($unconnected not)"
 
 # routing layers of the flow

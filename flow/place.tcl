@@ -31,6 +31,7 @@ set density [expr {max($density, $place_density_floor($level))}]
 puts [format "placement density %.3f" $density]
 set_placement_padding -global -right $place_padding
 global_placement -timing_driven -density $density
+source [file dirname [info script]]/scan_stitch.tcl
 
 # electrical repair, legal placement
 estimate_parasitics -placement

@@ -11,12 +11,13 @@ if {$scan_enable eq "NULL"} {
   $scan_port connect $scan_enable
 }
 
-# Every flop with a scan twin becomes that twin, in place and under its own name. The synchronizers and the
-# reset synchronizers use the flop with an asynchronous reset, which has no scan twin, so they stay as they are.
-# SE joins scan_en. Until the chains are stitched after a first placement, SI reads the flop's own output,
-# which keeps the pin driven and the wire short.
+# Every flop with a scan twin becomes that twin, in place and under its own name. The reset synchronizers use
+# the flop with an asynchronous reset, which has no scan twin. The clock-domain synchronizers match the
+# exclusion patterns, so both stay plain flops. SE joins scan_en. Until the chains are stitched after a first
+# placement, SI reads the flop's own output, which keeps the pin driven and the wire short.
 set swapped 0
 set kept 0
+set excluded 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF[A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
@@ -26,8 +27,18 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
-  set scan_master [$db findMaster "[dict get $scan_map $kind]_ASAP7_75t_$vt"]
   set name [$inst getName]
+  set synchronizer 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set synchronizer 1
+    }
+  }
+  if {$synchronizer} {
+    incr excluded
+    continue
+  }
+  set scan_master [$db findMaster "[dict get $scan_map $kind]_ASAP7_75t_$vt"]
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
@@ -55,7 +66,7 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $loop
   incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept flops without a scan twin kept"
+puts "scan swap: $swapped flops swapped, $kept flops without a scan twin kept, $excluded synchronizer flops left out"
 
 global_connect
 

@@ -57,6 +57,17 @@ set sram_grid_halo 1.0
 
 # scan
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synthesis turns the clock-domain synchronizers at the top into plain flops, because their reset is tied off
+# there. They keep their plain flops and stay out of every chain, as do the reset synchronizers.
+set scan_exclude {*u_sync_*.stage1* *u_sync_*.stage2* *u_reset_sync_*.stage1* *u_reset_sync_*.stage2*}
+set scan_chain_count(gpf_slice) 8
+set scan_chain_port(clk) 32
+set scan_chain_port(hclk) 33
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_lockup_levels {gpf_slice gpf_top}
+set scan_row_pitch 2.16
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 20
 
 # placement
 set place_padding 1
