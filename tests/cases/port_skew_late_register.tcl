@@ -1,0 +1,8 @@
+# one north-band register clocked 60 ps late: as latency with ideal clocks, on its clock net with a tree
+set late_register [lindex [get_cells {u_read_port.axi_araddr*}] 0]
+set late_pin [get_pins -of_objects $late_register -filter "is_register_clock == 1"]
+set_clock_latency 60 $late_pin
+set clock_driver [get_pins -of_objects [get_nets -of_objects $late_pin] -filter "direction == output"]
+if {$clock_driver ne ""} {
+  set_assigned_delay -net -from $clock_driver -to $late_pin 60
+}
