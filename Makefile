@@ -61,7 +61,7 @@ scan-gpf_slice: pdn-gpf_slice
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/scan.log flow/scan_swap.tcl > /dev/null)
 
 place-gpf_slice: scan-gpf_slice
-	$(call stage,$(SLICE)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
+	$(call stage,$(SLICE)/place.odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/place.log flow/place.tcl > /dev/null)
 
 cts-gpf_slice: place-gpf_slice
@@ -76,16 +76,32 @@ route-gpf_slice: grt-gpf_slice
 	$(call stage,$(SLICE)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/grt.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/route.log flow/route.tcl > /dev/null)
 
-abstract-gpf_slice: place-gpf_slice
-	$(call stage,$(SLICE)/gpf_slice_slow.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
-	$(call pnr_env,gpf_slice) CORNER=slow $(PNR_RUN) -log $(SLICE)/abstract.log flow/abstract.tcl > /dev/null)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE = $(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty fake.+
 
-# fast and typical views, each in a session of its own, for timing the top at every corner
+finish-gpf_slice: route-gpf_slice
+	$(call stage,$(SLICE)/final.odb,flow/finish.tcl flow/settings.tcl $(SLICE)/route.odb,\
+	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/finish.log flow/finish.tcl > /dev/null)
+
+gds-gpf_slice: finish-gpf_slice
+	$(call stage,$(SLICE)/final.gds,flow/gds.py $(SLICE)/final.def,\
+	$(GDS_MERGE) --def $(SLICE)/final.def --top gpf_slice --out $(SLICE)/final.gds > $(SLICE)/gds.log 2>&1)
+
+# the slice's LEF and timing views, one corner a session, from the routed and extracted slice
+abstract-gpf_slice: finish-gpf_slice
+	$(call stage,$(SLICE)/gpf_slice_slow.lib,flow/views.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/final.odb $(SLICE)/final.spef,\
+	$(call pnr_env,gpf_slice) CORNER=slow $(PNR_RUN) -log $(SLICE)/views_slow.log flow/views.tcl > /dev/null)
+
 views-gpf_slice: abstract-gpf_slice
-	$(call stage,$(SLICE)/gpf_slice_fast.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
-	$(call pnr_env,gpf_slice) CORNER=fast $(PNR_RUN) -log $(SLICE)/abstract_fast.log flow/abstract.tcl > /dev/null)
-	$(call stage,$(SLICE)/gpf_slice_typical.lib,flow/abstract.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
-	$(call pnr_env,gpf_slice) CORNER=typical $(PNR_RUN) -log $(SLICE)/abstract_typical.log flow/abstract.tcl > /dev/null)
+	$(call stage,$(SLICE)/gpf_slice_fast.lib,flow/views.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/final.odb $(SLICE)/final.spef,\
+	$(call pnr_env,gpf_slice) CORNER=fast $(PNR_RUN) -log $(SLICE)/views_fast.log flow/views.tcl > /dev/null)
+	$(call stage,$(SLICE)/gpf_slice_typical.lib,flow/views.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/final.odb $(SLICE)/final.spef,\
+	$(call pnr_env,gpf_slice) CORNER=typical $(PNR_RUN) -log $(SLICE)/views_typical.log flow/views.tcl > /dev/null)
 
 # top, on the slice's abstract
 synth-gpf_top:
@@ -105,10 +121,10 @@ scan-gpf_top: pdn-gpf_top
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/scan.log flow/scan_swap.tcl > /dev/null)
 
 place-gpf_top: scan-gpf_top
-	$(call stage,$(TOP)/place.odb,flow/place.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call stage,$(TOP)/place.odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/place.log flow/place.tcl > /dev/null)
 
-cts-gpf_top: place-gpf_top
+cts-gpf_top: place-gpf_top views-gpf_slice
 	$(call stage,$(TOP)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/place.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/cts.log flow/cts.tcl > /dev/null)
 
@@ -119,6 +135,25 @@ grt-gpf_top: cts-gpf_top
 route-gpf_top: grt-gpf_top
 	$(call stage,$(TOP)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/grt.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/route.log flow/route.tcl > /dev/null)
+
+finish-gpf_top: route-gpf_top
+	$(call stage,$(TOP)/final.odb,flow/finish.tcl flow/settings.tcl $(TOP)/route.odb,\
+	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/finish.log flow/finish.tcl > /dev/null)
+
+gds-gpf_top: finish-gpf_top gds-gpf_slice views-gpf_slice
+	$(call stage,$(TOP)/final.gds,flow/gds.py $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/gpf_slice.lef,\
+	$(GDS_MERGE) --lef $(SLICE)/gpf_slice.lef --block gpf_slice=$(SLICE)/final.gds --def $(TOP)/final.def --top gpf_top --out $(TOP)/final.gds > $(TOP)/gds.log 2>&1)
+
+report-gpf_top: finish-gpf_top views-gpf_slice
+	$(call stage,$(TOP)/final_timing_slow.txt,flow/views.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/final.odb $(TOP)/final.spef $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) CORNER=slow $(PNR_RUN) -log $(TOP)/views_slow.log flow/views.tcl > /dev/null)
+	$(call stage,$(TOP)/final_timing_fast.txt,flow/views.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/final.odb $(TOP)/final.spef $(SLICE)/gpf_slice_fast.lib,\
+	$(call pnr_env,gpf_top) CORNER=fast $(PNR_RUN) -log $(TOP)/views_fast.log flow/views.tcl > /dev/null)
+
+# every level to gds, with the hand-off views
+.PHONY: finish-gpf_slice gds-gpf_slice finish-gpf_top gds-gpf_top report-gpf_top handoff gds
+gds: gds-gpf_slice gds-gpf_top
+handoff: gds-gpf_top views-gpf_slice report-gpf_top
 
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff
@@ -144,6 +179,8 @@ equiv-gpf_top: place-gpf_top
 check-floorplan: place
 	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_floorplan.tcl
 	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_floorplan.tcl
+	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_scan.tcl
+	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_scan.tcl
 
 # the check must reject a placed slice whose lane macros face outward
 check-floorplan-bad: place-gpf_slice
@@ -155,6 +192,33 @@ check-floorplan-bad: place-gpf_slice
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
+
+.PHONY: check-scan-bad scan-shift scan-shift-cut
+
+# the chain check must reject a slice with a cut chain and a top with a scanned synchronizer
+check-scan-bad: place
+	@for case in gpf_slice:scan_broken_chain gpf_top:scan_synchronizer_swapped; do \
+	  level=$${case%%:*}; log=$(BUILD)/$$level/check_scan_bad.log; \
+	  $(call pnr_env,$$level) CHECK_CASE=tests/cases/$${case#*:}.tcl $(PNR_RUN) flow/check_scan.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|check_scan)" $$log; \
+	  if [ $$status -eq 0 ]; then echo "check-scan-bad: the bad $$level case passed"; exit 1; fi; \
+	  if ! grep -q "^FAIL" $$log; then echo "check-scan-bad: the $$level case stopped before its checks"; exit 1; fi; \
+	done; echo "check-scan-bad: failures detected, as expected"
+
+# scan shift simulation through every chain of each placed level
+scan-shift: place
+	sh tests/scan/scan_shift.sh gpf_slice $(BUILD) -- $(SIM_NETLIST)
+	sh tests/scan/scan_shift.sh gpf_top $(BUILD) -- $(SIM_NETLIST)
+
+# the simulation must fail on a netlist with a cut chain
+scan-shift-cut: place
+	@for level in gpf_slice gpf_top; do \
+	  if sh tests/scan/scan_shift.sh $$level $(BUILD) cut -- $(SIM_NETLIST) > /dev/null; then \
+	    echo "scan-shift-cut: the cut $$level chain passed"; exit 1; fi; \
+	  grep -E "^(FAIL|scan:)" $(BUILD)/$$level/scan_shift_cut/sim.log; \
+	  if ! grep -q "^scan: .* 1 failed" $(BUILD)/$$level/scan_shift_cut/sim.log; then \
+	    echo "scan-shift-cut: the $$level run did not fail on exactly the cut chain"; exit 1; fi; \
+	done; echo "scan-shift-cut: failures detected, as expected"
 
 # continuous integration: the test command of the README
 .PHONY: ci
@@ -170,6 +234,14 @@ picture: place
 	LEVEL=gpf_top SLICE_LEF=$(SLICE)/gpf_slice.lef PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=runs/gpf_top_place.png \
 	  PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
 
+# layout pictures of the routed levels
+.PHONY: picture-route
+picture-route: gds-gpf_top
+	LEVEL=gpf_slice PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=runs/gpf_slice_route.png PICTURE_RESOLUTION=0.5 PICTURE_ROUTING=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SLICE)/picture_route.log 2>&1
+	LEVEL=gpf_top SLICE_LEF=$(SLICE)/gpf_slice.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=runs/gpf_top_route.png \
+	  PICTURE_RESOLUTION=1.0 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_route.log 2>&1
+
 # four-state reset simulation of the top: no control output unknown at the end of reset or after it
 .PHONY: reset-check
 reset-check:
@@ -179,3 +251,5 @@ reset-check:
 	$(call SIM_FOUR_STATE,$(BUILD)/reset_check/files.f,gpf_reset_check_tb) > $(BUILD)/reset_check/sim.log 2>&1 || \
 	  { tail -n 5 $(BUILD)/reset_check/sim.log; exit 1; }
 	tail -n 1 $(BUILD)/reset_check/sim.log
+
+include scripts/targets/targets.mk

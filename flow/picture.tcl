@@ -16,4 +16,18 @@ if {$level eq "gpf_top"} {
 }
 read_def $def
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $image
+# The routed view leaves out the supply nets and the standard cells, whose outlines would hide the wires at
+# a small size.
+set options {}
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+  foreach control {
+    Nets/Power Nets/Ground
+    Instances/StdCells/Combinational Instances/StdCells/Sequential {Instances/StdCells/Level shifter}
+    {Instances/StdCells/Buffers/Inverters/Timing opt.} Instances/StdCells/Buffers/Inverters/Netlist
+    {Instances/StdCells/Clock tree/Buffer/Inverter} {Instances/StdCells/Clock tree/Clock gate}
+    {Instances/Physical/Fill cell} Instances/Physical/Welltap {Instances/Physical/Tie high/low}
+  } {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $image
