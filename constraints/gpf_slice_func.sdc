@@ -73,3 +73,7 @@ set_output_delay {*}$core_clock -max [expr {round(0.5 * $period)}] [get_ports sc
 # Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
 # only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
 set_false_path -to [get_ports scan_out*]
+
+# The chain inputs reach only the scan flops' SI pins. With scan_en held at 0 every scan flop selects D,
+# so nothing that enters on scan_in is captured in this mode.
+set_false_path -from [get_ports scan_in*]

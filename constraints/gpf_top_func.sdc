@@ -90,6 +90,10 @@ set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[33]}]
 # only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
 set_false_path -to [get_ports scan_out*]
 
+# The chain inputs reach only the scan flops' SI pins. With scan_en held at 0 every scan flop selects D,
+# so nothing that enters on scan_in is captured in this mode.
+set_false_path -from [get_ports scan_in*]
+
 # resets are asynchronous inputs; each is bounded to one period of its domain and goes through a synchronizer
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -13,7 +13,7 @@ set utilization 0.62
 set aspect 1.6
 set column_width 45.0
 set channel 12.0
-set strip 8.0
+set strip 12.0
 set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25

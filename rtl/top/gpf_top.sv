@@ -172,6 +172,7 @@ module gpf_top (
   logic [2:0]  cfg_arprot;
   logic        cfg_update;
   logic        config_clk;
+  logic [3:0]  relay_clk;
   logic [1:0]  config_update;
   logic [39:6] relay_edge_base [4];
   logic [39:6] relay_prop_base [4];
@@ -234,7 +235,6 @@ module gpf_top (
   logic         buffer_busy;
 
   // distributor
-  logic        cmd_valid;
   logic [1:0]  cmd_slice;
   logic [3:0]  cmd_select;
   logic [5:0]  cmd_tag;
@@ -271,7 +271,7 @@ module gpf_top (
   logic [5:0]  unit_busy;
 
   // command transport
-  logic        transport_clk;
+  logic [3:0]  transport_clk;
   logic [3:0]  transport_valid;
   logic [5:0]  transport_tag [4];
   logic [31:0] transport_begin [4];
@@ -364,7 +364,7 @@ module gpf_top (
     .rst_n_sync(hrst_n)
   );
 
-  assign scan_out = '0;
+  assign scan_out = {2'b00, slice_scan_out};
 
   // registers and crossings
   gpf_regs u_regs (
@@ -536,7 +536,7 @@ module gpf_top (
     .read_slot(read_slot),
     .read_grant(read_grant),
     .read_data(read_data),
-    .cmd_valid(cmd_valid),
+    .cmd_valid(),
     .cmd_slice(cmd_slice),
     .cmd_select(cmd_select),
     .cmd_tag(cmd_tag),
@@ -553,15 +553,17 @@ module gpf_top (
   );
 
   // command transport and delivered deltas between the partitions
-  gpf_clock_gate u_gate_transport (
-    .clk(clk),
-    .enable(cmd_valid | (|transport_valid) | (|slice_cpl_valid) | (|delivered_valid) | !core_rst_n),
-    .test_enable(scan_en),
-    .gated_clk(transport_clk)
-  );
+  // Each slice's transport registers stand beside that slice, so each group has a clock gate of its own
+  // there. One gate for all four would sit at the root of a tree that spans the die and open too early.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_transport
+    gpf_clock_gate u_gate_transport (
+      .clk(clk),
+      .enable(cmd_select[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice] | !core_rst_n),
+      .test_enable(scan_en),
+      .gated_clk(transport_clk[slice])
+    );
 
-  always_ff @(posedge transport_clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
+    always_ff @(posedge transport_clk[slice]) begin
       if (!core_rst_n) begin
         transport_valid[slice] <= 1'b0;
       end else begin
@@ -573,42 +575,8 @@ module gpf_top (
         transport_count[slice] <= cmd_count;
       end
     end
-  end
 
-  // configuration copies for the slices
-  // The configuration passes a central stage and two copies per slice, so the wire across the die
-  // to the far slices is cut in three. The configuration is static while the core is enabled.
-  always_ff @(posedge clk) begin
-    config_update <= {config_update[0], cfg_update};
-  end
-
-  gpf_clock_gate u_gate_config (
-    .clk(clk),
-    .enable(cfg_update | (|config_update) | !core_rst_n),
-    .test_enable(scan_en),
-    .gated_clk(config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
-    config_off_base <= cfg_off_base;
-    config_edge_base <= cfg_edge_base;
-    config_prop_base <= cfg_prop_base;
-    config_arcache <= cfg_arcache;
-    config_arprot <= cfg_arprot;
-    for (int slice = 0; slice < 4; slice++) begin
-      relay_edge_base[slice] <= config_edge_base;
-      relay_prop_base[slice] <= config_prop_base;
-      relay_arcache[slice] <= config_arcache;
-      relay_arprot[slice] <= config_arprot;
-      slice_edge_base[slice] <= relay_edge_base[slice];
-      slice_prop_base[slice] <= relay_prop_base[slice];
-      slice_arcache[slice] <= relay_arcache[slice];
-      slice_arprot[slice] <= relay_arprot[slice];
-    end
-  end
-
-  always_ff @(posedge transport_clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
+    always_ff @(posedge transport_clk[slice]) begin
       if (!core_rst_n) begin
         cpl_used[slice] <= '0;
         cpl_write_ptr[slice] <= 1'b0;
@@ -629,6 +597,49 @@ module gpf_top (
       if (slice_cpl_valid[slice] && slice_cpl_ready[slice]) begin
         cpl_entry[slice][cpl_write_ptr[slice]] <= {slice_cpl_error[slice], slice_cpl_count[slice], slice_cpl_tag[slice]};
       end
+    end
+  end
+
+  // configuration copies for the slices
+  // The configuration passes a central stage and two copies per slice, so the wire across the die
+  // to the far slices is cut in three. The configuration is static while the core is enabled.
+  always_ff @(posedge clk) begin
+    config_update <= {config_update[0], cfg_update};
+  end
+
+  gpf_clock_gate u_gate_config (
+    .clk(clk),
+    .enable(cfg_update | !core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_off_base <= cfg_off_base;
+    config_edge_base <= cfg_edge_base;
+    config_prop_base <= cfg_prop_base;
+    config_arcache <= cfg_arcache;
+    config_arprot <= cfg_arprot;
+  end
+
+  // the copies of each slice lie along the strips towards it, under a gate of their own
+  for (genvar slice = 0; slice < 4; slice++) begin : g_relay
+    gpf_clock_gate u_gate_relay (
+      .clk(clk),
+      .enable((|config_update) | !core_rst_n),
+      .test_enable(scan_en),
+      .gated_clk(relay_clk[slice])
+    );
+
+    always_ff @(posedge relay_clk[slice]) begin
+      relay_edge_base[slice] <= config_edge_base;
+      relay_prop_base[slice] <= config_prop_base;
+      relay_arcache[slice] <= config_arcache;
+      relay_arprot[slice] <= config_arprot;
+      slice_edge_base[slice] <= relay_edge_base[slice];
+      slice_prop_base[slice] <= relay_prop_base[slice];
+      slice_arcache[slice] <= relay_arcache[slice];
+      slice_arprot[slice] <= relay_arprot[slice];
     end
   end
 
@@ -912,7 +923,7 @@ module gpf_top (
     .out_ready(out_s3_ready & slice_port_open[3])
   );
 
-  assign unused_signals = ^{slice_scan_out, scan_in[33:32], axi_off_rresp[0], cmd_slice};
+  assign unused_signals = ^{scan_in[33:32], axi_off_rresp[0], cmd_slice};
 
   // Size and burst are fixed by the protocol use (64-byte INCR reads). They are driven here rather than from
   // the slices, whose timing views carry no arc for a constant pin.
