@@ -172,21 +172,12 @@ module gpf_top (
   logic [2:0]  cfg_arprot;
   logic        cfg_update;
   logic        config_clk;
-  logic [3:0]  relay_clk;
-  logic [1:0]  config_update;
-  logic [39:6] relay_edge_base [4];
-  logic [39:6] relay_prop_base [4];
-  logic [3:0]  relay_arcache [4];
-  logic [2:0]  relay_arprot [4];
+  logic        config_update;
   logic [39:6] config_off_base;
   logic [39:6] config_edge_base;
   logic [39:6] config_prop_base;
   logic [3:0]  config_arcache;
   logic [2:0]  config_arprot;
-  logic [39:6] slice_edge_base [4];
-  logic [39:6] slice_prop_base [4];
-  logic [3:0]  slice_arcache [4];
-  logic [2:0]  slice_arprot [4];
 
   // intake to reader
   logic        vertex_valid;
@@ -442,7 +433,7 @@ module gpf_top (
     .cfg_off_base(config_off_base),
     .cfg_arcache(config_arcache),
     .cfg_arprot(config_arprot),
-    .cfg_update(config_update[0]),
+    .cfg_update(config_update),
     .in_valid(vertex_valid),
     .in_ready(vertex_ready),
     .in_vertex(vertex_id),
@@ -600,11 +591,11 @@ module gpf_top (
     end
   end
 
-  // configuration copies for the slices
-  // The configuration passes a central stage and two copies per slice, so the wire across the die
-  // to the far slices is cut in three. The configuration is static while the core is enabled.
+  // configuration for the slices
+  // One registered copy drives a single bus that every slice taps along the strips. The configuration
+  // is static while the core is enabled, and the slices time their cfg pins with 55% of the period outside.
   always_ff @(posedge clk) begin
-    config_update <= {config_update[0], cfg_update};
+    config_update <= cfg_update;
   end
 
   gpf_clock_gate u_gate_config (
@@ -620,27 +611,6 @@ module gpf_top (
     config_prop_base <= cfg_prop_base;
     config_arcache <= cfg_arcache;
     config_arprot <= cfg_arprot;
-  end
-
-  // the copies of each slice lie along the strips towards it, under a gate of their own
-  for (genvar slice = 0; slice < 4; slice++) begin : g_relay
-    gpf_clock_gate u_gate_relay (
-      .clk(clk),
-      .enable((|config_update) | !core_rst_n),
-      .test_enable(scan_en),
-      .gated_clk(relay_clk[slice])
-    );
-
-    always_ff @(posedge relay_clk[slice]) begin
-      relay_edge_base[slice] <= config_edge_base;
-      relay_prop_base[slice] <= config_prop_base;
-      relay_arcache[slice] <= config_arcache;
-      relay_arprot[slice] <= config_arprot;
-      slice_edge_base[slice] <= relay_edge_base[slice];
-      slice_prop_base[slice] <= relay_prop_base[slice];
-      slice_arcache[slice] <= relay_arcache[slice];
-      slice_arprot[slice] <= relay_arprot[slice];
-    end
   end
 
   always_comb begin
@@ -735,10 +705,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(slice_scan_out[7:0]),
-    .cfg_edge_base({slice_edge_base[0], 6'd0}),
-    .cfg_prop_base({slice_prop_base[0], 6'd0}),
-    .cfg_arcache(slice_arcache[0]),
-    .cfg_arprot(slice_arprot[0]),
+    .cfg_edge_base({config_edge_base, 6'd0}),
+    .cfg_prop_base({config_prop_base, 6'd0}),
+    .cfg_arcache(config_arcache),
+    .cfg_arprot(config_arprot),
     .cmd_valid(transport_valid[0]),
     .cmd_tag(transport_tag[0]),
     .cmd_begin(transport_begin[0]),
@@ -785,10 +755,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(slice_scan_out[15:8]),
-    .cfg_edge_base({slice_edge_base[1], 6'd0}),
-    .cfg_prop_base({slice_prop_base[1], 6'd0}),
-    .cfg_arcache(slice_arcache[1]),
-    .cfg_arprot(slice_arprot[1]),
+    .cfg_edge_base({config_edge_base, 6'd0}),
+    .cfg_prop_base({config_prop_base, 6'd0}),
+    .cfg_arcache(config_arcache),
+    .cfg_arprot(config_arprot),
     .cmd_valid(transport_valid[1]),
     .cmd_tag(transport_tag[1]),
     .cmd_begin(transport_begin[1]),
@@ -835,10 +805,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(slice_scan_out[23:16]),
-    .cfg_edge_base({slice_edge_base[2], 6'd0}),
-    .cfg_prop_base({slice_prop_base[2], 6'd0}),
-    .cfg_arcache(slice_arcache[2]),
-    .cfg_arprot(slice_arprot[2]),
+    .cfg_edge_base({config_edge_base, 6'd0}),
+    .cfg_prop_base({config_prop_base, 6'd0}),
+    .cfg_arcache(config_arcache),
+    .cfg_arprot(config_arprot),
     .cmd_valid(transport_valid[2]),
     .cmd_tag(transport_tag[2]),
     .cmd_begin(transport_begin[2]),
@@ -885,10 +855,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(slice_scan_out[31:24]),
-    .cfg_edge_base({slice_edge_base[3], 6'd0}),
-    .cfg_prop_base({slice_prop_base[3], 6'd0}),
-    .cfg_arcache(slice_arcache[3]),
-    .cfg_arprot(slice_arprot[3]),
+    .cfg_edge_base({config_edge_base, 6'd0}),
+    .cfg_prop_base({config_prop_base, 6'd0}),
+    .cfg_arcache(config_arcache),
+    .cfg_arprot(config_arprot),
     .cmd_valid(transport_valid[3]),
     .cmd_tag(transport_tag[3]),
     .cmd_begin(transport_begin[3]),
