@@ -64,16 +64,14 @@ set_input_delay {*}$core_clock -max $transport $transport_inputs
 set_output_delay {*}$core_clock -min 0 $transport_outputs
 set_output_delay {*}$core_clock -max $transport $transport_outputs
 
-# scan ports, which carry only capture data with scan_en low
+# Scan ports carry only capture data with scan_en low. The chain inputs come through the top from its own
+# scan_in ports, so the slice leaves 60% of the period outside and times its pin to the first flop of each
+# chain in the rest.
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_input_delay {*}$core_clock -max [expr {round(0.5 * $period)}] [get_ports scan_in*]
+set_input_delay {*}$core_clock -max [expr {round(0.6 * $period)}] [get_ports scan_in*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -max [expr {round(0.5 * $period)}] [get_ports scan_out*]
 
 # Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
 # only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
 set_false_path -to [get_ports scan_out*]
-
-# The chain inputs reach only the scan flops' SI pins. With scan_en held at 0 every scan flop selects D,
-# so nothing that enters on scan_in is captured in this mode.
-set_false_path -from [get_ports scan_in*]

@@ -77,8 +77,9 @@ for {set chain 0} {$chain < 33} {incr chain} {
 }
 set clk_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
 set clk_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+# the slices keep 60% of the period outside their chain inputs, which leaves 20% here for the tester
 set_input_delay {*}$core_clock -min 0 $clk_scan_inputs
-set_input_delay {*}$core_clock -max 455 $clk_scan_inputs
+set_input_delay {*}$core_clock -max 180 $clk_scan_inputs
 set_output_delay {*}$core_clock -min 0 $clk_scan_outputs
 set_output_delay {*}$core_clock -max 455 $clk_scan_outputs
 set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[33]}]
@@ -89,10 +90,6 @@ set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[33]}]
 # Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
 # only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
 set_false_path -to [get_ports scan_out*]
-
-# The chain inputs reach only the scan flops' SI pins. With scan_en held at 0 every scan flop selects D,
-# so nothing that enters on scan_in is captured in this mode.
-set_false_path -from [get_ports scan_in*]
 
 # resets are asynchronous inputs; each is bounded to one period of its domain and goes through a synchronizer
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]

@@ -69,7 +69,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [0.0, 0.545]
 output_ns = [0.0, 0.455]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -46,7 +46,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [0.0, 0.18]
 output_ns = [0.0, 0.455]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
