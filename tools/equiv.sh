@@ -32,8 +32,14 @@ lib_flags=""
 for lib in $libs; do
   lib_flags="$lib_flags --lib $lib"
 done
-gatesyn ref --top "$top" $lib_flags $box_flags -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
-cp "$netlist" "$work/in/net.v"
+# the scan chains exist only in the netlist, so their outputs leave both sides; scan_en is held at 0 below
+gatesyn ref --top "$top" $lib_flags $box_flags --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
+perl -0pe 's/(module \S+ \([^;]*?)\bscan_out,\s*/$1/s; s/(module \S+ \([^;]*?),\s*scan_out\b/$1/s; s/\boutput (\[\d+:0\] )?scan_out;/wire $1scan_out;/' \
+  "$netlist" > "$work/in/net.v"
+if grep -q "output.* scan_out;" "$work/in/net.v"; then
+  echo "equiv: scan_out is still an output of the netlist copy" >&2
+  exit 1
+fi
 cp -r "$stages" "$work/in/stages"
 
 # a synchronizer with its clear tied off (rst_n at 1'b1) comes out of the reference as $adff with a
