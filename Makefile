@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1)_func.sdc SLICE_LEF=$(SLICE)/gpf_slice.lef SLICE_LIB_DIR=$(SLICE)
+pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1)_func.sdc SDC_FLOW=constraints/$(1)_flow.sdc SLICE_LEF=$(SLICE)/gpf_slice.lef SLICE_LIB_DIR=$(SLICE)
 
 # slice
 synth-gpf_slice:
@@ -65,15 +65,15 @@ place-gpf_slice: scan-gpf_slice
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/place.log flow/place.tcl > /dev/null)
 
 cts-gpf_slice: place-gpf_slice
-	$(call stage,$(SLICE)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/place.odb,\
+	$(call stage,$(SLICE)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc constraints/gpf_slice_flow.sdc $(SLICE)/place.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null)
 
 grt-gpf_slice: cts-gpf_slice
-	$(call stage,$(SLICE)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/cts.odb,\
+	$(call stage,$(SLICE)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc constraints/gpf_slice_flow.sdc $(SLICE)/cts.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/grt.log flow/grt.tcl > /dev/null)
 
 route-gpf_slice: grt-gpf_slice
-	$(call stage,$(SLICE)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/grt.odb,\
+	$(call stage,$(SLICE)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc constraints/gpf_slice_flow.sdc $(SLICE)/grt.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/route.log flow/route.tcl > /dev/null)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -125,15 +125,15 @@ place-gpf_top: scan-gpf_top
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/place.log flow/place.tcl > /dev/null)
 
 cts-gpf_top: place-gpf_top views-gpf_slice
-	$(call stage,$(TOP)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/place.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call stage,$(TOP)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/place.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/cts.log flow/cts.tcl > /dev/null)
 
 grt-gpf_top: cts-gpf_top
-	$(call stage,$(TOP)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/cts.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call stage,$(TOP)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/cts.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/grt.log flow/grt.tcl > /dev/null)
 
 route-gpf_top: grt-gpf_top
-	$(call stage,$(TOP)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/grt.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call stage,$(TOP)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/grt.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/route.log flow/route.tcl > /dev/null)
 
 finish-gpf_top: route-gpf_top
@@ -166,14 +166,37 @@ early-gpf_slice: place-gpf_slice
 early-gpf_top: place-gpf_top views-gpf_slice
 	signoff run $(SIGNOFF_CONFIGS)/gpf_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/gpf_top.early
 
-# equivalence of each level's last netlist against the rtl
+# equivalence of each level's routed netlist against the rtl
 equiv: equiv-gpf_slice equiv-gpf_top
 
-equiv-gpf_slice: place-gpf_slice
-	$(EQUIV_RUN) gpf_slice $(SLICE)/place.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
+equiv-gpf_slice: route-gpf_slice
+	$(EQUIV_RUN) gpf_slice $(SLICE)/route.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
 
-equiv-gpf_top: place-gpf_top
-	$(EQUIV_RUN) gpf_top $(TOP)/place.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+equiv-gpf_top: route-gpf_top
+	$(EQUIV_RUN) gpf_top $(TOP)/route.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+
+# the routed levels: legal macros, every supply pin and signal net connected, no router violation, and
+# no unconstrained endpoint or negative slack in any mode and corner that signoff/pending doesn't list
+.PHONY: check-route check-route-bad
+check-route: route-gpf_slice route-gpf_top
+	@status=0; for level in gpf_slice gpf_top; do for mode in func shift; do for corner in slow fast; do \
+	  log=$(BUILD)/$$level/check_route_$${mode}_$$corner.log; \
+	  $(call pnr_env,$$level) CORNER=$$corner CHECK_MODE=$$mode $(PNR_RUN) flow/check_route.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(FAIL|OPEN) |^check_route" $$log || tail -n 3 $$log; \
+	done; done; done; exit $$status
+
+# the check must reject a routed slice with an open net, a cell off its ground and constraints that name
+# objects the layout lacks
+check-route-bad: route-gpf_slice
+	@log=$(SLICE)/check_route_bad.log; \
+	  $(call pnr_env,gpf_slice) CORNER=slow CHECK_MODE=func CHECK_CASE=tests/cases/route_open_net.tcl \
+	  CHECK_SDC=tests/cases/route_unmatched.sdc \
+	  $(PNR_RUN) flow/check_route.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^FAIL " $$log; \
+	  if [ $$status -eq 0 ]; then echo "check-route-bad: the bad case passed"; exit 1; fi; \
+	  for key in unrouted supply func:constraints; do grep -q "^FAIL route:gpf_slice:$$key " $$log || \
+	    { echo "check-route-bad: $$key not reported"; exit 1; }; done; \
+	  echo "check-route-bad: failures detected, as expected"
 
 # floorplan and scan targets of the placed levels
 check-floorplan: place

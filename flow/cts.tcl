@@ -4,7 +4,7 @@ source [file dirname [info script]]/report.tcl
 read_db $build/place.odb
 set repair_corners {slow fast}
 source [file dirname [info script]]/libraries.tcl
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,7 +18,7 @@ detailed_placement
 
 # constraints again with propagated clocks, so the port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -5,7 +5,7 @@ read_db $build/cts.odb
 set repair_corners {slow fast}
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -5,7 +5,7 @@ read_db $build/grt.odb
 set repair_corners {slow fast}
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,8 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 write_db $build/droute.odb
 
-# The estimates before routing put the clock tree about twice as late as extraction does, so hold is
-# repaired again on extracted wires, and the changed nets are routed once more.
+# hold and setup again on extracted wires, then the changed nets are routed once more
 proc extract_corners {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/route_extracted.spef
@@ -38,3 +37,4 @@ report_stage route
 
 write_db $build/route.odb
 write_def $build/route.def
+write_verilog $build/route.v

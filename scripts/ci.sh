@@ -30,22 +30,29 @@ record() {
 
 # function checks of both levels, beside the flow
 for level in gpf_slice gpf_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_$level \
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_$level \
     > build/ci/function-$level.log 2>&1 &
   eval "function_pid_$level=$!"
 done
 
-# the flow at full size through placement, then the checks on it
-make place > build/ci/place.log 2>&1
-record place $?
+# the flow at full size through detailed routing at both levels, then the checks on it
+make route-gpf_slice route-gpf_top > build/ci/route.log 2>&1
+record route $?
 make check-floorplan > build/ci/check-floorplan.log 2>&1
 record check-floorplan $?
-make check-floorplan-bad > build/ci/check-floorplan-bad.log 2>&1
-record check-floorplan-bad $?
+for check in check-floorplan-bad check-scan-bad check-route-bad scan-shift-cut; do
+  make $check > build/ci/$check.log 2>&1
+  record $check $?
+done
+make scan-shift > build/ci/scan-shift.log 2>&1
+record scan-shift $?
 for level in gpf_slice gpf_top; do
   make early-$level > build/ci/early-$level.log 2>&1
   record early-$level $?
 done
+make check-route > build/ci/check-route.log 2>&1
+record check-route $?
+grep -E "^(FAIL|OPEN) " build/ci/check-route.log
 for level in gpf_slice gpf_top; do
   make equiv-$level > build/ci/equiv-$level.log 2>&1
   record equiv-$level $?
