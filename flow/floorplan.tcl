@@ -174,7 +174,12 @@ if {$level eq "gpf_slice"} {
   }
   set outline_width [snap_up [expr {$width + 2 * $core_margin}] $slice_grid_x]
   set outline_height [snap_up [expr {$height + 2 * $core_margin}] $slice_grid_y]
-  puts [format "slice outline %.3f x %.3f um" $outline_width $outline_height]
+  puts [format "slice outline from the synthesized area %.3f x %.3f um" $outline_width $outline_height]
+
+  # the outline frozen with the rtl
+  lassign $frozen_slice_outline outline_width outline_height
+  puts [format "slice outline %.3f x %.3f um (frozen), starting utilization %.1f%%" $outline_width $outline_height \
+    [expr {100 * ($cell_area + $macro_area) / (($outline_width - 2 * $core_margin) * ($outline_height - 2 * $core_margin))}]]
   initialize_floorplan -site $site \
     -die_area [list 0 0 $outline_width $outline_height] \
     -core_area [list $core_margin $core_margin [expr {$outline_width - $core_margin}] [expr {$outline_height - $core_margin}]]
@@ -188,6 +193,10 @@ if {$level eq "gpf_slice"} {
   set die_height [expr {$outline_height + 2 * $strip_height}]
   puts [format "top die %.3f x %.3f um, aspect %.3f, channels %.3f um, strips %.3f um" $die_width $die_height \
     [expr {$die_width / $die_height}] $channel_width $strip_height]
+  lassign $frozen_die_outline frozen_width frozen_height
+  if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+    error [format "top die %.3f x %.3f um differs from the frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+  }
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -21,6 +21,11 @@ set slice_count 4
 set slice_grid_x 1.728
 set slice_grid_y 2.16
 
+# Outlines frozen with the rtl, in um. They came from the synthesized areas at the starting utilization,
+# the aspect, the column, channels and strips above (the Floorplan section of the specification).
+set frozen_slice_outline {114.048 313.200}
+set frozen_die_outline {543.132 339.120}
+
 # slice macro bands, measured from the core edges
 set north_band 14.0
 set lane_band 2.0
