@@ -326,6 +326,10 @@ module gpf_tb;
   longint unsigned last_progress_cycle = 0;
   longint unsigned first_accept_cycle = 0;
   longint unsigned last_done_cycle = 0;
+  real first_accept_time = 0.0;
+  real last_done_time = 0.0;
+  int idle_cycles = 0;
+  bit idle_window = 0;
   int fd_event_tag = -1;
   event fd_event;
   event accept_event;
@@ -358,7 +362,10 @@ module gpf_tb;
         if (fi_queue.size() > 0) void'(fi_queue.pop_front());
         fi_presenting = 0;
         vertices_accepted++;
-        if (vertices_accepted == 1) first_accept_cycle = cycle;
+        if (vertices_accepted == 1) begin
+          first_accept_cycle = cycle;
+          first_accept_time = $realtime;
+        end
         last_progress_cycle = cycle;
         if (model.flight_count() > max_in_flight) max_in_flight = model.flight_count();
         -> accept_event;
@@ -396,6 +403,7 @@ module gpf_tb;
         done_since_reset++;
         last_progress_cycle = cycle;
         last_done_cycle = cycle;
+        last_done_time = $realtime;
         fd_event_tag = int'(fd_tag);
         -> fd_event;
       end
@@ -431,6 +439,21 @@ module gpf_tb;
       if (cycle > longint'(watchdog_cycles)) begin
         fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
         $finish;
+      end
+    end
+  end
+
+  // no port moves while the workload idles with no frontier pending
+  always @(posedge clk) begin
+    if (bench_ready && idle_window) begin
+      if (fi_valid && fi_ready) fail("idle window: a vertex was transferred");
+      if (fd_valid) fail("idle window: fd_valid high with no frontier pending");
+      if (axi_off_arvalid) fail("idle window: axi_off_arvalid high with no frontier pending");
+      if (axi_off_rvalid && axi_off_rready) fail("idle window: an axi_off R beat was taken");
+      for (int k = 0; k < 4; k++) begin
+        if (s_arvalid[k]) fail($sformatf("idle window: axi_s%0d_arvalid high with no frontier pending", k));
+        if (s_rvalid[k] && s_rready[k]) fail($sformatf("idle window: an axi_s%0d R beat was taken", k));
+        if (o_valid[k]) fail($sformatf("idle window: out_s%0d_valid high with no frontier pending", k));
       end
     end
   end
@@ -720,15 +743,32 @@ module gpf_tb;
     $display("FIGURE lanes %0d", model.lane_count());
     wait_idle("workload");
 
-    // idle with clocks running
+    // idle with clocks running, and at least idle_cycles core cycles from the last done transfer
+    idle_window = 1;
     wait_cycles(50);
     idle_start = $realtime;
     wait_cycles(600);
     idle_end = $realtime;
+    if (idle_cycles > 0) begin
+      while (cycle - last_done_cycle < longint'(idle_cycles)) @(posedge clk);
+      @(negedge clk);
+    end
+    idle_window = 0;
+    if (model.flight_count() != 0 || busy_count() != 0) fail("workload: a frontier was pending in the idle window");
+
+    // The names load_end_ns and idle_end_ns are shared by two pairs of windows. By default they end the
+    // steady window and the fixed idle window as before. With +idle_cycles they end the busy part at
+    // the last done transfer and the idle window after it, so that each name is printed once.
+    if (idle_cycles > 0) begin
+      load_end = last_done_time;
+      idle_end = last_done_time + real'(idle_cycles) * (idle_end - idle_start) / 600.0;
+    end
     $display("FIGURE load_start_ns %0.3f", load_start);
     $display("FIGURE load_end_ns %0.3f", load_end);
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", idle_end);
+    $display("FIGURE load_begin_ns %0.3f", first_accept_time);
+    $display("FIGURE idle_begin_ns %0.3f", last_done_time);
     check_busy(0);
   endtask
 
@@ -1264,6 +1304,115 @@ module gpf_tb;
     wait_config();
     wait_idle("ahb_reset attribute under waiting requests");
     check_done_count();
+    config_lock();
+    check_done_count();
+  endtask
+
+  // one frontier of three spread vertices, published at once
+  task automatic push_spread_frontier(int tag, bit [27:0] working[8][4]);
+    bit [31:0] vertices[$];
+    for (int i = 0; i < 3; i++) begin
+      int vertex;
+      align_edges(16, 0);
+      vertex = add_graph_vertex(128);
+      fill_spread(vertex, 128, 4, working);
+      vertices.push_back(32'(vertex));
+    end
+    publish_graph();
+    push_frontier(tag, vertices);
+  endtask
+
+  task automatic write_bases(bit [39:0] offset_base, bit [39:0] edge_base, bit [39:0] prop_base);
+    u_ahb.write(REG_OFF_BASE_LO, offset_base[31:0]);
+    u_ahb.write(REG_OFF_BASE_HI, {24'h0, offset_base[39:32]});
+    u_ahb.write(REG_EDGE_BASE_LO, edge_base[31:0]);
+    u_ahb.write(REG_EDGE_BASE_HI, {24'h0, edge_base[39:32]});
+    u_ahb.write(REG_PROP_BASE_LO, prop_base[31:0]);
+    u_ahb.write(REG_PROP_BASE_HI, {24'h0, prop_base[39:32]});
+  endtask
+
+  task automatic expect_bases(bit [39:0] offset_base, bit [39:0] edge_base, bit [39:0] prop_base);
+    u_ahb.read_expect(REG_OFF_BASE_LO, offset_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_OFF_BASE_HI, {24'h0, offset_base[39:32]}, 32'hffff_ffff);
+    u_ahb.read_expect(REG_EDGE_BASE_LO, edge_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_EDGE_BASE_HI, {24'h0, edge_base[39:32]}, 32'hffff_ffff);
+    u_ahb.read_expect(REG_PROP_BASE_LO, prop_base[31:0], 32'hffff_ffff);
+    u_ahb.read_expect(REG_PROP_BASE_HI, {24'h0, prop_base[39:32]}, 32'hffff_ffff);
+  endtask
+
+  function automatic void count_requests(output int unsigned counts[5]);
+    for (int p = 0; p < 5; p++) counts[p] = memory_port[p].requests;
+  endfunction
+
+  // configuration lock: bases and AXI_ATTR stay as they are while enabled, on the hclk side while
+  // CTRL.ENABLE reads 1 and in the core while its own ENABLE is 1. The stray values point outside every
+  // array, so a base that gets through fails the memory's region check and an attribute its arcache check.
+  task automatic config_lock();
+    bit [27:0] working[8][4];
+    bit [31:0] status;
+    bit [39:0] stray_offset_base;
+    bit [39:0] stray_edge_base;
+    bit [39:0] stray_prop_base;
+    int unsigned requests_before[5];
+    int unsigned requests_after[5];
+    int unsigned accepted_before;
+    longint unsigned pairs_before;
+    stray_offset_base = 40'h05_0000_0000;
+    stray_edge_base = 40'h06_0000_1000;
+    stray_prop_base = 40'h07_0000_0040;
+    choose_working_set(working);
+
+    // hclk side: ignored writes leave the registers, start no set and leave the traffic alone
+    u_ahb.read_expect(REG_CTRL, 32'h1, 32'hffff_ffff);
+    u_ahb.read_expect(REG_AXI_ATTR, {25'h0, 3'h3, 4'h6}, 32'hffff_ffff);
+    pairs_before = pairs_delivered;
+    push_spread_frontier(32, working);
+    while (pairs_delivered == pairs_before) @(posedge clk);
+    u_ahb.write(REG_AXI_ATTR, {25'h0, 3'h1, 4'h9});
+    write_bases(stray_offset_base, stray_edge_base, stray_prop_base);
+    u_ahb.read(REG_STATUS, status);
+    if (status[2]) fail("config lock: a write ignored with CTRL.ENABLE at 1 started a configuration set");
+    u_ahb.read_expect(REG_AXI_ATTR, {25'h0, 3'h3, 4'h6}, 32'hffff_ffff);
+    expect_bases(40'h0, 40'h0, 40'h0);
+    push_spread_frontier(33, working);
+    wait_idle("config lock with CTRL.ENABLE at 1");
+
+    // core side: after an AHB reset alone the hclk side takes the writes, the core refuses them
+    pairs_before = pairs_delivered;
+    push_spread_frontier(34, working);
+    while (pairs_delivered == pairs_before) @(posedge clk);
+    ahb_reset_pulse(REG_IRQ_ENABLE, 32'h1);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    u_ahb.write(REG_AXI_ATTR, {25'h0, 3'h1, 4'h9});
+    write_bases(stray_offset_base, stray_edge_base, stray_prop_base);
+    u_ahb.read_expect(REG_AXI_ATTR, {25'h0, 3'h1, 4'h9}, 32'hffff_ffff);
+    expect_bases(stray_offset_base, stray_edge_base, stray_prop_base);
+    wait_config();
+    count_requests(requests_before);
+    accepted_before = vertices_accepted;
+    for (int f = 0; f < 4; f++) push_spread_frontier(35 + f, working);
+    wait_idle("config lock in the core after an AHB reset");
+    count_requests(requests_after);
+    for (int p = 0; p < 5; p++) begin
+      if (requests_after[p] == requests_before[p]) fail($sformatf("config lock: port %0d issued no read after the refused set", p));
+    end
+    if (vertices_accepted < accepted_before + 12) fail("config lock: the intake stopped after the refused set");
+
+    // the way back: ENABLE cleared, then the bases and attributes are taken
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_config();
+    check_busy(0);
+    write_bases(memory.offset_base, memory.edge_base, memory.prop_base);
+    u_ahb.write(REG_AXI_ATTR, {25'h0, 3'h1, 4'h9});
+    wait_config();
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arcache = 4'h9;
+      memory_port[p].arprot = 3'h1;
+    end
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_config();
+    push_spread_frontier(39, working);
+    wait_idle("config lock after the configuration was taken");
   endtask
 
   // axi error responses and the error registers
@@ -1632,6 +1781,9 @@ module gpf_tb;
     offset_queue = {32'h0};
     watchdog_cycles = 40000;
     if (test_name == "workload") watchdog_cycles = 30000;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    if (idle_cycles < 0) fail($sformatf("bench: +idle_cycles=%0d is negative", idle_cycles));
+    if (test_name == "workload") watchdog_cycles += idle_cycles;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     // both resets from the start, released one at a time

@@ -17,6 +17,9 @@ module gpf_slice_tb;
   localparam int EDGE_COUNT = PROBE_FIRST + 32;
   localparam int DIRECTED_SET = 47;
   localparam int DIRECTED_HOLD_CYCLES = 3000;
+  localparam int OVERFLOW_TAG = 40;
+  localparam int OVERFLOW_COMMANDS = 260;
+  localparam int OVERFLOW_QUIET_CYCLES = 1000;
   localparam int RANDOM_COMMANDS = 400;
   localparam int RANDOM_LINES = 1024;
   localparam int WORKING_LINES_PER_LANE = 2;
@@ -184,8 +187,8 @@ module gpf_slice_tb;
   command_t commands [$];
   int       command_credit = 4;
   int       commands_sent = 0;
-  int       phase_boundary [6];
-  longint   phase_expected [6];
+  int       phase_boundary [7];
+  longint   phase_expected [7];
   longint   first_command_cycle = -1;
   longint   first_edge_request_cycle = -1;
 
@@ -257,6 +260,13 @@ module gpf_slice_tb;
   real      phase_fetch_gathers [3];
   longint   phase_cycles [3];
   longint   idle_start = 0;
+
+  // counter overflow: deltas refused while one tag gathers more than 16 bits can count
+  bit       hold_cpl = 1'b0;
+  longint   hold_pairs = 0;
+  longint   hold_last_pair_cycle = 0;
+  bit       cpl_waiting = 1'b0;
+  logic [22:0] cpl_waiting_payload;
 
   // graph set-up
   initial begin
@@ -398,6 +408,18 @@ module gpf_slice_tb;
       phase_boundary[5] = commands.size();
       phase_expected[5] = total_expected;
     end
+
+    // more gathers of one tag than a 16-bit delivered counter holds, all on the working set
+    for (int index = 0; index < OVERFLOW_COMMANDS; index++) begin
+      command_t command;
+      command.tag = OVERFLOW_TAG;
+      command.count = 256;
+      command.first = RANDOM_EDGES + 256 * index;
+      commands.push_back(command);
+      expect_command(command);
+    end
+    phase_boundary[6] = commands.size();
+    phase_expected[6] = total_expected;
   end
 
   // reset
@@ -430,7 +452,7 @@ module gpf_slice_tb;
       if (credit > 4) begin
         fail("command credit above the queue depth");
       end
-      if (credit > 0 && commands_sent < commands.size() && commands_sent < phase_boundary[(phase < 3) ? phase : (phase < 4) ? 2 : (phase < 7) ? 3 : (phase < 9) ? 4 : 5] && random_below(100) < ((phase != 0) ? 100 : 30)) begin
+      if (credit > 0 && commands_sent < commands.size() && commands_sent < phase_boundary[(phase < 3) ? phase : (phase < 4) ? 2 : (phase < 7) ? 3 : (phase < 9) ? 4 : (phase < 11) ? 5 : 6] && random_below(100) < ((phase != 0) ? 100 : 30)) begin
         command_t command;
         command = commands[commands_sent];
         cmd_valid <= 1'b1;
@@ -631,11 +653,17 @@ module gpf_slice_tb;
     end
   end
 
-  // completion deltas
+  // completion deltas; the payload holds while cpl_valid waits
   always @(posedge clk) begin
     if (!rst_n) begin
       cpl_ready <= 1'b0;
+      cpl_waiting = 1'b0;
     end else begin
+      if (cpl_waiting && (!cpl_valid || {cpl_tag, cpl_count, cpl_error} != cpl_waiting_payload)) begin
+        fail("cpl_valid dropped or its payload changed while waiting for cpl_ready");
+      end
+      cpl_waiting = cpl_valid && !cpl_ready;
+      cpl_waiting_payload = {cpl_tag, cpl_count, cpl_error};
       if (cpl_valid && cpl_ready) begin
         if (cpl_count == 16'd0) begin
           fail("empty delta");
@@ -649,7 +677,7 @@ module gpf_slice_tb;
           fail($sformatf("tag %0d delivered %0d of %0d", cpl_tag, delivered[cpl_tag], expected_total[cpl_tag]));
         end
       end
-      cpl_ready <= (phase != 0) || (random_below(100) < 70);
+      cpl_ready <= ((phase != 0) || (random_below(100) < 70)) && !hold_cpl;
     end
   end
 
@@ -753,6 +781,33 @@ module gpf_slice_tb;
         10: begin
           if (cycle > idle_start + 200) begin
             phase <= 11;
+            hold_cpl <= 1'b1;
+            hold_pairs = 0;
+            hold_last_pair_cycle = cycle;
+          end
+        end
+
+        // the merger stops before the tag's count passes 65,535 and loses none of it
+        11: begin
+          if (out_valid) begin
+            hold_pairs += $countones(out_mask);
+            hold_last_pair_cycle = cycle;
+          end
+          if (hold_pairs > 65535) begin
+            fail($sformatf("%0d gathers of tag %0d delivered with no delta taken", hold_pairs, OVERFLOW_TAG));
+          end
+          if (hold_pairs > 65535 || cycle > hold_last_pair_cycle + OVERFLOW_QUIET_CYCLES) begin
+            $display("deltas held: output stopped after %0d gathers of tag %0d", hold_pairs, OVERFLOW_TAG);
+            if (hold_pairs == 0) begin
+              fail("no gather delivered while the deltas were held");
+            end
+            hold_cpl <= 1'b0;
+            phase <= 12;
+          end
+        end
+        12: begin
+          if (total_delivered == phase_expected[6] && commands_sent == phase_boundary[6]) begin
+            phase <= 13;
           end
         end
         default: begin
