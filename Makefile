@@ -276,3 +276,9 @@ reset-check:
 	tail -n 1 $(BUILD)/reset_check/sim.log
 
 include scripts/targets/targets.mk
+
+# the generated pin order page of both levels, from their floorplans
+.PHONY: pin-order
+pin-order: floorplan
+	$(call pnr_env,gpf_slice) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(SLICE)/pin_order.log 2>&1
+	$(call pnr_env,gpf_top) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(TOP)/pin_order.log 2>&1

@@ -10,4 +10,5 @@ in ASAP7 as four hardened slices and a top level.
    specification
    interface
    integration
+   pin_order
    design_review
