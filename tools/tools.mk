@@ -11,6 +11,15 @@ PNR := laypnr
 PNR_THREADS := 8
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
+# the tree builder's own options by level (flow/cts.tcl reads them as CTS_TOOL_ARGS): a limit on skew, and
+# at the top copies of the clock gates, so that each copy drives a smaller gated tree and is clocked closer
+# to its registers. The top's limit follows the builder's own estimate of what routing adds (CTS-0911).
+PNR_TREE_ARGS_gpf_slice := -max_skew 25
+PNR_TREE_ARGS_gpf_top := -clone_clock_gates -max_skew 100
+
+# reading one window of a workload VCD for the power targets (scripts/targets/idle_power.tcl)
+PNR_ACTIVITY_HOOK := tools/activity.tcl
+
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
