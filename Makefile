@@ -66,7 +66,7 @@ place-gpf_slice: scan-gpf_slice
 
 cts-gpf_slice: place-gpf_slice
 	$(call stage,$(SLICE)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc constraints/gpf_slice_flow.sdc $(SLICE)/place.odb,\
-	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null)
+	$(call pnr_env,gpf_slice) CTS_TOOL_ARGS='$(PNR_TREE_ARGS_gpf_slice)' $(PNR_RUN) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null)
 
 grt-gpf_slice: cts-gpf_slice
 	$(call stage,$(SLICE)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc constraints/gpf_slice_flow.sdc $(SLICE)/cts.odb,\
@@ -126,7 +126,7 @@ place-gpf_top: scan-gpf_top
 
 cts-gpf_top: place-gpf_top views-gpf_slice
 	$(call stage,$(TOP)/cts.odb,flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/place.odb $(SLICE)/gpf_slice_slow.lib,\
-	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/cts.log flow/cts.tcl > /dev/null)
+	$(call pnr_env,gpf_top) CTS_TOOL_ARGS='$(PNR_TREE_ARGS_gpf_top)' $(PNR_RUN) -log $(TOP)/cts.log flow/cts.tcl > /dev/null)
 
 grt-gpf_top: cts-gpf_top
 	$(call stage,$(TOP)/grt.odb,flow/grt.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/cts.odb $(SLICE)/gpf_slice_slow.lib,\

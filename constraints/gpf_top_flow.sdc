@@ -4,10 +4,16 @@
 # the launching edge.
 source constraints/gpf_top_func.sdc
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_multicycle_path 11 -setup -from [get_ports scan_en]
 set_multicycle_path 10 -hold -from [get_ports scan_en]
+
+# The chain inputs reach only scan flops' SI pins and the slices' chain inputs, which capture them in
+# shift alone, so their setup is taken at the shift distance as well.
+set_multicycle_path 11 -setup -from [get_ports scan_in*]
+set_multicycle_path 10 -hold -from [get_ports scan_in*]
 
 # the hclk registers' scan enables count from the hclk tree, which the shift mode times; the core
 # reference given here is no launch for them

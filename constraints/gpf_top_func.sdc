@@ -87,6 +87,11 @@ set_input_delay {*}$fabric_clock -max 1250 [get_ports {scan_in[33]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[33]}]
 
+# With scan_en held at 0 no scan flop selects its SI pin, so nothing that enters on a chain input is
+# captured in this mode. The inputs are held at 0 here, as sign-off holds them in its functional runs; the
+# delays above stay for the shift-enable paths of the flow's constraints, which free them again.
+set_case_analysis 0 [get_ports scan_in*]
+
 # Each chain ends in a lockup latch that opens on the falling edge, and the tester reads the chain outputs
 # only in shift mode, where they are timed. In this mode nothing samples them, so they are not timed here.
 set_false_path -to [get_ports scan_out*]

@@ -12,8 +12,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform's clock wire estimate is about 51 ohm/um, while the tree is routed on M5 and above.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Options that only the chosen tool's tree builder has come from the tool layer (tools/), empty otherwise.
+set tree_tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
+  -sink_clustering_size $clock_sink_cluster {*}$tree_tool_options
 detailed_placement
 
 # constraints again with propagated clocks, so the port budgets follow the tree

@@ -100,7 +100,6 @@ set dont_use {
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
-set clock_max_skew 25
 set clock_sink_cluster 24
 set hold_margin 10
 

@@ -1,6 +1,9 @@
 source flow/settings.tcl
 source scripts/targets/report.tcl
 
+# reading one window of a VCD is tool specific, so read_activity_window comes from the tool layer
+source $::env(ACTIVITY_HOOK)
+
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -147,7 +150,7 @@ puts "macros and slices left out: [llength $macros]"
 foreach window {load idle} {
   set begin [expr {round($windows($window,begin) / $step_ns)}]
   set end [expr {round($windows($window,end) / $step_ns)}]
-  read_vcd -nets -scope $scope -begin_time $begin -end_time $end $vcd
+  read_activity_window $vcd $scope $begin $end
 
   with_output_to_variable text {report_activity_annotation}
   set pins 0

@@ -74,7 +74,7 @@ targets-power: $(estimated_spef)
 	  echo "$$level: workload run $$(( $$(date +%s) - start )) s"; \
 	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SLICE_LIB_DIR=$(SLICE) CORNER=typical POWER_NETLIST=$$netlist \
 	    POWER_SPEF=$$spef POWER_VCD=$(POWER)/$$level.vcd POWER_BENCH_LOG=$(POWER)/$$level.log \
-	    POWER_REPORT=$(TARGETS)/idle_power_$$level.txt \
+	    POWER_REPORT=$(TARGETS)/idle_power_$$level.txt ACTIVITY_HOOK=$(PNR_ACTIVITY_HOOK) \
 	    $(PNR_RUN) scripts/targets/idle_power.tcl > $(TARGETS)/idle_power_$$level.log 2>&1 || status=1; \
 	  grep -E ' (PASS|FAIL)' $(TARGETS)/idle_power_$$level.log || tail -n 3 $(TARGETS)/idle_power_$$level.log; \
 	done; \
