@@ -92,10 +92,16 @@ proc port_net {name} {
 
 # Each chain's own ports get a port buffer beside the pin, as buffer_ports gives the other ports, so that the
 # long wire between a pin and its band is the buffer's and repair can mend it.
+# The buffer and its net are named without the bus brackets (scan_in[1] gives scan_in_1_buffer): an escaped
+# bracket inside an instance name is written one way to SPEF and read another way against the layout.
+proc plain_name {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 proc port_buffer {name} {
   global block db port_buffer
   set bterm [$block findBTerm $name]
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "[plain_name $name]_buffer"]
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
@@ -106,7 +112,7 @@ proc port_buffer {name} {
 
 proc scan_input_net {name} {
   set buffer [port_buffer $name]
-  set net [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
+  set net [odb::dbNet_create [ord::get_db_block] "[plain_name $name]_buffered"]
   [$buffer findITerm A] connect [port_net $name]
   [$buffer findITerm Y] connect $net
   return $net

@@ -34,6 +34,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# each chain ends in a lockup latch that opens on the falling edge, so the next chain's first flop at the
+# top or the tester's strobe never races the last flop of this one
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches at the chain outputs"
+
+# every read is one line of 64 bytes as an incrementing burst
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize"]
+reason = "AXI4 burst type INCR and size 64 bytes are fixed by the interface specification"
+
+# reads are counted by beat and id, and errors by rresp[1] (SLVERR and DECERR)
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "cfg_edge_base[0]", "cfg_edge_base[1]", "cfg_edge_base[2]", "cfg_edge_base[3]",
+  "cfg_edge_base[4]", "cfg_edge_base[5]", "cfg_prop_base[0]", "cfg_prop_base[1]", "cfg_prop_base[2]",
+  "cfg_prop_base[3]", "cfg_prop_base[4]", "cfg_prop_base[5]"]
+reason = "rlast and rresp[0] carry nothing that the slice needs, and the bases are line aligned"
+
 # the slice's own port budgets: the top's budget plus the strip wire on axi and out pins, and 55% of the
 # period outside on the transport pins (commands, deltas, configuration, reset); see the constraints
 [[timing.port]]
