@@ -41,6 +41,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# the top's two chain ends, one a clock, open on the falling edge
+[[allow]]
+what = "latch"
+names = ["scan_lockup_32", "scan_lockup_33"]
+reason = "scan lockup latches at the chain outputs of the core and fabric clocks"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_off_arburst", "axi_off_arsize", "axi_s0_arburst", "axi_s0_arsize", "axi_s1_arburst", "axi_s1_arsize",
+  "axi_s2_arburst", "axi_s2_arsize", "axi_s3_arburst", "axi_s3_arsize"]
+reason = "every AXI4 read is an incrementing burst of 64-byte beats, as the interface specification fixes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_off_rresp[0]"]
+reason = "registers are word aligned, htrans[1] alone tells a transfer from IDLE and BUSY, and rresp[1] flags both error responses"
+
+# clock domain crossings between the fabric clock (hclk) and the core clock (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_request", "u_regs.cross_request", "u_regs.cross_seen", "u_regs.status_request", "u_regs.status_seen"]
+reason = "request and acknowledge toggles of the register crossing, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_up", "u_regs.hclk_up"]
+reason = "each side's out-of-reset flag, synchronised on the other side, where it holds that side's crossing logic in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_data", "u_regs.cross_mask"]
+to = ["u_regs.cfg_arcache", "u_regs.cfg_arprot", "u_regs.cfg_edge_base", "u_regs.cfg_enable", "u_regs.cfg_off_base", "u_regs.cfg_prop_base"]
+reason = "held register words, copied only when the synchronised cross_request toggle differs from cross_seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_snapshot"]
+to = ["u_regs.status_copy"]
+reason = "held status word, copied only when the synchronised status_request toggle differs from status_seen"
+
+# asynchronous resets, each released through its own synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_sync_hclk.stage1", "u_reset_sync_hclk.stage2"]
+reason = "fabric reset, asserted asynchronously and released through a two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_axi_off.stage1", "u_reset_sync_axi_off.stage2", "u_reset_sync_axi_s*.stage*", "u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+reason = "core reset, asserted asynchronously and released through two-stage reset synchronisers, one for the core and one for each AXI4 port"
+
 # budgets the locked limits leave open: scan pins in functional mode, functional pins in shift mode,
 # and the drivers of the clock and reset ports
 [[timing.port]]
