@@ -282,3 +282,19 @@ include scripts/targets/targets.mk
 pin-order: floorplan
 	$(call pnr_env,gpf_slice) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(SLICE)/pin_order.log 2>&1
 	$(call pnr_env,gpf_top) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(TOP)/pin_order.log 2>&1
+
+# every level from this checkout to GDS and its hand-off views, then the sign-off command on each level,
+# slice first, and the project's own checks. A failing step does not stop the later ones; the target
+# passes only if each level ends in SIGNOFF PASS and every own check passes.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	$(MAKE) handoff gds
+	@status=0; for level in gpf_slice gpf_top; do \
+	  signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) -k targets TARGET_STAGE=final || status=1; \
+	$(MAKE) -k scan-shift reset-check check-route || status=1; \
+	exit $$status
