@@ -321,7 +321,7 @@ the top's wires between partitions have a full cycle.
    * - ``scan_out``
      - out
      - 8
-     - chain outputs, each after a lockup latch, tied to 0 in the RTL
+     - chain outputs, each after a lockup latch, tied to 0 in the RTL and connected by the scan stitch
    * - ``cfg_edge_base``
      - in
      - 40

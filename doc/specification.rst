@@ -465,33 +465,55 @@ their test enable and both clocks run at 10 ns.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle. The top's logic fills a column 45 um wide on
+The die is a 1.6:1 rectangle. The top's logic fills a column about 45 um wide on
 the west side, and the four slices stand east of it in one row, in the same
-orientation, separated by channels of 12 um. Top-level strips 8 um high run
-along the north and south edges between the slices and the die edge. The
+orientation, separated by channels of 10.368 um. Top-level strips 12.96 um high
+run along the north and south edges between the slices and the die edge. The
 slices route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power.
 
-The slice outline follows from its planned contents. At 8 lanes a slice holds
-four 64x256 macros (6,224 um2), eight 64x64 macros (1,873 um2) and eight
-128x64 macros (2,247 um2), 10,344 um2 in all. An outline of 33,000 um2 at 62%
-utilization, counting macros in the utilization, has room for 20,460 um2 of
-instances. That leaves 10,116 um2 for the 68,000 estimated cells, an average
-of 0.149 um2 a cell.
+The outlines are frozen with the RTL (table below). They come from the
+synthesized areas at 4 lanes. A slice's core must hold its cells (13,535.5 um2)
+and its 12 macros (8,284.3 um2) at 62% starting utilization, which is
+35,193 um2. The die is then four slice outlines wide, plus the column, the
+channels and a core margin of 0.54 um, and the outline height plus two strips
+high, and the slice's width is solved so that the die comes to 1.6:1.
 
-With a slice width w and height h, the die is 45 + 4 x 12 + 4w wide and
-h + 2 x 8 high. Setting the width to 1.6 times the height gives
-w = 0.4h - 16.85, and with w x h = 33,000 um2 this solves to h = 309.1 um and
-w = 106.8 um. Rounded, the slice is 107 x 310 um (33,170 um2) and the die is
-521 x 326 um, a ratio of 1.598. These outlines are fixed at RTL freeze from the
-synthesized areas, with the same arithmetic.
+The slices' origins sit on a grid of 1.728 x 2.16 um, so that their pins land on
+the top's tracks and rows. 1.728 um is the least common multiple of the 0.054 um
+site and the 0.048 um and 0.064 um vertical pitches of M5 and M7, and 2.16 um
+that of the 0.27 um row and the 0.048 um pitch of M4. Outlines, channels and
+strips are snapped to this grid. The strips were first planned at 8 um (8.64 um
+on the grid), but there global routing of the top could not finish: 802 nets
+cross the edge between the column and the first slice, against 677 horizontal
+tracks. They are therefore 12 um before snapping.
 
-The top's column holds about 30,000 cells (4,470 um2 at the same average) and
-three macros (3,346 um2). Over the column's 45 x 326 um this is 53%
-utilization, which leaves room for the clock, reset and port logic on the west
-edge. The offset buffer pair sits under the ``axi_off_`` pins. The offset port
-has 591 pins and takes the column's 57 um of north edge, including the first
-channel. Alternating between M5 (0.048 um pitch) and M7 (0.064 um pitch), the
-pins need one track in four on M5 and one in three on M7.
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Note
+   * - ``gpf_slice``
+     - 114.048
+     - 313.200
+     - 35,720
+     - core 112.968 x 312.120 um, starting utilization 61.9%
+   * - ``gpf_top`` die
+     - 543.132
+     - 339.120
+     - 184,187
+     - 1.602:1; column and first channel 55.296 um, channels 10.368 um,
+       strips 12.96 um
+
+The top's column holds 31,300 synthesized cells (4,354 um2) and three macros
+(3,346 um2). Over the column's 44.9 x 339.1 um this is 51% utilization, which
+leaves room for the clock, reset and port logic on the west edge. The offset
+buffer pair sits under the ``axi_off_`` pins. The offset port has 591 pins and
+takes the column's 55 um of north edge, including the first channel.
+Alternating between M5 (0.048 um pitch) and M7 (0.064 um pitch), the pins need
+one track in four on M5 and one in three on M7.
 
 The strips carry the east-west signals with their repeaters, because the slices
 use M1 to M6 and the top's only extra layer, M7, is vertical. Each slice has 91
@@ -571,7 +593,7 @@ path is the period less the setup uncertainty and the outside delay.
      - 3,000
      - 6,973 (``clk``), 6,925 (``hclk``)
 
-The slice's AXI4 and output ports are wired straight through the 8 um strip to
+The slice's AXI4 and output ports are wired straight through the 12.96 um strip to
 the top's ports, and the slice's registers at these ports are the top's port
 registers. The strip adds a port buffer of about 20 ps at the slow corner and
 under 1 ps of wire. The slice's budgets are therefore the top's plus 20 ps.
@@ -694,10 +716,8 @@ the block came to about 694,000. At 4 lanes a slice synthesizes to 96,467
 cells with 20,900 flops and the top to 29,808, which gives 415,676 cells for
 the block. ``NUM_LANES`` is therefore 4 (``gpf_pkg::SLICE_LANES``), the
 lowest value accepted and the nearest to 300,000. A slice then holds 12
-macros and the block 51. The floorplan below still shows the planning
-arithmetic at 8 lanes. The flow derives the outlines from the synthesized
-areas at 4 lanes, which gives a slice of 112.32 x 319.68 um and a die of
-536.22 x 336.96 um (1.59:1).
+macros and the block 51. The outlines in the Floorplan section are
+derived from the synthesized areas at 4 lanes.
 
 
 Verification
