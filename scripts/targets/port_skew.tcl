@@ -106,7 +106,8 @@ proc port_registers {bterm} {
 
 # Clock arrival of a register at its launching edge, midway between early and late, in ps. It is read at
 # the clock pin in the report of the worst path out of it, because the pin's own arrivals also hold data
-# that passes a clock gate's enable.
+# that passes a clock gate's enable. Only paths captured by the same clock count: a crossing's bound
+# ignores clock latency and would report the launching pin at 0.
 proc arrival_ps {inst_name clock} {
   set pins [get_pins -quiet -of_objects [get_cells $inst_name] -filter "is_register_clock == 1"]
   if {[llength $pins] != 1} {
@@ -119,7 +120,8 @@ proc arrival_ps {inst_name clock} {
   set pin_name [get_full_name $pin]
   set times {}
   foreach side {min max} {
-    with_output_to_variable text {report_checks -from $pin -path_delay $side -unconstrained -format full_clock -digits 3}
+    with_output_to_variable text {report_checks -from $pin -to [get_clocks $clock] -path_delay $side -unconstrained \
+      -format full_clock -digits 3}
     if {![regexp "clocked by (\\S+)\\)" $text -> launch_clock]} {
       target_abort "no path starts at $pin_name"
     }
