@@ -264,9 +264,10 @@ module gpf_top (
   // command transport
   logic [3:0]  transport_clk;
   logic [3:0]  transport_valid;
-  logic [5:0]  transport_tag [4];
-  logic [31:0] transport_begin [4];
-  logic [8:0]  transport_count [4];
+  // packed, because each slice's part is written on that slice's own gated clock
+  logic [3:0][5:0]  transport_tag;
+  logic [3:0][31:0] transport_begin;
+  logic [3:0][8:0]  transport_count;
 
   // delivered deltas, two entries per slice
   logic [3:0]  slice_cmd_credit;
@@ -275,10 +276,10 @@ module gpf_top (
   logic [5:0]  slice_cpl_tag [4];
   logic [15:0] slice_cpl_count [4];
   logic [3:0]  slice_cpl_error;
-  logic [1:0]  cpl_used [4];
+  logic [3:0][1:0]  cpl_used;
   logic [3:0]  cpl_write_ptr;
   logic [3:0]  cpl_read_ptr;
-  logic [22:0] cpl_entry [4][2];
+  logic [3:0][1:0][22:0] cpl_entry;
   logic [3:0]  delivered_valid;
   logic [3:0]  delivered_ready;
   logic [23:0] delivered_tag;
