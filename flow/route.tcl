@@ -27,6 +27,32 @@ report_stage droute
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+
+# Repair can fold an input port's buffer into the logic behind it, while each switching port needs a
+# buffer of its own; such a port gets a new one beside its pin.
+set restored 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^BUFx} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_restore
+  incr restored
+}
+puts "port buffers restored: $restored"
+
 detailed_placement
 check_placement
 global_route -end_incremental
