@@ -74,7 +74,15 @@ module gpf_cmd_queue (
     end
   end
 
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top holds one credit per entry
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid & (count == 3'(gpf_pkg::CMD_QUEUE_DEPTH)) & !head_take));
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(push_valid & (count == 3'(gpf_pkg::CMD_QUEUE_DEPTH)) & !head_take));
 
 endmodule

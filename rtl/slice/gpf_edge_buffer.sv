@@ -159,6 +159,14 @@ module gpf_edge_buffer (
     end
   end
 
-  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored_count <= 7'd64);
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) stored_count <= 7'd64);
 
 endmodule

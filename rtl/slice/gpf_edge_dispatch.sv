@@ -344,6 +344,14 @@ module gpf_edge_dispatch #(
     end
   end
 
-  chunk_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load & !chunk_valid));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  chunk_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(load & !chunk_valid));
 
 endmodule

@@ -158,7 +158,15 @@ module gpf_edge_streamer #(
   assign chunk_valid = (chunk_count != 5'd0);
   assign {chunk_tag, chunk_first_word, chunk_last_word, chunk_lines, chunk_lane} = chunks[chunk_read_pointer];
 
-  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(chunk_pop & !chunk_valid));
-  slots_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_slots <= 7'(SLOTS));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_pop_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(chunk_pop & !chunk_valid));
+  slots_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) free_slots <= 7'(SLOTS));
 
 endmodule

@@ -286,8 +286,16 @@ module gpf_fill_buffer #(
     end
   end
 
-  beat_lane_exists : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_valid & (int'(beat_lane) >= NUM_LANES)));
-  slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_load & !slot_free[allocate_slot]));
-  drain_is_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_valid & (drain_slot != list_head[drain_lane])));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  beat_lane_exists : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(beat_valid & (int'(beat_lane) >= NUM_LANES)));
+  slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(write_load & !slot_free[allocate_slot]));
+  drain_is_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(drain_valid & (drain_slot != list_head[drain_lane])));
 
 endmodule

@@ -549,13 +549,21 @@ module gpf_lane #(
   assign idle = !s1_valid && !s2_valid && !s3_valid && !walk_valid && miss_count == '0 && pair_count == '0
                 && pending_ways == '0;
 
-  single_hit: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1) s2_lookup |-> s2_hit != 2'b11);
-  hit_on_walk: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_hit: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) s2_lookup |-> s2_hit != 2'b11);
+  hit_on_walk: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                 draining_hit_taken |-> walk_valid && s2_set == walk_set && hit_way == walk_way);
-  pending_count: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
+  pending_count: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                   (pending_ways == '0) == (way_pending == '0));
-  lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1) pair_from_lookup |-> s2_priority);
-  fill_of_pending: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
+  lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) pair_from_lookup |-> s2_priority);
+  fill_of_pending: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                     drain_start |-> way_pending[fill_set][fill_way]);
 
 endmodule

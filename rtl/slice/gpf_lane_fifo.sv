@@ -41,7 +41,15 @@ module gpf_lane_fifo #(
 
   assign pop_data = entries[0];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(pop && count == '0));
 
 endmodule

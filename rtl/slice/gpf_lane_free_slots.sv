@@ -91,8 +91,16 @@ module gpf_lane_free_slots #(
     end
   end
 
-  take_when_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> available);
-  release_only_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  take_when_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) take |-> available);
+  release_only_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                       release_valid |-> !free_map[release_slot[SLOT_WIDTH-1:INDEX_WIDTH]]
                                                                  [release_slot[INDEX_WIDTH-1:0]]);
 

@@ -289,8 +289,16 @@ module gpf_output_merger #(
     end
   end
 
-  nonzero_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) delivered_nonzero[offer_tag] == (delivered[offer_tag] != '0));
-  search_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(search_valid & offer_valid & (search_tag == offer_tag)));
-  offer_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(delta_load & (delivered[offer_tag] == '0)));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  nonzero_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) delivered_nonzero[offer_tag] == (delivered[offer_tag] != '0));
+  search_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(search_valid & offer_valid & (search_tag == offer_tag)));
+  offer_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(delta_load & (delivered[offer_tag] == '0)));
 
 endmodule

@@ -237,7 +237,15 @@ module gpf_read_port #(
     end
   end
 
-  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_handshake & skid_valid & !beat_free));
-  reserved_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_reserved <= 7'(FILL_SLOTS));
+  // the checks start at the first reset, since the registers may power up in any state
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(data_handshake & skid_valid & !beat_free));
+  reserved_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) fill_reserved <= 7'(FILL_SLOTS));
 
 endmodule
