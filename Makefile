@@ -185,8 +185,8 @@ check-route: route-gpf_slice route-gpf_top
 	  grep -E "^(FAIL|OPEN) |^check_route" $$log || tail -n 3 $$log; \
 	done; done; done; exit $$status
 
-# the check must reject a routed slice with an open net, a cell off its ground and constraints that name
-# objects the layout lacks
+# the check must reject a routed slice with an open net, a cell off its ground, constraints that name
+# objects the layout lacks and an output that no path reaches
 check-route-bad: route-gpf_slice
 	@log=$(SLICE)/check_route_bad.log; \
 	  $(call pnr_env,gpf_slice) CORNER=slow CHECK_MODE=func CHECK_CASE=tests/cases/route_open_net.tcl \
@@ -194,7 +194,7 @@ check-route-bad: route-gpf_slice
 	  $(PNR_RUN) flow/check_route.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^FAIL " $$log; \
 	  if [ $$status -eq 0 ]; then echo "check-route-bad: the bad case passed"; exit 1; fi; \
-	  for key in unrouted supply func:constraints; do grep -q "^FAIL route:gpf_slice:$$key " $$log || \
+	  for key in unrouted supply func:constraints func:unconstrained; do grep -q "^FAIL route:gpf_slice:$$key " $$log || \
 	    { echo "check-route-bad: $$key not reported"; exit 1; }; done; \
 	  echo "check-route-bad: failures detected, as expected"
 

@@ -114,10 +114,28 @@ if {![file exists $drc_report]} {
 
 # timing on the extracted wires
 read_spef $build/route_extracted.spef
+# an input port that drives nothing (an unread bit of a bus) is listed too, but is no endpoint
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-set unconstrained_count 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> unconstrained_count
-check [expr {$unconstrained_count == 0}] $prefix:$mode:unconstrained "$unconstrained_count unconstrained endpoints: [string range [string trim $unconstrained] 0 300]"
+set listed_count 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> listed_count
+set names {}
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    lappend names $name
+  }
+}
+set endpoints {}
+foreach name $names {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    lappend endpoints $name
+  }
+}
+if {[llength $names] != $listed_count} {
+  lappend endpoints "(listed $listed_count, read [llength $names])"
+}
+check [expr {[llength $endpoints] == 0}] $prefix:$mode:unconstrained \
+  "[llength $endpoints] unconstrained endpoints besides unread inputs: [lrange $endpoints 0 9]"
 with_output_to_variable loops {check_setup -loops -generated_clocks}
 check [expr {[string trim $loops] eq ""}] $prefix:$mode:setup_checks "timing loops and generated clocks: [string range [string trim $loops] 0 300]"
 
