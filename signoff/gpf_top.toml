@@ -159,5 +159,5 @@ driver = "BUFx4_ASAP7_75t_R"
 # bumps: one of each rail every 50 um on its M9 straps, as the specification's power grid plans;
 # written by python3 scripts/bump_sources.py build/gpf_top/final.def
 [power]
-sources.VDD = [["M9", 7.540, 20.040], ["M9", 7.540, 70.040], ["M9", 7.540, 120.040], ["M9", 7.540, 170.040], ["M9", 7.540, 220.040], ["M9", 7.540, 270.040], ["M9", 7.540, 320.040], ["M9", 57.540, 20.040], ["M9", 57.540, 70.040], ["M9", 57.540, 120.040], ["M9", 57.540, 170.040], ["M9", 57.540, 220.040], ["M9", 57.540, 270.040], ["M9", 57.540, 320.040], ["M9", 107.540, 20.040], ["M9", 107.540, 70.040], ["M9", 107.540, 120.040], ["M9", 107.540, 170.040], ["M9", 107.540, 220.040], ["M9", 107.540, 270.040], ["M9", 107.540, 320.040], ["M9", 157.540, 20.040], ["M9", 157.540, 70.040], ["M9", 157.540, 120.040], ["M9", 157.540, 170.040], ["M9", 157.540, 220.040], ["M9", 157.540, 270.040], ["M9", 157.540, 320.040], ["M9", 207.540, 20.040], ["M9", 207.540, 70.040], ["M9", 207.540, 120.040], ["M9", 207.540, 170.040], ["M9", 207.540, 220.040], ["M9", 207.540, 270.040], ["M9", 207.540, 320.040], ["M9", 257.540, 20.040], ["M9", 257.540, 70.040], ["M9", 257.540, 120.040], ["M9", 257.540, 170.040], ["M9", 257.540, 220.040], ["M9", 257.540, 270.040], ["M9", 257.540, 320.040], ["M9", 307.540, 20.040], ["M9", 307.540, 70.040], ["M9", 307.540, 120.040], ["M9", 307.540, 170.040], ["M9", 307.540, 220.040], ["M9", 307.540, 270.040], ["M9", 307.540, 320.040], ["M9", 357.540, 20.040], ["M9", 357.540, 70.040], ["M9", 357.540, 120.040], ["M9", 357.540, 170.040], ["M9", 357.540, 220.040], ["M9", 357.540, 270.040], ["M9", 357.540, 320.040], ["M9", 407.540, 20.040], ["M9", 407.540, 70.040], ["M9", 407.540, 120.040], ["M9", 407.540, 170.040], ["M9", 407.540, 220.040], ["M9", 407.540, 270.040], ["M9", 407.540, 320.040], ["M9", 457.540, 20.040], ["M9", 457.540, 70.040], ["M9", 457.540, 120.040], ["M9", 457.540, 170.040], ["M9", 457.540, 220.040], ["M9", 457.540, 270.040], ["M9", 457.540, 320.040], ["M9", 507.540, 20.040], ["M9", 507.540, 70.040], ["M9", 507.540, 120.040], ["M9", 507.540, 170.040], ["M9", 507.540, 220.040], ["M9", 507.540, 270.040], ["M9", 507.540, 320.040]]
+sources.VDD = [["M9", 8.140, 20.640], ["M9", 8.140, 70.640], ["M9", 8.140, 120.640], ["M9", 8.140, 170.640], ["M9", 8.140, 220.640], ["M9", 8.140, 270.640], ["M9", 8.140, 320.640], ["M9", 58.140, 20.640], ["M9", 58.140, 70.640], ["M9", 58.140, 120.640], ["M9", 58.140, 170.640], ["M9", 58.140, 220.640], ["M9", 58.140, 270.640], ["M9", 58.140, 320.640], ["M9", 108.140, 20.640], ["M9", 108.140, 70.640], ["M9", 108.140, 120.640], ["M9", 108.140, 170.640], ["M9", 108.140, 220.640], ["M9", 108.140, 270.640], ["M9", 108.140, 320.640], ["M9", 158.140, 20.640], ["M9", 158.140, 70.640], ["M9", 158.140, 120.640], ["M9", 158.140, 170.640], ["M9", 158.140, 220.640], ["M9", 158.140, 270.640], ["M9", 158.140, 320.640], ["M9", 208.140, 20.640], ["M9", 208.140, 70.640], ["M9", 208.140, 120.640], ["M9", 208.140, 170.640], ["M9", 208.140, 220.640], ["M9", 208.140, 270.640], ["M9", 208.140, 320.640], ["M9", 258.140, 20.640], ["M9", 258.140, 70.640], ["M9", 258.140, 120.640], ["M9", 258.140, 170.640], ["M9", 258.140, 220.640], ["M9", 258.140, 270.640], ["M9", 258.140, 320.640], ["M9", 308.140, 20.640], ["M9", 308.140, 70.640], ["M9", 308.140, 120.640], ["M9", 308.140, 170.640], ["M9", 308.140, 220.640], ["M9", 308.140, 270.640], ["M9", 308.140, 320.640], ["M9", 358.140, 20.640], ["M9", 358.140, 70.640], ["M9", 358.140, 120.640], ["M9", 358.140, 170.640], ["M9", 358.140, 220.640], ["M9", 358.140, 270.640], ["M9", 358.140, 320.640], ["M9", 408.140, 20.640], ["M9", 408.140, 70.640], ["M9", 408.140, 120.640], ["M9", 408.140, 170.640], ["M9", 408.140, 220.640], ["M9", 408.140, 270.640], ["M9", 408.140, 320.640], ["M9", 458.140, 20.640], ["M9", 458.140, 70.640], ["M9", 458.140, 120.640], ["M9", 458.140, 170.640], ["M9", 458.140, 220.640], ["M9", 458.140, 270.640], ["M9", 458.140, 320.640], ["M9", 508.140, 20.640], ["M9", 508.140, 70.640], ["M9", 508.140, 120.640], ["M9", 508.140, 170.640], ["M9", 508.140, 220.640], ["M9", 508.140, 270.640], ["M9", 508.140, 320.640]]
 sources.VSS = [["M9", 5.540, 18.040], ["M9", 5.540, 68.040], ["M9", 5.540, 118.040], ["M9", 5.540, 168.040], ["M9", 5.540, 218.040], ["M9", 5.540, 268.040], ["M9", 5.540, 318.040], ["M9", 55.540, 18.040], ["M9", 55.540, 68.040], ["M9", 55.540, 118.040], ["M9", 55.540, 168.040], ["M9", 55.540, 218.040], ["M9", 55.540, 268.040], ["M9", 55.540, 318.040], ["M9", 105.540, 18.040], ["M9", 105.540, 68.040], ["M9", 105.540, 118.040], ["M9", 105.540, 168.040], ["M9", 105.540, 218.040], ["M9", 105.540, 268.040], ["M9", 105.540, 318.040], ["M9", 155.540, 18.040], ["M9", 155.540, 68.040], ["M9", 155.540, 118.040], ["M9", 155.540, 168.040], ["M9", 155.540, 218.040], ["M9", 155.540, 268.040], ["M9", 155.540, 318.040], ["M9", 205.540, 18.040], ["M9", 205.540, 68.040], ["M9", 205.540, 118.040], ["M9", 205.540, 168.040], ["M9", 205.540, 218.040], ["M9", 205.540, 268.040], ["M9", 205.540, 318.040], ["M9", 255.540, 18.040], ["M9", 255.540, 68.040], ["M9", 255.540, 118.040], ["M9", 255.540, 168.040], ["M9", 255.540, 218.040], ["M9", 255.540, 268.040], ["M9", 255.540, 318.040], ["M9", 305.540, 18.040], ["M9", 305.540, 68.040], ["M9", 305.540, 118.040], ["M9", 305.540, 168.040], ["M9", 305.540, 218.040], ["M9", 305.540, 268.040], ["M9", 305.540, 318.040], ["M9", 355.540, 18.040], ["M9", 355.540, 68.040], ["M9", 355.540, 118.040], ["M9", 355.540, 168.040], ["M9", 355.540, 218.040], ["M9", 355.540, 268.040], ["M9", 355.540, 318.040], ["M9", 405.540, 18.040], ["M9", 405.540, 68.040], ["M9", 405.540, 118.040], ["M9", 405.540, 168.040], ["M9", 405.540, 218.040], ["M9", 405.540, 268.040], ["M9", 405.540, 318.040], ["M9", 455.540, 18.040], ["M9", 455.540, 68.040], ["M9", 455.540, 118.040], ["M9", 455.540, 168.040], ["M9", 455.540, 218.040], ["M9", 455.540, 268.040], ["M9", 455.540, 318.040], ["M9", 505.540, 18.040], ["M9", 505.540, 68.040], ["M9", 505.540, 118.040], ["M9", 505.540, 168.040], ["M9", 505.540, 218.040], ["M9", 505.540, 268.040], ["M9", 505.540, 318.040]]
