@@ -84,6 +84,48 @@ each run that decided something.
      - not run
      - 4,551
 
-Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``.
+   * - first routing, one clock gate per enable (commit 2b56075)
+     - top
+     - final, extracted
+     - -189.1
+     - -21.97
+     - +33.6
+     - 0
+     - 0
+     - 4,551
+   * - cloned clock gates, skew limit 100 ps, chain inputs held (commit bff04d3)
+     - top
+     - route, extracted
+     - -65.9
+     - -6.46
+     - +0.8
+     - 0
+     - 0
+     - 4,551
+   * - whole sign-off run (commit 7f993f5)
+     - slice
+     - sign-off
+     - +10.6
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 16,882 after routing
+   * - whole sign-off run (commit 4a0d8ef)
+     - top
+     - sign-off
+     - -69.4
+     - -6.77
+     - see record
+     - 0
+     - see record
+     - 4,551
+
+From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
+parasitics, and area stays the synthesized standard-cell area unless noted.
+
+Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``,
+``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
-placements of commit 6ed9b3c.
+placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
+``make picture-route`` from the routed levels of commits 2b56075 and 4a0d8ef.
