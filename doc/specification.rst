@@ -444,6 +444,12 @@ wake logic and the credit counters are clocked. The streamer's gate opens on
 the incoming command, and the wake-up adds no cycle to the offset-to-edge
 latency.
 
+At the top, the tree builder may copy a clock gate, so that each copy drives a
+part of the gate's registers through a smaller tree and is clocked closer to
+them. Each copy takes the same enable. Sign-off's equivalence check passed on
+the top with 15 such copies. The top's tree is balanced against each slice's insertion
+delay from its timing view, with a skew limit of 100 ps for the tree itself.
+
 The idle standard-cell power, with both clocks running and no frontier
 pending, must be at most 15% of the full-load figure. It is measured by the
 project's script on the same netlist and workload as the power check. It
@@ -542,7 +548,10 @@ Power grid
 The slice's power pins are its M6 straps. The top's grid runs M1 rails and M5
 and M6 straps in its own area, M7 straps over the whole die, and an M8 and M9
 mesh fed from a bump array with each rail at a 50 um pitch. The die's
-521 x 326 um holds about 60 bumps for each rail.
+543 x 339 um holds 77 bumps for each rail, on that rail's M9 straps. The M8 and
+M9 straps are 1.6 um wide at a 25 um pitch, and a VDD strap stands 1 um from
+its VSS neighbour, because wires of 1 um and wider that run side by side need
+that much space.
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add. A slice may drop 1% from its M6 straps to its cells,
