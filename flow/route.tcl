@@ -29,20 +29,21 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # Repair can fold an input port's buffer into the logic behind it, while each switching port needs a
-# buffer of its own; a port that drives no buffer or inverter at all gets a new one beside its pin.
+# buffer of its own; a port whose net reaches anything but buffers and inverters gets a new buffer beside its
+# pin, in front of all of its loads.
 set restored 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set buffered 0
+  set unbuffered 0
   foreach load [$net getITerms] {
-    if {[regexp {^(BUFx|INVx)} [[[$load getInst] getMaster] getName]]} {
-      set buffered 1
+    if {![regexp {^(BUFx|INVx)} [[[$load getInst] getMaster] getName]]} {
+      set unbuffered 1
     }
   }
-  if {$buffered || [llength [$net getITerms]] == 0} {
+  if {!$unbuffered} {
     continue
   }
   set box [$bterm getBBox]
