@@ -54,9 +54,10 @@ set strap(M5) {0.12 0.072 5.4 0.300}
 set strap(M6) {0.288 0.096 5.4 0.513}
 set sram_strap(M5) {0.12 0.072 2.16 1.0}
 set strap(M7) {0.544 0.096 10.8 2.0}
-# M8 and M9 straps of 1 um and wider, running side by side, need 1 um between them
-set strap(M8) {1.6 1.0 25.0 5.0}
-set strap(M9) {1.6 1.0 25.0 5.0}
+# M8 and M9 carry the bump current across the die, so they are as dense as the rules let them be. Straps of
+# 1 um and wider need 1 um between them, and below 1.805 um a single cut still meets the cut rule.
+set strap(M8) {1.8 1.0 5.6 2.0}
+set strap(M9) {1.8 1.0 5.6 2.0}
 set cut_pitch(M6_M7) {0.078 0.078}
 set cut_pitch(M8_M9) {0.114 0.114}
 set sram_grid_halo 1.0
