@@ -24,7 +24,9 @@ read_sdc $::env(SDC_FLOW)
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {"cts" in $hold_repair_stages($level)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

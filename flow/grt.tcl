@@ -18,7 +18,9 @@ report_stage grt_before_repair
 # repair on the routed estimate, then route the moved cells again
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {"grt" in $hold_repair_stages($level)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -25,7 +25,7 @@ extract_corners
 report_stage droute
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent($level)
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # Repair can fold an input port's buffer into the logic behind it, while each switching port needs a

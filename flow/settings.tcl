@@ -104,6 +104,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_sink_cluster 24
 set hold_margin 10
+# At the top most hold repair is on input ports, whose budget is taken from the mean clock arrival, and
+# buffers added on the estimates of the tree stage stay when later estimates need fewer. Each picosecond
+# added at the fast corner costs about two and a half at the slow one, so the top repairs hold only in the
+# route stage, on the routed design. The lists name the earlier stages that repair hold as well.
+set hold_repair_stages(gpf_slice) {cts grt}
+set hold_repair_stages(gpf_top) {}
+# The top's input ports need hold buffers on nearly every bit of the AXI4 read data, more than the
+# repair's default limit of a fifth of the instances.
+set hold_buffer_percent(gpf_slice) 20
+set hold_buffer_percent(gpf_top) 40
 
 # routing
 set route_layer_adjustment 0.2
