@@ -158,10 +158,14 @@ module gpf_edge_streamer #(
   assign chunk_valid = (chunk_count != 5'd0);
   assign {chunk_tag, chunk_first_word, chunk_last_word, chunk_lines, chunk_lane} = chunks[chunk_read_pointer];
 
-  // the checks start at the first reset, since the registers may power up in any state
+  // the checks start at the first reset, since the registers may power up in any state. A low rst_n
+  // on fewer than three edges can be only the power-up value of the last reset registers, in the top
+  // and in the slice, while the units around this one were never reset.
+  logic [1:0] reset_low_history = 2'b00;
   logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low_history <= {reset_low_history[0], !rst_n};
+    if (!rst_n && reset_low_history == 2'b11) begin
       reset_seen <= 1'b1;
     end
   end
