@@ -131,8 +131,10 @@ four cycles and pipelined to each slice, and the slice treats the reset on its
 reset of one domain alone are specified in the interface specification, in the
 section on resets.
 
-Every flop on a scan chain has a synchronous reset, because the kit's scan
-flops have no asynchronous one. Only the reset synchronizers and the
+A flop on a scan chain has a synchronous reset or none, because the kit's
+scan flops have no asynchronous one. Datapath registers and the registers of
+the reset pipeline itself have none, so they power up in any state until the
+pipelined reset has passed through them. Only the reset synchronizers and the
 clock-domain synchronizers are left off the chains and use asynchronous
 resets.
 
