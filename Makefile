@@ -84,8 +84,12 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_MERGE = $(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
   $(addprefix --gds ,$(GDS_CELLS)) --allow-empty fake.+
 
-finish-gpf_slice: route-gpf_slice
-	$(call stage,$(SLICE)/final.odb,flow/finish.tcl flow/settings.tcl $(SLICE)/route.odb,\
+eco-gpf_slice: route-gpf_slice
+	$(call stage,$(SLICE)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/route.odb,\
+	$(call pnr_env,gpf_slice) CORNER=fast $(PNR_RUN) -log $(SLICE)/eco.log flow/eco.tcl > /dev/null)
+
+finish-gpf_slice: eco-gpf_slice
+	$(call stage,$(SLICE)/final.odb,flow/finish.tcl flow/settings.tcl $(SLICE)/eco.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/finish.log flow/finish.tcl > /dev/null)
 
 gds-gpf_slice: finish-gpf_slice
@@ -136,8 +140,12 @@ route-gpf_top: grt-gpf_top
 	$(call stage,$(TOP)/route.odb,flow/route.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc constraints/gpf_top_flow.sdc $(TOP)/grt.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/route.log flow/route.tcl > /dev/null)
 
-finish-gpf_top: route-gpf_top
-	$(call stage,$(TOP)/final.odb,flow/finish.tcl flow/settings.tcl $(TOP)/route.odb,\
+eco-gpf_top: route-gpf_top views-gpf_slice
+	$(call stage,$(TOP)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/route.odb $(SLICE)/gpf_slice_fast.lib,\
+	$(call pnr_env,gpf_top) CORNER=fast $(PNR_RUN) -log $(TOP)/eco.log flow/eco.tcl > /dev/null)
+
+finish-gpf_top: eco-gpf_top
+	$(call stage,$(TOP)/final.odb,flow/finish.tcl flow/settings.tcl $(TOP)/eco.odb,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/finish.log flow/finish.tcl > /dev/null)
 
 gds-gpf_top: finish-gpf_top gds-gpf_slice views-gpf_slice
@@ -151,7 +159,7 @@ report-gpf_top: finish-gpf_top views-gpf_slice
 	$(call pnr_env,gpf_top) CORNER=fast $(PNR_RUN) -log $(TOP)/views_fast.log flow/views.tcl > /dev/null)
 
 # every level to gds, with the hand-off views
-.PHONY: finish-gpf_slice gds-gpf_slice finish-gpf_top gds-gpf_top report-gpf_top handoff gds
+.PHONY: eco-gpf_slice eco-gpf_top finish-gpf_slice gds-gpf_slice finish-gpf_top gds-gpf_top report-gpf_top handoff gds
 gds: gds-gpf_slice gds-gpf_top
 handoff: gds-gpf_top views-gpf_slice report-gpf_top
 
@@ -169,16 +177,16 @@ early-gpf_top: place-gpf_top views-gpf_slice
 # equivalence of each level's routed netlist against the rtl
 equiv: equiv-gpf_slice equiv-gpf_top
 
-equiv-gpf_slice: route-gpf_slice
-	$(EQUIV_RUN) gpf_slice $(SLICE)/route.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
+equiv-gpf_slice: eco-gpf_slice
+	$(EQUIV_RUN) gpf_slice $(SLICE)/eco.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
 
-equiv-gpf_top: route-gpf_top
-	$(EQUIV_RUN) gpf_top $(TOP)/route.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+equiv-gpf_top: eco-gpf_top
+	$(EQUIV_RUN) gpf_top $(TOP)/eco.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
 
 # the routed levels: legal macros, every supply pin and signal net connected, no router violation, and
 # no unconstrained endpoint or negative slack in any mode and corner that signoff/pending doesn't list
 .PHONY: check-route check-route-bad
-check-route: route-gpf_slice route-gpf_top
+check-route: eco-gpf_slice eco-gpf_top
 	@status=0; for level in gpf_slice gpf_top; do for mode in func shift; do for corner in slow fast; do \
 	  log=$(BUILD)/$$level/check_route_$${mode}_$$corner.log; \
 	  $(call pnr_env,$$level) CORNER=$$corner CHECK_MODE=$$mode $(PNR_RUN) flow/check_route.tcl > $$log 2>&1 || status=1; \
@@ -187,7 +195,7 @@ check-route: route-gpf_slice route-gpf_top
 
 # the check must reject a routed slice with an open net, a cell off its ground, constraints that name
 # objects the layout lacks and an output that no path reaches
-check-route-bad: route-gpf_slice
+check-route-bad: eco-gpf_slice
 	@log=$(SLICE)/check_route_bad.log; \
 	  $(call pnr_env,gpf_slice) CORNER=slow CHECK_MODE=func CHECK_CASE=tests/cases/route_open_net.tcl \
 	  CHECK_SDC=tests/cases/route_unmatched.sdc \

@@ -25,7 +25,7 @@ proc check {ok key text} {
   }
 }
 
-read_db $build/route.odb
+read_db $build/eco.odb
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }

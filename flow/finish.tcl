@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # fill
 # Decap cells carry metal-1 shapes of their own, which wires routed before them can touch, so after routing

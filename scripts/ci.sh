@@ -35,8 +35,8 @@ for level in gpf_slice gpf_top; do
   eval "function_pid_$level=$!"
 done
 
-# the flow at full size through detailed routing at both levels, then the checks on it
-make route-gpf_slice route-gpf_top > build/ci/route.log 2>&1
+# the flow at full size through detailed routing and the routed hold repair at both levels, then the checks on it
+make eco-gpf_slice eco-gpf_top > build/ci/route.log 2>&1
 record route $?
 make check-floorplan > build/ci/check-floorplan.log 2>&1
 record check-floorplan $?
