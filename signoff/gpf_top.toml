@@ -159,5 +159,5 @@ driver = "BUFx4_ASAP7_75t_R"
 # bumps: one of each rail every 50 um on its M9 straps, as the specification's power grid plans;
 # written by python3 scripts/bump_sources.py build/gpf_top/final.def
 [power]
-sources.VDD = [["M9", 8.140, 20.640], ["M9", 8.140, 70.640], ["M9", 8.140, 120.640], ["M9", 8.140, 170.640], ["M9", 8.140, 220.640], ["M9", 8.140, 270.640], ["M9", 8.140, 320.640], ["M9", 58.140, 20.640], ["M9", 58.140, 70.640], ["M9", 58.140, 120.640], ["M9", 58.140, 170.640], ["M9", 58.140, 220.640], ["M9", 58.140, 270.640], ["M9", 58.140, 320.640], ["M9", 108.140, 20.640], ["M9", 108.140, 70.640], ["M9", 108.140, 120.640], ["M9", 108.140, 170.640], ["M9", 108.140, 220.640], ["M9", 108.140, 270.640], ["M9", 108.140, 320.640], ["M9", 158.140, 20.640], ["M9", 158.140, 70.640], ["M9", 158.140, 120.640], ["M9", 158.140, 170.640], ["M9", 158.140, 220.640], ["M9", 158.140, 270.640], ["M9", 158.140, 320.640], ["M9", 208.140, 20.640], ["M9", 208.140, 70.640], ["M9", 208.140, 120.640], ["M9", 208.140, 170.640], ["M9", 208.140, 220.640], ["M9", 208.140, 270.640], ["M9", 208.140, 320.640], ["M9", 258.140, 20.640], ["M9", 258.140, 70.640], ["M9", 258.140, 120.640], ["M9", 258.140, 170.640], ["M9", 258.140, 220.640], ["M9", 258.140, 270.640], ["M9", 258.140, 320.640], ["M9", 308.140, 20.640], ["M9", 308.140, 70.640], ["M9", 308.140, 120.640], ["M9", 308.140, 170.640], ["M9", 308.140, 220.640], ["M9", 308.140, 270.640], ["M9", 308.140, 320.640], ["M9", 358.140, 20.640], ["M9", 358.140, 70.640], ["M9", 358.140, 120.640], ["M9", 358.140, 170.640], ["M9", 358.140, 220.640], ["M9", 358.140, 270.640], ["M9", 358.140, 320.640], ["M9", 408.140, 20.640], ["M9", 408.140, 70.640], ["M9", 408.140, 120.640], ["M9", 408.140, 170.640], ["M9", 408.140, 220.640], ["M9", 408.140, 270.640], ["M9", 408.140, 320.640], ["M9", 458.140, 20.640], ["M9", 458.140, 70.640], ["M9", 458.140, 120.640], ["M9", 458.140, 170.640], ["M9", 458.140, 220.640], ["M9", 458.140, 270.640], ["M9", 458.140, 320.640], ["M9", 508.140, 20.640], ["M9", 508.140, 70.640], ["M9", 508.140, 120.640], ["M9", 508.140, 170.640], ["M9", 508.140, 220.640], ["M9", 508.140, 270.640], ["M9", 508.140, 320.640]]
-sources.VSS = [["M9", 5.540, 18.040], ["M9", 5.540, 68.040], ["M9", 5.540, 118.040], ["M9", 5.540, 168.040], ["M9", 5.540, 218.040], ["M9", 5.540, 268.040], ["M9", 5.540, 318.040], ["M9", 55.540, 18.040], ["M9", 55.540, 68.040], ["M9", 55.540, 118.040], ["M9", 55.540, 168.040], ["M9", 55.540, 218.040], ["M9", 55.540, 268.040], ["M9", 55.540, 318.040], ["M9", 105.540, 18.040], ["M9", 105.540, 68.040], ["M9", 105.540, 118.040], ["M9", 105.540, 168.040], ["M9", 105.540, 218.040], ["M9", 105.540, 268.040], ["M9", 105.540, 318.040], ["M9", 155.540, 18.040], ["M9", 155.540, 68.040], ["M9", 155.540, 118.040], ["M9", 155.540, 168.040], ["M9", 155.540, 218.040], ["M9", 155.540, 268.040], ["M9", 155.540, 318.040], ["M9", 205.540, 18.040], ["M9", 205.540, 68.040], ["M9", 205.540, 118.040], ["M9", 205.540, 168.040], ["M9", 205.540, 218.040], ["M9", 205.540, 268.040], ["M9", 205.540, 318.040], ["M9", 255.540, 18.040], ["M9", 255.540, 68.040], ["M9", 255.540, 118.040], ["M9", 255.540, 168.040], ["M9", 255.540, 218.040], ["M9", 255.540, 268.040], ["M9", 255.540, 318.040], ["M9", 305.540, 18.040], ["M9", 305.540, 68.040], ["M9", 305.540, 118.040], ["M9", 305.540, 168.040], ["M9", 305.540, 218.040], ["M9", 305.540, 268.040], ["M9", 305.540, 318.040], ["M9", 355.540, 18.040], ["M9", 355.540, 68.040], ["M9", 355.540, 118.040], ["M9", 355.540, 168.040], ["M9", 355.540, 218.040], ["M9", 355.540, 268.040], ["M9", 355.540, 318.040], ["M9", 405.540, 18.040], ["M9", 405.540, 68.040], ["M9", 405.540, 118.040], ["M9", 405.540, 168.040], ["M9", 405.540, 218.040], ["M9", 405.540, 268.040], ["M9", 405.540, 318.040], ["M9", 455.540, 18.040], ["M9", 455.540, 68.040], ["M9", 455.540, 118.040], ["M9", 455.540, 168.040], ["M9", 455.540, 218.040], ["M9", 455.540, 268.040], ["M9", 455.540, 318.040], ["M9", 505.540, 18.040], ["M9", 505.540, 68.040], ["M9", 505.540, 118.040], ["M9", 505.540, 168.040], ["M9", 505.540, 218.040], ["M9", 505.540, 268.040], ["M9", 505.540, 318.040]]
+sources.VDD = [["M9", 5.340, 20.540], ["M9", 5.340, 70.540], ["M9", 5.340, 120.540], ["M9", 5.340, 170.540], ["M9", 5.340, 220.540], ["M9", 5.340, 270.540], ["M9", 5.340, 320.540], ["M9", 55.740, 20.540], ["M9", 55.740, 70.540], ["M9", 55.740, 120.540], ["M9", 55.740, 170.540], ["M9", 55.740, 220.540], ["M9", 55.740, 270.540], ["M9", 55.740, 320.540], ["M9", 106.140, 20.540], ["M9", 106.140, 70.540], ["M9", 106.140, 120.540], ["M9", 106.140, 170.540], ["M9", 106.140, 220.540], ["M9", 106.140, 270.540], ["M9", 106.140, 320.540], ["M9", 156.540, 20.540], ["M9", 156.540, 70.540], ["M9", 156.540, 120.540], ["M9", 156.540, 170.540], ["M9", 156.540, 220.540], ["M9", 156.540, 270.540], ["M9", 156.540, 320.540], ["M9", 206.940, 20.540], ["M9", 206.940, 70.540], ["M9", 206.940, 120.540], ["M9", 206.940, 170.540], ["M9", 206.940, 220.540], ["M9", 206.940, 270.540], ["M9", 206.940, 320.540], ["M9", 257.340, 20.540], ["M9", 257.340, 70.540], ["M9", 257.340, 120.540], ["M9", 257.340, 170.540], ["M9", 257.340, 220.540], ["M9", 257.340, 270.540], ["M9", 257.340, 320.540], ["M9", 307.740, 20.540], ["M9", 307.740, 70.540], ["M9", 307.740, 120.540], ["M9", 307.740, 170.540], ["M9", 307.740, 220.540], ["M9", 307.740, 270.540], ["M9", 307.740, 320.540], ["M9", 358.140, 20.540], ["M9", 358.140, 70.540], ["M9", 358.140, 120.540], ["M9", 358.140, 170.540], ["M9", 358.140, 220.540], ["M9", 358.140, 270.540], ["M9", 358.140, 320.540], ["M9", 408.540, 20.540], ["M9", 408.540, 70.540], ["M9", 408.540, 120.540], ["M9", 408.540, 170.540], ["M9", 408.540, 220.540], ["M9", 408.540, 270.540], ["M9", 408.540, 320.540], ["M9", 458.940, 20.540], ["M9", 458.940, 70.540], ["M9", 458.940, 120.540], ["M9", 458.940, 170.540], ["M9", 458.940, 220.540], ["M9", 458.940, 270.540], ["M9", 458.940, 320.540], ["M9", 509.340, 20.540], ["M9", 509.340, 70.540], ["M9", 509.340, 120.540], ["M9", 509.340, 170.540], ["M9", 509.340, 220.540], ["M9", 509.340, 270.540], ["M9", 509.340, 320.540]]
+sources.VSS = [["M9", 2.540, 17.740], ["M9", 2.540, 67.740], ["M9", 2.540, 117.740], ["M9", 2.540, 167.740], ["M9", 2.540, 217.740], ["M9", 2.540, 267.740], ["M9", 2.540, 317.740], ["M9", 52.940, 17.740], ["M9", 52.940, 67.740], ["M9", 52.940, 117.740], ["M9", 52.940, 167.740], ["M9", 52.940, 217.740], ["M9", 52.940, 267.740], ["M9", 52.940, 317.740], ["M9", 103.340, 17.740], ["M9", 103.340, 67.740], ["M9", 103.340, 117.740], ["M9", 103.340, 167.740], ["M9", 103.340, 217.740], ["M9", 103.340, 267.740], ["M9", 103.340, 317.740], ["M9", 153.740, 17.740], ["M9", 153.740, 67.740], ["M9", 153.740, 117.740], ["M9", 153.740, 167.740], ["M9", 153.740, 217.740], ["M9", 153.740, 267.740], ["M9", 153.740, 317.740], ["M9", 204.140, 17.740], ["M9", 204.140, 67.740], ["M9", 204.140, 117.740], ["M9", 204.140, 167.740], ["M9", 204.140, 217.740], ["M9", 204.140, 267.740], ["M9", 204.140, 317.740], ["M9", 254.540, 17.740], ["M9", 254.540, 67.740], ["M9", 254.540, 117.740], ["M9", 254.540, 167.740], ["M9", 254.540, 217.740], ["M9", 254.540, 267.740], ["M9", 254.540, 317.740], ["M9", 304.940, 17.740], ["M9", 304.940, 67.740], ["M9", 304.940, 117.740], ["M9", 304.940, 167.740], ["M9", 304.940, 217.740], ["M9", 304.940, 267.740], ["M9", 304.940, 317.740], ["M9", 355.340, 17.740], ["M9", 355.340, 67.740], ["M9", 355.340, 117.740], ["M9", 355.340, 167.740], ["M9", 355.340, 217.740], ["M9", 355.340, 267.740], ["M9", 355.340, 317.740], ["M9", 405.740, 17.740], ["M9", 405.740, 67.740], ["M9", 405.740, 117.740], ["M9", 405.740, 167.740], ["M9", 405.740, 217.740], ["M9", 405.740, 267.740], ["M9", 405.740, 317.740], ["M9", 456.140, 17.740], ["M9", 456.140, 67.740], ["M9", 456.140, 117.740], ["M9", 456.140, 167.740], ["M9", 456.140, 217.740], ["M9", 456.140, 267.740], ["M9", 456.140, 317.740], ["M9", 506.540, 17.740], ["M9", 506.540, 67.740], ["M9", 506.540, 117.740], ["M9", 506.540, 167.740], ["M9", 506.540, 217.740], ["M9", 506.540, 267.740], ["M9", 506.540, 317.740]]
