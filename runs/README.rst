@@ -120,12 +120,58 @@ each run that decided something.
      - 0
      - see record
      - 4,551
+   * - hold repaired in every stage, M8 and M9 at a 5.6 um pitch (trial)
+     - top
+     - route, extracted
+     - -267.1
+     - -118.39
+     - +4.8
+     - not kept
+     - 0
+     - 4,551
+   * - hold repaired on the routed design alone (commit f0a3c14)
+     - top
+     - route, extracted
+     - -165.2
+     - -43.42
+     - +1.6
+     - 1 edge
+     - 0
+     - 4,551
+   * - routed hold ECO (commit 2a42717)
+     - top
+     - final, extracted
+     - -170.9
+     - -49.10
+     - +14.5
+     - 1 edge
+     - 0
+     - 4,551
+   * - whole sign-off run, SIGNOFF PASS (commit 5f62fe7)
+     - slice
+     - sign-off
+     - +10.6
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 16,882 after routing
+   * - sign-off run stopped before its constraint audit ended (commit e985ec8)
+     - top
+     - sign-off
+     - -197.1
+     - -56.98
+     - +36.5
+     - 1 edge
+     - 0
+     - 4,551
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
 
 Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``,
-``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``.
+``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``,
+``2026-12-22_top_grid_hold_and_slice_pass.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
-``make picture-route`` from the routed levels of commits 2b56075 and 4a0d8ef.
+``make picture-route`` from the routed levels of commits 2b56075 and e985ec8.
