@@ -163,7 +163,7 @@ Whole run of the top
 --------------------
 
 ``signoff run signoff/gpf_top.toml --record -j 12`` on the top of commit e985ec8, with the passing slice
-beside it in ``build/signoff``, was stopped after 6,900 s, before its end. By then 25 checks had
+beside it in ``build/signoff``, was stopped after about 6,800 s, before its end. By then 26 checks had
 reported. The audit of the constraints, which the clocks, sdc, exceptions and constrained checks wait
 for, had timed 1,690 of the 5,417 ports of each mode at about 1.5 s a port and needed some 90 minutes
 more. The clocks, sdc, exceptions, constrained, levels, goals and record checks were therefore not
