@@ -551,9 +551,12 @@ The slice's power pins are its M6 straps. The top's grid runs M1 rails and M5
 and M6 straps in its own area, M7 straps over the whole die, and an M8 and M9
 mesh fed from a bump array with each rail at a 50 um pitch. The die's
 543 x 339 um holds 77 bumps for each rail, on that rail's M9 straps. The M8 and
-M9 straps are 1.6 um wide at a 25 um pitch, and a VDD strap stands 1 um from
+M9 straps are 1.8 um wide at a 5.6 um pitch, and a VDD strap stands 1 um from
 its VSS neighbour, because wires of 1 um and wider that run side by side need
-that much space.
+that much space. That is as dense as the layers allow: they are at most 2 um
+wide, and from 1.805 um a via needs two cuts. Each bump feeds about 7 mA, and
+the dense mesh spreads it to the M7 straps over the slices within a few
+micrometers.
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
 because their drops add. A slice may drop 1% from its M6 straps to its cells,
