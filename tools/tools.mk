@@ -20,6 +20,9 @@ PNR_TREE_ARGS_gpf_top := -clone_clock_gates -max_skew 100
 # reading one window of a workload VCD for the power targets (scripts/targets/idle_power.tcl)
 PNR_ACTIVITY_HOOK := tools/activity.tcl
 
+# instance powers and feed points for the static drop of the flat IR-drop target (scripts/targets/flat_ir.tcl)
+PNR_GRID_DROP_HOOK := tools/grid_drop.tcl
+
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
