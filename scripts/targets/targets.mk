@@ -24,12 +24,12 @@ target_spef = $(TARGETS)/estimated/$(1)_place.spef
 TARGET_CLOCKS := ideal
 endif
 
-.PHONY: targets targets-flat targets-vt targets-power targets-skew targets-outline
-.PHONY: targets-bad targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline
+.PHONY: targets targets-flat targets-vt targets-power targets-skew targets-outline targets-ir
+.PHONY: targets-bad targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline targets-bad-ir
 targets targets-%: PNR_THREADS = 4
 
 # make -k targets runs every check past a miss
-targets: targets-flat targets-vt targets-power targets-skew targets-outline
+targets: targets-flat targets-vt targets-power targets-skew targets-outline targets-ir
 
 # wire estimates of a level that has no extracted parasitics yet
 $(TARGETS)/estimated/%.spef:
@@ -105,8 +105,24 @@ targets-outline:
 	  grep -E ' (PASS|FAIL)' $(TARGETS)/outline_$$level.log || tail -n 3 $(TARGETS)/outline_$$level.log; \
 	done; exit $$status
 
+# static IR drop across both levels, from the bumps to every cell: the routed slices' cells and supply
+# wires put into the routed top, with each level's sign-off power report for the standard cells
+FLAT_IR := $(TARGETS)/flat_ir
+flat_ir_inputs = python3 scripts/targets/flat_ir.py --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def \
+	  --top-power $(BUILD)/signoff/gpf_top/power/instances.tsv \
+	  --slice-power $(BUILD)/signoff/gpf_slice/power/instances.tsv --config signoff/gpf_top.toml --out $(FLAT_IR)
+flat_ir_run = LEVEL=gpf_top BUILD_DIR=$(TOP) GRID_DROP_HOOK=$(PNR_GRID_DROP_HOOK) FLAT_IR_DIR=$(FLAT_IR) \
+	  $(PNR_RUN) scripts/targets/flat_ir.tcl
+
+targets-ir:
+	@mkdir -p $(FLAT_IR)
+	@if [ "$(TARGET_STAGE)" != final ]; then echo "targets-ir: the drop needs the routed levels (TARGET_STAGE=final)"; exit 1; fi
+	@$(flat_ir_inputs) > $(TARGETS)/flat_ir_inputs.log 2>&1 || { cat $(TARGETS)/flat_ir_inputs.log; exit 1; }
+	@status=0; FLAT_IR_REPORT=$(TARGETS)/flat_ir.txt $(flat_ir_run) > $(TARGETS)/flat_ir.log 2>&1 || status=1; \
+	  grep -E ' (PASS|FAIL)' $(TARGETS)/flat_ir.log || tail -n 3 $(TARGETS)/flat_ir.log; exit $$status
+
 # each check must fail on its bad case in tests/cases, with the figure that the case breaks
-targets-bad: targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline
+targets-bad: targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline targets-bad-ir
 
 # expect_miss: $(1) name, $(2) report, $(3) figure that must fail, $(4) command
 define expect_miss
@@ -151,3 +167,8 @@ targets-bad-outline:
 	  LEVEL=gpf_top BUILD_DIR=$(TOP) OUTLINE_DB=$(call target_db,gpf_top) \
 	  OUTLINE_CASE=tests/cases/outline_wide_channel.tcl OUTLINE_REPORT=$(TARGETS)/bad/outline.txt \
 	  $(PNR_RUN) scripts/targets/outline.tcl)
+
+# the flat drop fed from one bump of each rail in the die's south-west corner, from targets-ir's inputs
+targets-bad-ir:
+	$(call expect_miss,targets-bad-ir,$(TARGETS)/bad/flat_ir.txt,flat_ir_VDD_pct,\
+	  FLAT_IR_FEEDS=tests/cases/flat_ir_corner_bumps FLAT_IR_REPORT=$(TARGETS)/bad/flat_ir.txt $(flat_ir_run))
