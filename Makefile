@@ -166,12 +166,20 @@ handoff: gds-gpf_top views-gpf_slice report-gpf_top
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff
 
+# Liberty views of the SRAM macros without their own power, which the sign-off configurations name, so that
+# the specification's fixed power of each macro (power.macro_mw) is all that the power and IR checks count
+MACRO_VIEW_NAMES := fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64
+.PHONY: macro-views
+macro-views:
+	@mkdir -p $(BUILD)/macros
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(BUILD)/macros $(MACRO_VIEW_NAMES)
+
 early: early-gpf_slice early-gpf_top
 
-early-gpf_slice: place-gpf_slice
+early-gpf_slice: place-gpf_slice macro-views
 	signoff run $(SIGNOFF_CONFIGS)/gpf_slice.toml --early $(SLICE)/place.def --out $(BUILD)/signoff/gpf_slice.early
 
-early-gpf_top: place-gpf_top views-gpf_slice
+early-gpf_top: place-gpf_top views-gpf_slice macro-views
 	signoff run $(SIGNOFF_CONFIGS)/gpf_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/gpf_top.early
 
 # equivalence of each level's routed netlist against the rtl
@@ -297,7 +305,7 @@ pin-order: floorplan
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff gds
+	$(MAKE) handoff gds macro-views
 	@status=0; for level in gpf_slice gpf_top; do \
 	  signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \

@@ -28,7 +28,9 @@ record() {
   fi
 }
 
-# function checks of both levels, beside the flow
+# function checks of both levels, beside the flow, with the SRAM macros' views that the configurations name
+make macro-views > build/ci/macro-views.log 2>&1
+record macro-views $?
 for level in gpf_slice gpf_top; do
   signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_$level \
     > build/ci/function-$level.log 2>&1 &

@@ -15,16 +15,21 @@ sdc = ["constraints/gpf_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/gpf_slice_shift.sdc"]
 
+# The SRAM macros' Liberty views are the kit's without their power (make macro-views), so that the
+# specification's fixed power of each macro, power.macro_mw in the limits, is its whole power.
 [[macro]]
 name = "fakeram7_64x256"
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 model = ["rtl/macro_models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
 model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 
 # scan flops and chain ports come from the layout flow
