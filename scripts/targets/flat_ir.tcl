@@ -8,10 +8,6 @@ source scripts/targets/report.tcl
 # the router's grid analysis with given powers and feed points comes from the tool layer
 source $::env(GRID_DROP_HOOK)
 
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
 set limit_pct 3.0
 set volts 0.7
 set feed_size [setting FLAT_IR_FEED_SIZE 1.8]

@@ -1,10 +1,6 @@
 source flow/settings.tcl
 source scripts/targets/report.tcl
 
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
 # inputs
 set corner [setting CORNER slow]
 set ::env(CORNER) $corner

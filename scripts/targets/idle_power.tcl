@@ -4,10 +4,6 @@ source scripts/targets/report.tcl
 # reading one window of a VCD is tool specific, so read_activity_window comes from the tool layer
 source $::env(ACTIVITY_HOOK)
 
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
 set limit_pct 15.0
 set least_activity_pct 95.0
 set corner [setting CORNER typical]

@@ -1,10 +1,6 @@
 source flow/settings.tcl
 source scripts/targets/report.tcl
 
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
 set limit_ps 30.0
 set corner [setting CORNER slow]
 set ::env(CORNER) $corner

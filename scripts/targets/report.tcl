@@ -1,5 +1,10 @@
 # target reports: one figure a line, NAME value limit PASS|FAIL
 
+# an input of a check from the environment, or its default where it is unset or empty
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
 proc target_report_open {file} {
   file mkdir [file dirname $file]
   set ::target_report(file) $file
