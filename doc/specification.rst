@@ -565,6 +565,10 @@ larger share goes to the top because it carries the current of the whole
 block through M7 to M9. The analysis uses 1.5 mW for each 64x64 or 128x64
 macro and 3 mW for each 64x256 macro, which is 36 mW for a slice and 7.5 mW
 for the top at 8 lanes, and the standard-cell power of the sustained workload.
+Those figures are each macro's whole power: the kit's Liberty views of the
+macros carry power of their own, which the sign-off checks are given without.
+Besides each level's share, the drop of both levels at once, from the bumps to
+every cell of the top and the slices, is checked against the 3% limit.
 
 
 Timing budgets

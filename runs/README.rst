@@ -165,13 +165,32 @@ each run that decided something.
      - 1 edge
      - 0
      - 4,551
+   * - whole sign-off run, SIGNOFF FAIL on a stale pending row, setup, IR and the lookup goal open
+       (commit a66e01b, the layout of commit e985ec8)
+     - top
+     - sign-off
+     - -197.1
+     - -56.98
+     - +13.1 (FF)
+     - 1 edge
+     - 0
+     - 7,621 after routing
+   * - whole sign-off run with the SRAM macros at the specification's power (commit 7e7ce02)
+     - slice
+     - sign-off
+     - +10.6
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 16,882 after routing
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
 
 Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``,
 ``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``,
-``2026-12-22_top_grid_hold_and_slice_pass.rst``.
+``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed levels of commits 2b56075 and e985ec8.

@@ -17,7 +17,7 @@ gpf_slice,excepted_endpoints,8
 gpf_slice,exceptions,2
 gpf_slice,hold_slack_ns,0.012486
 gpf_slice,period_ns,0.909
-gpf_slice,power_mw,120.116
+gpf_slice,power_mw,67.455
 gpf_slice,setup_slack_ns,0.01059
 gpf_slice,synth_cells,96455
 gpf_slice,timed_endpoints,109563
