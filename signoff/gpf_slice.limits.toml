@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze from the 62% starting utilization: 114.048 x 313.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 35720.0

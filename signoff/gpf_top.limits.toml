@@ -99,3 +99,9 @@ min = 1.0
 [[goal]]
 figure = "bench_offset_to_edge_cycles"
 max = 9
+
+# die fixed at RTL freeze from the slices' outlines, the 12 um channels and the 1.6:1 aspect:
+# 543.132 x 339.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 184187.0
