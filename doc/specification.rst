@@ -11,7 +11,9 @@ reads a property line once however many of its gathers wait on it.
 
 The block is built in ASAP7 for 1.1 GHz at the slow corner as four identical
 hardened slices (``gpf_slice``) and a top level (``gpf_top``). At the planned
-size it has about 300,000 cells and 83 SRAM macros. The chip carries eight
+size of eight lanes a slice it was estimated at about 300,000 cells and 83
+SRAM macros. It is built with four lanes a slice, the smallest size accepted,
+which synthesizes to about 417,000 cells and 51 macros. The chip carries eight
 copies, one per cluster. The ports and registers are specified in the
 Postville-GPF interface specification, and the chip-level obligations are in
 the Postville-GPF integration notes.
@@ -731,11 +733,20 @@ The first full synthesis gave 167,362 cells for a slice at 8 lanes (11,343
 for each lane and about 76,000 for the rest, most of it the dispatch's
 16-deep input queues with two write ports a lane) and 25,054 for the top, so
 the block came to about 694,000. At 4 lanes a slice synthesizes to 96,467
-cells with 20,900 flops and the top to 29,808, which gives 415,676 cells for
+cells with 20,900 flops and the top to 31,300, which gives 417,168 cells for
 the block. ``NUM_LANES`` is therefore 4 (``gpf_pkg::SLICE_LANES``), the
 lowest value accepted and the nearest to 300,000. A slice then holds 12
 macros and the block 51. The outlines in the Floorplan section are
 derived from the synthesized areas at 4 lanes.
+
+The planned size of the block is therefore the four-lane synthesis, about
+417,000 cells and 51 macros. The figures of 300,000 cells and 83 macros
+remain the estimates for eight lanes, which this design does not build,
+because a slice at eight lanes would hold 167,000 cells, beyond the about
+110,000 that sign-off handles at one level on ASAP7. The cell limits in the sign-off
+configuration (136,000 for a slice and 60,000 for the top) are ceilings at
+twice each level's eight-lane estimate. They are a size check, not a target,
+and both levels lie well within them.
 
 
 Verification
@@ -874,11 +885,11 @@ figure where the design has one.
      - at least 1.0
      - 1.0 (16 gathers a cycle at 4 lanes)
    * - block size
-     - about 300,000 cells
-     - 415,676 cells synthesized at 4 lanes
+     - about 300,000 cells estimated at 8 lanes
+     - 417,168 cells synthesized at 4 lanes, the planned size
    * - SRAM macros
-     - 83 at 8 lanes
-     - 51 at 4 lanes
+     - 83 estimated at 8 lanes
+     - 51 at 4 lanes, the planned count
    * - die aspect ratio
      - 1.6:1
      - 536.22 x 336.96 um at 4 lanes
