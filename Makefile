@@ -314,3 +314,15 @@ signoff:
 	$(MAKE) -k targets TARGET_STAGE=final || status=1; \
 	$(MAKE) -k scan-shift reset-check check-route || status=1; \
 	exit $$status
+
+# the late kit update of the specification, made from the installed kit into build/kit and checked against it
+KIT := $(BUILD)/kit
+KIT_NETLISTS ?= $(SLICE)/final.v $(TOP)/final.v
+.PHONY: kit kit-count
+kit:
+	rm -rf $(KIT)
+	python3 scripts/kit_update.py build --kit $(PLATFORM_DIR) --out $(KIT)
+
+# banned instances in the routed netlists
+kit-count:
+	python3 scripts/kit_update.py count --banned $(KIT)/banned.tsv $(KIT_NETLISTS)
