@@ -318,10 +318,23 @@ signoff:
 # the late kit update of the specification, made from the installed kit into build/kit and checked against it
 KIT := $(BUILD)/kit
 KIT_NETLISTS ?= $(SLICE)/final.v $(TOP)/final.v
-.PHONY: kit kit-count
+.PHONY: kit kit-bad kit-count
 kit:
 	rm -rf $(KIT)
 	python3 scripts/kit_update.py build --kit $(PLATFORM_DIR) --out $(KIT)
+
+# the check must reject a kept banned cell, a lost allowed cell, a banned class that the kit lacks, an unscaled
+# layer in both RC files and a changed resistance, each for its own reason and with no other fault
+kit-bad:
+	@mkdir -p $(BUILD); log=$(BUILD)/kit_bad.log; \
+	  python3 scripts/kit_update.py check --kit tests/cases/kit_bad/kit --out tests/cases/kit_bad/out \
+	    --corners SS --groups INVBUF SEQ --vts RVT SLVT > $$log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|Traceback)" $$log; \
+	  if [ $$status -eq 0 ]; then echo "kit-bad: the bad case passed"; exit 1; fi; \
+	  grep "^FAIL " $$log | sed -E 's/^FAIL ([^ ]+) ([^ :]+):.*/\1 \2/' | sort > $(BUILD)/kit_bad.found; \
+	  if ! sort tests/cases/kit_bad/faults.txt | cmp -s - $(BUILD)/kit_bad.found; then \
+	    echo "kit-bad: the faults found differ from tests/cases/kit_bad/faults.txt"; exit 1; fi; \
+	  echo "kit-bad: failures detected, as expected"
 
 # banned instances in the routed netlists
 kit-count:

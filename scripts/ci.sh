@@ -60,6 +60,12 @@ for level in gpf_slice gpf_top; do
   record equiv-$level $?
 done
 
+# the late kit update from the installed kit, and its check's bad case
+make kit > build/ci/kit.log 2>&1
+record kit $?
+make kit-bad > build/ci/kit-bad.log 2>&1
+record kit-bad $?
+
 for level in gpf_slice gpf_top; do
   eval "wait \$function_pid_$level"
   record function-$level $?
