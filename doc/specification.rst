@@ -819,21 +819,66 @@ Late kit update and ECO
 -----------------------
 
 The frozen design uses the installed kit. A later kit update is made by a
-script from the installed kit. It removes all SLVT sequential cells,
-clock gates included, and all sub-unit-drive (xp) cells from the Liberty set,
-and raises the capacitance per unit length of M1 to M7 by 10% in the
-extraction rules.
+script from the installed kit (``make kit``). It removes every SLVT sequential
+cell, clock gates included, and every sub-unit-drive (xp) cell of the R, L and
+SL flavours from the Liberty files of the SS, TT and FF corners, and raises
+the capacitance per unit length of M1 to M7 by 10% in the extraction rules and
+in the layer RC values used before extraction. Everything else in the kit is
+unchanged. The script compares its output with the installed kit and fails on
+a banned cell that is kept, an allowed cell that is lost or altered, a banned
+class without members in the kit, or an RC figure that is not scaled as
+stated. ``make kit-bad`` shows it failing on each of these.
+
+The run of ``make kit`` on commit d7f4a41 bans 216 cells, the same names at
+each corner, and scales the 3,050 non-zero coupling and fringe figures of the
+M1 to M7 pattern tables in the extraction rules, with every resistance figure
+and the M8 to M10 tables kept. Each banned class is replaced as follows. Area
+ratios are those of the RVT Liberty views, replacement against banned cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 42 20
+
+   * - Class
+     - Banned cells
+     - Replacement
+     - Area ratio
+   * - SLVT sequential (flops, scan flops, latches)
+     - 23, all SL
+     - the RVT or LVT cell of the same name and footprint
+     - 1.00
+   * - SLVT clock gates
+     - 10, all SL
+     - the RVT or LVT clock gate of the same name and footprint
+     - 1.00
+   * - sub-unit-drive logic
+     - 171, 57 each of R, L and SL
+     - x1 or a larger drive of the same function (21 cells of each
+       flavour); else the non-inverting gate and an INVx1 (25); else a small
+       cluster of allowed gates (11: A2O1A1I, A2O1A1O1I, AOI311, AOI321, HA,
+       O2A1O1I in two drives, OAI311, OAI321, OAI322, OAI32)
+     - 1.00 to 2.20; 0.71 to 3.17; sized by the ECO
+   * - sub-unit-drive hold buffers
+     - 12, HB1xp67 to HB4xp67 in R, L and SL
+     - allowed buffers or delay cells
+     - sized by the ECO
+
+The flow's dont-use list, in synthesis and in layout, already covers these
+cells. ``make kit-count`` on commit d7f4a41, run on the routed netlists of
+the current build of both levels, finds no banned instance of any class among
+the slice's 123,015 and the top's 75,477 kit cell instances. On this build
+the ECO therefore replaces no cell and needs no placement room for
+replacements at either level, and what remains for it is the timing repair
+after the capacitance increase.
 
 The update is taken as an ECO on the signed-off databases of both levels. The
 ECO replaces each banned instance in place by an allowed cell or a small
 cluster of allowed cells, repairs timing by sizing and buffering, and moves no
 outline, pin or macro. All targets must still hold afterwards. The clock
-gates are RVT already and are not affected. Several complex gates and the hold
-buffers exist only in xp drives, so placement leaves room for their
-replacements, and the ECO scripts are written during timing closure. The
-frozen design's RTL and scripts stay as they are and rebuild the frozen
-database, and any RTL or test change for the ECO is kept as a patch applied
-to a copy. The ECO has a separate sign-off configuration with the same limits.
+gates are RVT already and are not affected. The frozen design's RTL and
+scripts stay as they are and rebuild the frozen database, and any RTL or test
+change for the ECO is kept as a patch applied to a copy. The ECO has a
+separate sign-off configuration with the same limits.
 
 
 Targets
