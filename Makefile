@@ -299,6 +299,42 @@ pin-order: floorplan
 	$(call pnr_env,gpf_slice) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(SLICE)/pin_order.log 2>&1
 	$(call pnr_env,gpf_top) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(TOP)/pin_order.log 2>&1
 
+# clock insertion delay and skew of each routed level at SS and FF, one corner a session
+CLOCK_REPORT := $(BUILD)/clock_report
+CLOCK_CORNERS := slow fast
+.PHONY: clock-report clock-report-bad
+clock-report clock-report-bad: private PNR_THREADS = 4
+
+clock-report: finish-gpf_slice finish-gpf_top views-gpf_slice
+	@mkdir -p $(CLOCK_REPORT)
+	@status=0; for level in gpf_slice gpf_top; do for corner in $(CLOCK_CORNERS); do \
+	  name=$${level}_$$corner; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SLICE_LIB_DIR=$(SLICE) CORNER=$$corner \
+	    CLOCK_TABLE=$(CLOCK_REPORT)/$$name.tsv $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT)/$$name.log 2>&1 || status=1; \
+	  grep -E "^(FIGURE|clock_report:)" $(CLOCK_REPORT)/$$name.log || tail -n 3 $(CLOCK_REPORT)/$$name.log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	tables="$(foreach level,gpf_slice gpf_top,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT)/$(level)_$(corner).tsv))"; \
+	{ head -n 1 $${tables%% *}; for table in $$tables; do tail -n +2 $$table; done; } > $(CLOCK_REPORT)/clock_report.tsv; \
+	echo "clock-report: $(CLOCK_REPORT)/clock_report.tsv"
+
+# the report must fail when its parasitics are missing and when a clock reaches no register
+clock-report-bad: finish-gpf_slice
+	@mkdir -p $(CLOCK_REPORT)/bad
+	@for case in missing stray; do \
+	  log=$(CLOCK_REPORT)/bad/$$case.log; \
+	  case $$case in \
+	    missing) extra="CLOCK_SPEF=$(CLOCK_REPORT)/bad/none.spef"; expect="FAIL cannot read";; \
+	    stray) extra="CLOCK_CASE=tests/cases/clock_report_stray_clock.tcl"; expect="FAIL clock stray has no register sinks";; \
+	  esac; \
+	  env LEVEL=gpf_slice BUILD_DIR=$(SLICE) CORNER=slow CLOCK_TABLE=$(CLOCK_REPORT)/bad/$$case.tsv $$extra \
+	    $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^clock_report: FAIL" $$log; \
+	  if [ $$status -eq 0 ]; then echo "clock-report-bad: the $$case case passed"; exit 1; fi; \
+	  if ! grep -q "^clock_report: $$expect" $$log; then echo "clock-report-bad: the $$case case failed for another reason"; exit 1; fi; \
+	  if [ -e $(CLOCK_REPORT)/bad/$$case.tsv ]; then echo "clock-report-bad: the $$case case left a table"; exit 1; fi; \
+	done; echo "clock-report-bad: failures detected, as expected"
+
 # every level from this checkout to GDS and its hand-off views, then the sign-off command on each level,
 # slice first, and the project's own checks. A failing step does not stop the later ones; the target
 # passes only if each level ends in SIGNOFF PASS and every own check passes.
