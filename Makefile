@@ -293,11 +293,15 @@ reset-check:
 
 include scripts/targets/targets.mk
 
-# the generated pin order page of both levels, from their floorplans
+# the generated pin order page of both levels, from their routed databases
 .PHONY: pin-order
-pin-order: floorplan
-	$(call pnr_env,gpf_slice) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(SLICE)/pin_order.log 2>&1
-	$(call pnr_env,gpf_top) BUILD=$(BUILD) $(PNR_RUN) scripts/pin_order.tcl > $(TOP)/pin_order.log 2>&1
+pin-order: private PNR_THREADS = 4
+pin-order: finish-gpf_slice finish-gpf_top
+	@for level in gpf_slice gpf_top; do \
+	  $(call pnr_env,$$level) $(PNR_RUN) scripts/pin_order.tcl > $(BUILD)/$$level/pin_order.log 2>&1 || \
+	    { tail -n 3 $(BUILD)/$$level/pin_order.log; exit 1; }; \
+	  grep -E "^(gpf_|pin_order:)" $(BUILD)/$$level/pin_order.log; \
+	done
 
 # clock insertion delay and skew of each routed level at SS and FF, one corner a session
 CLOCK_REPORT := $(BUILD)/clock_report
