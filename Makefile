@@ -158,10 +158,55 @@ report-gpf_top: finish-gpf_top views-gpf_slice
 	$(call stage,$(TOP)/final_timing_fast.txt,flow/views.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/final.odb $(TOP)/final.spef $(SLICE)/gpf_slice_fast.lib,\
 	$(call pnr_env,gpf_top) CORNER=fast $(PNR_RUN) -log $(TOP)/views_fast.log flow/views.tcl > /dev/null)
 
-# every level to gds, with the hand-off views
-.PHONY: eco-gpf_slice eco-gpf_top finish-gpf_slice gds-gpf_slice finish-gpf_top gds-gpf_top report-gpf_top handoff gds
+# every level to gds
+.PHONY: eco-gpf_slice eco-gpf_top finish-gpf_slice gds-gpf_slice finish-gpf_top gds-gpf_top report-gpf_top gds
 gds: gds-gpf_slice gds-gpf_top
-handoff: gds-gpf_top views-gpf_slice report-gpf_top
+
+# one mode's constraints of a routed level, written whole at the slow corner as the view stages write the
+# functional ones: $(1) folder, $(2) level, $(3) folder of the slice's timing views, $(4) mode
+mode_sdc = $(call stage,$(1)/final_$(4).sdc,flow/mode_sdc.tcl $(FLOW_COMMON) constraints/$(2)_$(4).sdc \
+	constraints/$(2)_func.sdc $(1)/final.odb $(1)/final.spef $(if $(filter gpf_top,$(2)),$(3)/gpf_slice_slow.lib),\
+	LEVEL=$(2) BUILD_DIR=$(1) SLICE_LIB_DIR=$(3) SDC_MODE=$(4) $(PNR_RUN) -log $(1)/sdc_$(4).log flow/mode_sdc.tcl > /dev/null)
+
+.PHONY: sdc-gpf_slice sdc-gpf_top sdc-eco handoff-views handoff handoff-eco
+sdc-gpf_slice sdc-gpf_top sdc-eco: private PNR_THREADS = 4
+
+sdc-gpf_slice: finish-gpf_slice
+	$(call mode_sdc,$(SLICE),gpf_slice,$(SLICE),shift)
+
+sdc-gpf_top: finish-gpf_top views-gpf_slice
+	$(call mode_sdc,$(TOP),gpf_top,$(SLICE),shift)
+
+# the hand-off views of a design, from its slice and top folders and their sign-off runs, which are
+# $(SIGNOFF_OUT)/<folder name>; the collection fails on any view or report that is missing
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+HANDOFF_SOURCES_frozen := $(SLICE) $(TOP)
+HANDOFF_SOURCES_eco := $(BUILD)/gpf_slice-eco $(BUILD)/gpf_top-eco
+handoff_collect = python3 scripts/handoff.py --out $(HANDOFF)/$(1) \
+	--slice $(word 1,$(HANDOFF_SOURCES_$(1))) --top $(word 2,$(HANDOFF_SOURCES_$(1))) \
+	--slice-signoff $(SIGNOFF_OUT)/$(notdir $(word 1,$(HANDOFF_SOURCES_$(1)))) \
+	--top-signoff $(SIGNOFF_OUT)/$(notdir $(word 2,$(HANDOFF_SOURCES_$(1))))
+
+handoff-views: gds-gpf_top views-gpf_slice report-gpf_top sdc-gpf_slice sdc-gpf_top
+
+handoff: handoff-views
+	$(call handoff_collect,frozen)
+
+# The ECO's databases come from its own flow, which need not write the hand-off constraints, so both modes
+# are written here from its routed databases.
+ECO_SLICE := $(word 1,$(HANDOFF_SOURCES_eco))
+ECO_TOP := $(word 2,$(HANDOFF_SOURCES_eco))
+sdc-eco:
+	@for folder in $(HANDOFF_SOURCES_eco); do for file in final.odb final.spef; do \
+	  [ -f $$folder/$$file ] || { echo "sdc-eco: missing $$folder/$$file"; exit 1; }; done; done
+	$(call mode_sdc,$(ECO_SLICE),gpf_slice,$(ECO_SLICE),func)
+	$(call mode_sdc,$(ECO_SLICE),gpf_slice,$(ECO_SLICE),shift)
+	$(call mode_sdc,$(ECO_TOP),gpf_top,$(ECO_SLICE),func)
+	$(call mode_sdc,$(ECO_TOP),gpf_top,$(ECO_SLICE),shift)
+
+handoff-eco: sdc-eco
+	$(call handoff_collect,eco)
 
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff
@@ -340,12 +385,12 @@ clock-report-bad: finish-gpf_slice
 	done; echo "clock-report-bad: failures detected, as expected"
 
 # every level from this checkout to GDS and its hand-off views, then the sign-off command on each level,
-# slice first, and the project's own checks. A failing step does not stop the later ones; the target
-# passes only if each level ends in SIGNOFF PASS and every own check passes.
+# slice first, the project's own checks and the hand-off collection. A failing step does not stop the later
+# ones; the target passes only if each level ends in SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff gds macro-views
+	$(MAKE) handoff-views gds macro-views
 	@status=0; for level in gpf_slice gpf_top; do \
 	  signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
@@ -353,4 +398,5 @@ signoff:
 	done; \
 	$(MAKE) -k targets TARGET_STAGE=final || status=1; \
 	$(MAKE) -k scan-shift reset-check check-route || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
