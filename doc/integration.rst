@@ -5,85 +5,412 @@ Postville-GPF is delivered as one hardened block, ``gpf_top``, that contains
 four copies of the hardened partition ``gpf_slice``. The chip places eight
 blocks, one beside each cluster, between the memory NoC on the north side and
 the processing array on the south side. These notes give what chip
-integration must provide at the block's boundary. The ports, registers and
-protocols are specified in the Postville-GPF interface specification, and the
-design, its floorplan and its budgets in the Postville-GPF specification.
+integration must provide at the block's boundary and the figures of the routed
+layouts that it needs. The ports, registers and protocols are specified in the
+Postville-GPF interface specification, and the design, its floorplan and its
+budgets in the Postville-GPF specification.
 
-No level of the block has been signed off when these notes were written.
-Figures here are planned ones.
+The figures below come from the routed databases of both levels, which the
+layouts of commit e985ec8 produce and later commits rebuild unchanged. The
+slice's whole sign-off run ended in SIGNOFF PASS. The top's whole run ended in
+SIGNOFF FAIL, and its misses are listed under Open items. The block is not
+signed off.
 
 
 Clocks
 ------
 
-The block takes two clocks on its west edge. ``clk`` runs the core at
-1.1 GHz and ``hclk`` runs the AHB-Lite slave at 400 MHz. The two are
-asynchronous, and the block needs no phase relation between them. In the
-shift mode the tester drives both at 100 MHz.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
 
-The I/O delays of the block are counted from the mean clock arrival at its
-port registers, not from the clock pins. The chip's clock tree must therefore
-balance the block's port registers against the registers of the NoC and of the
-array at the other end of each port. The block's timing view gives the mean
-insertion delay from each clock pin to its port registers, and all port
-registers lie within 30 ps of that mean. The frontier source and the AHB-Lite
-master are balanced in the same way against the west-edge port registers.
+   * - Port
+     - Period
+     - Use
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - core, every port except the AHB-Lite slave and ``ahb_irq``
+   * - ``hclk``
+     - 2,500 ps (400 MHz)
+     - AHB-Lite slave and the register side of both crossings
 
-Inside the block, the top's tree runs a trunk east along the north strip and
-down each channel to the slice clock pins. It is balanced against each slice's
-insertion delay from the slice's timing view, so all port registers of the
-block form one group as seen from the chip.
+The two clocks are asynchronous, and the block needs no phase relation
+between them. In the shift mode the tester drives both at 10 ns. Both enter
+on the west edge of ``gpf_top``.
+
+Inside the block, the top's tree runs from ``clk`` to the top's registers and
+to the clock pin of each slice, and each slice has its own tree from its pin.
+The tables give the insertion delay from the clock port to each group of
+sinks in the functional mode. A sink's latency is its clock pin's arrival at
+the rising edge, midway between the early and the late arrival under the 5%
+on-chip variation, with the extracted parasitics. The skew is the largest
+latency of the group less the smallest. At the top a slice is one sink, its
+clock pin. The port bands are the registers that reach the ports of the band
+through logic alone: the AXI4 ports (north) and the output ports (south) of the
+slice, and the frontier, offset-port and AHB-Lite ports of the top.
+
+The figures are from ``make clock-report`` on commit aaa691b, which read
+``build/gpf_slice/final.odb`` (sha256 f8bae53097cc6b07) and
+``build/gpf_top/final.odb`` (sha256 0c3964f648a2b1d6) with their SPEF. At
+SS the north and south bands of the slice agree to 0.1 ps with the
+port-register skew target, which reads the same arrivals from path reports.
+
+.. list-table:: Insertion delay at SS (ps)
+   :header-rows: 1
+   :widths: 14 8 22 10 10 10 10 10
+
+   * - Level
+     - Clock
+     - Group
+     - Sinks
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - slice
+     - ``clk``
+     - all registers
+     - 20,908
+     - 315.0
+     - 334.7
+     - 360.5
+     - 45.5
+   * - slice
+     - ``clk``
+     - north band
+     - 1,126
+     - 338.2
+     - 347.1
+     - 351.8
+     - 13.6
+   * - slice
+     - ``clk``
+     - south band
+     - 572
+     - 324.2
+     - 331.5
+     - 336.5
+     - 12.4
+   * - slice
+     - ``clk``
+     - macro clock pins
+     - 20
+     - 324.3
+     - 334.0
+     - 352.8
+     - 28.5
+   * - top
+     - ``clk``
+     - all registers
+     - 6,640
+     - 781.7
+     - 800.8
+     - 846.5
+     - 64.8
+   * - top
+     - ``clk``
+     - frontier band
+     - 344
+     - 791.8
+     - 794.0
+     - 804.5
+     - 12.6
+   * - top
+     - ``clk``
+     - offset-port band
+     - 640
+     - 790.6
+     - 804.7
+     - 811.4
+     - 20.8
+   * - top
+     - ``clk``
+     - macro clock pins
+     - 4
+     - 775.0
+     - 788.8
+     - 829.1
+     - 54.2
+   * - top
+     - ``clk``
+     - slice clock pins
+     - 4
+     - 452.3
+     - 472.9
+     - 500.4
+     - 48.1
+   * - top
+     - ``hclk``
+     - all registers
+     - 342
+     - 183.5
+     - 190.6
+     - 192.3
+     - 8.9
+   * - top
+     - ``hclk``
+     - AHB-Lite band
+     - 269
+     - 188.8
+     - 190.7
+     - 192.3
+     - 3.5
+
+.. list-table:: Insertion delay at FF (ps)
+   :header-rows: 1
+   :widths: 14 8 22 10 10 10 10 10
+
+   * - Level
+     - Clock
+     - Group
+     - Sinks
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - slice
+     - ``clk``
+     - all registers
+     - 20,908
+     - 168.5
+     - 181.3
+     - 196.4
+     - 27.8
+   * - slice
+     - ``clk``
+     - north band
+     - 1,126
+     - 178.3
+     - 190.2
+     - 195.4
+     - 17.1
+   * - slice
+     - ``clk``
+     - south band
+     - 572
+     - 173.8
+     - 181.7
+     - 185.4
+     - 11.6
+   * - slice
+     - ``clk``
+     - macro clock pins
+     - 20
+     - 174.8
+     - 182.1
+     - 190.8
+     - 16.0
+   * - top
+     - ``clk``
+     - all registers
+     - 6,640
+     - 427.1
+     - 443.5
+     - 460.3
+     - 33.1
+   * - top
+     - ``clk``
+     - frontier band
+     - 344
+     - 436.6
+     - 437.9
+     - 441.2
+     - 4.5
+   * - top
+     - ``clk``
+     - offset-port band
+     - 640
+     - 434.0
+     - 443.2
+     - 446.6
+     - 12.6
+   * - top
+     - ``clk``
+     - macro clock pins
+     - 4
+     - 427.1
+     - 434.2
+     - 454.1
+     - 26.9
+   * - top
+     - ``clk``
+     - slice clock pins
+     - 4
+     - 259.3
+     - 268.4
+     - 283.3
+     - 24.0
+   * - top
+     - ``hclk``
+     - all registers
+     - 342
+     - 101.4
+     - 105.7
+     - 108.3
+     - 6.9
+   * - top
+     - ``hclk``
+     - AHB-Lite band
+     - 269
+     - 104.3
+     - 105.8
+     - 108.3
+     - 3.9
+
+The port registers of the NoC and array ports of slice k sit inside that
+slice, so their insertion delay from the block's ``clk`` pin is the latency of
+the slice's clock pin plus the mean of the slice's band. The sums below add
+the two runs above at the same corner.
+
+.. list-table:: Mean arrival at each slice's port bands from ``clk`` (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Slice
+     - Pin, SS
+     - North, SS
+     - South, SS
+     - Pin, FF
+     - North, FF
+     - South, FF
+   * - ``u_slice0``
+     - 473.6
+     - 820.7
+     - 805.1
+     - 268.5
+     - 458.7
+     - 450.2
+   * - ``u_slice1``
+     - 500.4
+     - 847.5
+     - 831.9
+     - 283.3
+     - 473.5
+     - 465.0
+   * - ``u_slice2``
+     - 465.4
+     - 812.5
+     - 796.9
+     - 262.5
+     - 452.7
+     - 444.2
+   * - ``u_slice3``
+     - 452.3
+     - 799.4
+     - 783.8
+     - 259.3
+     - 449.5
+     - 441.0
+
+The bands of the four slices therefore span 783.8 to 847.5 ps at SS, against
+the top's own port bands at 794.0 and 804.7 ps. The clock pin of slice 1 is
+reached 27 to 48 ps later than those of the other three. The chip's tree must balance each of these
+groups against the registers at the other end of its ports.
+
+
+Port budgets
+------------
+
+The I/O delays of the block are counted from the clock's mean arrival, not
+from the clock port. The constraints take as reference the register whose
+arrival is nearest the mean arrival of all registers of the clock, macros and
+clock gates left out, which is 334.7 ps in the slice and 800.8 ps at the top
+at SS. The hand-off SDC names that register's clock pin in every
+``-reference_pin`` (``u_reset_sync_axi_s1.stage1`` for ``clk`` and
+``u_regs.u_sync_core_up.stage2`` for ``hclk`` at the top). The port registers lie within 30 ps of the mean of
+their group, as the tables above show. The chip must therefore launch and
+capture each port within the outside delay below, measured from its own
+registers' clock and balanced against that reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18
+
+   * - Interface
+     - Clock
+     - Outside, max (ps)
+     - Period (ps)
+   * - ``fi_``, ``fd_``
+     - ``clk``
+     - 360
+     - 909
+   * - ``axi_off_``, ``axi_sK_``
+     - ``clk``
+     - 410
+     - 909
+   * - ``out_sK_``
+     - ``clk``
+     - 320
+     - 909
+   * - ``ahb_``
+     - ``hclk``
+     - 1,250
+     - 2,500
+   * - ``scan_in``, ``scan_out``, shift mode
+     - both
+     - 3,000
+     - 10,000
+
+The minimum outside delay of every port is 0, which is the hold case. The
+inside budgets and their derivation are in the Postville-GPF specification,
+section Timing budgets. The resets are asynchronous inputs with a maximum
+delay of one period of their domain.
 
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are
-asserted asynchronously, active low, and synchronized inside the block. Their
-minimum widths are in the interface specification, section on top-level
-ports. The clock of each domain must run while its reset is low, because the
-logic behind the synchronizers is reset synchronously.
+asserted asynchronously, active low, and synchronized inside the block.
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles. The clock of each domain must run while its reset is
+low, because the logic behind the synchronizers is reset synchronously. The
+order of release at power-up is free, and either reset may be asserted alone,
+at any time and in mid-traffic.
 
-Either reset may be asserted alone, at any time and in mid-traffic, and the
-order of release at power-up is free. The block closes its handshake ports
-before its logic enters reset, as the interface specification states in its
-section on resets.
+.. list-table:: Core reset sequence
+   :header-rows: 1
+   :widths: 34 66
+
+   * - When
+     - What
+   * - ``rst_n`` falls
+     - ``arvalid`` and ``rready`` of the five AXI4 ports fall without a
+       clock edge
+   * - third ``clk`` edge after, fourth at the latest
+     - ``fi_ready``, ``fd_valid``, ``out_sK_valid`` and ``out_sK_active``
+       close
+   * - at least two cycles later
+     - the core logic enters reset, four cycles after the synchronized copy
+       of ``rst_n``, and the reset is pipelined to each slice
+   * - release
+     - the logic leaves reset first and the ports open one cycle later,
+       ``out_sK_active`` one cycle after its slice
 
 The chip must reset the NoC side of all five AXI4 ports whenever it resets the
-core, and must hold it in reset at least until ``rst_n`` rises. The block drops
-``arvalid`` and ``rready`` asynchronously with ``rst_n`` and relies on no read
-issued before the reset returning after it.
+core, and must hold it in reset at least until ``rst_n`` rises. No read
+issued before the reset returns after it. After a core reset all frontiers in
+flight are lost, and the frontier source must treat all tags as free.
 
 ``hresetn`` is the reset of the fabric that carries the AHB-Lite bus, so the
 master does not start a transfer while the slave is in reset. After an AHB
 reset alone, software must reprogram the configuration in the order that the
-interface specification gives.
-
-After a core reset all frontiers in flight are lost. The frontier source must
-treat all tags as free and send the lost frontiers again if they are still
-needed.
+interface specification gives in its section Resets.
 
 
-Processing array
-----------------
+Processing array and memory NoC
+-------------------------------
 
 Each slice has its own output port, ``out_s0_`` to ``out_s3_``, wired through
 the south strip to the array that abuts the block. The array must keep the
-credit rules of the interface specification, section on output beats and
-credit. In particular it grants credit only while ``out_sK_active`` and its
-own ``out_sK_ready`` are both high, and after a reset of either side it grants
-only the places that are free in its buffer. The array may be reset alone. The
-block needs no minimum buffer depth.
-
-
-Memory NoC
-----------
+credit rules of the interface specification, section Output beats and credit.
+It grants credit only while ``out_sK_active`` and its own ``out_sK_ready`` are
+both high, and after a reset of either side it grants only the places that
+are free in its buffer. The array may be reset alone.
 
 The five AXI4 read manager ports issue reads only and have no write channels.
-The NoC routers sit a channel away from the block's north edge. The NoC must
-return each beat with the ID of its request and may reorder and interleave
-beats of different IDs. It is reset with the core, as the section on resets
-above requires.
+The NoC must return each beat with the ID of its request and may reorder and
+interleave beats of different IDs.
 
 
 Pins
@@ -91,67 +418,115 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 30 14 56
 
    * - Interface
      - Side
-     - Placement
+     - Layer
    * - ``axi_off_``
      - north
-     - above the west column, on M5 and M7
+     - above the west column, on M5 and M7 in turn
    * - ``axi_s0_`` to ``axi_s3_``
      - north
-     - above slice k, on M5 and M7
+     - above slice k, on M5
    * - ``out_s0_`` to ``out_s3_``
      - south
-     - below slice k, on M5 and M7
-   * - ``fi_``, ``fd_``
+     - below slice k, on M5
+   * - clocks, resets, ``fi_``, ``fd_``, ``ahb_``, scan
      - west
-     - on M4 and M6
-   * - ``ahb_``
-     - west
-     - on M4 and M6
-   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
-     - west
-     - on M4 and M6
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - on M4 and M6
+     - on M4
 
-The NoC pins are on the north edge and the array pins on the south edge, each
-slice's ports directly above and below it, so that the 512-bit buses run
-straight through the strips. The exact pin order on both edges is written at
-RTL freeze and is part of the hand-off.
+The position and layer of every north and south pin of both levels is listed
+in Pin order, which is generated from the same routed databases. The 512-bit
+buses run straight through the strips between the slice pins and the block
+pins.
 
 
 Power
 -----
 
-The block's supply enters through an M8 and M9 mesh that is fed from a bump
-array, with the bumps of each rail at a 50 um pitch. The chip must place
-bumps on that pitch over the whole block. The static IR-drop limit of 3% of
-the supply is counted from the bumps and is shared out inside the block. The
-drop in the package and in the chip's grid above the bumps is outside it.
+The block's supply enters through an M8 and M9 mesh of 1.8 um straps at a
+5.6 um pitch, fed from a bump array with the bumps of each rail at a 50 um
+pitch in x and y. The die of 543.132 x 339.120 um takes 77 bumps for each
+rail, each on one of that rail's M9 straps. The chip must place its bumps on
+those points, which ``scripts/bump_sources.py`` prints from the routed top.
 
-The block's power figures rest on the standard-cell power of the testbench's
-sustained workload and on fixed figures for the SRAM macros, because the kit
-has no power model for them. They are estimates.
+The static IR-drop limit of 3% of the supply is counted from the bumps and is
+shared between the levels. The drop in the package and in the chip's grid
+above the bumps is outside it. The SRAM macros are counted at the fixed power
+of the specification, because the kit has no power model for them, so the
+figures are estimates.
+
+.. list-table:: Static IR drop (% of the supply)
+   :header-rows: 1
+   :widths: 30 12 22 36
+
+   * - Scope
+     - Share
+     - VDD, VSS
+     - Run
+   * - slice, M6 straps to cells
+     - 1
+     - 0.78, 0.74
+     - slice run, commit 7e7ce02
+   * - top, bumps to slice straps and top cells
+     - 2
+     - 1.67, 1.61
+     - top IR run, commit 0443765
+   * - both levels, bumps to every cell
+     - 3
+     - 1.31, 1.34
+     - ``make targets-ir``, build of commit e985ec8
+
+With the power of the macros' Liberty views added to the specification's
+figure, the top's whole run (commit a66e01b) reads 2.96% and 2.85%, above its
+share.
 
 
-Scan
-----
+Test modes and scan
+-------------------
 
-The block has 34 scan chains. Each slice contributes eight, and the top has one
-in each clock domain. The bit order of ``scan_in`` and ``scan_out`` is in the
-interface specification. In the shift mode ``scan_en`` is 1 and both clocks run
-at 100 MHz with the scan budgets of the specification. Each slice chain ends in
-a lockup latch, which keeps hold margin where the chain leaves the slice for
-the top's wiring to the scan pins. The chain lengths are known after the scan
-stitch and are reported with the netlist.
+The block has two modes. In the functional mode ``scan_en`` is 0. In the shift
+mode ``scan_en`` is 1, every clock gate is open through its test enable, and
+both clocks run at 10 ns. The block has 34 scan chains, each ending in a
+lockup latch that opens on the falling edge. The lengths come from the scan
+stitch of the placed levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 50
+
+   * - ``scan_in``, ``scan_out`` bit
+     - Clock
+     - Chains
+     - Flops a chain
+   * - 8k + j, j = 0 to 7
+     - ``clk``
+     - 32
+     - chain j of slice k, 2,612 (even j) or 2,613 (odd j)
+   * - 32
+     - ``clk``
+     - 1
+     - 6,617, the top's ``clk`` registers
+   * - 33
+     - ``hclk``
+     - 1
+     - 333, the top's ``hclk`` registers
+
+The reset synchronizers and the clock-domain synchronizers are left off the
+chains.
 
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of the frozen design into
+``build/handoff/frozen``, and ``make handoff-eco`` writes those of the ECO
+into ``build/handoff/eco`` from the ECO's own level folders once they exist.
+Each folder has a ``MANIFEST.txt`` with the sha256 of every file, in the form
+that ``sha256sum -c`` reads. The collection fails, naming the file, when a
+view or a sign-off report is missing, or when a sign-off run read another
+layout than the one handed off.
 
 .. list-table::
    :header-rows: 1
@@ -161,27 +536,62 @@ Hand-off views
      - Content
      - Status
    * - GDS
-     - layout of ``gpf_slice`` and the merged layout of ``gpf_top``, before
-       and after the ECO
+     - layout of ``gpf_slice`` and the merged layout of ``gpf_top``
      - no layout inside the SRAM macros, which the kit lacks
    * - LEF
-     - abstract of ``gpf_top`` with its outline, pins and obstructions
-     - complete
+     - abstract of ``gpf_slice``
+     - no abstract of ``gpf_top`` is written
    * - Liberty
-     - timing model of ``gpf_top`` at the SS and FF corners
+     - timing model of ``gpf_slice`` at SS, TT and FF
      - estimate, because it rests on typical-only SRAM views
    * - netlist
-     - gate-level Verilog of ``gpf_top`` and ``gpf_slice``, before and after
-       the ECO
+     - gate-level Verilog of both levels, with and without supply pins
      - complete
    * - SPEF
-     - extracted parasitics of each level at each corner
-     - complete for the wiring, without SRAM internals
+     - parasitics of each level at SS, TT and FF
+     - the kit's extraction rules hold one model, so the three files are
+       the same extraction
    * - SDC
-     - constraints of both levels in the functional and shift modes
+     - constraints of both levels in the functional and shift modes, written
+       whole from the routed design at SS
      - complete
+   * - sign-off
+     - each level's ``report.json`` and a summary of each check
+     - slice PASS, top FAIL
 
-The Makefile of the repository builds these views from a clean checkout. The
-sign-off reports of both levels, before and after the ECO, go with them.
-Timing, power and IR-drop figures that rest on the SRAM views are marked as
-estimates wherever they are reported.
+
+Open items
+----------
+
+These are the rows of ``signoff/pending`` when these notes were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Item
+   * - ``gpf_top:goals:lookups_per_lane_cycle``
+     - 0.88 lookups per lane and cycle against 1.0, on the testbench's
+       workload run
+   * - ``gpf_top:slack``
+     - the top's whole run misses setup at SS by 197.1 ps on 1,888 of 17,170
+       endpoints (clock-gate enables, AXI4 read data into the slices and the
+       offset buffer, the configuration bus to the far slices)
+   * - ``flat-timing``
+     - flat timing across both levels misses setup at SS by 150.0 ps; hold,
+       TT, FF and the shift mode pass
+   * - ``cell-count``
+     - 417,168 cells at four lanes against the planned 300,000
+   * - ``limits-cells``
+     - the locked limits plan more cells per level than the specification's
+       estimates, so the size check is looser than the specification
+   * - ``route:gpf_top:func:slow:setup``
+     - the route check of the top misses setup at SS by 179.8 ps
+   * - ``equiv-gpf_top``
+     - the equivalence run of the routed top ends inconclusive within its
+       budget; sign-off's own equivalence check passed on the top
+
+The top's run of commit a66e01b also failed its clocks check on a pending row
+that no longer matched a failure, and that row has since been removed. The
+ECO's views have not been made, because its databases do not exist yet.
