@@ -35,8 +35,7 @@ if {$level eq "gpf_slice"} {
   set bands {frontier {fi_* fd_*} offset {axi_off_*} ahb {ahb_*}}
 }
 
-# Latency of a sink at the rising edge, midway between the early and the late arrival, in ps. A sink whose
-# clock pin is not reached by the clock, or is reached by another one as well, is left out and counted.
+# latency of a sink at the rising edge, midway between the early and the late arrival, in ps
 proc latency_ps {pin clock} {
   set clocks [lmap item [get_property $pin clocks] {get_name $item}]
   if {$clocks ne [list $clock]} {
@@ -82,15 +81,22 @@ foreach {band patterns} $bands {
 
 set rows {}
 set failures 0
+
+# A sink that no clock reaches, or two do, would drop out of every group, so it fails the report.
 set unclocked 0
+set shared 0
 foreach sink $sinks {
-  if {[llength [get_property [lindex $sink 2] clocks]] == 0} {
+  set count [llength [get_property [lindex $sink 2] clocks]]
+  if {$count == 0} {
     incr unclocked
+  } elseif {$count > 1} {
+    incr shared
   }
 }
 puts "FIGURE clock_${level}_${corner}_unclocked_sinks $unclocked"
-if {$unclocked > 0} {
-  puts "clock_report: FAIL $unclocked sinks are reached by no clock"
+puts "FIGURE clock_${level}_${corner}_shared_sinks $shared"
+if {$unclocked > 0 || $shared > 0} {
+  puts "clock_report: FAIL $unclocked sinks are reached by no clock and $shared by more than one"
   incr failures
 }
 set expected [dict keys $bands]
