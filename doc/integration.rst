@@ -49,7 +49,7 @@ clock pin. The port bands are the registers that reach the ports of the band
 through logic alone: the AXI4 ports (north) and the output ports (south) of the
 slice, and the frontier, offset-port and AHB-Lite ports of the top.
 
-The figures are from ``make clock-report`` on commit aaa691b, which read
+The figures are from ``make clock-report`` on commit ed6b596, which read
 ``build/gpf_slice/final.odb`` (sha256 f8bae53097cc6b07) and
 ``build/gpf_top/final.odb`` (sha256 0c3964f648a2b1d6) with their SPEF. At
 SS the north and south bands of the slice agree to 0.1 ps with the
