@@ -42,7 +42,7 @@ make eco-gpf_slice eco-gpf_top > build/ci/route.log 2>&1
 record route $?
 make check-floorplan > build/ci/check-floorplan.log 2>&1
 record check-floorplan $?
-for check in check-floorplan-bad check-scan-bad check-route-bad scan-shift-cut; do
+for check in check-floorplan-bad check-scan-bad check-route-bad scan-shift-cut clock-report-bad; do
   make $check > build/ci/$check.log 2>&1
   record $check $?
 done
