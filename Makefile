@@ -28,15 +28,16 @@ scan: scan-gpf_slice scan-gpf_top
 place: place-gpf_slice place-gpf_top
 
 # A stage runs again only when the checksum of one of its inputs, or of its own command line, differs from
-# that of its last good run. $(1) output, $(2) inputs, $(3) command.
+# that of its last good run. $(1) output, $(2) inputs, $(3) command. The checksums go to a file of the
+# shell's own, so that make calls that run side by side can check the same stage.
 define stage
-	@mkdir -p $(dir $(1))
-	@{ echo '$(3)' | sha256sum; sha256sum $(2); } > $(1).inputs.new
-	@if [ -f $(1) ] && cmp -s $(1).inputs.new $(1).inputs; then \
-	  echo "$(1): inputs unchanged"; rm -f $(1).inputs.new; \
+	@mkdir -p $(dir $(1)); new=$(1).inputs.new.$$$$; \
+	{ echo '$(3)' | sha256sum; sha256sum $(2); } > $$new; \
+	if [ -f $(1) ] && cmp -s $$new $(1).inputs; then \
+	  echo "$(1): inputs unchanged"; rm -f $$new; \
 	else \
 	  rm -f $(1).inputs; start=$$(date +%s); \
-	  $(3) && mv $(1).inputs.new $(1).inputs && \
+	  $(3) && mv $$new $(1).inputs && \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(dir $(1))times.txt; \
 	fi
 endef

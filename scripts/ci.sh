@@ -28,48 +28,61 @@ record() {
   fi
 }
 
-# function checks of both levels, beside the flow, with the SRAM macros' views that the configurations name
-make macro-views > build/ci/macro-views.log 2>&1
-record macro-views $?
-for level in gpf_slice gpf_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_$level \
-    > build/ci/function-$level.log 2>&1 &
-  eval "function_pid_$level=$!"
-done
+# A step runs in the background into build/ci/NAME.log and leaves its exit status in NAME.status; the
+# results are recorded in a fixed order once every step has ended. Each later step starts as soon as the
+# level it reads is built, so the slice's checks run beside the top's flow.
+start() {
+  local name=$1
+  shift
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
 
-# the flow at full size through detailed routing and the routed hold repair at both levels, then the checks on it
-make eco-gpf_slice eco-gpf_top > build/ci/route.log 2>&1
-record route $?
-make check-floorplan > build/ci/check-floorplan.log 2>&1
-record check-floorplan $?
-for check in check-floorplan-bad check-scan-bad check-route-bad scan-shift-cut clock-report-bad; do
-  make $check > build/ci/$check.log 2>&1
-  record $check $?
-done
-make scan-shift > build/ci/scan-shift.log 2>&1
-record scan-shift $?
+# the SRAM macros' views that the configurations name, made once; later make calls leave them alone
+make macro-views > build/ci/macro-views.log 2>&1
+echo $? > build/ci/macro-views.status
+keep_views="-o macro-views"
+
+# function checks of both levels, beside the flow
 for level in gpf_slice gpf_top; do
-  make early-$level > build/ci/early-$level.log 2>&1
-  record early-$level $?
-done
-make check-route > build/ci/check-route.log 2>&1
-record check-route $?
-grep -E "^(FAIL|OPEN) " build/ci/check-route.log
-for level in gpf_slice gpf_top; do
-  make equiv-$level > build/ci/equiv-$level.log 2>&1
-  record equiv-$level $?
+  start function-$level signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 \
+    --out build/signoff/ci_$level
 done
 
 # the late kit update from the installed kit, and its check's bad case
-make kit > build/ci/kit.log 2>&1
-record kit $?
-make kit-bad > build/ci/kit-bad.log 2>&1
-record kit-bad $?
+start kit make kit
+start kit-bad make kit-bad
 
-for level in gpf_slice gpf_top; do
-  eval "wait \$function_pid_$level"
-  record function-$level $?
-  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" build/ci/function-$level.log
+# the slice at full size through detailed routing and the routed hold repair, then its own checks
+make eco-gpf_slice > build/ci/route-gpf_slice.log 2>&1
+echo $? > build/ci/route-gpf_slice.status
+start equiv-gpf_slice make equiv-gpf_slice
+start early-gpf_slice make $keep_views early-gpf_slice
+start slice-bad sh -c 'for check in check-floorplan-bad check-route-bad; do
+  make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+
+# the top on the slice's views, then its checks
+make eco-gpf_top > build/ci/route-gpf_top.log 2>&1
+echo $? > build/ci/route-gpf_top.status
+start equiv-gpf_top make equiv-gpf_top
+start early-gpf_top make $keep_views early-gpf_top
+start top-checks sh -c 'for check in check-floorplan check-scan-bad scan-shift-cut scan-shift clock-report-bad; do
+  make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+start check-route make check-route
+wait
+
+for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
+  check-route-bad scan-shift-cut clock-report-bad scan-shift early-gpf_slice early-gpf_top check-route \
+  equiv-gpf_slice equiv-gpf_top kit kit-bad function-gpf_slice function-gpf_top; do
+  if [ -f "build/ci/$name.status" ]; then
+    record "$name" "$(cat "build/ci/$name.status")"
+  else
+    echo "ci: $name did not run" > "build/ci/$name.log"
+    record "$name" 1
+  fi
+  case $name in
+    check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
+    function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log" ;;
+  esac
 done
 
 echo "ci: $open open items listed in signoff/pending"
