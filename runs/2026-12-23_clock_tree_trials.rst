@@ -68,6 +68,12 @@ builder made the top registers' own tree 11 levels and 453 ps deep, because the 
 spread along the strips to the far slice. And global routing of the stage after overflowed in the channel
 between slices 0 and 1 (GRT-0116), with and without gate copies at the top.
 
+A last run priced the tree stage by global routing. The builder then made the tree of the top's 104
+ungated registers and clock gates 526 ps deep, to meet its gated branches, whose trees span the die
+(about 270 ps, because the transport registers that a gate drives stand beside each of the four slices).
+The top's registers came about 140 ps after the slices' (about 800 against 660 ps), setup at the tree
+stage read -669.1 ps, and global routing overflowed in the same channel.
+
 None of these is in the flow. The gate copies of the slice gain 25 ps, but its routed netlist's
 equivalence with the RTL would then have to pair 1,152 copies of eleven gates, which the CI proof does
 not do yet. The next attempt should give the top's registers taps along the same trunk
