@@ -54,6 +54,15 @@ module gpf_read_port #(
   logic                 gated_clk;
   logic                 gate_enable;
 
+  // port registers, loaded every cycle on the free running clock
+  logic                 arready_port;
+  logic                 arvalid_sent;
+  logic                 rvalid_port;
+  logic                 rready_sent;
+  logic [10:0]          rid_port;
+  logic                 rerror_port;
+  logic [511:0]         rdata_port;
+
   // outstanding beats and fill reservations stay on the free running clock
   logic [7:0]           outstanding_beats;
   logic [6:0]           fill_reserved;
@@ -84,15 +93,31 @@ module gpf_read_port #(
   logic                 beat_leave;
   logic                 beat_free;
   logic                 beat_load;
-  logic                 skid_valid;
-  logic                 skid_valid_next;
-  logic                 skid_load;
-  logic [523:0]         skid_beat;
+  logic [1:0]           skid_count;
+  logic                 skid_any;
+  logic                 skid_push;
+  logic                 skid_pop;
+  logic                 skid_write_pointer;
+  logic                 skid_read_pointer;
+  logic [523:0]         skid_beat [2];
   logic [523:0]         incoming_beat;
+  logic [2:0]           beats_held_next;
+  logic                 rready_next;
   logic                 unused_response;
 
-  assign address_handshake = axi_arvalid & axi_arready;
-  assign data_handshake = axi_rvalid & axi_rready;
+  always_ff @(posedge clk) begin
+    arready_port <= axi_arready;
+    arvalid_sent <= axi_arvalid;
+    rvalid_port <= axi_rvalid;
+    rready_sent <= axi_rready;
+    rid_port <= axi_rid;
+    rerror_port <= axi_rresp[1];
+    rdata_port <= axi_rdata;
+  end
+
+  // both handshakes as seen at the pins one cycle earlier
+  assign address_handshake = arvalid_sent & arready_port;
+  assign data_handshake = rvalid_port & rready_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,13 +125,13 @@ module gpf_read_port #(
       fill_reserved <= 7'd0;
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= !skid_valid_next;
+      axi_rready <= rready_next;
       outstanding_beats <= outstanding_beats + (address_handshake ? axi_arlen + 8'd1 : 8'd0) - {7'd0, data_handshake};
       fill_reserved <= fill_reserved + {6'd0, choose_miss} - {6'd0, fill_release};
     end
   end
 
-  assign gate_enable = (outstanding_beats != 8'd0) | axi_arvalid | edge_request_valid | (|miss_valid) | candidate_valid | beat_valid | skid_valid | fill_release | !rst_n;
+  assign gate_enable = (outstanding_beats != 8'd0) | axi_arvalid | edge_request_valid | (|miss_valid) | candidate_valid | beat_valid | skid_any | fill_release | !rst_n;
 
   gpf_clock_gate u_clock_gate (
     .clk(clk),
@@ -208,21 +233,34 @@ module gpf_read_port #(
   assign axi_arsize = 3'b110;
   assign axi_arburst = 2'b01;
 
-  // r register with a skid register behind it, so rready can come from a flop
+  // The ready is a register and the beat reaches the skid a cycle after the pins, so up to two beats can
+  // still arrive after rready is computed low. The skid holds them, and rready is raised only while the beat
+  // register and the skid keep a place for each beat that may be in flight.
   assign beat_leave = beat_valid & (beat_edge ? edge_beat_accept : fill_beat_accept);
   assign beat_free = !beat_valid | beat_leave;
-  assign beat_load = beat_free & (skid_valid | data_handshake);
-  assign skid_load = data_handshake & (skid_valid ? beat_free : !beat_free);
-  assign skid_valid_next = data_handshake ? (skid_valid | !beat_free) : (skid_valid & !beat_free);
-  assign incoming_beat = {axi_rid[10], axi_rresp[1], axi_rid[9:0], axi_rdata};
+  assign skid_any = (skid_count != 2'd0);
+  assign beat_load = beat_free & (skid_any | data_handshake);
+  assign skid_pop = beat_free & skid_any;
+  assign skid_push = data_handshake & (skid_any | !beat_free);
+  assign beats_held_next = 3'(beat_valid & !beat_leave) + 3'(skid_count) + 3'(data_handshake);
+  assign rready_next = (beats_held_next + 3'(axi_rready)) <= 3'd2;
+  assign incoming_beat = {rid_port[10], rerror_port, rid_port[9:0], rdata_port};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
     end else begin
-      beat_valid <= !beat_free | skid_valid | data_handshake;
-      skid_valid <= skid_valid_next;
+      beat_valid <= !beat_free | skid_any | data_handshake;
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      if (skid_push) begin
+        skid_write_pointer <= !skid_write_pointer;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= !skid_read_pointer;
+      end
     end
   end
 
@@ -230,10 +268,10 @@ module gpf_read_port #(
 
   always_ff @(posedge gated_clk) begin
     if (beat_load) begin
-      {beat_edge, beat_error, beat_lane, beat_set, beat_way, beat_data} <= skid_valid ? skid_beat : incoming_beat;
+      {beat_edge, beat_error, beat_lane, beat_set, beat_way, beat_data} <= skid_any ? skid_beat[skid_read_pointer] : incoming_beat;
     end
-    if (skid_load) begin
-      skid_beat <= incoming_beat;
+    if (skid_push) begin
+      skid_beat[skid_write_pointer] <= incoming_beat;
     end
   end
 
@@ -249,7 +287,7 @@ module gpf_read_port #(
     end
   end
 
-  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(data_handshake & skid_valid & !beat_free));
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(skid_push & !skid_pop & (skid_count == 2'd2)));
   reserved_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) fill_reserved <= 7'(FILL_SLOTS));
 
 endmodule
