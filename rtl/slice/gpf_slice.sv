@@ -160,22 +160,19 @@ module gpf_slice #(
     arprot <= cfg_arprot;
   end
 
-  // command and credit registers stay on the free running clock
+  // command port registers and the credit register stay on the free running clock
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      command_valid <= 1'b0;
-      cmd_credit <= 1'b0;
-    end else begin
-      command_valid <= cmd_valid;
-      cmd_credit <= command_freed;
-    end
+    command_valid <= cmd_valid;
+    command_tag <= cmd_tag;
+    command_begin <= cmd_begin;
+    command_count <= cmd_count;
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      command_tag <= cmd_tag;
-      command_begin <= cmd_begin;
-      command_count <= cmd_count;
+    if (!port_reset_n) begin
+      cmd_credit <= 1'b0;
+    end else begin
+      cmd_credit <= command_freed;
     end
   end
 
