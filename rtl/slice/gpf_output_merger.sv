@@ -55,8 +55,8 @@ module gpf_output_merger #(
   logic gate_enable;
 
   // port side on the free running clock
-  logic                       ready_sample;
-  logic                       credit_sample;
+  logic                       ready_port;
+  logic                       credit_port;
   logic [CREDIT_WIDTH-1:0]    credit;
   logic                       credit_nonzero;
 
@@ -101,19 +101,21 @@ module gpf_output_merger #(
   logic [5:0]                 lower_first;
 
   always_ff @(posedge clk) begin
+    ready_port <= out_ready;
+    credit_port <= out_credit;
+  end
+
+  // credit sampled during reset is not counted
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_sample <= 1'b0;
-      credit_sample <= 1'b0;
       credit <= '0;
       out_active <= 1'b0;
     end else begin
-      ready_sample <= out_ready;
-      credit_sample <= out_credit & out_ready;
       out_active <= 1'b1;
-      if (!ready_sample) begin
+      if (!ready_port) begin
         credit <= '0;
       end else begin
-        credit <= credit - CREDIT_WIDTH'(send) + CREDIT_WIDTH'(credit_sample);
+        credit <= credit - CREDIT_WIDTH'(send) + CREDIT_WIDTH'(credit_port & out_active);
       end
     end
   end
@@ -131,7 +133,7 @@ module gpf_output_merger #(
 
   // a beat goes with credit and any pair; error deliveries need no credit
   assign slot_pair = slot_valid & ~slot_error;
-  assign send = (|slot_pair) & credit_nonzero & ready_sample & !near_overflow;
+  assign send = (|slot_pair) & credit_nonzero & ready_port & !near_overflow;
   assign slot_leave = !near_overflow ? ((send ? slot_pair : '0) | (slot_valid & slot_error)) : '0;
   assign pair_ready = ~slot_valid | slot_leave;
   assign slot_load = pair_valid & pair_ready;
