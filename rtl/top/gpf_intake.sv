@@ -21,31 +21,49 @@ module gpf_intake (
   localparam int ENTRY_WIDTH = 39;
 
   logic             gated_clk;
+  logic             port_valid;
+  logic [31:0]      port_vertex;
+  logic [5:0]       port_tag;
+  logic             port_last;
+  logic             offered;
   logic [3:0]       write_ptr;
   logic [3:0]       read_ptr;
   logic             empty;
-  logic             full_next;
   logic [3:0]       count;
+  logic [3:0]       count_next;
+  logic             room;
   logic             ready;
   logic             push;
   logic             pop;
   logic [ENTRY_WIDTH-1:0] entries [DEPTH];
   logic [ENTRY_WIDTH-1:0] head;
 
+  // port registers
+  always_ff @(posedge clk) begin
+    port_valid <= fi_valid;
+    port_vertex <= fi_vertex;
+    port_tag <= fi_tag;
+    port_last <= fi_last;
+    offered <= fi_ready;
+  end
+
   // clock gate
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(fi_valid | !empty | (ready != enable) | !rst_n),
+    .enable(port_valid | !empty | (ready != enable) | !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
   assign empty = write_ptr == read_ptr;
-  // fi_ready leaves from a flop, set from the next count
   assign fi_ready = ready & port_open;
-  assign push = fi_valid & fi_ready;
+  assign push = port_valid & offered;
   assign pop = out_valid & out_ready;
-  assign full_next = (count == 4'd8 && !pop) || (count == 4'd7 && push && !pop);
+  assign count_next = count + {3'd0, push} - {3'd0, pop};
+
+  // fi_ready is a register, so a vertex can still arrive in each of the two cycles after it falls. It
+  // stays high only while the fifo keeps a place for the vertex in the port registers and one more.
+  assign room = fi_ready ? count_next <= 4'd6 : count_next <= 4'd7;
 
   // pointers
   always_ff @(posedge gated_clk) begin
@@ -55,8 +73,8 @@ module gpf_intake (
       ready <= 1'b0;
       count <= '0;
     end else begin
-      ready <= enable & !full_next;
-      count <= count + {3'd0, push} - {3'd0, pop};
+      ready <= enable & room;
+      count <= count_next;
       if (push) begin
         write_ptr <= write_ptr + 4'd1;
       end
@@ -69,7 +87,7 @@ module gpf_intake (
   // storage
   always_ff @(posedge gated_clk) begin
     if (push) begin
-      entries[write_ptr[2:0]] <= {fi_last, fi_tag, fi_vertex};
+      entries[write_ptr[2:0]] <= {port_last, port_tag, port_vertex};
     end
   end
 
@@ -78,6 +96,6 @@ module gpf_intake (
   assign out_vertex = head[31:0];
   assign out_tag = head[37:32];
   assign out_last = head[38];
-  assign busy = !empty;
+  assign busy = !empty | push;
 
 endmodule
