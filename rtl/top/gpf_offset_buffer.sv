@@ -12,6 +12,7 @@ module gpf_offset_buffer (
   input  logic         r_last,
 
   // slot allocation by the reader
+  input  logic         alloc_armed,
   input  logic         alloc_valid,
   input  logic [5:0]   alloc_slot,
   input  logic         alloc_two_beat,
@@ -37,60 +38,145 @@ module gpf_offset_buffer (
 );
 
   logic         gated_clk;
+  logic         clock_on;
+
+  // port registers
+  logic         port_valid;
+  logic [511:0] port_data;
+  logic [5:0]   port_id;
+  logic         port_last;
+  logic         port_error;
+  logic         port_ready;
+  logic         beat;
+
+  // skid buffer
+  logic [511:0] skid_data [2];
+  logic [5:0]   skid_id [2];
+  logic         skid_last [2];
+  logic         skid_error [2];
+  logic         skid_write_ptr;
+  logic         skid_read_ptr;
+  logic [1:0]   skid_count;
+  logic         skid_empty;
+  logic         skid_put;
+  logic         skid_take;
+  logic [2:0]   stored;
+
+  // r register
   logic         hold_valid;
   logic [511:0] hold_data;
   logic [5:0]   hold_id;
   logic         hold_last;
   logic         hold_error;
+  logic         hold_free;
+  logic         hold_load;
   logic         read_waited;
   logic         write_now;
-  logic         hold_valid_next;
-  logic         read_waited_next;
   logic [5:0]   write_slot;
   logic [63:0]  two_beat;
   logic [5:0]   macro_addr;
   logic         macro_enable;
   logic [5:0]   alloc_next_slot;
 
-  // clock gate, woken by the r channel
+  // port registers
+  always_ff @(posedge clk) begin
+    port_valid <= r_valid;
+    port_data <= r_data;
+    port_id <= r_id;
+    port_last <= r_last;
+    port_error <= r_error;
+    port_ready <= r_ready;
+  end
+
+  // clock gate, opened a cycle ahead by registers alone: a beat in the port registers, a line still to be
+  // written, a read that waited, or a vertex in the reader that may allocate
+  assign clock_on = port_valid | hold_valid | !skid_empty | read_waited | alloc_armed;
+
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(r_valid | hold_valid | read_request | alloc_valid | read_waited | !rst_n),
+    .enable(clock_on | !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
-  // port arbitration: a read that already waited a cycle wins over the write. r_ready is a flop
-  // of its own, because the read request comes too late for the output delay of the port.
-  assign read_grant = read_request & (!hold_valid | read_waited);
-  assign write_now = hold_valid & !read_grant;
-  assign hold_valid_next = (r_valid & r_ready) | (hold_valid & !write_now);
-  assign read_waited_next = read_request & !read_grant;
+  // port arbitration: a read that waited a cycle takes the macro, else the r register writes. A read is
+  // granted only while the clock runs; one that arrives at a stopped clock waits a cycle and opens it.
+  assign beat = port_valid & port_ready;
+  assign skid_empty = skid_count == 2'd0;
+  assign write_now = hold_valid & !read_waited;
+  assign read_grant = read_request & clock_on & (!hold_valid | read_waited);
+  assign hold_free = !hold_valid | !read_waited;
+  assign hold_load = hold_free & (beat | !skid_empty);
+  assign skid_take = hold_free & !skid_empty;
+  assign skid_put = beat & !(hold_free & skid_empty);
 
-  // second beat of a two-beat burst goes to the next slot
-  assign write_slot = hold_id + {5'd0, two_beat[hold_id] & hold_last};
+  // r_ready is a register, so two more beats can arrive after it falls: the one in the port registers and
+  // the one at the pins. It stays high only while the r register and the skid buffer keep room for both.
+  assign stored = {1'b0, skid_count} + {2'd0, hold_valid} + {2'd0, beat} + {2'd0, r_ready};
 
-  // r register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_ready <= 1'b0;
+      read_waited <= 1'b0;
+    end else begin
+      r_ready <= stored <= {2'd1, write_now};
+      read_waited <= read_request & !read_grant;
+    end
+  end
+
+  // skid buffer
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr <= 1'b0;
+      skid_count <= '0;
+    end else begin
+      if (skid_put) begin
+        skid_write_ptr <= !skid_write_ptr;
+      end
+      if (skid_take) begin
+        skid_read_ptr <= !skid_read_ptr;
+      end
+      skid_count <= skid_count + {1'b0, skid_put} - {1'b0, skid_take};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (skid_put) begin
+      skid_data[skid_write_ptr] <= port_data;
+      skid_id[skid_write_ptr] <= port_id;
+      skid_last[skid_write_ptr] <= port_last;
+      skid_error[skid_write_ptr] <= port_error;
+    end
+  end
+
+  // r register, in order from the skid buffer, else straight from the port registers
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      read_waited <= 1'b0;
-      r_ready <= 1'b1;
     end else begin
-      hold_valid <= hold_valid_next;
-      read_waited <= read_waited_next;
-      r_ready <= !hold_valid_next | !read_waited_next;
+      hold_valid <= hold_load | (hold_valid & read_waited);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (r_valid & r_ready) begin
-      hold_data <= r_data;
-      hold_id <= r_id;
-      hold_last <= r_last;
-      hold_error <= r_error;
+    if (hold_load) begin
+      if (skid_empty) begin
+        hold_data <= port_data;
+        hold_id <= port_id;
+        hold_last <= port_last;
+        hold_error <= port_error;
+      end else begin
+        hold_data <= skid_data[skid_read_ptr];
+        hold_id <= skid_id[skid_read_ptr];
+        hold_last <= skid_last[skid_read_ptr];
+        hold_error <= skid_error[skid_read_ptr];
+      end
     end
   end
+
+  // second beat of a two-beat burst goes to the next slot
+  assign write_slot = hold_id + {5'd0, two_beat[hold_id] & hold_last};
 
   // slot flags
   assign alloc_next_slot = alloc_slot + 6'd1;
@@ -143,6 +229,6 @@ module gpf_offset_buffer (
   assign bypass_last = hold_last;
   assign bypass_error = hold_error;
   assign bypass_data = hold_data;
-  assign busy = hold_valid;
+  assign busy = hold_valid | !skid_empty | beat;
 
 endmodule

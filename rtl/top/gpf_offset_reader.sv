@@ -28,6 +28,7 @@ module gpf_offset_reader (
   output logic [2:0]  ar_prot,
 
   // slot allocation in the offset buffer
+  output logic        alloc_armed,
   output logic        alloc_valid,
   output logic [5:0]  alloc_slot,
   output logic        alloc_two_beat,
@@ -109,8 +110,6 @@ module gpf_offset_reader (
 
   assign ar_size = 3'b110;
   assign ar_burst = 2'b01;
-  assign ar_cache = cfg_arcache;
-  assign ar_prot = cfg_arprot;
 
   // line arithmetic relative to the base
   assign index_a = {1'b0, vertex[31:4]};
@@ -162,6 +161,16 @@ module gpf_offset_reader (
       vertex_valid <= 1'b0;
     end else if (in_ready) begin
       vertex_valid <= in_valid;
+    end
+  end
+
+  // A vertex can allocate only when it has been held for a cycle, so this copy of vertex_valid and
+  // address_ready tells the offset buffer a cycle ahead that its slot flags may be written.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      alloc_armed <= 1'b0;
+    end else begin
+      alloc_armed <= vertex_valid & !in_ready;
     end
   end
 
@@ -259,17 +268,28 @@ module gpf_offset_reader (
     end
   end
 
+  // ar_ready only loads the address registers, as in a register slice
   always_ff @(posedge gated_clk) begin
-    if (ar_valid && ar_ready && skid_valid) begin
-      ar_addr <= skid_addr;
-      ar_id <= skid_id;
-      ar_len <= skid_len;
-    end else if (alloc_valid && (!ar_valid || ar_ready)) begin
-      ar_addr <= new_addr;
-      ar_id <= alloc_ptr[5:0];
-      ar_len <= {7'd0, ar_two_beat};
+    if (!ar_valid || ar_ready) begin
+      if (skid_valid) begin
+        ar_addr <= skid_addr;
+        ar_id <= skid_id;
+        ar_len <= skid_len;
+        ar_cache <= cfg_arcache;
+        ar_prot <= cfg_arprot;
+      end else if (alloc_valid) begin
+        ar_addr <= new_addr;
+        ar_id <= alloc_ptr[5:0];
+        ar_len <= {7'd0, ar_two_beat};
+        ar_cache <= cfg_arcache;
+        ar_prot <= cfg_arprot;
+      end
     end
-    if (alloc_valid && ar_valid && !ar_ready) begin
+  end
+
+  // an allocation never meets a full skid register, which ar_free keeps free
+  always_ff @(posedge gated_clk) begin
+    if (alloc_valid) begin
       skid_addr <= new_addr;
       skid_id <= alloc_ptr[5:0];
       skid_len <= {7'd0, ar_two_beat};

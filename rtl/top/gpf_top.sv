@@ -189,7 +189,7 @@ module gpf_top (
 
   // reader
   logic        off_arvalid;
-  logic        off_arready;
+  logic        alloc_armed;
   logic        alloc_valid;
   logic [5:0]  alloc_slot;
   logic        alloc_two_beat;
@@ -210,7 +210,6 @@ module gpf_top (
   logic        reader_busy;
 
   // offset buffer
-  logic         off_rvalid;
   logic         off_rready;
   logic         bypass_valid;
   logic [5:0]   bypass_id;
@@ -425,7 +424,6 @@ module gpf_top (
 
   // offset reads
   assign axi_off_arvalid = off_arvalid & axi_open[0];
-  assign off_arready = axi_off_arready & axi_open[0];
 
   gpf_offset_reader u_offset_reader (
     .clk(clk),
@@ -441,7 +439,7 @@ module gpf_top (
     .in_tag(vertex_tag),
     .in_last(vertex_last),
     .ar_valid(off_arvalid),
-    .ar_ready(off_arready),
+    .ar_ready(axi_off_arready),
     .ar_addr(axi_off_araddr),
     .ar_id(axi_off_arid),
     .ar_len(axi_off_arlen),
@@ -449,6 +447,7 @@ module gpf_top (
     .ar_burst(axi_off_arburst),
     .ar_cache(axi_off_arcache),
     .ar_prot(axi_off_arprot),
+    .alloc_armed(alloc_armed),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_two_beat(alloc_two_beat),
@@ -469,19 +468,19 @@ module gpf_top (
     .busy(reader_busy)
   );
 
-  assign off_rvalid = axi_off_rvalid & axi_open[0];
   assign axi_off_rready = off_rready & axi_open[0];
 
   gpf_offset_buffer u_offset_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .r_valid(off_rvalid),
+    .r_valid(axi_off_rvalid),
     .r_ready(off_rready),
     .r_data(axi_off_rdata),
     .r_id(axi_off_rid),
     .r_error(axi_off_rresp[1]),
     .r_last(axi_off_rlast),
+    .alloc_armed(alloc_armed),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_two_beat(alloc_two_beat),
