@@ -56,12 +56,20 @@ module gpf_regs (
   logic hclk_gated;
   logic clk_gated;
 
-  // ahb transfer state
-  logic        address_phase;
+  // ahb port registers and data phase
+  logic        port_sel;
+  logic [9:0]  port_addr;
+  logic        port_trans;
+  logic        port_write;
+  logic [2:0]  port_size;
+  logic        port_ready;
+  logic [31:0] port_wdata;
+  logic        data_phase;
   logic        size_ok;
-  logic        data_write;
-  logic [9:0]  data_addr;
   logic        error_first;
+  logic        error_second;
+  logic        write_pending;
+  logic [9:0]  write_addr;
   logic [31:0] read_value;
 
   // register mirror
@@ -188,8 +196,7 @@ module gpf_regs (
   // clock gates
   gpf_clock_gate u_gate_hclk (
     .clk(hclk),
-    .enable(ahb_hsel | data_write | error_first | !ahb_hreadyout | ahb_hresp | cfg_pending
-            | !core_up_sync | (status_request_sync != status_seen) | clear_pending
+    .enable(write_pending | cfg_pending | !core_up_sync | (status_request_sync != status_seen) | clear_pending
             | (ahb_irq != (error_visible & irq_enable)) | !hclk_up | !hrst_n),
     .test_enable(scan_en),
     .gated_clk(hclk_gated)
@@ -204,40 +211,37 @@ module gpf_regs (
     .gated_clk(clk_gated)
   );
 
-  // ahb address and data phase
+  // ahb port registers
   assign unused_inputs = ^{ahb_haddr[1:0], ahb_htrans[0]};
-  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign size_ok = ahb_hsize == 3'b010;
 
-  always_ff @(posedge hclk_gated) begin
-    if (!hrst_n) begin
-      data_write <= 1'b0;
-      data_addr <= '0;
-      error_first <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
-    end else begin
-      data_write <= address_phase & size_ok & ahb_hwrite;
-      if (address_phase) begin
-        data_addr <= ahb_haddr[11:2];
-      end
-      error_first <= address_phase & !size_ok;
-      if (address_phase & !size_ok) begin
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp <= 1'b1;
-      end else if (error_first) begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp <= 1'b1;
-      end else begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp <= 1'b0;
-      end
-    end
+  always_ff @(posedge hclk) begin
+    port_sel <= ahb_hsel;
+    port_addr <= ahb_haddr[11:2];
+    port_trans <= ahb_htrans[1];
+    port_write <= ahb_hwrite;
+    port_size <= ahb_hsize;
+    port_ready <= ahb_hready;
+    port_wdata <= ahb_hwdata;
   end
 
+  // data phase, decoded from the registered address phase. A write takes effect in the cycle after its data
+  // phase, when its data is in the port registers; a read in that cycle sees it through the next values.
+  assign data_phase = port_sel & port_ready & port_trans;
+  assign size_ok = port_size == 3'b010;
+  assign error_first = data_phase & !size_ok;
+
+  always_ff @(posedge hclk) begin
+    error_second <= error_first;
+    write_pending <= data_phase & size_ok & port_write;
+    write_addr <= port_addr;
+  end
+
+  assign ahb_hreadyout = !error_first;
+  assign ahb_hresp = error_first | error_second;
+
   // register writes; bases and attributes are locked while enabled
-  assign write_ctrl = data_write && data_addr == ADDR_CTRL;
-  assign write_clear = data_write && data_addr == ADDR_IRQ_STATUS && ahb_hwdata[0];
+  assign write_ctrl = write_pending && write_addr == ADDR_CTRL;
+  assign write_clear = write_pending && write_addr == ADDR_IRQ_STATUS && port_wdata[0];
 
   always_comb begin
     ctrl_enable_next = ctrl_enable;
@@ -249,40 +253,40 @@ module gpf_regs (
     irq_enable_next = irq_enable;
     write_config = {7'd0, write_ctrl};
     if (write_ctrl) begin
-      ctrl_enable_next = ahb_hwdata[0];
+      ctrl_enable_next = port_wdata[0];
     end
-    if (data_write && data_addr == ADDR_IRQ_ENABLE) begin
-      irq_enable_next = ahb_hwdata[0];
+    if (write_pending && write_addr == ADDR_IRQ_ENABLE) begin
+      irq_enable_next = port_wdata[0];
     end
-    if (data_write && !ctrl_enable) begin
-      case (data_addr)
+    if (write_pending && !ctrl_enable) begin
+      case (write_addr)
         ADDR_OFF_LO: begin
-          off_base_next[31:6] = ahb_hwdata[31:6];
+          off_base_next[31:6] = port_wdata[31:6];
           write_config[1] = 1'b1;
         end
         ADDR_OFF_HI: begin
-          off_base_next[39:32] = ahb_hwdata[7:0];
+          off_base_next[39:32] = port_wdata[7:0];
           write_config[2] = 1'b1;
         end
         ADDR_EDGE_LO: begin
-          edge_base_next[31:6] = ahb_hwdata[31:6];
+          edge_base_next[31:6] = port_wdata[31:6];
           write_config[3] = 1'b1;
         end
         ADDR_EDGE_HI: begin
-          edge_base_next[39:32] = ahb_hwdata[7:0];
+          edge_base_next[39:32] = port_wdata[7:0];
           write_config[4] = 1'b1;
         end
         ADDR_PROP_LO: begin
-          prop_base_next[31:6] = ahb_hwdata[31:6];
+          prop_base_next[31:6] = port_wdata[31:6];
           write_config[5] = 1'b1;
         end
         ADDR_PROP_HI: begin
-          prop_base_next[39:32] = ahb_hwdata[7:0];
+          prop_base_next[39:32] = port_wdata[7:0];
           write_config[6] = 1'b1;
         end
         ADDR_ATTR: begin
-          arcache_next = ahb_hwdata[3:0];
-          arprot_next = ahb_hwdata[6:4];
+          arcache_next = port_wdata[3:0];
+          arprot_next = port_wdata[6:4];
           write_config[7] = 1'b1;
         end
         default: begin
@@ -386,9 +390,9 @@ module gpf_regs (
     end
   end
 
-  // read data, registered at the address phase from the state after the current write
+  // read data, from the state after a pending write
   always_comb begin
-    case (ahb_haddr[11:2])
+    case (port_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value = {31'd0, ctrl_enable_next};
       ADDR_STATUS: read_value = {29'd0, cfg_pending | (|write_config), error_visible_next, copy_busy};
@@ -407,11 +411,7 @@ module gpf_regs (
     endcase
   end
 
-  always_ff @(posedge hclk_gated) begin
-    if (address_phase && size_ok && !ahb_hwrite) begin
-      ahb_hrdata <= read_value;
-    end
-  end
+  assign ahb_hrdata = read_value;
 
   // core half: configuration capture, field by field
   // The core also refuses bases and attributes while it is enabled, because after an AHB reset alone the hclk
