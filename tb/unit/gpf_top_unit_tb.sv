@@ -985,7 +985,8 @@ module gpf_top_unit_tb;
     end
     wait_clk(20);
     ahb_write(REG_CTRL, 32'd0);
-    @(negedge hclk);
+    // the write takes effect in the cycle after its data phase
+    repeat (2) @(negedge hclk);
     expect_true(dut.u_regs.cross_request != dut.u_regs.cross_ack_sync, "CTRL write not handed to the crossing");
     hresetn = 1'b0;
     repeat (5) @(negedge hclk);
