@@ -179,6 +179,28 @@ credits for each slice after reset, spends one for each command and regains
 one for each ``cmd_credit`` pulse. A vertex of degree 0 produces no command and
 completes without reaching a slice.
 
+The top's own ports keep to the port rule of the Timing budgets section. The
+intake's inputs, the AHB-Lite inputs and the offset port's R channel load port
+registers at every edge, and the logic works from those registers.
+``fi_ready`` and ``axi_off_rready`` leave from registers, so two transfers can
+still arrive after either of them falls: the one in the port registers and the
+one at the pins. The intake therefore lowers ``fi_ready`` while its FIFO has
+two places left, and the offset buffer has a two-beat skid buffer between the
+port registers and its R register. A beat goes from the port registers straight
+into the R register whenever the skid buffer is empty and the R register is
+free, so the skid buffer adds no cycle to an uncontended line. The offset
+reader's AR channel is a register slice of an output register and a skid
+register, and ``axi_off_arready`` loads only those. The AHB-Lite data phase
+is decoded from the registered address phase, and a write takes effect in the
+cycle after its data phase, when its data is in the port registers.
+
+The offset buffer's clock gate is enabled from registers alone: a beat in the
+port registers, a line in the R register or the skid buffer, a read of the
+distributor that has waited a cycle, and a copy of the reader's vertex flags
+that is set a cycle before the reader can allocate a slot. A read that meets a
+stopped clock is granted a cycle later, when the waiting read has opened the
+gate. The reset term stays in the enable.
+
 The register interface is specified in the interface specification, in the
 section on registers.
 
@@ -645,13 +667,48 @@ of about 250 ps and the slice enough for a boundary register beside its pins.
 
 The minimum outside delay of all ports is 0, which is the hold case.
 
+Every input pin drives only buffers and the D pins of its port registers, which
+load at every edge and have no reset. Skid buffers and the ready logic sit
+behind them, and every output comes from a register through buffers. The
+exceptions are listed below, each with the budget of the logic between the pin
+and its registers.
+
+.. list-table:: Port logic exceptions
+   :header-rows: 1
+   :widths: 12 26 46 16
+
+   * - Level
+     - Ports
+     - Logic behind the pin
+     - Budget (ps)
+   * - gpf_top
+     - ``axi_off_arready``
+     - load enables of the AR output registers and the valid flags of the
+       AR register slice in ``gpf_offset_reader``
+     - 472
+   * - gpf_top
+     - ``axi_off_arvalid``, ``axi_off_rready``
+     - AND with the offset port's reset synchronizer ``u_reset_sync_axi_off``
+     - 472
+   * - gpf_top
+     - ``fi_ready``
+     - AND with the port-closing register ``port_open``
+     - 522
+   * - gpf_top
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - decode of the registered address phase: the transfer and size check,
+       and the read multiplexer over the register values after a pending
+       write
+     - 1,175
+
 
 Offset-to-edge latency
 ----------------------
 
 The offset line path bypasses the offset buffer. Without contention, an offset
-line's R beat reaches the edge request at the slice's AR port in seven cycles,
-against the limit of nine.
+line's R beat reaches the edge request at the slice's AR port in nine cycles,
+which is the limit. Every stage is one register, and the table counts all of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -660,27 +717,33 @@ against the limit of nine.
    * - Cycle
      - Stage
    * - 1
-     - R capture in the top
+     - R port registers of the offset port
    * - 2
-     - offset extraction from the R register
+     - R register of the offset buffer, straight from the port registers when
+       the skid buffer is empty
    * - 3
-     - chunk and slice choice, into the transport register
+     - offset extraction from the R register
    * - 4
-     - transport to the slice's command boundary register
+     - vertex preparation in the distributor
    * - 5
+     - chunk and slice choice, into the distributor's command register
+   * - 6
+     - transport register beside the slice
+   * - 7
+     - the slice's command boundary register
+   * - 8
      - line address, with the command queue written and presented in the same
        cycle when empty and the streamer's clock gate opened by the incoming
        command
-   * - 6
-     - AR arbitration in the read port
-   * - 7
-     - AR output register
+   * - 9
+     - AR arbitration in the read port, into the AR output register
 
 The testbench counts from the cycle of ``axi_off_rvalid`` and
 ``axi_off_rready`` for the vertex's last offset beat to the cycle of
 ``axi_sK_arvalid`` for that vertex's first edge request. When v mod 16 is 15
-the count therefore starts at the second line's beat. The latency has not been
-measured.
+the count therefore starts at the second line's beat. Every vertex of the
+testbench's ``+test=latency`` run takes nine cycles (commit 7f8213b, run by
+``sh tb/bench.sh``).
 
 
 Throughput
@@ -869,7 +932,7 @@ figure where the design has one.
      - shared as 1% slice, 2% top
    * - offset-to-edge latency
      - at most 9 cycles
-     - 7 cycles, 8 as built (a vertex preparation stage)
+     - 9 cycles, with the R port register and the vertex preparation stage
    * - lookups per lane and cycle, sustained workload
      - at least 1.0
      - 1.0 (16 gathers a cycle at 4 lanes)
