@@ -406,6 +406,16 @@ specification requires in its section on slave transfer responses. All other
 transfers complete with zero wait states and OKAY. Offsets not in the table
 read 0 and ignore writes, with OKAY, and ``ahb_haddr[1:0]`` is not decoded.
 
+The slave samples the address-phase signals and ``ahb_hwdata`` into registers at
+every rising edge of ``hclk``. ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata`` are decoded in the data phase from the registered address phase,
+and ``ahb_hrdata`` is valid only in the data phase of a read. A write takes
+effect at the end of the cycle after its data phase. A read in that cycle,
+such as the next transfer of a back-to-back pair, returns the written value,
+and IDLE transfers between them change nothing. The slave answers every
+address phase that it samples, so a transfer in the first ``hclk`` cycle with
+``hresetn`` at 1 is served, and a write in that cycle takes effect.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 18 8 13 52
@@ -583,6 +593,13 @@ Outside reset, ``arvalid`` stays at 1 with a stable request until
 ``arready``. ``rready`` can be 0 for any number of cycles while a buffer is
 full.
 
+On the offset port the AR outputs come from registers, and ``arready`` only
+loads them. The R inputs are sampled into registers at every edge, and
+``rready`` comes from a register. ``rready`` falls while the offset buffer
+still has room for two more beats, the one sampled at that edge and one more,
+and it is 0 while the core is in reset and rises in the second cycle after
+the core leaves reset.
+
 A beat with ``rresp[1]`` set (SLVERR or DECERR) is an error and its data is
 discarded. EXOKAY is treated as OKAY. The error applies to the line of that
 beat only.
@@ -615,9 +632,12 @@ Frontier intake and done
 ------------------------
 
 A vertex is transferred at an edge where ``fi_valid`` and ``fi_ready`` are 1,
-with ``fi_vertex``, ``fi_tag`` and ``fi_last``. ``fi_ready`` does not depend on
-``fi_valid`` in the same cycle. It is 0 while the core's ``ENABLE`` is 0,
-while the core is in reset and while the intake is full. Vertices of different
+with ``fi_vertex``, ``fi_tag`` and ``fi_last``. The intake samples these
+inputs into registers at every edge, and ``fi_ready`` comes from a register and
+does not depend on ``fi_valid``. It is 0 while the core's ``ENABLE`` is 0,
+while the core is in reset and while the intake is nearly full, because the
+intake keeps a place for each vertex that can still arrive in the two cycles
+after ``fi_ready`` falls. Vertices of different
 frontiers may interleave, and at most 64 frontiers, one for each tag, are in
 flight.
 
@@ -730,7 +750,8 @@ after the reset, and then show the core's values. ``ahb_hreadyout`` is 1 and
 A configuration set already handed to the crossing completes, because the
 crossing's request and data on the ``hclk`` side hold through ``hresetn``
 until the acknowledge returns. ``CFG_PENDING`` reads 1 after the reset until
-that acknowledge. A write whose data phase the reset interrupts has no effect.
+that acknowledge. A write has no effect when the reset interrupts its data phase
+or the cycle after it.
 
 After an AHB reset the ``hclk`` side reads ``CTRL.ENABLE`` as 0 while the core
 may still be enabled, so it no longer blocks base and ``AXI_ATTR`` writes. The
