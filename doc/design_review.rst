@@ -7,7 +7,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case were
 kept. The plan was then fixed, and the Postville-GPF specification and
 interface specification carry the fixes. Cases R1 to R12 come from the first
-round and S1 to S6 from the second.
+round and S1 to S6 from the second. Cases T1 to T3 come from the first whole
+sign-off run of the top.
 
 The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
 models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
@@ -172,4 +173,45 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
        walk pauses in that cycle.
      - ``+test=workload``, ``gpf_lane_pipeline``, lane unit bench (draining hits with the FIFO full)
 
-None of the covering tests, models or checks has been run yet.
+   * - T1
+     - Port pins drive logic at the top. The first whole sign-off run of the
+       top failed setup on the offset port at 538 endpoints (-77.6 ps) and on
+       the offset buffer's clock-gate enable and its copy (-170.9 ps, from
+       ``axi_off_rvalid`` through 9 levels and 5 buffers). ``fi_valid`` and
+       ``ahb_hsel`` also reached clock-gate enables, and ``ahb_haddr`` the read
+       multiplexer.
+     - serious
+     - Port registers at ``fi_*``, ``ahb_*`` and the offset R channel, loaded
+       at every edge, with the intake FIFO's last two places and a two-beat
+       skid buffer behind registered readies. The offset buffer's gate is
+       enabled from registers a cycle ahead. ``axi_off_arready`` loads only
+       the AR register slice, which the specification lists among its port
+       logic exceptions.
+     - ``+test=latency``, ``+test=corners``, ``+test=core_reset``, top unit
+       bench
+   * - T2
+     - With the address phase in port registers, read data registered at the
+       address phase would come a cycle late, and a write's data lands in its
+       port register only after the data phase. A read right behind a write
+       would then return the old value.
+     - serious
+     - The data-phase outputs are decoded from the registered address phase,
+       as a stated exception. A write takes effect in the cycle after its data
+       phase, and a read in that cycle is served from the values after the
+       write.
+     - ``+test=ahb_reset``, top unit bench (back-to-back write and read,
+       two-cycle ERROR)
+   * - T3
+     - The latency table listed seven stages, but the testbench measured eight
+       cycles, because the distributor's vertex preparation stage was not
+       listed. The R port register adds one more cycle, which leaves no margin
+       under the limit of nine.
+     - minor
+     - The table counts every register from the R port register to the AR
+       output register of the slice, nine in all.
+     - ``+test=latency``, top unit bench
+
+Of the covering tests, only those of cases T1 to T3 have been run, on commit
+7f8213b: every run of the top-level testbench passes, and the top unit bench
+ends with three latency vertices that issue no edge read, as it did before
+these fixes. The others have not been run yet.
