@@ -744,8 +744,11 @@ AHB reset
 read their reset values afterwards, and ``ahb_irq`` is 0. The core keeps its
 configuration and keeps running. ``ERR_INFO``, ``FRONTIERS_DONE`` and
 ``STATUS.BUSY`` read 0 until the core has sent its status again, a few cycles
-after the reset, and then show the core's values. ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` is OKAY during the reset.
+after the reset, and then show the core's values. A response whose address
+phase came before the reset ends as it would without it. After that,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY for the rest of the reset,
+because the manager drives IDLE transfers during it, as the protocol
+requires.
 
 A configuration set already handed to the crossing completes, because the
 crossing's request and data on the ``hclk`` side hold through ``hresetn``
