@@ -991,7 +991,21 @@ module gpf_top_unit_tb;
     hresetn = 1'b0;
     repeat (5) @(negedge hclk);
     hresetn = 1'b1;
-    repeat (4) @(negedge hclk);
+
+    // a write whose address phase is in the first hclk cycle with hresetn high
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_IRQ_ENABLE;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'd1;
+    expect_true(ahb_hreadyout && !ahb_hresp, "write in the first cycle after the fabric reset not OKAY");
+    repeat (3) @(negedge hclk);
+    ahb_expect(REG_IRQ_ENABLE, 32'd1, "IRQ_ENABLE written in the first cycle after the fabric reset");
+    ahb_write(REG_IRQ_ENABLE, 32'd0);
     wait_clk(40);
     expect_true(!dut.cfg_enable, "CTRL write before the fabric reset did not reach the core");
     expect_true(dut.cfg_off_base == OFF_BASE[39:6] && dut.cfg_prop_base == PROP_BASE[39:6],
