@@ -39,6 +39,7 @@ module gpf_offset_buffer (
 
   logic         gated_clk;
   logic         clock_on;
+  logic         lines_held;
 
   // port registers
   logic         port_valid;
@@ -57,6 +58,7 @@ module gpf_offset_buffer (
   logic         skid_write_ptr;
   logic         skid_read_ptr;
   logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
   logic         skid_empty;
   logic         skid_put;
   logic         skid_take;
@@ -70,6 +72,7 @@ module gpf_offset_buffer (
   logic         hold_error;
   logic         hold_free;
   logic         hold_load;
+  logic         hold_valid_next;
   logic         read_waited;
   logic         write_now;
   logic [5:0]   write_slot;
@@ -88,9 +91,9 @@ module gpf_offset_buffer (
     port_ready <= r_ready;
   end
 
-  // clock gate, opened a cycle ahead by registers alone: a beat in the port registers, a line still to be
-  // written, a read that waited, or a vertex in the reader that may allocate
-  assign clock_on = port_valid | hold_valid | !skid_empty | read_waited | alloc_armed;
+  // clock gate, opened a cycle ahead by registers alone: a beat in the port registers, a line in the r
+  // register or the skid buffer, a read that waited, or a vertex in the reader that may allocate
+  assign clock_on = port_valid | lines_held | read_waited | alloc_armed;
 
   gpf_clock_gate u_gate (
     .clk(clk),
@@ -109,18 +112,24 @@ module gpf_offset_buffer (
   assign hold_load = hold_free & (beat | !skid_empty);
   assign skid_take = hold_free & !skid_empty;
   assign skid_put = beat & !(hold_free & skid_empty);
+  assign skid_count_next = skid_count + {1'b0, skid_put} - {1'b0, skid_take};
+  assign hold_valid_next = hold_load | (hold_valid & read_waited);
 
   // r_ready is a register, so two more beats can arrive after it falls: the one in the port registers and
   // the one at the pins. It stays high only while the r register and the skid buffer keep room for both.
   assign stored = {1'b0, skid_count} + {2'd0, hold_valid} + {2'd0, beat} + {2'd0, r_ready};
 
+  // lines_held copies hold_valid or a nonempty skid buffer, so that the gate's enable does not share their
+  // nets, which select the 512-bit r register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_ready <= 1'b0;
       read_waited <= 1'b0;
+      lines_held <= 1'b0;
     end else begin
       r_ready <= stored <= {2'd1, write_now};
       read_waited <= read_request & !read_grant;
+      lines_held <= hold_valid_next | (skid_count_next != 2'd0);
     end
   end
 
@@ -137,7 +146,7 @@ module gpf_offset_buffer (
       if (skid_take) begin
         skid_read_ptr <= !skid_read_ptr;
       end
-      skid_count <= skid_count + {1'b0, skid_put} - {1'b0, skid_take};
+      skid_count <= skid_count_next;
     end
   end
 
@@ -155,7 +164,7 @@ module gpf_offset_buffer (
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= hold_load | (hold_valid & read_waited);
+      hold_valid <= hold_valid_next;
     end
   end
 

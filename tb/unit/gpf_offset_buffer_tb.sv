@@ -109,6 +109,7 @@ module gpf_offset_buffer_tb;
         skid_used_cycles++;
       end
       expect_true(dut.skid_count <= 2'd2, "skid buffer holds more than two beats");
+      expect_true(dut.lines_held == (dut.hold_valid || dut.skid_count != 2'd0), "gate's copy of the held lines differs");
 
       // the bad case +ignore_ready sends a beat at every edge of valid, which must fail the bench
       if (r_valid && (r_ready || ignore_ready)) begin
