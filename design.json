@@ -20,6 +20,7 @@
   "rtl/slice/gpf_read_port.sv",
   "rtl/slice/gpf_slice.sv",
   "rtl/top/gpf_completion.sv",
+  "rtl/top/gpf_config_copy.sv",
   "rtl/top/gpf_distributor.sv",
   "rtl/top/gpf_intake.sv",
   "rtl/top/gpf_offset_buffer.sv",

@@ -37,6 +37,7 @@
   "top": "gpf_tb",
   "files": [
    "rtl/top/gpf_completion.sv",
+   "rtl/top/gpf_config_copy.sv",
    "rtl/top/gpf_distributor.sv",
    "rtl/top/gpf_intake.sv",
    "rtl/top/gpf_offset_buffer.sv",

@@ -178,6 +178,13 @@ module gpf_top (
   logic [39:6] config_prop_base;
   logic [3:0]  config_arcache;
   logic [2:0]  config_arprot;
+  logic        config_settle;
+  logic        config_ready;
+  logic        config_enable;
+  logic [39:6] slice_edge_base [4];
+  logic [39:6] slice_prop_base [4];
+  logic [3:0]  slice_arcache [4];
+  logic [2:0]  slice_arprot [4];
 
   // intake to reader
   logic        vertex_valid;
@@ -408,7 +415,7 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .enable(cfg_enable),
+    .enable(config_enable),
     .port_open(port_open),
     .fi_valid(fi_valid),
     .fi_ready(fi_ready),
@@ -593,11 +600,17 @@ module gpf_top (
   end
 
   // configuration for the slices
-  // One registered copy drives a single bus that every slice taps along the strips. The configuration
-  // is static while the core is enabled, and the slices time their cfg pins with 55% of the period outside.
+  // The master registers here feed the offset reader and a copy beside each slice, which loads two cycles
+  // after them, so the hop to each copy has a whole cycle of wire. The intake sees the core enabled
+  // only from the cycle after the copies have loaded, and never while a set is being applied, so the
+  // slices' cfg pins never change while config_enable is 1.
   always_ff @(posedge clk) begin
     config_update <= cfg_update;
+    config_settle <= config_update;
+    config_ready <= !cfg_update && !config_update && !config_settle;
   end
+
+  assign config_enable = cfg_enable && !cfg_update && config_ready;
 
   gpf_clock_gate u_gate_config (
     .clk(clk),
@@ -613,6 +626,66 @@ module gpf_top (
     config_arcache <= cfg_arcache;
     config_arprot <= cfg_arprot;
   end
+
+  gpf_config_copy u_config0 (
+    .clk(clk),
+    .rst_n(slice_rst_n[0]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[0]),
+    .prop_base(slice_prop_base[0]),
+    .arcache(slice_arcache[0]),
+    .arprot(slice_arprot[0])
+  );
+
+  gpf_config_copy u_config1 (
+    .clk(clk),
+    .rst_n(slice_rst_n[1]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[1]),
+    .prop_base(slice_prop_base[1]),
+    .arcache(slice_arcache[1]),
+    .arprot(slice_arprot[1])
+  );
+
+  gpf_config_copy u_config2 (
+    .clk(clk),
+    .rst_n(slice_rst_n[2]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[2]),
+    .prop_base(slice_prop_base[2]),
+    .arcache(slice_arcache[2]),
+    .arprot(slice_arprot[2])
+  );
+
+  gpf_config_copy u_config3 (
+    .clk(clk),
+    .rst_n(slice_rst_n[3]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[3]),
+    .prop_base(slice_prop_base[3]),
+    .arcache(slice_arcache[3]),
+    .arprot(slice_arprot[3])
+  );
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -706,10 +779,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(slice_scan_out[7:0]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[0], 6'd0}),
+    .cfg_prop_base({slice_prop_base[0], 6'd0}),
+    .cfg_arcache(slice_arcache[0]),
+    .cfg_arprot(slice_arprot[0]),
     .cmd_valid(transport_valid[0]),
     .cmd_tag(transport_tag[0]),
     .cmd_begin(transport_begin[0]),
@@ -756,10 +829,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(slice_scan_out[15:8]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[1], 6'd0}),
+    .cfg_prop_base({slice_prop_base[1], 6'd0}),
+    .cfg_arcache(slice_arcache[1]),
+    .cfg_arprot(slice_arprot[1]),
     .cmd_valid(transport_valid[1]),
     .cmd_tag(transport_tag[1]),
     .cmd_begin(transport_begin[1]),
@@ -806,10 +879,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(slice_scan_out[23:16]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[2], 6'd0}),
+    .cfg_prop_base({slice_prop_base[2], 6'd0}),
+    .cfg_arcache(slice_arcache[2]),
+    .cfg_arprot(slice_arprot[2]),
     .cmd_valid(transport_valid[2]),
     .cmd_tag(transport_tag[2]),
     .cmd_begin(transport_begin[2]),
@@ -856,10 +929,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(slice_scan_out[31:24]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[3], 6'd0}),
+    .cfg_prop_base({slice_prop_base[3], 6'd0}),
+    .cfg_arcache(slice_arcache[3]),
+    .cfg_arprot(slice_arprot[3]),
     .cmd_valid(transport_valid[3]),
     .cmd_tag(transport_tag[3]),
     .cmd_begin(transport_begin[3]),
