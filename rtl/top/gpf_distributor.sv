@@ -4,6 +4,7 @@ module gpf_distributor (
   input  logic         scan_en,
 
   // vertex descriptors from the reader
+  input  logic         reader_busy,
   input  logic         desc_valid,
   output logic         desc_ready,
   input  logic [3:0]   desc_word,
@@ -39,6 +40,7 @@ module gpf_distributor (
   output logic [5:0]   cmd_tag,
   output logic [31:0]  cmd_begin,
   output logic [8:0]   cmd_count,
+  output logic [3:0]   cmd_possible,
   input  logic [3:0]   cmd_credit,
 
   // issued deltas to the completion tracker
@@ -57,6 +59,7 @@ module gpf_distributor (
 
   logic gated_clk;
   logic credit_clk;
+  logic wake;
 
   // descriptor queue
   logic [ENTRY_WIDTH-1:0] queue [QUEUE_DEPTH];
@@ -145,20 +148,26 @@ module gpf_distributor (
   logic [8:0]  active_count;
   logic        chunk_final;
   logic [8:0]  chunk_count;
-  logic        chunk_wanted;
+  logic        wanted;
+  logic        chunk_active_next;
+  logic        prep_valid_next;
+  logic        prep_zero_next;
+  logic        vertex_zero;
   logic        counter_room;
   logic [7:0]  counter_group_high;
   logic        send;
 
   // slice credit
   logic [2:0]  credit [4];
-  logic [3:0]  credit_nonzero;
-  logic [3:0]  credit_max;
-  logic [3:0]  candidate;
+  logic [3:0]  credit_return;
   logic [1:0]  slice_pointer;
   logic [1:0]  slice_choice;
   logic        credit_ok;
   logic [2:0]  credit_next [4];
+  logic [11:0] credit_kept;
+  logic [11:0] credit_spent;
+  logic [1:0]  choice_kept;
+  logic [1:0]  choice_spent;
 
   // update register
   logic        update_valid;
@@ -239,16 +248,31 @@ module gpf_distributor (
   logic        spare_error;
 
   // clock gates
+  // The descriptor valid is too deep for a gate enable. The reader's busy flag covers it, and wake
+  // keeps the gate open in the cycle after a descriptor or a busy cycle.
+  always_ff @(posedge clk) begin
+    wake <= desc_valid | busy;
+  end
+
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(desc_valid | busy | !rst_n),
+    .enable(reader_busy | wake | !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
+  // credit pulses from the slices are registered here first, because they cross the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
+      credit_return <= cmd_credit;
+    end
+  end
+
   gpf_clock_gate u_gate_credit (
     .clk(clk),
-    .enable((|cmd_credit) | chunk_active | prep_valid | !rst_n),
+    .enable((|credit_return) | chunk_active | prep_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(credit_clk)
   );
@@ -432,6 +456,7 @@ module gpf_distributor (
   assign fetch_move = fetch_complete && !prep_valid;
   assign vertex_line = {lo_value[31:4], 4'd0};
   assign vertex_order = compare_blocks(hi_value, lo_value);
+  assign vertex_zero = lo_error || hi_error || (|vertex_order);
 
   // the first chunk is the last one when the end lies in the 256-edge block of the begin, or in the
   // next block up to the begin's line; compared without a carry chain
@@ -469,7 +494,7 @@ module gpf_distributor (
       prep_short_count <= hi_value[8:0] - lo_value[8:0];
       prep_long_count <= 9'd256 - {5'd0, lo_value[3:0]};
       prep_span <= hi_value - vertex_line;
-      prep_zero <= lo_error || hi_error || (|vertex_order);
+      prep_zero <= vertex_zero;
       prep_error <= lo_error || hi_error || vertex_order[1];
     end
   end
@@ -505,8 +530,21 @@ module gpf_distributor (
       counter_room <= counter_group_high == 8'd0;
     end
   end
-  assign chunk_wanted = chunk_active || (vertex_start && !degree_zero);
-  assign send = chunk_wanted && credit_ok && counter_room;
+  // whether a chunk is wanted is registered a cycle ahead, so that the send decision is one gate
+  // from registers
+  assign chunk_active_next = send ? !chunk_final : chunk_active;
+  assign prep_valid_next = fetch_move || (prep_valid && !prep_consume);
+  assign prep_zero_next = prep_valid ? prep_zero : vertex_zero;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      wanted <= 1'b0;
+    end else begin
+      wanted <= chunk_active_next || (prep_valid_next && !prep_zero_next);
+    end
+  end
+
+  assign send = wanted && credit_ok && counter_room;
   assign prep_consume = degree_zero || (vertex_start && send);
 
   always_ff @(posedge gated_clk) begin
@@ -536,37 +574,39 @@ module gpf_distributor (
   end
 
   // slice choice: most credit, round robin among equals
-  always_comb begin
+  // The choice is a register. It is worked out a cycle ahead for both outcomes of the send, from the
+  // credit after a send to the present choice and from the credit kept, and the send selects one.
+  function automatic logic [1:0] most_credit(input logic [11:0] level, input logic [1:0] pointer);
+    logic [3:0] candidate;
+    logic [1:0] result;
     for (int slice = 0; slice < 4; slice++) begin
-      credit_nonzero[slice] = credit[slice] != 3'd0;
-      credit_max[slice] = 1'b1;
+      candidate[slice] = level[3*slice +: 3] != 3'd0;
       for (int other = 0; other < 4; other++) begin
-        if (credit[other] > credit[slice]) begin
-          credit_max[slice] = 1'b0;
+        if (level[3*other +: 3] > level[3*slice +: 3]) begin
+          candidate[slice] = 1'b0;
         end
       end
     end
-    candidate = credit_max & credit_nonzero;
-    slice_choice = slice_pointer;
+    result = pointer;
     for (int step = 4; step >= 1; step--) begin
-      if (candidate[2'(slice_pointer + 2'(step))]) begin
-        slice_choice = 2'(slice_pointer + 2'(step));
+      if (candidate[2'(pointer + 2'(step))]) begin
+        result = 2'(pointer + 2'(step));
       end
     end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      credit_kept[3*slice +: 3] = credit[slice] + {2'd0, credit_return[slice]};
+      credit_spent[3*slice +: 3] = credit[slice] + {2'd0, credit_return[slice]} - {2'd0, slice_choice == 2'(slice)};
+      credit_next[slice] = send ? credit_spent[3*slice +: 3] : credit_kept[3*slice +: 3];
+    end
+    choice_kept = most_credit(credit_kept, slice_pointer);
+    choice_spent = most_credit(credit_spent, slice_choice);
   end
 
   // the credit check is registered: some slice has credit exactly when the slice of most credit has
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      credit_next[slice] = credit[slice];
-      if (send && slice_choice == 2'(slice) && !cmd_credit[slice]) begin
-        credit_next[slice] = credit[slice] - 3'd1;
-      end else if (!(send && slice_choice == 2'(slice)) && cmd_credit[slice]) begin
-        credit_next[slice] = credit[slice] + 3'd1;
-      end
-    end
-  end
-
   always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       for (int slice = 0; slice < 4; slice++) begin
@@ -574,6 +614,7 @@ module gpf_distributor (
       end
       credit_ok <= 1'b1;
       slice_pointer <= 2'd3;
+      slice_choice <= 2'd0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         credit[slice] <= credit_next[slice];
@@ -581,7 +622,17 @@ module gpf_distributor (
       credit_ok <= credit_next[0] != 3'd0 || credit_next[1] != 3'd0 || credit_next[2] != 3'd0 || credit_next[3] != 3'd0;
       if (send) begin
         slice_pointer <= slice_choice;
+        slice_choice <= choice_spent;
+      end else begin
+        slice_choice <= choice_kept;
       end
+    end
+  end
+
+  // slices that the next command can reach, for the transport gates beside them
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      cmd_possible[slice] = (chunk_active || prep_valid) && credit[slice] != 3'd0;
     end
   end
 

@@ -235,6 +235,7 @@ module gpf_top (
   // distributor
   logic [1:0]  cmd_slice;
   logic [3:0]  cmd_select;
+  logic [3:0]  cmd_possible;
   logic [5:0]  cmd_tag;
   logic [31:0] cmd_begin;
   logic [8:0]  cmd_count;
@@ -270,6 +271,8 @@ module gpf_top (
 
   // command transport
   logic [3:0]  transport_clk;
+  logic [3:0]  transport_wake;
+  logic [3:0]  transport_reset;
   logic [3:0]  transport_valid;
   // packed, because each slice's part is written on that slice's own gated clock
   logic [3:0][5:0]  transport_tag;
@@ -510,6 +513,7 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .reader_busy(reader_busy),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_word(desc_word),
@@ -541,6 +545,7 @@ module gpf_top (
     .cmd_tag(cmd_tag),
     .cmd_begin(cmd_begin),
     .cmd_count(cmd_count),
+    .cmd_possible(cmd_possible),
     .cmd_credit(slice_cmd_credit),
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
@@ -553,11 +558,19 @@ module gpf_top (
 
   // command transport and delivered deltas between the partitions
   // Each slice's transport registers stand beside that slice, so each group has a clock gate of its own
-  // there. One gate for all four would sit at the root of a tree that spans the die and open too early.
+  // there. Its enable comes from registers beside it: the wake flag is loaded a cycle ahead of each
+  // command, because a command needs a chunk in the distributor and credit for the slice, and the
+  // reset is copied there as well.
   for (genvar slice = 0; slice < 4; slice++) begin : g_transport
+    always_ff @(posedge clk) begin
+      transport_wake[slice] <= cmd_possible[slice];
+      transport_reset[slice] <= !core_rst_n;
+    end
+
     gpf_clock_gate u_gate_transport (
       .clk(clk),
-      .enable(cmd_select[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice] | !core_rst_n),
+      .enable(transport_wake[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice]
+              | transport_reset[slice]),
       .test_enable(scan_en),
       .gated_clk(transport_clk[slice])
     );

@@ -516,6 +516,7 @@ module gpf_top_unit_tb;
   int credit_model [4];
   int credit_model_previous [4];
   bit credit_pulse_previous [4];
+  bit credit_pulse_older [4];
   int commands_outstanding [4];
   int chunks_seen = 0;
 
@@ -525,6 +526,7 @@ module gpf_top_unit_tb;
         credit_model[slice] = 4;
         credit_model_previous[slice] = 4;
         credit_pulse_previous[slice] = 1'b0;
+        credit_pulse_older[slice] = 1'b0;
         commands_outstanding[slice] = 0;
       end
     end else begin
@@ -544,7 +546,8 @@ module gpf_top_unit_tb;
       for (int slice = 0; slice < 4; slice++) begin
         credit_model[slice] = credit_model_previous[slice]
                               - ((dut.u_distributor.cmd_valid && int'(dut.u_distributor.cmd_slice) == slice) ? 1 : 0)
-                              + (credit_pulse_previous[slice] ? 1 : 0);
+                              + (credit_pulse_older[slice] ? 1 : 0);
+        credit_pulse_older[slice] = credit_pulse_previous[slice];
         credit_pulse_previous[slice] = dut.slice_cmd_credit[slice];
         credit_model_previous[slice] = credit_model[slice];
         if (dut.transport_valid[slice]) begin
