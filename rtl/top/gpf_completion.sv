@@ -10,6 +10,7 @@ module gpf_completion (
   input  logic [15:0] issued_count,
   input  logic        issued_last,
   input  logic        issued_error,
+  input  logic        issued_pending,
 
   // delivered deltas from the four slices
   input  logic [3:0]  delivered_valid,
@@ -17,9 +18,10 @@ module gpf_completion (
   input  logic [23:0] delivered_tag,
   input  logic [63:0] delivered_count,
   input  logic [3:0]  delivered_error,
+  input  logic [3:0]  delivered_pending,
 
   // frontier done
-  input  logic        port_open,
+  input  logic        port_open_next,
   output logic        fd_valid,
   input  logic        fd_ready,
   output logic [5:0]  fd_tag,
@@ -35,6 +37,17 @@ module gpf_completion (
 );
 
   logic        gated_clk;
+  logic        wake;
+
+  // delivered relay, two entries for each slice
+  logic [3:0]  relay_valid;
+  logic [5:0]  relay_tag [4];
+  logic [15:0] relay_count [4];
+  logic [3:0]  relay_error;
+  logic [3:0]  spare_valid;
+  logic [5:0]  spare_tag [4];
+  logic [15:0] spare_count [4];
+  logic [3:0]  spare_error;
 
   // source arbitration
   logic [4:0]  source_valid;
@@ -90,28 +103,81 @@ module gpf_completion (
   logic [63:0] last_flag;
   logic [63:0] error_flag;
 
-  // done queue
+  // done queue and its head
   logic [6:0]  done_queue [64];
   logic [6:0]  done_write_ptr;
   logic [6:0]  done_read_ptr;
   logic        done_empty;
   logic        done_pop;
-  logic        fd_fire;
+  logic        head_valid;
+  logic [5:0]  head_tag;
+  logic        head_error;
+  logic        head_offer;
+  logic        head_taken;
+
+  // done port, with the state of the last cycle
+  logic        fd_ready_port;
+  logic        fd_valid_last;
+  logic [5:0]  fd_tag_last;
+  logic        offer_last;
   logic        fd_fired;
-  logic [5:0]  fd_fired_tag;
 
   // clock gate
+  // The enable is worked out a cycle ahead: each source's valid and each busy flag can rise only in
+  // the cycle after one of the terms below.
+  always_ff @(posedge clk) begin
+    wake <= busy | issued_valid | issued_pending | (|delivered_pending) | (|relay_valid);
+  end
+
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(issued_valid | (|delivered_valid) | busy | error_clear | !rst_n),
+    .enable(wake | error_clear | !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
+  // delivered relay
+  // The slices' deltas pass through two entries here, so that the ready towards the far transport
+  // registers is a register and the grant stays in the tracker.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_relay
+    assign delivered_ready[slice] = !spare_valid[slice];
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        relay_valid[slice] <= 1'b0;
+        spare_valid[slice] <= 1'b0;
+      end else if (!relay_valid[slice] || grant[slice + 1]) begin
+        relay_valid[slice] <= spare_valid[slice] || delivered_valid[slice];
+        spare_valid[slice] <= 1'b0;
+      end else if (delivered_valid[slice] && !spare_valid[slice]) begin
+        spare_valid[slice] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!relay_valid[slice] || grant[slice + 1]) begin
+        if (spare_valid[slice]) begin
+          relay_tag[slice] <= spare_tag[slice];
+          relay_count[slice] <= spare_count[slice];
+          relay_error[slice] <= spare_error[slice];
+        end else begin
+          relay_tag[slice] <= delivered_tag[6*slice +: 6];
+          relay_count[slice] <= delivered_count[16*slice +: 16];
+          relay_error[slice] <= delivered_error[slice];
+        end
+      end
+      if (!spare_valid[slice]) begin
+        spare_tag[slice] <= delivered_tag[6*slice +: 6];
+        spare_count[slice] <= delivered_count[16*slice +: 16];
+        spare_error[slice] <= delivered_error[slice];
+      end
+    end
+  end
+
   // round robin over the distributor and the four slices
   // The register source_above marks the sources after the last granted one, so the grant is the
   // lowest valid source among them, else the lowest valid source.
-  assign source_valid = {delivered_valid, issued_valid};
+  assign source_valid = {relay_valid, issued_valid};
   assign source_masked = source_valid & source_above;
   assign arbiter_valid = |source_valid;
 
@@ -131,16 +197,15 @@ module gpf_completion (
   end
 
   assign issued_ready = grant[0];
-  assign delivered_ready = grant[4:1];
 
   always_comb begin
     arbiter_tag = grant[0] ? issued_tag : 6'd0;
     arbiter_count = grant[0] ? issued_count : 16'd0;
     arbiter_error = grant[0] && issued_error;
     for (int slice = 0; slice < 4; slice++) begin
-      arbiter_tag = arbiter_tag | (grant[slice + 1] ? delivered_tag[6*slice +: 6] : 6'd0);
-      arbiter_count = arbiter_count | (grant[slice + 1] ? delivered_count[16*slice +: 16] : 16'd0);
-      arbiter_error = arbiter_error | (grant[slice + 1] && delivered_error[slice]);
+      arbiter_tag = arbiter_tag | (grant[slice + 1] ? relay_tag[slice] : 6'd0);
+      arbiter_count = arbiter_count | (grant[slice + 1] ? relay_count[slice] : 16'd0);
+      arbiter_error = arbiter_error | (grant[slice + 1] && relay_error[slice]);
     end
   end
 
@@ -260,9 +325,7 @@ module gpf_completion (
 
   assign frontier_done = write_valid && write_last && (write_issued == write_delivered);
 
-  // flags; the entry is cleared in the cycle after the transfer, to keep fd_ready off the flag logic
-  assign fd_fire = fd_valid && fd_ready && port_open;
-
+  // flags; the entry is cleared in the cycle after the transfer
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       live <= '0;
@@ -270,7 +333,7 @@ module gpf_completion (
       error_flag <= '0;
     end else begin
       for (int tag = 0; tag < 64; tag++) begin
-        if (fd_fired && fd_fired_tag == 6'(tag)) begin
+        if (fd_fired && fd_tag_last == 6'(tag)) begin
           live[tag] <= 1'b0;
           last_flag[tag] <= 1'b0;
           error_flag[tag] <= 1'b0;
@@ -286,14 +349,13 @@ module gpf_completion (
   // done queue, one entry per tag at most; an entry keeps the error flag of its frontier, which no
   // longer changes once the frontier is done
   assign done_empty = done_write_ptr == done_read_ptr;
-  assign done_pop = !done_empty && (!fd_valid || fd_fire);
+  assign done_pop = !done_empty && (!head_valid || head_taken);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       done_write_ptr <= '0;
       done_read_ptr <= '0;
-      fd_valid <= 1'b0;
-      fd_fired <= 1'b0;
+      head_valid <= 1'b0;
       frontiers_done <= '0;
     end else begin
       if (frontier_done) begin
@@ -301,11 +363,10 @@ module gpf_completion (
       end
       if (done_pop) begin
         done_read_ptr <= done_read_ptr + 7'd1;
-        fd_valid <= 1'b1;
-      end else if (fd_fire) begin
-        fd_valid <= 1'b0;
+        head_valid <= 1'b1;
+      end else if (head_taken) begin
+        head_valid <= 1'b0;
       end
-      fd_fired <= fd_fire;
       if (fd_fired) begin
         frontiers_done <= frontiers_done + 32'd1;
       end
@@ -316,12 +377,32 @@ module gpf_completion (
     if (frontier_done) begin
       done_queue[done_write_ptr[5:0]] <= {error_flag[write_tag], write_tag};
     end
-    if (fd_fire) begin
-      fd_fired_tag <= fd_tag;
-    end
     if (done_pop) begin
-      {fd_error, fd_tag} <= done_queue[done_read_ptr[5:0]];
+      {head_error, head_tag} <= done_queue[done_read_ptr[5:0]];
     end
+  end
+
+  // done port
+  // fd_ready only loads the output registers, as in a register slice. The logic behind them learns
+  // of a load from the registered ready one cycle later, so the head that was loaded is withdrawn
+  // then and is not offered in that cycle.
+  assign head_taken = offer_last && (!fd_valid_last || fd_ready_port);
+  assign head_offer = head_valid && !head_taken;
+  assign fd_fired = fd_valid_last && fd_ready_port;
+
+  always_ff @(posedge clk) begin
+    fd_ready_port <= fd_ready;
+    fd_valid_last <= fd_valid;
+    fd_tag_last <= fd_tag;
+    offer_last <= head_offer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fd_valid || fd_ready) begin
+      fd_tag <= head_tag;
+      fd_error <= head_error;
+    end
+    fd_valid <= port_open_next && ((!fd_valid || fd_ready) ? head_offer : fd_valid);
   end
 
   // first error since the last clear
@@ -339,6 +420,7 @@ module gpf_completion (
     end
   end
 
-  assign busy = (|live) || take || read_valid || write_valid || written_valid || !done_empty || fd_valid || fd_fired;
+  assign busy = (|live) || take || read_valid || write_valid || written_valid || !done_empty || head_valid || fd_valid
+                || fd_fired;
 
 endmodule

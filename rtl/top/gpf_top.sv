@@ -259,7 +259,7 @@ module gpf_top (
   logic        distributor_busy;
 
   // completion
-  logic        done_valid;
+  logic        port_open_next;
   logic        error_clear;
   logic        error_valid;
   logic [2:0]  error_source;
@@ -287,6 +287,10 @@ module gpf_top (
   logic [15:0] slice_cpl_count [4];
   logic [3:0]  slice_cpl_error;
   logic [3:0][1:0]  cpl_used;
+  logic [3:0][1:0]  cpl_used_next;
+  logic [3:0]  cpl_write;
+  logic [3:0]  cpl_read;
+  logic [3:0]  delivered_pending;
   logic [3:0]  cpl_write_ptr;
   logic [3:0]  cpl_read_ptr;
   logic [3:0][1:0][22:0] cpl_entry;
@@ -351,12 +355,14 @@ module gpf_top (
     .sync_out(reset_sync)
   );
 
+  assign port_open_next = reset_sync & core_rst_n;
+
   always_ff @(posedge clk) begin
     reset_delay <= {reset_delay[1:0], reset_sync};
     core_rst_n <= reset_delay[2];
     slice_rst_n <= {4{reset_delay[2]}};
-    port_open <= reset_sync & core_rst_n;
-    slice_port_open <= {4{reset_sync & core_rst_n}};
+    port_open <= port_open_next;
+    slice_port_open <= {4{port_open_next}};
   end
 
   // fabric reset
@@ -588,25 +594,28 @@ module gpf_top (
       end
     end
 
+    // the ready towards the slice is a register, set from the next fill of the two entries
+    assign cpl_write[slice] = slice_cpl_valid[slice] && slice_cpl_ready[slice];
+    assign cpl_read[slice] = delivered_valid[slice] && delivered_ready[slice];
+    assign cpl_used_next[slice] = cpl_used[slice] + {1'b0, cpl_write[slice]} - {1'b0, cpl_read[slice]};
+
     always_ff @(posedge transport_clk[slice]) begin
       if (!core_rst_n) begin
         cpl_used[slice] <= '0;
         cpl_write_ptr[slice] <= 1'b0;
         cpl_read_ptr[slice] <= 1'b0;
+        slice_cpl_ready[slice] <= 1'b1;
       end else begin
-        if (slice_cpl_valid[slice] && slice_cpl_ready[slice]) begin
+        if (cpl_write[slice]) begin
           cpl_write_ptr[slice] <= !cpl_write_ptr[slice];
         end
-        if (delivered_valid[slice] && delivered_ready[slice]) begin
+        if (cpl_read[slice]) begin
           cpl_read_ptr[slice] <= !cpl_read_ptr[slice];
         end
-        if ((slice_cpl_valid[slice] && slice_cpl_ready[slice]) && !(delivered_valid[slice] && delivered_ready[slice])) begin
-          cpl_used[slice] <= cpl_used[slice] + 2'd1;
-        end else if (!(slice_cpl_valid[slice] && slice_cpl_ready[slice]) && (delivered_valid[slice] && delivered_ready[slice])) begin
-          cpl_used[slice] <= cpl_used[slice] - 2'd1;
-        end
+        cpl_used[slice] <= cpl_used_next[slice];
+        slice_cpl_ready[slice] <= cpl_used_next[slice] != 2'd2;
       end
-      if (slice_cpl_valid[slice] && slice_cpl_ready[slice]) begin
+      if (cpl_write[slice]) begin
         cpl_entry[slice][cpl_write_ptr[slice]] <= {slice_cpl_error[slice], slice_cpl_count[slice], slice_cpl_tag[slice]};
       end
     end
@@ -702,8 +711,8 @@ module gpf_top (
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      slice_cpl_ready[slice] = cpl_used[slice] != 2'd2;
       delivered_valid[slice] = cpl_used[slice] != 2'd0;
+      delivered_pending[slice] = delivered_valid[slice] | slice_cpl_valid[slice];
       delivered_tag[6*slice +: 6] = cpl_entry[slice][cpl_read_ptr[slice]][5:0];
       delivered_count[16*slice +: 16] = cpl_entry[slice][cpl_read_ptr[slice]][21:6];
       delivered_error[slice] = cpl_entry[slice][cpl_read_ptr[slice]][22];
@@ -760,13 +769,15 @@ module gpf_top (
     .issued_count(issued_count),
     .issued_last(issued_last),
     .issued_error(issued_error),
+    .issued_pending(delta_valid),
     .delivered_valid(delivered_valid),
     .delivered_ready(delivered_ready),
     .delivered_tag(delivered_tag),
     .delivered_count(delivered_count),
     .delivered_error(delivered_error),
-    .port_open(port_open),
-    .fd_valid(done_valid),
+    .delivered_pending(delivered_pending),
+    .port_open_next(port_open_next),
+    .fd_valid(fd_valid),
     .fd_ready(fd_ready),
     .fd_tag(fd_tag),
     .fd_error(fd_error),
@@ -777,8 +788,6 @@ module gpf_top (
     .frontiers_done(frontiers_done),
     .busy(completion_busy)
   );
-
-  assign fd_valid = done_valid & port_open;
 
   // slice 0
   assign axi_s0_arvalid = slice_arvalid[0] & axi_open[1];
