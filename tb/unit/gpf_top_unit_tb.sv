@@ -625,6 +625,30 @@ module gpf_top_unit_tb;
     previous_core_rst_n = dut.core_rst_n;
   end
 
+  // the slices' configuration ports hold while the intake sees the core enabled
+  logic [86:0] slice_config [4];
+  logic [86:0] slice_config_previous [4];
+  bit          config_enable_previous = 1'b0;
+
+  always @(negedge clk) begin
+    slice_config[0] = {dut.u_slice0.cfg_edge_base, dut.u_slice0.cfg_prop_base, dut.u_slice0.cfg_arcache, dut.u_slice0.cfg_arprot};
+    slice_config[1] = {dut.u_slice1.cfg_edge_base, dut.u_slice1.cfg_prop_base, dut.u_slice1.cfg_arcache, dut.u_slice1.cfg_arprot};
+    slice_config[2] = {dut.u_slice2.cfg_edge_base, dut.u_slice2.cfg_prop_base, dut.u_slice2.cfg_arcache, dut.u_slice2.cfg_arprot};
+    slice_config[3] = {dut.u_slice3.cfg_edge_base, dut.u_slice3.cfg_prop_base, dut.u_slice3.cfg_arcache, dut.u_slice3.cfg_arprot};
+    for (int slice = 0; slice < 4; slice++) begin
+      if (dut.config_enable && config_enable_previous) begin
+        expect_true(slice_config[slice] == slice_config_previous[slice],
+                    $sformatf("slice %0d configuration changed while the core was enabled", slice));
+      end
+      if (dut.config_enable) begin
+        expect_true(slice_config[slice] == {dut.cfg_edge_base, 6'd0, dut.cfg_prop_base, 6'd0, dut.cfg_arcache, dut.cfg_arprot},
+                    $sformatf("slice %0d configuration differs from the core's while enabled", slice));
+      end
+      slice_config_previous[slice] = slice_config[slice];
+    end
+    config_enable_previous = dut.config_enable;
+  end
+
   // the configuration request and data must hold through a fabric reset until acknowledged
   logic         held_request;
   logic [109:0] held_data;
