@@ -178,6 +178,13 @@ module gpf_top (
   logic [39:6] config_prop_base;
   logic [3:0]  config_arcache;
   logic [2:0]  config_arprot;
+  logic        config_settle;
+  logic        config_ready;
+  logic        config_enable;
+  logic [39:6] slice_edge_base [4];
+  logic [39:6] slice_prop_base [4];
+  logic [3:0]  slice_arcache [4];
+  logic [2:0]  slice_arprot [4];
 
   // intake to reader
   logic        vertex_valid;
@@ -227,6 +234,7 @@ module gpf_top (
   // distributor
   logic [1:0]  cmd_slice;
   logic [3:0]  cmd_select;
+  logic [3:0]  cmd_possible;
   logic [5:0]  cmd_tag;
   logic [31:0] cmd_begin;
   logic [8:0]  cmd_count;
@@ -250,7 +258,7 @@ module gpf_top (
   logic        distributor_busy;
 
   // completion
-  logic        done_valid;
+  logic        port_open_next;
   logic        error_clear;
   logic        error_valid;
   logic [2:0]  error_source;
@@ -262,6 +270,8 @@ module gpf_top (
 
   // command transport
   logic [3:0]  transport_clk;
+  logic [3:0]  transport_wake;
+  logic [3:0]  transport_reset;
   logic [3:0]  transport_valid;
   // packed, because each slice's part is written on that slice's own gated clock
   logic [3:0][5:0]  transport_tag;
@@ -276,6 +286,10 @@ module gpf_top (
   logic [15:0] slice_cpl_count [4];
   logic [3:0]  slice_cpl_error;
   logic [3:0][1:0]  cpl_used;
+  logic [3:0][1:0]  cpl_used_next;
+  logic [3:0]  cpl_write;
+  logic [3:0]  cpl_read;
+  logic [3:0]  delivered_pending;
   logic [3:0]  cpl_write_ptr;
   logic [3:0]  cpl_read_ptr;
   logic [3:0][1:0][22:0] cpl_entry;
@@ -340,12 +354,14 @@ module gpf_top (
     .sync_out(reset_sync)
   );
 
+  assign port_open_next = reset_sync & core_rst_n;
+
   always_ff @(posedge clk) begin
     reset_delay <= {reset_delay[1:0], reset_sync};
     core_rst_n <= reset_delay[2];
     slice_rst_n <= {4{reset_delay[2]}};
-    port_open <= reset_sync & core_rst_n;
-    slice_port_open <= {4{reset_sync & core_rst_n}};
+    port_open <= port_open_next;
+    slice_port_open <= {4{port_open_next}};
   end
 
   // fabric reset
@@ -407,7 +423,7 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .enable(cfg_enable),
+    .enable(config_enable),
     .port_open(port_open),
     .fi_valid(fi_valid),
     .fi_ready(fi_ready),
@@ -502,6 +518,7 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .reader_busy(reader_busy),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_word(desc_word),
@@ -533,6 +550,7 @@ module gpf_top (
     .cmd_tag(cmd_tag),
     .cmd_begin(cmd_begin),
     .cmd_count(cmd_count),
+    .cmd_possible(cmd_possible),
     .cmd_credit(slice_cmd_credit),
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
@@ -545,11 +563,19 @@ module gpf_top (
 
   // command transport and delivered deltas between the partitions
   // Each slice's transport registers stand beside that slice, so each group has a clock gate of its own
-  // there. One gate for all four would sit at the root of a tree that spans the die and open too early.
+  // there. Its enable comes from registers beside it: the wake flag is loaded a cycle ahead of each
+  // command, because a command needs a chunk in the distributor and credit for the slice, and the
+  // reset is copied there as well.
   for (genvar slice = 0; slice < 4; slice++) begin : g_transport
+    always_ff @(posedge clk) begin
+      transport_wake[slice] <= cmd_possible[slice];
+      transport_reset[slice] <= !core_rst_n;
+    end
+
     gpf_clock_gate u_gate_transport (
       .clk(clk),
-      .enable(cmd_select[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice] | !core_rst_n),
+      .enable(transport_wake[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice]
+              | transport_reset[slice]),
       .test_enable(scan_en),
       .gated_clk(transport_clk[slice])
     );
@@ -567,36 +593,45 @@ module gpf_top (
       end
     end
 
+    // the ready towards the slice is a register, set from the next fill of the two entries
+    assign cpl_write[slice] = slice_cpl_valid[slice] && slice_cpl_ready[slice];
+    assign cpl_read[slice] = delivered_valid[slice] && delivered_ready[slice];
+    assign cpl_used_next[slice] = cpl_used[slice] + {1'b0, cpl_write[slice]} - {1'b0, cpl_read[slice]};
+
     always_ff @(posedge transport_clk[slice]) begin
       if (!core_rst_n) begin
         cpl_used[slice] <= '0;
         cpl_write_ptr[slice] <= 1'b0;
         cpl_read_ptr[slice] <= 1'b0;
+        slice_cpl_ready[slice] <= 1'b1;
       end else begin
-        if (slice_cpl_valid[slice] && slice_cpl_ready[slice]) begin
+        if (cpl_write[slice]) begin
           cpl_write_ptr[slice] <= !cpl_write_ptr[slice];
         end
-        if (delivered_valid[slice] && delivered_ready[slice]) begin
+        if (cpl_read[slice]) begin
           cpl_read_ptr[slice] <= !cpl_read_ptr[slice];
         end
-        if ((slice_cpl_valid[slice] && slice_cpl_ready[slice]) && !(delivered_valid[slice] && delivered_ready[slice])) begin
-          cpl_used[slice] <= cpl_used[slice] + 2'd1;
-        end else if (!(slice_cpl_valid[slice] && slice_cpl_ready[slice]) && (delivered_valid[slice] && delivered_ready[slice])) begin
-          cpl_used[slice] <= cpl_used[slice] - 2'd1;
-        end
+        cpl_used[slice] <= cpl_used_next[slice];
+        slice_cpl_ready[slice] <= cpl_used_next[slice] != 2'd2;
       end
-      if (slice_cpl_valid[slice] && slice_cpl_ready[slice]) begin
+      if (cpl_write[slice]) begin
         cpl_entry[slice][cpl_write_ptr[slice]] <= {slice_cpl_error[slice], slice_cpl_count[slice], slice_cpl_tag[slice]};
       end
     end
   end
 
   // configuration for the slices
-  // One registered copy drives a single bus that every slice taps along the strips. The configuration
-  // is static while the core is enabled, and the slices time their cfg pins with 55% of the period outside.
+  // The master registers here feed the offset reader and a copy beside each slice, which loads two cycles
+  // after them, so the hop to each copy has a whole cycle of wire. The intake sees the core enabled
+  // only from the cycle after the copies have loaded, and never while a set is being applied, so the
+  // slices' cfg pins never change while config_enable is 1.
   always_ff @(posedge clk) begin
     config_update <= cfg_update;
+    config_settle <= config_update;
+    config_ready <= !cfg_update && !config_update && !config_settle;
   end
+
+  assign config_enable = cfg_enable && !cfg_update && config_ready;
 
   gpf_clock_gate u_gate_config (
     .clk(clk),
@@ -613,10 +648,70 @@ module gpf_top (
     config_arprot <= cfg_arprot;
   end
 
+  gpf_config_copy u_config0 (
+    .clk(clk),
+    .rst_n(slice_rst_n[0]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[0]),
+    .prop_base(slice_prop_base[0]),
+    .arcache(slice_arcache[0]),
+    .arprot(slice_arprot[0])
+  );
+
+  gpf_config_copy u_config1 (
+    .clk(clk),
+    .rst_n(slice_rst_n[1]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[1]),
+    .prop_base(slice_prop_base[1]),
+    .arcache(slice_arcache[1]),
+    .arprot(slice_arprot[1])
+  );
+
+  gpf_config_copy u_config2 (
+    .clk(clk),
+    .rst_n(slice_rst_n[2]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[2]),
+    .prop_base(slice_prop_base[2]),
+    .arcache(slice_arcache[2]),
+    .arprot(slice_arprot[2])
+  );
+
+  gpf_config_copy u_config3 (
+    .clk(clk),
+    .rst_n(slice_rst_n[3]),
+    .scan_en(scan_en),
+    .update(config_update),
+    .master_edge_base(config_edge_base),
+    .master_prop_base(config_prop_base),
+    .master_arcache(config_arcache),
+    .master_arprot(config_arprot),
+    .edge_base(slice_edge_base[3]),
+    .prop_base(slice_prop_base[3]),
+    .arcache(slice_arcache[3]),
+    .arprot(slice_arprot[3])
+  );
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      slice_cpl_ready[slice] = cpl_used[slice] != 2'd2;
       delivered_valid[slice] = cpl_used[slice] != 2'd0;
+      delivered_pending[slice] = delivered_valid[slice] | slice_cpl_valid[slice];
       delivered_tag[6*slice +: 6] = cpl_entry[slice][cpl_read_ptr[slice]][5:0];
       delivered_count[16*slice +: 16] = cpl_entry[slice][cpl_read_ptr[slice]][21:6];
       delivered_error[slice] = cpl_entry[slice][cpl_read_ptr[slice]][22];
@@ -673,13 +768,15 @@ module gpf_top (
     .issued_count(issued_count),
     .issued_last(issued_last),
     .issued_error(issued_error),
+    .issued_pending(delta_valid),
     .delivered_valid(delivered_valid),
     .delivered_ready(delivered_ready),
     .delivered_tag(delivered_tag),
     .delivered_count(delivered_count),
     .delivered_error(delivered_error),
-    .port_open(port_open),
-    .fd_valid(done_valid),
+    .delivered_pending(delivered_pending),
+    .port_open_next(port_open_next),
+    .fd_valid(fd_valid),
     .fd_ready(fd_ready),
     .fd_tag(fd_tag),
     .fd_error(fd_error),
@@ -690,8 +787,6 @@ module gpf_top (
     .frontiers_done(frontiers_done),
     .busy(completion_busy)
   );
-
-  assign fd_valid = done_valid & port_open;
 
   // slice 0
   assign axi_s0_arvalid = slice_arvalid[0] & axi_open[1];
@@ -705,10 +800,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
     .scan_out(slice_scan_out[7:0]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[0], 6'd0}),
+    .cfg_prop_base({slice_prop_base[0], 6'd0}),
+    .cfg_arcache(slice_arcache[0]),
+    .cfg_arprot(slice_arprot[0]),
     .cmd_valid(transport_valid[0]),
     .cmd_tag(transport_tag[0]),
     .cmd_begin(transport_begin[0]),
@@ -755,10 +850,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[15:8]),
     .scan_out(slice_scan_out[15:8]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[1], 6'd0}),
+    .cfg_prop_base({slice_prop_base[1], 6'd0}),
+    .cfg_arcache(slice_arcache[1]),
+    .cfg_arprot(slice_arprot[1]),
     .cmd_valid(transport_valid[1]),
     .cmd_tag(transport_tag[1]),
     .cmd_begin(transport_begin[1]),
@@ -805,10 +900,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[23:16]),
     .scan_out(slice_scan_out[23:16]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[2], 6'd0}),
+    .cfg_prop_base({slice_prop_base[2], 6'd0}),
+    .cfg_arcache(slice_arcache[2]),
+    .cfg_arprot(slice_arprot[2]),
     .cmd_valid(transport_valid[2]),
     .cmd_tag(transport_tag[2]),
     .cmd_begin(transport_begin[2]),
@@ -855,10 +950,10 @@ module gpf_top (
     .scan_en(scan_en),
     .scan_in(scan_in[31:24]),
     .scan_out(slice_scan_out[31:24]),
-    .cfg_edge_base({config_edge_base, 6'd0}),
-    .cfg_prop_base({config_prop_base, 6'd0}),
-    .cfg_arcache(config_arcache),
-    .cfg_arprot(config_arprot),
+    .cfg_edge_base({slice_edge_base[3], 6'd0}),
+    .cfg_prop_base({slice_prop_base[3], 6'd0}),
+    .cfg_arcache(slice_arcache[3]),
+    .cfg_arprot(slice_arprot[3]),
     .cmd_valid(transport_valid[3]),
     .cmd_tag(transport_tag[3]),
     .cmd_begin(transport_begin[3]),
