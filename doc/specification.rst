@@ -208,7 +208,7 @@ Slice
        waiter walk, pair FIFO, miss request queue
    * - ``gpf_read_port``
      - AR arbitration between the streamer and the lanes' miss requests, R
-       routing by ID
+       port registers, R register with a two-beat skid, R routing by ID
    * - ``gpf_fill_buffer``
      - 64 returned property lines in two ``gpf_sram_1rw_64x256``, drained to
        their lanes
@@ -232,6 +232,31 @@ The read port arbitrates between the streamer's bursts and the lanes' miss
 requests for the slice's AR channel and routes each R beat by its ID to the
 edge path or the fill buffer. The fill buffer drains each line to its lane over
 a 512-bit drain bus that reaches all lanes.
+
+Every input pin of the slice drives only its port registers, which load every
+cycle on the free-running clock and have no reset, and every output leaves the
+slice from a register. The command port registers present a command to the
+command queue in the cycle after it is at the pins. The reset pin has one
+register for each unit, and each configuration pin has one register. The
+output merger counts credit from the port registers of ``out_credit`` and
+``out_ready``. Apart from ``scan_en`` and the tied outputs, the only
+exceptions are the readies of the two ports on which the slice sends,
+``axi_arready`` and ``cpl_ready``. Each clears the valid register of its own
+port at the edge of a transfer, as a register slice does, because a ready taken
+a cycle late would either repeat the transfer or withdraw the request before it
+is taken.
+
+The read port registers ``axi_rvalid``, ``axi_rdata``, ``axi_rid`` and
+``axi_rresp[1]`` at the pins. A beat transferred at one edge is in the port
+registers in the next cycle and enters the R register at the end of that cycle,
+or the two-beat skid behind it when the R register is held or the skid is not
+empty. ``axi_rready`` is a register, so two more beats can arrive after the
+read port has decided to stop, the one of the current cycle and the one of the
+next. The read port therefore raises ``axi_rready`` for the next cycle only
+while the beats it will hold after this cycle, plus one when ``axi_rready`` is
+1 now, are at most two. Beats that stream at one a cycle keep ``axi_rready`` at
+1. The read port counts the beats outstanding for its clock gate from
+registered copies of ``axi_arvalid`` and ``axi_arready``.
 
 The output merger takes one entry a cycle from each lane's pair FIFO into the
 lane's slot of the next beat. A beat is sent when credit is available, and the
@@ -442,9 +467,9 @@ clock gate whose test enable is ``scan_en``. Each gate's enable includes the
 reset of its unit, so a synchronous reset reaches the flops even of an idle
 unit. The gates sit near the root of their unit's clock tree. With no
 frontier pending only the intake, the command receive logic, the R-channel
-wake logic and the credit counters are clocked. The streamer's gate opens on
-the incoming command, and the wake-up adds no cycle to the offset-to-edge
-latency.
+wake logic, the credit counters and the slice's port registers are clocked.
+The streamer's gate opens on the incoming command, and the wake-up adds no
+cycle to the offset-to-edge latency.
 
 At the top, the tree builder may copy a clock gate, so that each copy drives a
 part of the gate's registers through a smaller tree and is clocked closer to
@@ -645,6 +670,42 @@ of about 250 ps and the slice enough for a boundary register beside its pins.
 
 The minimum outside delay of all ports is 0, which is the hold case.
 
+At both levels every input pin drives only buffers and the D pins of its port
+registers, which load every cycle and have no reset, and every output comes
+from a register through buffers. Skid buffers and ready logic sit behind the
+port registers. The pins in the table below are the only exceptions. The
+budget of each is the inside budget of its port from the tables above, or of
+the shift mode where the pin is held constant in the functional mode.
+
+.. list-table:: Port logic exceptions
+   :header-rows: 1
+   :widths: 12 26 46 16
+
+   * - Level
+     - Ports
+     - Logic behind the pin
+     - Budget (ps)
+   * - gpf_slice
+     - ``axi_arready``
+     - next state of the ``axi_arvalid`` register, which falls at the edge of
+       a transfer
+     - 452
+   * - gpf_slice
+     - ``cpl_ready``
+     - next state of the ``cpl_valid`` register, which falls at the edge of a
+       transfer
+     - 382
+   * - gpf_slice
+     - ``scan_en``
+     - test enable of every clock gate, and the scan multiplexer of every
+       flop once the scan flops are swapped in
+     - 6,973
+   * - gpf_slice
+     - ``axi_arsize``, ``axi_arburst``, ``scan_out``
+     - tie cells, because the interface fixes the burst size and type and the
+       scan stitch connects the chain outputs after synthesis
+     - none
+
 
 Offset-to-edge latency
 ----------------------
@@ -666,7 +727,7 @@ against the limit of nine.
    * - 3
      - chunk and slice choice, into the transport register
    * - 4
-     - transport to the slice's command boundary register
+     - transport to the slice's command port register
    * - 5
      - line address, with the command queue written and presented in the same
        cycle when empty and the streamer's clock gate opened by the incoming
@@ -679,8 +740,9 @@ against the limit of nine.
 The testbench counts from the cycle of ``axi_off_rvalid`` and
 ``axi_off_rready`` for the vertex's last offset beat to the cycle of
 ``axi_sK_arvalid`` for that vertex's first edge request. When v mod 16 is 15
-the count therefore starts at the second line's beat. The latency has not been
-measured.
+the count therefore starts at the second line's beat. On the RTL of commit
+f1c87d4 the testbench's ``latency`` run gives 8 cycles, one more than the table
+because of a vertex preparation stage at the top.
 
 
 Throughput
