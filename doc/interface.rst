@@ -290,9 +290,10 @@ Slice ports
 
 ``gpf_slice`` has the parameter ``NUM_LANES``, default 8, accepted 4 to 8. Its
 AXI4 port ``axi_*`` has the signals and widths of ``axi_sK_`` at the top, and
-its output port ``out_*`` those of ``out_sK_``. The slice registers each of its
-AXI4, output, command and delta ports where it leaves or enters the slice, so
-the top's wires between partitions have a full cycle.
+its output port ``out_*`` those of ``out_sK_``. Every input of the slice goes
+to a port register beside its pin, and every output leaves from a register, so
+the top's wires between partitions have a full cycle. The readies of the two
+ports on which the slice sends are the only inputs that reach other logic.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +393,67 @@ The command queue of the slice is ``CMD_QUEUE_DEPTH`` = 4 entries deep, and the
 top starts with 4 credits for each slice after reset. A command is sent only
 with credit, and ``cmd_valid`` never finds the queue full. The ``cpl_`` port is
 a valid and ready handshake whose payload holds while ``cpl_valid`` waits.
+
+The table gives what the slice registers at each port and the timing that
+follows from it. Cycle c is the cycle in which a value is at the pins.
+
+.. list-table:: Slice port registers and timing
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Ports
+     - At the pin
+     - Timing
+   * - ``rst_n``
+     - one register for each unit
+     - the units enter and leave reset one cycle after the pin
+   * - ``cfg_*``
+     - port registers
+     - used from cycle c + 1, static while the core is enabled
+   * - ``cmd_valid``, ``cmd_tag``, ``cmd_begin``, ``cmd_count``
+     - port registers
+     - the command reaches the command queue in cycle c + 1, and the
+       queue presents it in that cycle when it is empty
+   * - ``cmd_credit``
+     - register
+     - 1 in the cycle after an entry leaves the command queue
+   * - ``cpl_valid``, ``cpl_tag``, ``cpl_count``, ``cpl_error``
+     - registers
+     - after a transfer ``cpl_valid`` is 0 for at least one cycle, so a
+       delta can be transferred every second cycle at most
+   * - ``cpl_ready``
+     - not registered
+     - clears ``cpl_valid`` at the edge of the transfer
+   * - ``axi_ar*`` outputs
+     - registers, with ``axi_arsize`` and ``axi_arburst`` tied
+     - after a transfer ``axi_arvalid`` is 0 for at least one cycle
+   * - ``axi_arready``
+     - not registered
+     - clears ``axi_arvalid`` at the edge of the transfer, and a registered
+       copy counts the beats outstanding
+   * - ``axi_rvalid``, ``axi_rdata``, ``axi_rid``, ``axi_rresp[1]``
+     - port registers
+     - a beat transferred in cycle c enters the R register, or the two-beat
+       skid behind it, at the end of cycle c + 1
+   * - ``axi_rresp[0]``, ``axi_rlast``
+     - not read
+     - 
+   * - ``axi_rready``
+     - register
+     - does not depend on ``axi_rvalid``, stays at 1 while beats stream at one
+       a cycle and the slice takes them, and falls when the R register and the
+       skid would have no place for a beat of the current cycle and one of the
+       next
+   * - ``out_valid``, ``out_data``, ``out_mask``, ``out_tag``, ``out_active``
+     - registers
+     - 
+   * - ``out_credit``, ``out_ready``
+     - port registers
+     - a credit cycle in cycle c allows a beat in cycle c + 3 at the earliest,
+       and ``out_ready`` at 0 in cycle c stops beats from cycle c + 2
+   * - ``scan_en``
+     - not registered
+     - test enable of the clock gates
 
 
 Registers
