@@ -7,7 +7,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case were
 kept. The plan was then fixed, and the Postville-GPF specification and
 interface specification carry the fixes. Cases R1 to R12 come from the first
-round and S1 to S6 from the second.
+round and S1 to S6 from the second. T1 and T2 come from the port rule that
+followed the first whole sign-off run of the top.
 
 The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
 models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
@@ -171,5 +172,39 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - A draining hit has priority over the walk for the pair FIFO, and the
        walk pauses in that cycle.
      - ``+test=workload``, ``gpf_lane_pipeline``, lane unit bench (draining hits with the FIFO full)
+   * - T1
+     - Port pins drive logic. In the first whole sign-off run of the top,
+       1,155 AXI4 read-data endpoints in the slices missed setup at the slow
+       corner by up to 107.9 ps. ``axi_rvalid`` reached the load enables of
+       the 524-bit R and skid registers through the handshake and their load
+       terms, so the delay outside, the strip and a wide enable tree shared
+       one cycle. The command port and the output credit also had logic in
+       front of their registers.
+     - serious
+     - Every input pin of the slice drives only port registers that load
+       every cycle and have no reset. The skid, the ready logic and the
+       credit count sit behind them. ``axi_rready`` stays a register, so the
+       skid holds two beats, and the AR handshake is counted from registered
+       copies of ``axi_arvalid`` and ``axi_arready``.
+     - read port unit bench (beats held behind a stall, rate while
+       streaming), slice unit bench, every run of the top-level testbench,
+       and the ports of the synthesized slice traced to their registers. The
+       top's sign-off run has not been repeated.
+   * - T2
+     - A registered ready on a sending port. If ``axi_arready`` were
+       registered before it clears ``axi_arvalid``, the request would stay
+       valid for one cycle after its transfer and the memory would take it
+       twice. Clearing ``axi_arvalid`` a cycle early instead would withdraw a
+       request before ``arready``, which AXI4 does not allow. ``cpl_ready``
+       would repeat or lose a delta in the same way.
+     - serious
+     - The ready of a sending port drives only the next state of its own
+       port's valid register, as in a register slice, and is listed with its
+       budget among the port logic exceptions of the specification.
+     - slice unit bench (``arready`` at random, each property line requested
+       once, ``cpl_`` payload held while waiting), every run of the top-level
+       testbench, and the ports of the synthesized slice traced to their
+       registers
 
-None of the covering tests, models or checks has been run yet.
+When R1 to S6 were reviewed, none of the covering tests, models or checks
+had been run. The runs named for T1 and T2 pass on the RTL of commit f1c87d4.
