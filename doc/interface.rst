@@ -290,10 +290,11 @@ Slice ports
 
 ``gpf_slice`` has the parameter ``NUM_LANES``, default 8, accepted 4 to 8. Its
 AXI4 port ``axi_*`` has the signals and widths of ``axi_sK_`` at the top, and
-its output port ``out_*`` those of ``out_sK_``. Every input of the slice goes
-to a port register beside its pin, and every output leaves from a register, so
-the top's wires between partitions have a full cycle. The readies of the two
-ports on which the slice sends are the only inputs that reach other logic.
+its output port ``out_*`` those of ``out_sK_``. Every input that the slice
+reads goes to a port register beside its pin, and every output leaves from a
+register, so the top's wires between partitions have a full cycle. Apart from
+``scan_en``, only the readies of the two ports on which the slice sends reach
+other logic.
 
 .. list-table::
    :header-rows: 1
