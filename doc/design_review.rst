@@ -7,7 +7,9 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case were
 kept. The plan was then fixed, and the Postville-GPF specification and
 interface specification carry the fixes. Cases R1 to R12 come from the first
-round and S1 to S6 from the second.
+round and S1 to S6 from the second. Cases T1 to T5 come from the timing of the
+top's first whole sign-off run and from the port rule of the Postville-GPF
+specification, section "Timing budgets".
 
 The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
 models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
@@ -172,4 +174,60 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
        walk pauses in that cycle.
      - ``+test=workload``, ``gpf_lane_pipeline``, lane unit bench (draining hits with the FIFO full)
 
-None of the covering tests, models or checks has been run yet.
+   * - T1
+     - One copy of the configuration registers, behind one clock gate,
+       drives the ``cfg_`` ports of all four slices. The hop to slices 2
+       and 3 is about 420 um, and 82 of their endpoints miss setup at SS by
+       up to 119.9 ps.
+     - serious
+     - A copy beside each slice with its own clock gate loads from the
+       master two cycles after it, so the hop has a whole cycle. The intake
+       opens only after the copies have loaded, so the ``cfg_`` ports never
+       change while the core is enabled.
+     - ``+test=core_reset``, ``+test=ahb_reset``, top unit bench
+       (configuration after programming and after each reset)
+   * - T2
+     - A clock gate is clocked up to 300 ps before its registers, but the
+       distributor's enable comes through the offset reader's descriptor
+       valid (23 levels), the tracker's through its read pointers and the far
+       transport registers, and slice 3's transport enable from the
+       distributor's command register across the die. These enables miss
+       setup by up to 170.9 ps.
+     - serious
+     - Each enable is a register, or an OR of a few registers, worked out a
+       cycle ahead from terms that cover every reason for its registers to
+       change. Each reset term is kept, and a reset copied beside a gate
+       holds it open in the first cycle after the reset.
+     - every testbench run, ``+test=core_reset``, top unit bench
+   * - T3
+     - The send decision, from ``prep_zero`` through the degree-zero and
+       credit checks and the slice choice, drives the slice pointer, credit
+       and update registers, which are clocked 125 ps before
+       ``prep_zero``. 21 endpoints miss setup by up to 120.2 ps.
+     - serious
+     - The slice choice and whether a chunk is wanted are registered a cycle
+       ahead, so the send decision is one gate from registers, and the
+       credit pulses from the slices are registered before they are counted.
+     - top unit bench (command to the slice of most credit),
+       ``+test=workload``, ``+test=latency``
+   * - T4
+     - The tracker's round-robin grant sets the ready of each slice's
+       delivered entries beside that slice in the cycle it is decided, 420 um
+       away, after their valid has crossed the same distance.
+     - serious
+     - Two more entries for each slice in the tracker, whose ready towards the
+       transport registers is a register, and a registered ready towards the
+       slice.
+     - ``+test=interleave``, ``+test=credit``, top unit bench
+   * - T5
+     - ``fd_valid`` is gated after its register, and ``fd_ready`` reaches
+       the done queue's pointer and the tracker's flags, against the port
+       rule.
+     - minor
+     - Output registers for the ``fd_`` port that ``fd_ready`` only loads, and
+       a registered ``fd_ready`` for the done queue behind them.
+     - every testbench run, top unit bench
+
+None of the covering tests, models or checks of cases R1 to S6 had been run
+when they were fixed. The fixes of cases T1 to T5 pass every testbench run and
+the top unit bench, and have not been through synthesis or layout.

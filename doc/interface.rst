@@ -365,7 +365,7 @@ the top's wires between partitions have a full cycle.
    * - ``cpl_ready``
      - in
      - 1
-     - the completion tracker takes the delta
+     - the top takes the delta, driven from a register of the top
    * - ``cpl_tag``
      - out
      - 6
@@ -524,7 +524,11 @@ register or ``AXI_ATTR`` starts a set, or joins the next one when a set is
 already crossing. A set reaches the core within about 10 ``clk`` cycles plus 2
 ``hclk`` cycles, and ``CFG_PENDING`` reads 0 once the last set has arrived.
 After setting ``ENABLE``, software waits for ``CFG_PENDING`` to read 0 before
-vertices are sent.
+vertices are sent. The slices take the configuration from copies beside them,
+which load at the third ``clk`` edge after a set reaches the core. The intake
+therefore opens at the fifth edge after a set with ``ENABLE`` at 1 reaches the
+core, and closes at the first edge after a set with ``ENABLE`` at 0, so the
+slices' ``cfg_`` ports never change while the intake is open.
 
 The offset base is used by the top, and the edge base, the property base and
 the attributes reach each slice on its ``cfg_`` ports.
@@ -628,9 +632,12 @@ transfer has completed.
 
 A done transfer happens at an edge where ``fd_valid`` and ``fd_ready`` are 1.
 ``fd_tag`` and ``fd_error`` hold while ``fd_valid`` waits, and ``fd_ready`` can
-stay 0 for any time while the other frontiers go on counting. ``fd_error`` is 1
-when a gather of the frontier met an AXI error or a vertex had inconsistent
-offsets. All pairs of a frontier have left the output ports before its done
+stay 0 for any time while the other frontiers go on counting. ``fd_valid``,
+``fd_tag`` and ``fd_error`` leave registers, and ``fd_ready`` only loads them.
+While ``fd_ready`` stays at 1, ``fd_valid`` falls for at least one cycle after
+each done transfer, so done transfers come at most every other cycle.
+``fd_error`` is 1 when a gather of the frontier met an AXI error or a vertex
+had inconsistent offsets. All pairs of a frontier have left the output ports before its done
 transfer starts. Each done transfer increments ``FRONTIERS_DONE``.
 
 The tag may be used again from the cycle after its done transfer. The new
@@ -713,8 +720,8 @@ The ``hclk`` side keeps its registers through a core reset alone. When the
 core has left reset, the ``hclk`` side sends the whole configuration again,
 and ``CFG_PENDING`` reads 1 until it has arrived. The core then returns to the
 programmed configuration without software action, and ``fi_ready`` rises once
-the set with ``ENABLE`` at 1 has arrived. Writes made during the core reset are
-included in that set.
+the set with ``ENABLE`` at 1 has arrived and the slices hold it. Writes made
+during the core reset are included in that set.
 
 AHB reset
 ~~~~~~~~~

@@ -160,7 +160,10 @@ Top level
        counters
    * - ``gpf_completion``
      - completion tracker for 64 frontier tags in one
-       ``gpf_sram_1r1w_64x64``, done queue
+       ``gpf_sram_1r1w_64x64``, done queue, ``fd_`` port registers
+   * - ``gpf_config_copy`` (4)
+     - copy of the slice configuration beside each slice, with its own
+       clock gate
    * - ``gpf_regs``
      - AHB-Lite registers in the ``hclk`` domain and both crossings
 
@@ -178,6 +181,27 @@ slices with equal credit. The distributor holds ``CMD_QUEUE_DEPTH`` = 4
 credits for each slice after reset, spends one for each command and regains
 one for each ``cmd_credit`` pulse. A vertex of degree 0 produces no command and
 completes without reaching a slice.
+
+The credit pulses cross the die from the slices, so the distributor registers
+them before it counts them, and a credit is available again two cycles after
+its pulse leaves the slice. The chosen slice is itself a register. In each
+cycle the distributor works out the choice for the next cycle twice, once for
+the credit after a command to the present choice and once for the credit kept,
+and the send decision selects between them. Whether a chunk is wanted is also
+registered a cycle ahead. The send decision is then one gate from registers,
+and it drives the command, credit, pointer and update registers without
+further logic.
+
+Each slice's configuration ports are driven by a ``gpf_config_copy`` placed
+beside the slice. The master registers in the column load the configuration
+from the register interface one cycle after it arrives, and feed the offset
+reader and the four copies. Each copy loads two cycles after the master, so
+the hop from the master to each copy has a whole cycle of wire. The core is
+seen as enabled (``config_enable``, which opens the intake) only from the
+cycle after the copies have loaded, so the slices' ``cfg_`` ports never change
+while it is 1. A set with ``ENABLE`` at 1 therefore opens the intake four
+cycles later than the register interface alone would. The copies load their
+reset values with the core reset, as the master does.
 
 The register interface is specified in the interface specification, in the
 section on registers.
@@ -345,7 +369,11 @@ degree 0.
 The tracker keeps a 32-bit issued count and a 32-bit delivered count for each
 tag in one ``gpf_sram_1r1w_64x64`` and keeps the last and error flags in
 flops. It serves its five sources round robin with one read-modify-write a
-cycle and bypasses back-to-back updates of one tag. A frontier is done when its
+cycle and bypasses back-to-back updates of one tag. The deltas of each slice
+wait in two entries beside the slice, whose ready towards the slice is a
+register, and then in two more entries in the tracker, whose ready towards the
+first two is a register as well. The grant of the round robin therefore stays
+inside the tracker in the cycle it is decided. A frontier is done when its
 last flag is set and delivered equals issued. Delivered cannot pass the
 final issued count, because a slice delivers only gathers that the
 distributor has already counted, so equality after the last flag means that
@@ -353,6 +381,14 @@ all deltas have arrived. The done frontier enters a queue of 64 entries (one
 per tag, which cannot overflow) that drives the ``fd_`` port. Its entry is
 cleared when the done transfer completes, and other frontiers keep counting
 while the port waits.
+
+The ``fd_`` outputs come from registers. ``fd_ready`` loads them, as the ready
+of a register slice does, and is registered for the logic behind them. The
+head of the done queue learns from the registered ready in the next cycle
+that the output registers have taken it, and is not offered in that cycle. A
+frontier's flags are cleared in the second cycle after its done transfer, as
+before. With ``fd_ready`` held at 1 the port completes a done transfer every
+other cycle, which is far more than the rate at which frontiers complete.
 
 
 Error handling
@@ -446,6 +482,42 @@ wake logic and the credit counters are clocked. The streamer's gate opens on
 the incoming command, and the wake-up adds no cycle to the offset-to-edge
 latency.
 
+A gate is clocked at the root of its tree, several hundred picoseconds before
+its registers, so its enable has much less than a cycle. The enables of the
+top's distributor, completion tracker, transport groups and configuration
+copies are therefore registers, or an OR of a few registers, worked out a
+cycle ahead from terms that each cover every reason for the gated registers
+to change in the next cycle. The reset term of each gate is kept. Where the
+reset is copied into a flop beside the gate, that flop also holds the gate
+open in the first cycle after the reset, which clocks the last reset edge and
+the first edge after it.
+
+.. list-table:: Top-level gate enables
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Enable
+   * - distributor
+     - the offset reader's busy flag (vertex register or an address waiting,
+       a superset of the descriptor valid), a flag registered from the
+       distributor's busy summary and descriptor valid, and the core reset
+   * - distributor credit
+     - the registered credit pulses, an active chunk or a prepared vertex,
+       and the core reset
+   * - completion tracker
+     - a flag registered from the tracker's busy summary, the issued relay
+       and its source, the slices' delivered entries and pulses, and the
+       tracker's own relay entries, besides the error clear and the core
+       reset
+   * - transport (one for each slice)
+     - a flag registered from the distributor's chance of a command to that
+       slice (an active chunk or a prepared vertex, and credit for the slice),
+       the command register, the slice's delivered valid and the two entries,
+       and a copy of the core reset beside the gate
+   * - configuration copy (one for each slice)
+     - a flag registered from the master's update and the slice's reset
+
 At the top, the tree builder may copy a clock gate, so that each copy drives a
 part of the gate's registers through a smaller tree and is clocked closer to
 them. Each copy takes the same enable. Sign-off's equivalence check passed on
@@ -527,9 +599,9 @@ The strips carry the east-west signals with their repeaters, because the slices
 use M1 to M6 and the top's only extra layer, M7, is vertical. Each slice has 91
 signals of its own in the strips (commands, command credit, deltas, scan chains
 and its reset), and the 87 configuration bits and ``scan_en`` run as one bus
-that all slices tap. East of slice 0 this makes 3 x 91 + 88 = 361 wires
-against 582 horizontal tracks on M4 and M6 in the two strips, before power
-straps. The 512-bit buses of each slice enter and leave it straight through
+from the master registers that the copies beside the slices tap. East of
+slice 0 this makes 3 x 91 + 88 = 361 wires against 582 horizontal tracks on
+M4 and M6 in the two strips, before power straps. The 512-bit buses of each slice enter and leave it straight through
 the strips on M5 and M7.
 
 Inside a slice the data flows north to south. The north band holds the AXI4
@@ -616,12 +688,14 @@ the top's ports, and the slice's registers at these ports are the top's port
 registers. The strip adds a port buffer of about 20 ps at the slow corner and
 under 1 ps of wire. The slice's budgets are therefore the top's plus 20 ps.
 
-The command, delta, configuration and reset ports run between the top's
-transport registers in the west column and the slice's boundary registers at
-its west edge. For slice 3 that is about 420 um of repeated wire along a strip
-(about 190 ps) after a clock-to-output of about 60 ps. The slice's constraints
-keep 55% of the period outside for these ports, which leaves the top a margin
-of about 250 ps and the slice enough for a boundary register beside its pins.
+The command, delta and reset signals run between registers in the top's west
+column and registers at the slice's west edge. For slice 3 that is about
+420 um of repeated wire along a strip (about 190 ps) after a clock-to-output
+of about 60 ps. The slice's constraints keep 55% of the period outside for
+these ports, which leaves the top a margin of about 250 ps and the slice
+enough for a boundary register beside its pins. The configuration ports
+are driven by the copy beside the slice, and the 420 um hop runs from the
+master registers to that copy, register to register, in a whole cycle.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -644,6 +718,27 @@ of about 250 ps and the slice enough for a boundary register beside its pins.
      - 6,973
 
 The minimum outside delay of all ports is 0, which is the hold case.
+
+Every input pin drives only buffers and the D pins of its port registers,
+which load every cycle and have no reset, and every output comes from a
+register through buffers. The exceptions are listed below, each with the
+budget of the logic between the pin and its registers.
+
+.. list-table:: Port logic exceptions
+   :header-rows: 1
+   :widths: 12 18 52 18
+
+   * - Level
+     - Ports
+     - Logic behind the pin
+     - Budget (ps)
+   * - gpf_top
+     - ``fd_ready``
+     - the load enable of ``fd_valid``, ``fd_tag`` and ``fd_error`` (one
+       OR gate with ``fd_valid`` and the select of each register's hold
+       multiplexer, with the port-closing AND on ``fd_valid``), besides the
+       D pin of its own port register
+     - 522
 
 
 Offset-to-edge latency
@@ -679,8 +774,9 @@ against the limit of nine.
 The testbench counts from the cycle of ``axi_off_rvalid`` and
 ``axi_off_rready`` for the vertex's last offset beat to the cycle of
 ``axi_sK_arvalid`` for that vertex's first edge request. When v mod 16 is 15
-the count therefore starts at the second line's beat. The latency has not been
-measured.
+the count therefore starts at the second line's beat. The run ``+test=latency``
+of the testbench reads 8 cycles on commit dc23633, because the distributor's
+vertex preparation stage adds one to the stages above.
 
 
 Throughput
