@@ -162,7 +162,10 @@ Top level
        counters
    * - ``gpf_completion``
      - completion tracker for 64 frontier tags in one
-       ``gpf_sram_1r1w_64x64``, done queue
+       ``gpf_sram_1r1w_64x64``, done queue, ``fd_`` port registers
+   * - ``gpf_config_copy`` (4)
+     - copy of the slice configuration beside each slice, with its own
+       clock gate
    * - ``gpf_regs``
      - AHB-Lite registers in the ``hclk`` domain and both crossings
 
@@ -202,6 +205,26 @@ distributor that has waited a cycle, and a copy of the reader's vertex flags
 that is set a cycle before the reader can allocate a slot. A read that meets a
 stopped clock is granted a cycle later, when the waiting read has opened the
 gate. The reset term stays in the enable.
+The credit pulses cross the die from the slices, so the distributor registers
+them before it counts them, and a credit is available again two cycles after
+its pulse leaves the slice. The chosen slice is itself a register. In each
+cycle the distributor works out the choice for the next cycle twice, once for
+the credit after a command to the present choice and once for the credit kept,
+and the send decision selects between them. Whether a chunk is wanted is also
+registered a cycle ahead. The send decision is then one gate from registers,
+and it drives the command, credit, pointer and update registers without
+further logic.
+
+Each slice's configuration ports are driven by a ``gpf_config_copy`` placed
+beside the slice. The master registers in the column load the configuration
+from the register interface one cycle after it arrives, and feed the offset
+reader and the four copies. Each copy loads two cycles after the master, so
+the hop from the master to each copy has a whole cycle of wire. The core is
+seen as enabled (``config_enable``, which opens the intake) only from the
+cycle after the copies have loaded, so the slices' ``cfg_`` ports never change
+while it is 1. A set with ``ENABLE`` at 1 therefore opens the intake four
+cycles later than the register interface alone would. The copies load their
+reset values with the core reset, as the master does.
 
 The register interface is specified in the interface specification, in the
 section on registers.
@@ -394,7 +417,11 @@ degree 0.
 The tracker keeps a 32-bit issued count and a 32-bit delivered count for each
 tag in one ``gpf_sram_1r1w_64x64`` and keeps the last and error flags in
 flops. It serves its five sources round robin with one read-modify-write a
-cycle and bypasses back-to-back updates of one tag. A frontier is done when its
+cycle and bypasses back-to-back updates of one tag. The deltas of each slice
+wait in two entries beside the slice, whose ready towards the slice is a
+register, and then in two more entries in the tracker, whose ready towards the
+first two is a register as well. The grant of the round robin therefore stays
+inside the tracker in the cycle it is decided. A frontier is done when its
 last flag is set and delivered equals issued. Delivered cannot pass the
 final issued count, because a slice delivers only gathers that the
 distributor has already counted, so equality after the last flag means that
@@ -402,6 +429,14 @@ all deltas have arrived. The done frontier enters a queue of 64 entries (one
 per tag, which cannot overflow) that drives the ``fd_`` port. Its entry is
 cleared when the done transfer completes, and other frontiers keep counting
 while the port waits.
+
+The ``fd_`` outputs come from registers. ``fd_ready`` loads them, as the ready
+of a register slice does, and is registered for the logic behind them. The
+head of the done queue learns from the registered ready in the next cycle
+that the output registers have taken it, and is not offered in that cycle. A
+frontier's flags are cleared in the second cycle after its done transfer, as
+before. With ``fd_ready`` held at 1 the port completes a done transfer every
+other cycle, which is far more than the rate at which frontiers complete.
 
 
 Error handling
@@ -495,6 +530,42 @@ wake logic, the credit counters and the slice's port registers are clocked.
 The streamer's gate opens on the incoming command, and the wake-up adds no
 cycle to the offset-to-edge latency.
 
+A gate is clocked at the root of its tree, several hundred picoseconds before
+its registers, so its enable has much less than a cycle. The enables of the
+top's distributor, completion tracker, transport groups and configuration
+copies are therefore registers, or an OR of a few registers, worked out a
+cycle ahead from terms that each cover every reason for the gated registers
+to change in the next cycle. The reset term of each gate is kept. Where the
+reset is copied into a flop beside the gate, that flop also holds the gate
+open in the first cycle after the reset, which clocks the last reset edge and
+the first edge after it.
+
+.. list-table:: Top-level gate enables
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Enable
+   * - distributor
+     - the offset reader's busy flag (vertex register or an address waiting,
+       a superset of the descriptor valid), a flag registered from the
+       distributor's busy summary and descriptor valid, and the core reset
+   * - distributor credit
+     - the registered credit pulses, an active chunk or a prepared vertex,
+       and the core reset
+   * - completion tracker
+     - a flag registered from the tracker's busy summary, the issued relay
+       and its source, the slices' delivered entries and pulses, and the
+       tracker's own relay entries, besides the error clear and the core
+       reset
+   * - transport (one for each slice)
+     - a flag registered from the distributor's chance of a command to that
+       slice (an active chunk or a prepared vertex, and credit for the slice),
+       the command register, the slice's delivered valid and the two entries,
+       and a copy of the core reset beside the gate
+   * - configuration copy (one for each slice)
+     - a flag registered from the master's update and the slice's reset
+
 At the top, the tree builder may copy a clock gate, so that each copy drives a
 part of the gate's registers through a smaller tree and is clocked closer to
 them. Each copy takes the same enable. Sign-off's equivalence check passed on
@@ -576,9 +647,9 @@ The strips carry the east-west signals with their repeaters, because the slices
 use M1 to M6 and the top's only extra layer, M7, is vertical. Each slice has 91
 signals of its own in the strips (commands, command credit, deltas, scan chains
 and its reset), and the 87 configuration bits and ``scan_en`` run as one bus
-that all slices tap. East of slice 0 this makes 3 x 91 + 88 = 361 wires
-against 582 horizontal tracks on M4 and M6 in the two strips, before power
-straps. The 512-bit buses of each slice enter and leave it straight through
+from the master registers that the copies beside the slices tap. East of
+slice 0 this makes 3 x 91 + 88 = 361 wires against 582 horizontal tracks on
+M4 and M6 in the two strips, before power straps. The 512-bit buses of each slice enter and leave it straight through
 the strips on M5 and M7.
 
 Inside a slice the data flows north to south. The north band holds the AXI4
@@ -665,12 +736,14 @@ the top's ports, and the slice's registers at these ports are the top's port
 registers. The strip adds a port buffer of about 20 ps at the slow corner and
 under 1 ps of wire. The slice's budgets are therefore the top's plus 20 ps.
 
-The command, delta, configuration and reset ports run between the top's
-transport registers in the west column and the slice's boundary registers at
-its west edge. For slice 3 that is about 420 um of repeated wire along a strip
-(about 190 ps) after a clock-to-output of about 60 ps. The slice's constraints
-keep 55% of the period outside for these ports, which leaves the top a margin
-of about 250 ps and the slice enough for a boundary register beside its pins.
+The command, delta and reset signals run between registers in the top's west
+column and registers at the slice's west edge. For slice 3 that is about
+420 um of repeated wire along a strip (about 190 ps) after a clock-to-output
+of about 60 ps. The slice's constraints keep 55% of the period outside for
+these ports, which leaves the top a margin of about 250 ps and the slice
+enough for a boundary register beside its pins. The configuration ports
+are driven by the copy beside the slice, and the 420 um hop runs from the
+master registers to that copy, register to register, in a whole cycle.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -748,6 +821,13 @@ the shift mode where the pin is held constant in the functional mode.
      - tie cells, because the interface fixes the burst size and type and the
        scan stitch connects the chain outputs after synthesis
      - none
+   * - gpf_top
+     - ``fd_ready``
+     - the load enable of ``fd_valid``, ``fd_tag`` and ``fd_error`` (one
+       OR gate with ``fd_valid`` and the select of each register's hold
+       multiplexer, with the port-closing AND on ``fd_valid``), besides the
+       D pin of its own port register
+     - 522
 
 
 Offset-to-edge latency
