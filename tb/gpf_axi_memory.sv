@@ -154,6 +154,9 @@ module gpf_axi_memory #(
         held_attributes = {arcache, arprot};
         if (arvalid && drive_arready) begin
           request_t request;
+          string reason;
+          reason = ledger.take_request(PORT, araddr, int'(arlen));
+          if (reason != "") fail($sformatf("%s: %s", name, reason));
           request.address = araddr;
           request.id = arid;
           request.length = int'(arlen);
@@ -170,6 +173,7 @@ module gpf_axi_memory #(
           line = line_address_t'((current.address + 40'(64 * current.beat)) >> 6);
           settings.beats++;
           settings.beat_cycle[line] = longint'(cycle);
+          ledger.take_beat(PORT, line);
           if (drive_rresp[1]) begin
             settings.error_beats++;
             model.axi_error(PORT, line);
@@ -194,7 +198,9 @@ module gpf_axi_memory #(
           end
           if (busy && !random.chance(settings.gap_percent)) present_beat();
         end
-        drive_arready = random.chance(settings.arready_percent);
+        // the phase slips every 97 cycles, so that requests meet arready at 0 as well as at 1
+        if (settings.arready_toggle) drive_arready = (cycle % 97 == 0) ? drive_arready : !drive_arready;
+        else drive_arready = random.chance(settings.arready_percent);
       end
     end
   end

@@ -319,6 +319,7 @@ module gpf_tb;
   bit fi_presenting = 0;
   int fi_valid_percent = 100;
   int fd_ready_percent = 100;
+  bit fd_ready_toggle = 0;
   bit fd_hold = 0;
   bit tag_busy[64] = '{default: 1'b0};
   int unsigned done_since_reset = 0;
@@ -359,6 +360,7 @@ module gpf_tb;
         string reason;
         reason = model.add_vertex(int'(fi_tag), fi_vertex, fi_last);
         if (reason != "") fail(reason);
+        ledger.add_vertex(fi_vertex);
         if (fi_queue.size() > 0) void'(fi_queue.pop_front());
         fi_presenting = 0;
         vertices_accepted++;
@@ -414,7 +416,8 @@ module gpf_tb;
   end
 
   always @(negedge clk) begin
-    if (random != null) fd_ready <= !fd_hold && (fd_ready_percent >= 100 || random.chance(fd_ready_percent));
+    if (fd_ready_toggle) fd_ready <= !fd_hold && !fd_ready;
+    else if (random != null) fd_ready <= !fd_hold && (fd_ready_percent >= 100 || random.chance(fd_ready_percent));
   end
 
   // ports closed while the core logic is in reset: the top closes them within three edges of rst_n falling
@@ -679,12 +682,14 @@ module gpf_tb;
   task automatic core_reset_begin();
     @(negedge clk);
     rst_n = 1'b0;
+    ledger.clear();
   endtask
 
   task automatic core_reset_end();
     @(negedge clk);
     rst_n = 1'b1;
     model.cut_all();
+    ledger.clear();
     foreach (tag_busy[t]) tag_busy[t] = 0;
     done_since_reset = 0;
     release_cycle = cycle;
@@ -1768,6 +1773,62 @@ module gpf_tb;
     check_done_count();
   endtask
 
+  // cycles in which a port held back a request or a done transfer
+  int unsigned ar_waits[5] = '{default: 0};
+  int unsigned fd_waits = 0;
+
+  always @(posedge clk) begin
+    if (bench_ready && judge && rst_n) begin
+      if (axi_off_arvalid && !axi_off_arready) ar_waits[0]++;
+      for (int k = 0; k < 4; k++) if (s_arvalid[k] && !s_arready[k]) ar_waits[k + 1]++;
+      if (fd_valid && !fd_ready) fd_waits++;
+    end
+  end
+
+  // arready of all five ports and fd_ready alternating each cycle while traffic runs
+  task automatic test_toggle();
+    bit [27:0] working[8][4];
+    bit [31:0] vertices[$];
+    int unsigned done_before;
+    int unsigned requests_before[5];
+    int unsigned requests_after[5];
+    configure(4'h3, 3'h0);
+    irq_check = 1;
+    choose_working_set(working);
+    for (int p = 0; p < 5; p++) memory_port[p].arready_toggle = 1;
+    fd_ready_toggle = 1;
+    for (int f = 0; f < 48; f++) begin
+      vertices = {};
+      for (int i = 0; i < 4; i++) begin
+        int vertex;
+        int degree;
+        if (f % 3 == 1) repeat (15) void'(add_graph_vertex(0));
+        degree = (f % 6 == 0) ? 256 : int'(random.range(0, 90));
+        vertex = add_graph_vertex(degree);
+        if (f % 2 == 0) fill_spread(vertex, degree, 4, working);
+        else for (int e = 0; e < degree; e++) set_edge(vertex, e, random.next() & 32'h000f_ffff);
+        vertices.push_back(32'(vertex));
+      end
+      push_frontier(f, vertices);
+    end
+    publish_graph();
+    done_before = done_since_reset;
+    count_requests(requests_before);
+    wait_idle("toggle");
+    count_requests(requests_after);
+    if (done_since_reset - done_before != 48) fail($sformatf("toggle: %0d done transfers for 48 frontiers", done_since_reset - done_before));
+    for (int p = 0; p < 5; p++) begin
+      $display("toggle: port %0d took %0d requests, %0d cycles with arvalid held by arready", p, requests_after[p] - requests_before[p], ar_waits[p]);
+      if (requests_after[p] == requests_before[p]) fail($sformatf("toggle: port %0d took no request", p));
+      if (ar_waits[p] == 0) fail($sformatf("toggle: arready never held a request of port %0d", p));
+    end
+    $display("toggle: fd_valid held by fd_ready in %0d cycles", fd_waits);
+    if (fd_waits == 0) fail("toggle: fd_ready never held a done transfer");
+    for (int p = 0; p < 5; p++) memory_port[p].arready_toggle = 0;
+    fd_ready_toggle = 0;
+    check_done_count();
+  endtask
+
   // run
   initial begin
     setup();
@@ -1811,11 +1872,17 @@ module gpf_tb;
       "ahb_reset": test_ahb_reset();
       "errors": test_errors();
       "corners": test_corners();
+      "toggle": test_toggle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_idle("end of run");
     if (model.flight_count() != 0) fail($sformatf("%0d frontiers still expected at the end", model.flight_count()));
+    begin
+      string reason;
+      reason = ledger.check_complete();
+      if (reason != "") fail($sformatf("end of run: %s", reason));
+    end
     for (int p = 0; p < 4; p++) begin
       if (array_port[p].empty_beats != 0) $display("note: out_s%0d sent %0d beats with no pair", p, array_port[p].empty_beats);
     end

@@ -8,6 +8,7 @@ package gpf_tb_pkg;
     int latency_max;
     int line_latency[line_address_t];
     int arready_percent;
+    bit arready_toggle;
     int gap_percent;
     int exokay_percent;
     bit [3:0] arcache;
@@ -47,8 +48,93 @@ package gpf_tb_pkg;
     endfunction
   endclass
 
+  // every AR transfer against the lines that the accepted vertices need: a line read that no vertex
+  // needs was changed, one read more often than vertices need it was duplicated, and one never read
+  // was lost. Offset and edge lines may be read fewer times than wanted, because a line shared by
+  // consecutive vertices can be kept, but never zero times.
+  class request_ledger;
+    graph_memory memory;
+    int unsigned offset_wanted[line_address_t];
+    int unsigned offset_taken[line_address_t];
+    int unsigned edge_wanted[line_address_t];
+    int unsigned edge_taken[line_address_t];
+    bit property_wanted[line_address_t];
+    bit property_open[4][line_address_t];
+    int unsigned transfers[5];
+
+    function new(graph_memory memory_in);
+      memory = memory_in;
+    endfunction
+
+    function void clear();
+      offset_wanted.delete();
+      offset_taken.delete();
+      edge_wanted.delete();
+      edge_taken.delete();
+      property_wanted.delete();
+      foreach (property_open[k]) property_open[k].delete();
+    endfunction
+
+    function void add_vertex(bit [31:0] vertex);
+      line_address_t low_line;
+      line_address_t high_line;
+      bit [31:0] low;
+      bit [31:0] high;
+      low_line = memory.offset_line(vertex);
+      high_line = memory.offset_line(vertex + 1);
+      offset_wanted[low_line] = offset_wanted.exists(low_line) ? offset_wanted[low_line] + 1 : 1;
+      if (high_line != low_line) offset_wanted[high_line] = offset_wanted.exists(high_line) ? offset_wanted[high_line] + 1 : 1;
+      if (memory.is_error_line(low_line) || memory.is_error_line(high_line)) return;
+      low = memory.word_at(memory.offset_base + 40'(vertex) * 4);
+      high = memory.word_at(memory.offset_base + 40'(vertex) * 4 + 4);
+      if (high <= low) return;
+      for (line_address_t line = memory.edge_line(low); line <= memory.edge_line(high - 1); line++) begin
+        edge_wanted[line] = edge_wanted.exists(line) ? edge_wanted[line] + 1 : 1;
+      end
+      for (bit [32:0] e = 33'(low); e < 33'(high); e++) begin
+        if (memory.is_error_line(memory.edge_line(e[31:0]))) continue;
+        property_wanted[memory.prop_line(memory.word_at(memory.edge_base + 40'(e[31:0]) * 4))] = 1;
+      end
+    endfunction
+
+    // an AR transfer on port 0 (offsets) or 1 to 4 (slices); returns an empty string when it is wanted
+    function string take_request(int port, bit [39:0] address, int length);
+      line_address_t line;
+      transfers[port]++;
+      for (int beat = 0; beat <= length; beat++) begin
+        line = line_address_t'(address >> 6) + line_address_t'(beat);
+        if (port == 0) begin
+          if (!offset_wanted.exists(line)) return $sformatf("offset line %h read, but no accepted vertex needs it", line);
+          offset_taken[line] = offset_taken.exists(line) ? offset_taken[line] + 1 : 1;
+          if (offset_taken[line] > offset_wanted[line]) return $sformatf("offset line %h read %0d times for %0d vertices", line, offset_taken[line], offset_wanted[line]);
+        end else if (memory.region_of(address) == 2) begin
+          if (!edge_wanted.exists(line)) return $sformatf("edge line %h read, but no accepted vertex covers it", line);
+          edge_taken[line] = edge_taken.exists(line) ? edge_taken[line] + 1 : 1;
+          if (edge_taken[line] > edge_wanted[line]) return $sformatf("edge line %h read %0d times for %0d vertices", line, edge_taken[line], edge_wanted[line]);
+        end else begin
+          if (!property_wanted.exists(line)) return $sformatf("property line %h read, but no accepted gather needs it", line);
+          if (property_open[port - 1].exists(line)) return $sformatf("property line %h read again while its first read is outstanding", line);
+          property_open[port - 1][line] = 1;
+        end
+      end
+      return "";
+    endfunction
+
+    function void take_beat(int port, line_address_t line);
+      if (port != 0) property_open[port - 1].delete(line);
+    endfunction
+
+    // once every frontier is done: every wanted line was read at least once
+    function string check_complete();
+      foreach (offset_wanted[line]) if (!offset_taken.exists(line)) return $sformatf("offset line %h was never read", line);
+      foreach (edge_wanted[line]) if (!edge_taken.exists(line)) return $sformatf("edge line %h was never read", line);
+      return "";
+    endfunction
+  endclass
+
   graph_memory memory;
   gpf_model model;
+  request_ledger ledger;
   memory_port_settings memory_port[5];
   array_port_settings array_port[4];
 
@@ -67,6 +153,7 @@ package gpf_tb_pkg;
   function automatic void setup();
     memory = new();
     model = new(memory);
+    ledger = new(memory);
     for (int p = 0; p < 5; p++) memory_port[p] = new();
     for (int p = 0; p < 4; p++) array_port[p] = new();
     cycle = 0;
