@@ -23,6 +23,7 @@ module gpf_array_model #(
   int since_credit;
   bit drive_credit;
   bit drive_ready;
+  bit active_before;
   array_port_settings settings;
 
   initial begin
@@ -30,6 +31,7 @@ module gpf_array_model #(
     out_ready = 1'b0;
     drive_credit = 0;
     drive_ready = 0;
+    active_before = 0;
     granted = 0;
     occupancy = 0;
     ready_low_edges = READY_GRACE;
@@ -85,7 +87,18 @@ module gpf_array_model #(
     end
   end
 
+  // with first_active_credit, one credit goes out in the very cycle in which out_active first reads 1,
+  // ahead of the usual response to the sampled level
+  always @(posedge clk) active_before <= out_active;
+
   always @(negedge clk) begin
+    if (bench_ready && judge && settings != null && settings.first_active_credit && out_active && !active_before
+        && out_ready && drive_ready && !drive_credit) begin
+      drive_credit = 1;
+      granted++;
+      since_credit = 0;
+      settings.first_active_credits++;
+    end
     out_credit <= drive_credit;
     out_ready <= drive_ready;
   end

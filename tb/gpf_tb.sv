@@ -1829,6 +1829,469 @@ module gpf_tb;
     check_done_count();
   endtask
 
+  // register image that the pipelined AHB-Lite runs check reads against
+  bit [31:0] register_image[bit [11:0]];
+  bit image_enabled = 0;
+
+  function automatic bit [31:0] register_mask(bit [11:0] address);
+    case (address)
+      REG_CTRL, REG_IRQ_ENABLE: return 32'h0000_0001;
+      REG_OFF_BASE_LO, REG_EDGE_BASE_LO, REG_PROP_BASE_LO: return 32'hffff_ffc0;
+      REG_OFF_BASE_HI, REG_EDGE_BASE_HI, REG_PROP_BASE_HI: return 32'h0000_00ff;
+      REG_AXI_ATTR: return 32'h0000_007f;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config_register(bit [11:0] address);
+    return address inside {REG_OFF_BASE_LO, REG_OFF_BASE_HI, REG_EDGE_BASE_LO, REG_EDGE_BASE_HI,
+                           REG_PROP_BASE_LO, REG_PROP_BASE_HI, REG_AXI_ATTR};
+  endfunction
+
+  function automatic void image_reset();
+    register_image.delete();
+    register_image[REG_AXI_ATTR] = 32'h3;
+    image_enabled = 0;
+  endfunction
+
+  function automatic void image_programmed(bit [3:0] cache, bit [2:0] prot);
+    register_image[REG_CTRL] = 32'h1;
+    register_image[REG_OFF_BASE_LO] = memory.offset_base[31:0];
+    register_image[REG_OFF_BASE_HI] = {24'h0, memory.offset_base[39:32]};
+    register_image[REG_EDGE_BASE_LO] = memory.edge_base[31:0];
+    register_image[REG_EDGE_BASE_HI] = {24'h0, memory.edge_base[39:32]};
+    register_image[REG_PROP_BASE_LO] = memory.prop_base[31:0];
+    register_image[REG_PROP_BASE_HI] = {24'h0, memory.prop_base[39:32]};
+    register_image[REG_AXI_ATTR] = {25'h0, prot, cache};
+    register_image[REG_IRQ_ENABLE] = 32'h1;
+    image_enabled = 1;
+  endfunction
+
+  // a read step with its expected value; STATUS is checked whole only while enabled without traffic,
+  // since configuration sets and frontiers move it otherwise
+  function automatic ahb_step_t read_step(bit [11:0] address, bit [31:0] status_mask = 32'hffff_fff8);
+    ahb_step_t step;
+    step.kind = AHB_READ;
+    step.address = address;
+    step.size = 3'b010;
+    step.mask = 32'hffff_ffff;
+    step.sequential = 0;
+    step.selected = 1;
+    step.error = 0;
+    step.waits = 0;
+    case (address)
+      REG_ID: step.data = ID_VALUE;
+      REG_STATUS: begin
+        step.data = 32'h0;
+        step.mask = status_mask;
+      end
+      REG_FRONTIERS_DONE: step.data = done_since_reset;
+      REG_ERR_INFO, REG_IRQ_STATUS: step.data = 32'h0;
+      default: step.data = register_image.exists(address) ? register_image[address] : 32'h0;
+    endcase
+    return step;
+  endfunction
+
+  // a write step; the image takes what the register keeps
+  function automatic ahb_step_t write_step(bit [11:0] address, bit [31:0] data);
+    ahb_step_t step;
+    step.kind = AHB_WRITE;
+    step.address = address;
+    step.data = data;
+    step.mask = 32'h0;
+    step.size = 3'b010;
+    step.sequential = 0;
+    step.selected = 1;
+    step.error = 0;
+    step.waits = 0;
+    if (register_mask(address) != 0 && !(is_config_register(address) && image_enabled)) begin
+      register_image[address] = data & register_mask(address);
+    end
+    if (address == REG_CTRL) image_enabled = data[0];
+    return step;
+  endfunction
+
+  function automatic ahb_step_t gap_step(ahb_kind_t kind, int waits);
+    ahb_step_t step;
+    step.kind = kind;
+    step.address = 12'(random.next()) & 12'hffc;
+    step.data = random.next();
+    step.mask = 32'h0;
+    step.size = 3'b010;
+    step.sequential = 0;
+    step.selected = random.chance(50);
+    step.error = 0;
+    step.waits = waits;
+    return step;
+  endfunction
+
+  // random transfers to this slave with IDLE steps and other slaves' transfers between; CTRL keeps its
+  // ENABLE value, so that the image knows whether the bases take writes
+  function automatic void add_random_steps(ref ahb_step_t steps[$], input int count, input int idle_percent,
+                                           input int other_percent);
+    bit [11:0] addresses[$];
+    addresses = {REG_ID, REG_CTRL, REG_STATUS, REG_OFF_BASE_LO, REG_OFF_BASE_HI, REG_EDGE_BASE_LO, REG_EDGE_BASE_HI,
+                 REG_PROP_BASE_LO, REG_PROP_BASE_HI, REG_AXI_ATTR, REG_ERR_INFO, REG_IRQ_STATUS, REG_IRQ_ENABLE,
+                 REG_FRONTIERS_DONE, 12'h00c, 12'h02c, 12'h03c, 12'h044, 12'h100, 12'hffc};
+    for (int i = 0; i < count; i++) begin
+      int roll;
+      bit [11:0] address;
+      bit [31:0] data;
+      ahb_step_t step;
+      roll = int'(random.range(0, 99));
+      address = addresses[random.range(0, addresses.size() - 1)];
+      if (roll < idle_percent) begin
+        step = gap_step(AHB_IDLE, 0);
+      end else if (roll < idle_percent + other_percent) begin
+        step = gap_step(AHB_OTHER, int'(random.range(0, 3)));
+      end else if (random.chance(4)) begin
+        step = read_step(address);
+        if (random.chance(50)) step.kind = AHB_WRITE;
+        step.size = random.chance(50) ? 3'b000 : (random.chance(50) ? 3'b001 : 3'b011);
+        step.error = 1;
+      end else if (random.chance(50)) begin
+        data = random.next();
+        if (address == REG_CTRL) data[0] = image_enabled;
+        step = write_step(address, data);
+      end else begin
+        step = read_step(address);
+      end
+      steps.push_back(step);
+    end
+  endfunction
+
+  // back-to-back AHB-Lite transfers, with IDLE between, and behind other slaves that hold hready low
+  task automatic test_ahb_pipeline();
+    bit [27:0] working[8][4];
+    ahb_step_t steps[$];
+    bit [11:0] writable[$];
+    ahb_step_t step;
+    wait_config();
+    image_reset();
+    writable = {REG_OFF_BASE_LO, REG_OFF_BASE_HI, REG_EDGE_BASE_LO, REG_EDGE_BASE_HI, REG_PROP_BASE_LO,
+                REG_PROP_BASE_HI, REG_AXI_ATTR, REG_IRQ_ENABLE, REG_CTRL};
+
+    // each register written and read in the next cycle, then read after a second write
+    steps = {};
+    foreach (writable[i]) begin
+      steps.push_back(write_step(writable[i], (writable[i] == REG_CTRL) ? 32'h0 : random.next()));
+      steps.push_back(read_step(writable[i]));
+      steps.push_back(write_step(writable[i], (writable[i] == REG_CTRL) ? 32'hffff_fffe : random.next()));
+      steps.push_back(write_step(REG_ID, random.next()));
+      steps.push_back(read_step(writable[i]));
+    end
+
+    // an INCR burst of writes and one of reads over the edge and property bases
+    for (int i = 0; i < 4; i++) begin
+      step = write_step(REG_EDGE_BASE_LO + 12'(4 * i), random.next());
+      step.sequential = (i != 0);
+      steps.push_back(step);
+    end
+    for (int i = 0; i < 4; i++) begin
+      step = read_step(REG_EDGE_BASE_LO + 12'(4 * i));
+      step.sequential = (i != 0);
+      steps.push_back(step);
+    end
+
+    // an ERROR response between a write and the read of its register
+    steps.push_back(write_step(REG_IRQ_ENABLE, 32'h1));
+    step = read_step(REG_IRQ_ENABLE);
+    step.kind = AHB_WRITE;
+    step.size = 3'b000;
+    step.error = 1;
+    steps.push_back(step);
+    steps.push_back(read_step(REG_IRQ_ENABLE));
+    u_ahb.run_steps(steps);
+
+    // random sequences: back to back, with IDLE between, and behind other slaves' wait states
+    steps = {};
+    add_random_steps(steps, 200, 0, 0);
+    u_ahb.run_steps(steps);
+    steps = {};
+    add_random_steps(steps, 200, 30, 0);
+    u_ahb.run_steps(steps);
+    steps = {};
+    add_random_steps(steps, 200, 15, 30);
+    u_ahb.run_steps(steps);
+
+    // enabled: bases and attributes ignore the writes, and STATUS shows no frontier and no error
+    wait_config();
+    configure(4'h3, 3'h0);
+    image_programmed(4'h3, 3'h0);
+    steps = {};
+    add_random_steps(steps, 200, 15, 20);
+    steps.push_back(read_step(REG_STATUS, 32'hffff_fffb));
+    u_ahb.run_steps(steps);
+
+    // the programmed configuration still reads the arrays with the programmed attributes
+    choose_working_set(working);
+    for (int f = 0; f < 4; f++) push_spread_frontier(f, working);
+    wait_idle("ahb_pipeline traffic");
+    check_done_count();
+  endtask
+
+  // configuration writes refused while enabled, on the hclk side and, after an AHB reset alone, in the core
+  task automatic test_config_refused();
+    bit [27:0] working[8][4];
+    ahb_step_t steps[$];
+    bit [39:0] stray_offset_base;
+    bit [39:0] stray_edge_base;
+    bit [39:0] stray_prop_base;
+    bit [39:0] moved_offset_base;
+    bit [39:0] moved_edge_base;
+    bit [39:0] moved_prop_base;
+    bit [39:0] first_offset_base;
+    bit [39:0] first_edge_base;
+    bit [39:0] first_prop_base;
+    longint unsigned pairs_before;
+    stray_offset_base = 40'h05_0000_0000;
+    stray_edge_base = 40'h06_0000_1000;
+    stray_prop_base = 40'h07_0000_0040;
+    moved_offset_base = 40'h12_4000_0000;
+    moved_edge_base = 40'h34_0000_2000;
+    moved_prop_base = 40'h50_0000_0000;
+    first_offset_base = memory.offset_base;
+    first_edge_base = memory.edge_base;
+    first_prop_base = memory.prop_base;
+    configure(4'h5, 3'h2);
+    image_reset();
+    image_programmed(4'h5, 3'h2);
+    irq_check = 1;
+    choose_working_set(working);
+
+    // hclk side: with CTRL.ENABLE at 1 the writes leave the registers, start no set, and the traffic
+    // keeps its configuration
+    pairs_before = pairs_delivered;
+    for (int f = 0; f < 12; f++) push_spread_frontier(f, working);
+    while (pairs_delivered == pairs_before) @(posedge clk);
+    steps = {};
+    steps.push_back(write_step(REG_OFF_BASE_LO, stray_offset_base[31:0]));
+    steps.push_back(write_step(REG_OFF_BASE_HI, {24'h0, stray_offset_base[39:32]}));
+    steps.push_back(write_step(REG_EDGE_BASE_LO, stray_edge_base[31:0]));
+    steps.push_back(write_step(REG_EDGE_BASE_HI, {24'h0, stray_edge_base[39:32]}));
+    steps.push_back(write_step(REG_PROP_BASE_LO, stray_prop_base[31:0]));
+    steps.push_back(write_step(REG_PROP_BASE_HI, {24'h0, stray_prop_base[39:32]}));
+    steps.push_back(write_step(REG_AXI_ATTR, 32'h0000_0019));
+    steps.push_back(read_step(REG_STATUS, 32'h0000_0004));
+    foreach (register_image[address]) steps.push_back(read_step(address));
+    steps.push_back(read_step(REG_STATUS, 32'h0000_0004));
+    u_ahb.run_steps(steps);
+    check_busy(1);
+    wait_idle("config refused on the hclk side");
+
+    // core side: after an AHB reset alone the hclk side takes the writes and the core refuses them
+    pairs_before = pairs_delivered;
+    for (int f = 0; f < 12; f++) push_spread_frontier(16 + f, working);
+    while (pairs_delivered == pairs_before) @(posedge clk);
+    ahb_reset_pulse(REG_IRQ_ENABLE, 32'h1);
+    image_reset();
+    steps = {};
+    steps.push_back(write_step(REG_IRQ_ENABLE, 32'h1));
+    steps.push_back(write_step(REG_AXI_ATTR, 32'h0000_0019));
+    steps.push_back(write_step(REG_OFF_BASE_LO, stray_offset_base[31:0]));
+    steps.push_back(write_step(REG_OFF_BASE_HI, {24'h0, stray_offset_base[39:32]}));
+    steps.push_back(write_step(REG_EDGE_BASE_LO, stray_edge_base[31:0]));
+    steps.push_back(write_step(REG_EDGE_BASE_HI, {24'h0, stray_edge_base[39:32]}));
+    steps.push_back(write_step(REG_PROP_BASE_LO, stray_prop_base[31:0]));
+    steps.push_back(write_step(REG_PROP_BASE_HI, {24'h0, stray_prop_base[39:32]}));
+    foreach (register_image[address]) steps.push_back(read_step(address));
+    u_ahb.run_steps(steps);
+    wait_config();
+    for (int f = 0; f < 4; f++) push_spread_frontier(28 + f, working);
+    wait_idle("config refused in the core");
+    check_busy(0);
+
+    // one set that clears ENABLE carries the new bases and attributes, and the core takes them; a set of
+    // the current attributes goes ahead, so that the rest joins one set behind it
+    steps = {};
+    steps.push_back(write_step(REG_AXI_ATTR, 32'h0000_0025));
+    steps.push_back(write_step(REG_CTRL, 32'h0));
+    steps.push_back(write_step(REG_OFF_BASE_LO, moved_offset_base[31:0]));
+    steps.push_back(write_step(REG_OFF_BASE_HI, {24'h0, moved_offset_base[39:32]}));
+    steps.push_back(write_step(REG_EDGE_BASE_LO, moved_edge_base[31:0]));
+    steps.push_back(write_step(REG_EDGE_BASE_HI, {24'h0, moved_edge_base[39:32]}));
+    steps.push_back(write_step(REG_PROP_BASE_LO, moved_prop_base[31:0]));
+    steps.push_back(write_step(REG_PROP_BASE_HI, {24'h0, moved_prop_base[39:32]}));
+    steps.push_back(write_step(REG_AXI_ATTR, 32'h0000_0036));
+    u_ahb.run_steps(steps);
+    wait_config();
+    memory.offset_base = moved_offset_base;
+    memory.edge_base = moved_edge_base;
+    memory.prop_base = moved_prop_base;
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].arcache = 4'h6;
+      memory_port[p].arprot = 3'h3;
+    end
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_config();
+    for (int f = 0; f < 4; f++) push_spread_frontier(32 + f, working);
+    wait_idle("config taken with ENABLE cleared");
+
+    // bases and ENABLE in one set: the slices' cfg_ ports must be settled before the core is enabled
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_config();
+    steps = {};
+    steps.push_back(write_step(REG_OFF_BASE_LO, first_offset_base[31:0]));
+    steps.push_back(write_step(REG_OFF_BASE_HI, {24'h0, first_offset_base[39:32]}));
+    steps.push_back(write_step(REG_EDGE_BASE_LO, first_edge_base[31:0]));
+    steps.push_back(write_step(REG_EDGE_BASE_HI, {24'h0, first_edge_base[39:32]}));
+    steps.push_back(write_step(REG_PROP_BASE_LO, first_prop_base[31:0]));
+    steps.push_back(write_step(REG_PROP_BASE_HI, {24'h0, first_prop_base[39:32]}));
+    steps.push_back(write_step(REG_CTRL, 32'h1));
+    u_ahb.run_steps(steps);
+    wait_config();
+    memory.offset_base = first_offset_base;
+    memory.edge_base = first_edge_base;
+    memory.prop_base = first_prop_base;
+    for (int f = 0; f < 4; f++) push_spread_frontier(36 + f, working);
+    wait_idle("config with ENABLE in one set");
+    check_done_count();
+  endtask
+
+  // first AR and R cycles of each port after a core reset ends
+  bit watch_first = 0;
+  longint first_arvalid_cycle[5];
+  bit first_arvalid_taken[5];
+  longint first_rready_cycle[5];
+  longint first_rvalid_cycle[5];
+  bit first_rvalid_taken[5];
+
+  always @(posedge clk) begin
+    if (bench_ready && watch_first && rst_n) begin
+      for (int p = 0; p < 5; p++) begin
+        bit arvalid;
+        bit arready;
+        bit rvalid;
+        bit rready;
+        arvalid = (p == 0) ? axi_off_arvalid : s_arvalid[p - 1];
+        arready = (p == 0) ? axi_off_arready : s_arready[p - 1];
+        rvalid = (p == 0) ? axi_off_rvalid : s_rvalid[p - 1];
+        rready = (p == 0) ? axi_off_rready : s_rready[p - 1];
+        if (first_arvalid_cycle[p] < 0 && arvalid) begin
+          first_arvalid_cycle[p] = longint'(cycle);
+          first_arvalid_taken[p] = arready;
+        end
+        if (first_rready_cycle[p] < 0 && rready) first_rready_cycle[p] = longint'(cycle);
+        if (first_rvalid_cycle[p] < 0 && rvalid) begin
+          first_rvalid_cycle[p] = longint'(cycle);
+          first_rvalid_taken[p] = rready;
+        end
+      end
+    end
+  end
+
+  // an access in the first cycle after each reset, with the core idle and mid-traffic
+  task automatic test_first_cycle();
+    bit [27:0] working[8][4];
+    bit [31:0] vertices[$];
+    ahb_step_t steps[$];
+    int unsigned beats_before[4];
+    int waited;
+    bit all_sent;
+    configure(4'h3, 3'h0);
+    choose_working_set(working);
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].latency_min = 2;
+      memory_port[p].latency_max = 6;
+    end
+
+    // core reset: a vertex, an AR handshake, an R beat and a credit cycle in the first cycle of each
+    for (int round = 0; round < 2; round++) begin
+      string state;
+      state = (round == 0) ? "idle" : "mid-traffic";
+      if (round == 1) begin
+        longint unsigned pairs_before;
+        pairs_before = pairs_delivered;
+        for (int f = 0; f < 6; f++) push_spread_frontier(f, working);
+        while (pairs_delivered < pairs_before + 500) @(posedge clk);
+      end
+      core_reset_begin();
+      wait_cycles(6);
+      fi_queue.delete();
+      fi_presenting = 0;
+      wait_cycles(14);
+      for (int p = 0; p < 4; p++) begin
+        array_port[p].first_active_credit = 1;
+        array_port[p].first_active_credits = 0;
+        array_port[p].withhold = 1;
+        beats_before[p] = array_port[p].beats;
+      end
+      for (int p = 0; p < 5; p++) begin
+        first_arvalid_cycle[p] = -1;
+        first_rready_cycle[p] = -1;
+        first_rvalid_cycle[p] = -1;
+      end
+      watch_first = 1;
+      vertices = {};
+      for (int i = 0; i < 8; i++) begin
+        int vertex;
+        align_edges(16, 0);
+        vertex = add_graph_vertex(64);
+        fill_spread(vertex, 64, 4, working);
+        vertices.push_back(32'(vertex));
+      end
+      publish_graph();
+      core_reset_end();
+      push_frontier(40 + round, vertices);
+      @(accept_event);
+      if (fi_ready_first_cycle != cycle) fail($sformatf("first_cycle (%s): first vertex taken at cycle %0d, fi_ready first high at %0d", state, cycle, fi_ready_first_cycle));
+
+      // one credit, given in the first cycle of out_sK_active, carries one beat from each slice
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        all_sent = 1;
+        for (int p = 0; p < 4; p++) if (array_port[p].beats == beats_before[p]) all_sent = 0;
+      end while (!all_sent && waited < 3000);
+      for (int p = 0; p < 4; p++) begin
+        if (array_port[p].first_active_credits != 1) fail($sformatf("first_cycle (%s): out_s%0d got %0d credits in its first active cycle", state, p, array_port[p].first_active_credits));
+        if (array_port[p].beats == beats_before[p]) fail($sformatf("first_cycle (%s): out_s%0d sent no beat on the credit of its first active cycle", state, p));
+        array_port[p].first_active_credit = 0;
+        array_port[p].withhold = 0;
+      end
+      wait_idle($sformatf("first_cycle core reset %s", state));
+      watch_first = 0;
+      for (int p = 0; p < 5; p++) begin
+        if (first_arvalid_cycle[p] < 0 || !first_arvalid_taken[p]) fail($sformatf("first_cycle (%s): port %0d first arvalid not met by arready", state, p));
+        if (first_rvalid_cycle[p] < 0 || !first_rvalid_taken[p]) fail($sformatf("first_cycle (%s): port %0d first R beat not taken in its first cycle", state, p));
+        $display("first_cycle (%s): port %0d first arvalid %0d cycles after release, rready high after %0d, first R beat after %0d",
+                 state, p, first_arvalid_cycle[p] - longint'(release_cycle), first_rready_cycle[p] - longint'(release_cycle),
+                 first_rvalid_cycle[p] - longint'(release_cycle));
+      end
+      check_done_count();
+    end
+
+    // AHB reset alone: transfers from the first hclk cycle with hresetn at 1, the core running on
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        longint unsigned pairs_before;
+        pairs_before = pairs_delivered;
+        for (int f = 0; f < 6; f++) push_spread_frontier(8 + f, working);
+        while (pairs_delivered < pairs_before + 500) @(posedge clk);
+      end
+      u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+      @(posedge hclk);
+      #0.4;
+      hresetn = 1'b0;
+      repeat (6) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      image_reset();
+      steps = {};
+      steps.push_back(write_step(REG_IRQ_ENABLE, 32'h1));
+      steps.push_back(read_step(REG_IRQ_ENABLE));
+      steps.push_back(read_step(REG_CTRL));
+      steps.push_back(read_step(REG_AXI_ATTR));
+      steps.push_back(read_step(REG_OFF_BASE_LO));
+      steps.push_back(read_step(REG_ID));
+      u_ahb.run_steps(steps, 1);
+      wait_idle($sformatf("first_cycle AHB reset %s", (round == 0) ? "idle" : "mid-traffic"));
+      configure(4'h3, 3'h0);
+    end
+    check_done_count();
+  endtask
+
   // run
   initial begin
     setup();
@@ -1873,6 +2336,9 @@ module gpf_tb;
       "errors": test_errors();
       "corners": test_corners();
       "toggle": test_toggle();
+      "ahb_pipeline": test_ahb_pipeline();
+      "config_refused": test_config_refused();
+      "first_cycle": test_first_cycle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -38,6 +38,8 @@ package gpf_tb_pkg;
     bit withhold;
     bit ready_drop;
     bit array_reset;
+    bit first_active_credit;
+    int unsigned first_active_credits;
     int unsigned beats;
     int unsigned empty_beats;
     int unsigned pairs;
@@ -132,6 +134,22 @@ package gpf_tb_pkg;
     endfunction
   endclass
 
+  // one step of a pipelined AHB-Lite sequence: a transfer to this slave, an IDLE with or without
+  // hsel, or a transfer to another slave whose data phase holds hready low for its wait states
+  typedef enum {AHB_READ, AHB_WRITE, AHB_IDLE, AHB_OTHER} ahb_kind_t;
+
+  typedef struct {
+    ahb_kind_t kind;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit [2:0]  size;
+    bit        sequential;
+    bit        selected;
+    bit        error;
+    int        waits;
+  } ahb_step_t;
+
   graph_memory memory;
   gpf_model model;
   request_ledger ledger;
@@ -148,6 +166,14 @@ package gpf_tb_pkg;
     $display("[%0.3f ns] check failed: %s", $realtime, message);
     if (error_count == 1) $display("BENCH FAIL");
     $error("%s", message);
+  endfunction
+
+  // a failed check that lets the run go on, so that the checks after it still report; the run still
+  // ends in BENCH FAIL
+  function automatic void record_failure(string message);
+    error_count++;
+    $display("[%0.3f ns] check failed: %s", $realtime, message);
+    if (error_count == 1) $display("BENCH FAIL");
   endfunction
 
   function automatic void setup();
