@@ -738,7 +738,9 @@ module gpf_tb;
     window_pairs = pairs_delivered;
     window_cycle = cycle;
     load_start = $realtime;
+    stall_window = 1;
     wait_cycles(1500);
+    stall_window = 0;
     window_pairs = pairs_delivered - window_pairs;
     window_cycle = cycle - window_cycle;
     load_end = $realtime;
@@ -746,6 +748,7 @@ module gpf_tb;
     print_rate("gathers_per_cycle", window_pairs, window_cycle);
     if (model.lane_count() == 0) fail("workload: pair slots fit no lane count from 4 to 8");
     $display("FIGURE lanes %0d", model.lane_count());
+    stall_report = 1;
     wait_idle("workload");
 
     // idle with clocks running, and at least idle_cycles core cycles from the last done transfer

@@ -161,6 +161,10 @@ package gpf_tb_pkg;
   int unsigned error_count;
   bit bench_ready;
 
+  // steady window of the workload, read by the stall counters where the testbench has them
+  bit stall_window;
+  bit stall_report;
+
   function automatic void fail(string message);
     error_count++;
     $display("[%0.3f ns] check failed: %s", $realtime, message);
