@@ -281,6 +281,11 @@ picture-route: gds-gpf_top
 	LEVEL=gpf_top SLICE_LEF=$(SLICE)/gpf_slice.lef PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=runs/gpf_top_route.png \
 	  PICTURE_RESOLUTION=1.0 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture_route.log 2>&1
 
+# the testbench's checks on deliberate faults, on the bench that tb/bench.sh built
+.PHONY: bench-bad
+bench-bad:
+	sh tb/bench_bad.sh
+
 # four-state reset simulation of the top: no control output unknown at the end of reset or after it
 .PHONY: reset-check
 reset-check:

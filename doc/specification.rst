@@ -808,6 +808,33 @@ against the reference model. Its runs are selected by ``+test=``.
      - degree 0, 4 KB straddles, v mod 16 = 15, tag reuse in the cycle after
        its done transfer, 64 frontiers in flight, full queues, both ways of a
        set busy
+   * - ``toggle``
+     - ``arready`` of all five AXI4 ports and ``fd_ready`` alternating 1 and 0
+       each cycle under load
+   * - ``ahb_pipeline``
+     - back-to-back AHB-Lite reads and writes, with IDLE transfers between and
+       behind wait states of other slaves, each read checked against the
+       registers as written
+   * - ``config_refused``
+     - base and ``AXI_ATTR`` writes while enabled, refused on the ``hclk``
+       side and, after an AHB reset alone, in the core; new bases in the set
+       that clears ``ENABLE``; bases and ``ENABLE`` in one set
+   * - ``first_cycle``
+     - a vertex, an AR handshake, an R beat and a credit cycle in the first
+       cycle after a core reset, idle and in mid-traffic, and AHB-Lite
+       transfers from the first ``hclk`` cycle after an AHB reset alone
+
+In every run each AR transfer is counted against the lines that the accepted
+vertices need. A line that no vertex needs, a property line read twice while
+its first read is outstanding, an offset or edge line read more often than
+vertices need it, and a needed line never read are errors. The Verilator runs
+of ``tb/bench.sh`` also bind probes into the design, which the sign-off bench
+may not do. They assert that the ``cfg_`` inputs of every slice never change
+while the core's copy of ``ENABLE`` is 1, check that the registers named in
+this manual (way state, pair FIFO, miss request queue, input queues, edge
+buffer, credit, register copies) read their reset values in the first cycle
+after each reset, and in the ``workload`` run count the cycles of each lane by
+what its stage 2 did and print them as ``FIGURE stall_`` lines.
 
 Further project scripts cover a scan shift through all chains, a four-state
 simulation in which no control output is unknown after reset, flat timing

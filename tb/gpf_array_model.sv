@@ -94,7 +94,7 @@ module gpf_array_model #(
   always @(negedge clk) begin
     if (bench_ready && judge && settings != null && settings.first_active_credit && out_active && !active_before
         && out_ready && drive_ready && !drive_credit) begin
-      drive_credit = 1;
+      drive_credit = (break_case != "first_credit");
       granted++;
       since_credit = 0;
       settings.first_active_credits++;

@@ -155,6 +155,7 @@ module gpf_axi_memory #(
         if (arvalid && drive_arready) begin
           request_t request;
           string reason;
+          if (break_case == "ledger" && PORT == 1 && settings.requests == 0) void'(ledger.take_request(PORT, araddr, int'(arlen)));
           reason = ledger.take_request(PORT, araddr, int'(arlen));
           if (reason != "") fail($sformatf("%s: %s", name, reason));
           request.address = araddr;

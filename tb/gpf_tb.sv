@@ -2004,6 +2004,7 @@ module gpf_tb;
     step.error = 1;
     steps.push_back(step);
     steps.push_back(read_step(REG_IRQ_ENABLE));
+    if (break_case == "ahb") steps[1].data = ~steps[1].data;
     u_ahb.run_steps(steps);
 
     // random sequences: back to back, with IDLE between, and behind other slaves' wait states

@@ -161,6 +161,9 @@ package gpf_tb_pkg;
   int unsigned error_count;
   bit bench_ready;
 
+  // a deliberate fault for the bad cases of tb/bench_bad.sh, empty in every normal run
+  string break_case;
+
   // steady window of the workload, read by the stall counters where the testbench has them
   bit stall_window;
   bit stall_report;
@@ -190,6 +193,7 @@ package gpf_tb_pkg;
     pairs_delivered = 0;
     error_count = 0;
     bench_ready = 1;
+    if (!$value$plusargs("break=%s", break_case)) break_case = "";
   endfunction
 
 endpackage
