@@ -42,3 +42,10 @@ SIM_NETLIST = $(SIM) sim -nospecify --seed 1 --threads 4
 # dump module as tops, registers from all ones as in the gate-level check, no specify blocks
 SIM_GATE_THREADS := 4
 SIM_GATE_RUN = $(SIM) sim -f $(1) --top gpf_tb --top power_dump --timescale 1ns/1ps -nospecify -initreg 1 --threads $(SIM_GATE_THREADS)
+
+# the kit-update ECO and its views, on 4 threads; its repair takes the router's own options (flow/eco_update.tcl
+# reads them as ECO_TOOL_ARGS): no cell moves and no new placement, so that only new and resized cells are
+# legalized, and no rebuilt logic
+PNR_ECO_THREADS := 4
+PNR_ECO_RUN = $(PNR) -exit -no_splash -threads $(PNR_ECO_THREADS)
+PNR_ECO_TOOL_ARGS := -skip_cell_moves -skip_placing_again -skip_remap
