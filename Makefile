@@ -163,6 +163,55 @@ report-gpf_top: finish-gpf_top views-gpf_slice
 gds: gds-gpf_slice gds-gpf_top
 handoff: gds-gpf_top views-gpf_slice report-gpf_top
 
+# late kit update: an ECO on each level's signed-off database under the updated kit of build/kit, into
+# build/LEVEL-eco, with the updated slice's views at the top
+KIT := $(BUILD)/kit
+SLICE_ECO := $(BUILD)/gpf_slice-eco
+TOP_ECO := $(BUILD)/gpf_top-eco
+KIT_FILES = $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(sort $(wildcard $(KIT)/lib/*/*.lib))
+ECO_COMMON := flow/eco_libraries.tcl flow/settings.tcl
+
+eco_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)-eco ECO_START=$(BUILD)/$(1)/final.odb KIT_DIR=$(KIT) \
+  SDC_FUNC=constraints/$(1)_func.sdc SLICE_LIB_DIR=$(SLICE_ECO) SLICE_LEF=$(SLICE_ECO)/gpf_slice.lef \
+  ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)'
+
+.PHONY: eco-update eco-update-gpf_slice eco-views-gpf_slice eco-gds-gpf_slice eco-update-gpf_top eco-gds-gpf_top eco-report-gpf_top
+eco-update: eco-gds-gpf_slice eco-gds-gpf_top eco-report-gpf_top
+
+eco-update-gpf_slice: finish-gpf_slice
+	$(call stage,$(SLICE_ECO)/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/final.odb $(KIT_FILES),\
+	$(call eco_env,gpf_slice) $(PNR_ECO_RUN) -log $(SLICE_ECO)/eco_update.log flow/eco_update.tcl > /dev/null)
+
+# the updated slice's LEF and timing views, one corner a session
+eco-views-gpf_slice: eco-update-gpf_slice
+	$(call stage,$(SLICE_ECO)/gpf_slice_slow.lib,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef $(KIT_FILES),\
+	$(call eco_env,gpf_slice) CORNER=slow $(PNR_ECO_RUN) -log $(SLICE_ECO)/views_slow.log flow/eco_views.tcl > /dev/null)
+	$(call stage,$(SLICE_ECO)/gpf_slice_fast.lib,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef $(KIT_FILES),\
+	$(call eco_env,gpf_slice) CORNER=fast $(PNR_ECO_RUN) -log $(SLICE_ECO)/views_fast.log flow/eco_views.tcl > /dev/null)
+	$(call stage,$(SLICE_ECO)/gpf_slice_typical.lib,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef $(KIT_FILES),\
+	$(call eco_env,gpf_slice) CORNER=typical $(PNR_ECO_RUN) -log $(SLICE_ECO)/views_typical.log flow/eco_views.tcl > /dev/null)
+
+eco-gds-gpf_slice: eco-update-gpf_slice
+	$(call stage,$(SLICE_ECO)/final.gds,flow/gds.py $(SLICE_ECO)/final.def,\
+	$(GDS_MERGE) --def $(SLICE_ECO)/final.def --top gpf_slice --out $(SLICE_ECO)/final.gds > $(SLICE_ECO)/gds.log 2>&1)
+
+eco-update-gpf_top: finish-gpf_top eco-views-gpf_slice
+	$(call stage,$(TOP_ECO)/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP)/final.odb $(KIT_FILES) \
+	$(SLICE_ECO)/gpf_slice.lef $(SLICE_ECO)/gpf_slice_slow.lib $(SLICE_ECO)/gpf_slice_fast.lib,\
+	$(call eco_env,gpf_top) $(PNR_ECO_RUN) -log $(TOP_ECO)/eco_update.log flow/eco_update.tcl > /dev/null)
+
+eco-gds-gpf_top: eco-update-gpf_top eco-gds-gpf_slice
+	$(call stage,$(TOP_ECO)/final.gds,flow/gds.py $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/gpf_slice.lef,\
+	$(GDS_MERGE) --lef $(SLICE_ECO)/gpf_slice.lef --block gpf_slice=$(SLICE_ECO)/final.gds --def $(TOP_ECO)/final.def \
+	  --top gpf_top --out $(TOP_ECO)/final.gds > $(TOP_ECO)/gds.log 2>&1)
+
+# the updated top's timing at SS and FF, one corner a session
+eco-report-gpf_top: eco-update-gpf_top
+	$(call stage,$(TOP_ECO)/final_timing_slow.txt,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(KIT_FILES) $(SLICE_ECO)/gpf_slice_slow.lib,\
+	$(call eco_env,gpf_top) CORNER=slow $(PNR_ECO_RUN) -log $(TOP_ECO)/views_slow.log flow/eco_views.tcl > /dev/null)
+	$(call stage,$(TOP_ECO)/final_timing_fast.txt,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(KIT_FILES) $(SLICE_ECO)/gpf_slice_fast.lib,\
+	$(call eco_env,gpf_top) CORNER=fast $(PNR_ECO_RUN) -log $(TOP_ECO)/views_fast.log flow/eco_views.tcl > /dev/null)
+
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff
 

@@ -1,0 +1,352 @@
+source [file dirname [info script]]/settings.tcl
+
+set start_db $::env(ECO_START)
+set tool_args [expr {[info exists ::env(ECO_TOOL_ARGS)] ? $::env(ECO_TOOL_ARGS) : ""}]
+set eco_setup_margin 5
+set eco_hold_margin 5
+file mkdir $build
+
+# the signed-off level under the updated kit
+read_db $start_db
+
+# The top takes the updated slice's abstract. Its library has the frozen one's name, so the LEF is read
+# under a name of its own, and each slice must keep its outline and pins.
+proc same_layout {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$level eq "gpf_top"} {
+  set slice_lef $build/gpf_slice_updated.lef
+  file copy -force $::env(SLICE_LEF) $slice_lef
+  read_lef $slice_lef
+  set updated_slice [[[ord::get_db] findLib gpf_slice_updated] findMaster gpf_slice]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "gpf_slice"} {
+      if {![same_layout $master $updated_slice]} {
+        error "eco: the updated slice's outline or pins differ from those of [$inst getName]"
+      }
+      $inst swapMaster $updated_slice
+    }
+  }
+}
+set eco_corners {slow fast}
+source [file dirname [info script]]/eco_libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $kit/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# banned cells, of which the updated Liberty should hold none
+set banned_set [dict create]
+set banned_loaded {}
+foreach name $banned_cells {
+  dict set banned_set $name 1
+  if {[get_lib_cells -quiet $name] ne ""} {
+    lappend banned_loaded $name
+  }
+}
+set_dont_use [concat $dont_use $banned_loaded]
+
+proc flow_dont_use {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc banned_class {name} {
+  if {[string match *xp*_ASAP7_75t_* $name]} {
+    return sub_unit_drive
+  } elseif {[string match ICG* $name]} {
+    return slvt_clock_gate
+  } else {
+    return slvt_sequential
+  }
+}
+
+proc banned_census {} {
+  set counts [dict create slvt_sequential 0 slvt_clock_gate 0 sub_unit_drive 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $::banned_set $name]} {
+      dict incr counts [banned_class $name]
+    }
+  }
+  return $counts
+}
+
+proc ps {seconds} {
+  format %.1f [expr {1e12 * $seconds}]
+}
+
+# setup at SS and FF, hold at both, from the extracted parasitics that are read last
+proc slack_figures {} {
+  set figures [dict create]
+  foreach corner $::eco_corners {
+    set scene [sta::find_scene $corner]
+    dict set figures ${corner}_setup_wns [ps [sta::worst_slack_scene $scene max]]
+    dict set figures ${corner}_setup_tns [ps [sta::total_negative_slack_scene_cmd $scene max]]
+    dict set figures ${corner}_hold_wns [ps [sta::worst_slack_scene $scene min]]
+    dict set figures ${corner}_hold_tns [ps [sta::total_negative_slack_scene_cmd $scene min]]
+  }
+  return $figures
+}
+
+# One rules file holds the one model, so one extraction serves both corners.
+define_process_corner -ext_model_index 0 rules
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_extraction $build/start.spef
+set banned_before [banned_census]
+set slack_before [slack_figures]
+puts "eco: banned before $banned_before"
+puts "eco: slack before $slack_before"
+
+# start state, without fill
+set block [ord::get_db_block]
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+
+global_route -start_incremental
+
+# banned cells
+# A same-footprint cell of another threshold voltage comes first, then the same function at drive x1 or
+# more, where the narrowest cell leaves the fewest neighbours in its way.
+proc allowed_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [dict exists $::banned_set $name] || [flow_dont_use $name]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet $name] eq ""} {
+    return ""
+  }
+  return $master
+}
+
+proc replacement {name} {
+  set old [[ord::get_db] findMaster $name]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    foreach vt {L R} {
+      set master [allowed_master ${base}_ASAP7_75t_$vt]
+      if {$master ne "" && [$master getWidth] == [$old getWidth]} {
+        return $master
+      }
+    }
+  }
+  if {[regexp {^(.*x)p[0-9]+(_ASAP7_75t_[A-Z]+)$} $name -> family tail]} {
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set candidate [$master getName]
+        if {![regexp "^[string map {. \\.} $family](\[0-9\]\[0-9a-z\]*)(_ASAP7_75t_\[A-Z\]+)\$" $candidate -> drive vt_tail]} {
+          continue
+        }
+        if {$vt_tail ne $tail && $vt_tail ne "_ASAP7_75t_L" && $vt_tail ne "_ASAP7_75t_R"} {
+          continue
+        }
+        if {[allowed_master $candidate] eq ""} {
+          continue
+        }
+        set rank [expr {([$master getWidth] != [$old getWidth]) * 2000000 + ($vt_tail ne $tail) * 1000000 + [$master getWidth]}]
+        if {$best eq "" || $rank < [lindex $best 1]} {
+          set best [list $master $rank]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lindex $best 0]
+    }
+  }
+  return ""
+}
+
+set swapped 0
+set unreplaced {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $banned_set $name]} {
+    continue
+  }
+  set master [replacement $name]
+  if {$master eq ""} {
+    lappend unreplaced "[$inst getName] ($name)"
+    continue
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+puts "eco: $swapped banned instances swapped"
+if {$unreplaced ne ""} {
+  error "eco: no allowed replacement for [llength $unreplaced] instances: [lrange $unreplaced 0 19]"
+}
+
+# timing under the new capacitance, by sizing and buffering
+# Each repair runs only where its corner misses the margin, because the repair also pads ends that meet
+# it, and every cell it adds is one more change to the signed-off layout.
+repair_design
+if {[dict get $slack_before slow_setup_wns] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$tool_args
+}
+if {[dict get $slack_before fast_hold_wns] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent($level) {*}$tool_args
+}
+
+# legalize only new and resized cells, with every other cell locked where it stands
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    lappend added $inst
+    continue
+  }
+  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $resized {
+  if {[lsearch -exact $locked $inst] >= 0} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    lassign [dict get $start_cells $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      lappend moved $inst
+    }
+  }
+}
+
+# wires of the changed nets only: those of new, moved or re-pinned cells, and new nets
+set reroute [dict create]
+foreach inst [concat $added $resized $moved] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lsearch -exact $moved $inst] < 0} {
+    set old [[ord::get_db] findMaster [lindex [dict get $start_cells $name] 0]]
+    if {[same_layout $old [$inst getMaster]]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] && ![$net isSpecial]} {
+    dict set reroute [$net getName] $net
+  }
+}
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [dict size $reroute] nets of changed cells"
+
+global_route -end_incremental
+
+# The session also drops the wires of nets whose pins it changed on the way, so the nets left without wires
+# are those that the router takes on.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
+}
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# Rerouted long nets can break antenna rules again, so the route repeats while the check finds any.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+set antenna_violations [check_antennas]
+
+# fill
+set fill_masters {}
+foreach vt $vts {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# database, layout and netlists, ahead of extraction
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_masters $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+read_extraction $build/final.spef
+set banned_after [banned_census]
+set slack_after [slack_figures]
+
+# report
+set report [open $build/eco_report.txt w]
+puts $report "level $level, start $start_db, kit $kit"
+foreach class [dict keys $banned_before] {
+  puts $report "banned $class before [dict get $banned_before $class] after [dict get $banned_after $class]"
+}
+puts $report "swapped $swapped"
+puts $report "cells added [llength $added]"
+puts $report "cells resized [llength $resized]"
+puts $report "cells moved [llength $moved]"
+puts $report "nets of changed cells [dict size $reroute]"
+puts $report "nets rerouted $rerouted"
+puts $report "antenna violations $antenna_violations"
+foreach key [dict keys $slack_before] {
+  puts $report [format "%s before %s after %s ps" $key [dict get $slack_before $key] [dict get $slack_after $key]]
+}
+close $report
+puts [exec cat $build/eco_report.txt]
+report_checks -path_delay max -corner slow -digits 1 > $build/eco_timing.txt
+report_checks -path_delay min -corner fast -digits 1 >> $build/eco_timing.txt
