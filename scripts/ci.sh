@@ -37,6 +37,12 @@ for level in gpf_slice gpf_top; do
   eval "function_pid_$level=$!"
 done
 
+# the kit-update ECO's own checks must fail on their bad cases
+for check in targets-bad-banned targets-bad-macros; do
+  make $check > build/ci/$check.log 2>&1
+  record $check $?
+done
+
 # the flow at full size through detailed routing and the routed hold repair at both levels, then the checks on it
 make eco-gpf_slice eco-gpf_top > build/ci/route.log 2>&1
 record route $?

@@ -172,3 +172,37 @@ targets-bad-outline:
 targets-bad-ir:
 	$(call expect_miss,targets-bad-ir,$(TARGETS)/bad/flat_ir.txt,flat_ir_VDD_pct,\
 	  FLAT_IR_FEEDS=tests/cases/flat_ir_corner_bumps FLAT_IR_REPORT=$(TARGETS)/bad/flat_ir.txt $(flat_ir_run))
+
+# the kit-update ECO of each level: no banned cell in its netlist, and every macro and slice where the
+# signed-off layout has it
+.PHONY: targets-eco targets-banned targets-macros targets-bad-banned targets-bad-macros
+targets-eco: targets-banned targets-macros
+
+targets-banned:
+	python3 scripts/targets/banned_cells.py --netlist gpf_slice=$(BUILD)/gpf_slice-eco/final.v \
+	  --netlist gpf_top=$(BUILD)/gpf_top-eco/final.v --banned $(BUILD)/kit/dont_use.txt \
+	  --report $(TARGETS)/banned_cells.txt
+
+targets-macros:
+	@mkdir -p $(TARGETS)
+	@status=0; for level in gpf_slice gpf_top; do \
+	  python3 scripts/targets/macro_places.py --level $$level --start $(BUILD)/$$level/final.def \
+	    --eco $(BUILD)/$$level-eco/final.def --report $(TARGETS)/macro_places_$$level.txt \
+	    > $(TARGETS)/macro_places_$$level.log 2>&1 || status=1; \
+	  grep -E ' FAIL|^[a-z_]+: [0-9]+ macros' $(TARGETS)/macro_places_$$level.log || tail -n 3 $(TARGETS)/macro_places_$$level.log; \
+	done; exit $$status
+
+# a slice with one banned cell of each class, and a top with a banned hold buffer
+targets-bad-banned:
+	$(call expect_miss,targets-bad-banned,$(TARGETS)/bad/banned_cells.txt,gpf_slice_banned_slvt_clock_gate,\
+	  python3 scripts/targets/banned_cells.py --netlist gpf_slice=tests/cases/banned_cells.v \
+	  --netlist gpf_top=tests/cases/banned_cells.v --banned tests/cases/banned_cells.txt \
+	  --report $(TARGETS)/bad/banned_cells.txt)
+
+# one sram flipped and one moved by a site, beside a standard cell that may move
+targets-bad-macros:
+	$(call expect_miss,targets-bad-macros,$(TARGETS)/bad/macro_places.txt,gpf_slice_macro_u_edge_buffer.u_sram_low.u_macro,\
+	  python3 scripts/targets/macro_places.py --level gpf_slice --start tests/cases/macro_moved/start.def \
+	  --eco tests/cases/macro_moved/eco.def --report $(TARGETS)/bad/macro_places.txt)
+	@grep -E '^gpf_slice_macro_u_edge_buffer.u_sram_high.u_macro .* FAIL' $(TARGETS)/bad/macro_places.txt || \
+	  { echo "targets-bad-macros: the flipped sram is not reported as a miss"; exit 1; }
