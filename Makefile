@@ -212,6 +212,21 @@ eco-report-gpf_top: eco-update-gpf_top
 	$(call stage,$(TOP_ECO)/final_timing_fast.txt,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(KIT_FILES) $(SLICE_ECO)/gpf_slice_fast.lib,\
 	$(call eco_env,gpf_top) CORNER=fast $(PNR_ECO_RUN) -log $(TOP_ECO)/views_fast.log flow/eco_views.tcl > /dev/null)
 
+# the ECO must swap every banned instance: the slice given some of each class, into a folder of its own
+.PHONY: eco-update-case
+eco-update-case: finish-gpf_slice
+	@mkdir -p $(BUILD)/gpf_slice-eco-case
+	@$(call eco_env,gpf_slice) BUILD_DIR=$(BUILD)/gpf_slice-eco-case ECO_CASE=tests/cases/eco_banned_cells.tcl \
+	  $(PNR_ECO_RUN) -log $(BUILD)/gpf_slice-eco-case/eco_update.log flow/eco_update.tcl > /dev/null || \
+	  { grep -E "^eco:|Error" $(BUILD)/gpf_slice-eco-case/eco_update.log; echo "eco-update-case: the ECO stopped"; exit 1; }
+	@grep -E "^banned " $(BUILD)/gpf_slice-eco-case/eco_report.txt
+	@for class in slvt_sequential slvt_clock_gate sub_unit_drive; do \
+	  grep -qE "^banned $$class before [1-9][0-9]* after 0$$" $(BUILD)/gpf_slice-eco-case/eco_report.txt || \
+	    { echo "eco-update-case: $$class not swapped"; exit 1; }; done
+	python3 scripts/targets/banned_cells.py --netlist gpf_slice=$(BUILD)/gpf_slice-eco-case/final.v \
+	  --banned $(KIT)/dont_use.txt --report $(BUILD)/gpf_slice-eco-case/banned_cells.txt
+	@echo "eco-update-case: every banned instance swapped"
+
 # constraints and taps of each placed level, before routing
 SIGNOFF_CONFIGS ?= signoff
 

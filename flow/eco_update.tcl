@@ -8,6 +8,9 @@ file mkdir $build
 
 # the signed-off level under the updated kit
 read_db $start_db
+if {[info exists ::env(ECO_CASE)]} {
+  source $::env(ECO_CASE)
+}
 
 # The top takes the updated slice's abstract. Its library has the frozen one's name, so the LEF is read
 # under a name of its own, and each slice must keep its outline and pins.
@@ -143,10 +146,11 @@ global_route -start_incremental
 
 # banned cells
 # A same-footprint cell of another threshold voltage comes first, then the same function at drive x1 or
-# more, where the narrowest cell leaves the fewest neighbours in its way.
-proc allowed_master {name} {
+# more, where the narrowest cell leaves the fewest neighbours in its way. The flow's own list bars only the
+# second kind, because it also names the scan flops that the design holds.
+proc allowed_master {name {flow_list 1}} {
   set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL" || [dict exists $::banned_set $name] || [flow_dont_use $name]} {
+  if {$master eq "NULL" || [dict exists $::banned_set $name] || ($flow_list && [flow_dont_use $name])} {
     return ""
   }
   if {[get_lib_cells -quiet $name] eq ""} {
@@ -159,11 +163,15 @@ proc replacement {name} {
   set old [[ord::get_db] findMaster $name]
   if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
     foreach vt {L R} {
-      set master [allowed_master ${base}_ASAP7_75t_$vt]
+      set master [allowed_master ${base}_ASAP7_75t_$vt 0]
       if {$master ne "" && [$master getWidth] == [$old getWidth]} {
         return $master
       }
     }
+  }
+  # hold buffers come at sub-unit drive alone
+  if {[regexp {^HB[0-9]+xp[0-9]+(_ASAP7_75t_[A-Z]+)$} $name -> tail]} {
+    return [allowed_master BUFx2$tail]
   }
   if {[regexp {^(.*x)p[0-9]+(_ASAP7_75t_[A-Z]+)$} $name -> family tail]} {
     set best ""
@@ -193,6 +201,7 @@ proc replacement {name} {
 }
 
 set swapped 0
+set swapped_cells [dict create]
 set unreplaced {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -205,6 +214,7 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst swapMaster $master
+  dict set swapped_cells [$inst getName] 1
   incr swapped
 }
 puts "eco: $swapped banned instances swapped"
@@ -225,6 +235,7 @@ if {[dict get $slack_before fast_hold_wns] < $eco_hold_margin} {
 
 # legalize only new and resized cells, with every other cell locked where it stands
 set added {}
+set changed {}
 set resized {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -234,14 +245,17 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+    lappend changed $inst
+    if {![dict exists $swapped_cells $name]} {
+      lappend resized $inst
+    }
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-foreach inst $resized {
+foreach inst $changed {
   if {[lsearch -exact $locked $inst] >= 0} {
     $inst setPlacementStatus PLACED
   }
@@ -265,7 +279,7 @@ foreach inst [$block getInsts] {
 
 # wires of the changed nets only: those of new, moved or re-pinned cells, and new nets
 set reroute [dict create]
-foreach inst [concat $added $resized $moved] {
+foreach inst [concat $added $changed $moved] {
   set name [$inst getName]
   if {[dict exists $start_cells $name] && [lsearch -exact $moved $inst] < 0} {
     set old [[ord::get_db] findMaster [lindex [dict get $start_cells $name] 0]]
