@@ -49,3 +49,6 @@ SIM_GATE_RUN = $(SIM) sim -f $(1) --top gpf_tb --top power_dump --timescale 1ns/
 PNR_ECO_THREADS := 4
 PNR_ECO_RUN = $(PNR) -exit -no_splash -threads $(PNR_ECO_THREADS)
 PNR_ECO_TOOL_ARGS := -skip_cell_moves -skip_placing_again -skip_remap
+# hold repair pads only the ends that miss (ECO_HOLD_TOOL_ARGS): at the top, padding the ends that meet hold
+# narrowly took 1,973 buffers where 93 mended every miss
+PNR_ECO_HOLD_ARGS := -hold_missed_only
