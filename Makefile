@@ -164,25 +164,43 @@ gds: gds-gpf_slice gds-gpf_top
 handoff: gds-gpf_top views-gpf_slice report-gpf_top
 
 # late kit update: an ECO on each level's signed-off database under the updated kit of build/kit, into
-# build/LEVEL-eco, with the updated slice's views at the top
+# build/LEVEL-eco, with the updated slice's views at the top. A setup pass at SS and a hold pass at FF each
+# run in a session of their own.
 KIT := $(BUILD)/kit
 SLICE_ECO := $(BUILD)/gpf_slice-eco
 TOP_ECO := $(BUILD)/gpf_top-eco
 KIT_FILES = $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(sort $(wildcard $(KIT)/lib/*/*.lib))
 ECO_COMMON := flow/eco_libraries.tcl flow/settings.tcl
 
-eco_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)-eco ECO_START=$(BUILD)/$(1)/final.odb KIT_DIR=$(KIT) \
-  SDC_FUNC=constraints/$(1)_func.sdc SLICE_LIB_DIR=$(SLICE_ECO) SLICE_LEF=$(SLICE_ECO)/gpf_slice.lef \
-  ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)'
+eco_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)-eco KIT_DIR=$(KIT) SDC_FUNC=constraints/$(1)_func.sdc \
+  SLICE_LIB_DIR=$(SLICE_ECO) SLICE_LEF=$(SLICE_ECO)/gpf_slice.lef ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)' \
+  ECO_HOLD_TOOL_ARGS='$(PNR_ECO_HOLD_ARGS)'
 
-.PHONY: eco-update eco-update-gpf_slice eco-views-gpf_slice eco-gds-gpf_slice eco-update-gpf_top eco-gds-gpf_top eco-report-gpf_top
-eco-update: eco-gds-gpf_slice eco-gds-gpf_top eco-report-gpf_top
+# $(1) level, $(2) inputs beside the scripts, the constraints and the kit
+define eco_passes
+	$(call stage,$(BUILD)/$(1)-eco/setup.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(BUILD)/$(1)/final.odb $(KIT_FILES) $(2),\
+	$(call eco_env,$(1)) ECO_PASS=setup ECO_START=$(BUILD)/$(1)/final.odb $(PNR_ECO_RUN) -log $(BUILD)/$(1)-eco/eco_setup.log flow/eco_update.tcl > /dev/null)
+	$(call stage,$(BUILD)/$(1)-eco/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(BUILD)/$(1)-eco/setup.odb $(KIT_FILES) $(2),\
+	$(call eco_env,$(1)) ECO_PASS=hold ECO_START=$(BUILD)/$(1)-eco/setup.odb $(PNR_ECO_RUN) -log $(BUILD)/$(1)-eco/eco_hold.log flow/eco_update.tcl > /dev/null)
+endef
+
+# setup and hold of a level at SS and FF, one corner a session: before the ECO, the signed-off database with
+# the setup pass's extraction of it under the updated kit, and after it, the result ($(1) level, $(2) name,
+# $(3) database, $(4) parasitics, $(5) inputs beside them)
+define eco_timing
+	$(foreach corner,slow fast,$(call stage,$(BUILD)/$(1)-eco/$(2)_timing_$(corner).txt,flow/eco_views.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(3) $(4) $(KIT_FILES) $(5),\
+	$(call eco_env,$(1)) CORNER=$(corner) VIEW_NAME=$(2) VIEW_DB=$(3) VIEW_SPEF=$(4) $(PNR_ECO_RUN) -log $(BUILD)/$(1)-eco/$(2)_timing_$(corner).log flow/eco_views.tcl > /dev/null)
+	)
+endef
+
+.PHONY: eco-update eco-update-gpf_slice eco-views-gpf_slice eco-gds-gpf_slice eco-report-gpf_slice
+.PHONY: eco-update-gpf_top eco-gds-gpf_top eco-report-gpf_top
+eco-update: eco-gds-gpf_slice eco-report-gpf_slice eco-gds-gpf_top eco-report-gpf_top
 
 eco-update-gpf_slice: finish-gpf_slice
-	$(call stage,$(SLICE_ECO)/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/final.odb $(KIT_FILES),\
-	$(call eco_env,gpf_slice) $(PNR_ECO_RUN) -log $(SLICE_ECO)/eco_update.log flow/eco_update.tcl > /dev/null)
+	$(call eco_passes,gpf_slice)
 
-# the updated slice's LEF and timing views, one corner a session
+# the updated slice's LEF and timing views, one corner a session, with its final timing
 eco-views-gpf_slice: eco-update-gpf_slice
 	$(call stage,$(SLICE_ECO)/gpf_slice_slow.lib,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef $(KIT_FILES),\
 	$(call eco_env,gpf_slice) CORNER=slow $(PNR_ECO_RUN) -log $(SLICE_ECO)/views_slow.log flow/eco_views.tcl > /dev/null)
@@ -191,39 +209,40 @@ eco-views-gpf_slice: eco-update-gpf_slice
 	$(call stage,$(SLICE_ECO)/gpf_slice_typical.lib,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_slice_func.sdc $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.spef $(KIT_FILES),\
 	$(call eco_env,gpf_slice) CORNER=typical $(PNR_ECO_RUN) -log $(SLICE_ECO)/views_typical.log flow/eco_views.tcl > /dev/null)
 
+eco-report-gpf_slice: eco-update-gpf_slice
+	$(call eco_timing,gpf_slice,start,$(SLICE)/final.odb,$(SLICE_ECO)/setup_start.spef)
+
 eco-gds-gpf_slice: eco-update-gpf_slice
 	$(call stage,$(SLICE_ECO)/final.gds,flow/gds.py $(SLICE_ECO)/final.def,\
 	$(GDS_MERGE) --def $(SLICE_ECO)/final.def --top gpf_slice --out $(SLICE_ECO)/final.gds > $(SLICE_ECO)/gds.log 2>&1)
 
+ECO_SLICE_VIEWS := $(SLICE_ECO)/gpf_slice.lef $(SLICE_ECO)/gpf_slice_slow.lib $(SLICE_ECO)/gpf_slice_fast.lib
+
 eco-update-gpf_top: finish-gpf_top eco-views-gpf_slice
-	$(call stage,$(TOP_ECO)/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP)/final.odb $(KIT_FILES) \
-	$(SLICE_ECO)/gpf_slice.lef $(SLICE_ECO)/gpf_slice_slow.lib $(SLICE_ECO)/gpf_slice_fast.lib,\
-	$(call eco_env,gpf_top) $(PNR_ECO_RUN) -log $(TOP_ECO)/eco_update.log flow/eco_update.tcl > /dev/null)
+	$(call eco_passes,gpf_top,$(ECO_SLICE_VIEWS))
 
 eco-gds-gpf_top: eco-update-gpf_top eco-gds-gpf_slice
 	$(call stage,$(TOP_ECO)/final.gds,flow/gds.py $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/gpf_slice.lef,\
 	$(GDS_MERGE) --lef $(SLICE_ECO)/gpf_slice.lef --block gpf_slice=$(SLICE_ECO)/final.gds --def $(TOP_ECO)/final.def \
 	  --top gpf_top --out $(TOP_ECO)/final.gds > $(TOP_ECO)/gds.log 2>&1)
 
-# the updated top's timing at SS and FF, one corner a session
 eco-report-gpf_top: eco-update-gpf_top
-	$(call stage,$(TOP_ECO)/final_timing_slow.txt,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(KIT_FILES) $(SLICE_ECO)/gpf_slice_slow.lib,\
-	$(call eco_env,gpf_top) CORNER=slow $(PNR_ECO_RUN) -log $(TOP_ECO)/views_slow.log flow/eco_views.tcl > /dev/null)
-	$(call stage,$(TOP_ECO)/final_timing_fast.txt,flow/eco_views.tcl $(ECO_COMMON) constraints/gpf_top_func.sdc $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef $(KIT_FILES) $(SLICE_ECO)/gpf_slice_fast.lib,\
-	$(call eco_env,gpf_top) CORNER=fast $(PNR_ECO_RUN) -log $(TOP_ECO)/views_fast.log flow/eco_views.tcl > /dev/null)
+	$(call eco_timing,gpf_top,start,$(TOP)/final.odb,$(TOP_ECO)/setup_start.spef,$(ECO_SLICE_VIEWS))
+	$(call eco_timing,gpf_top,final,$(TOP_ECO)/final.odb,$(TOP_ECO)/final.spef,$(ECO_SLICE_VIEWS))
 
 # the ECO must swap every banned instance: the slice given some of each class, into a folder of its own
 .PHONY: eco-update-case
 eco-update-case: finish-gpf_slice
 	@mkdir -p $(BUILD)/gpf_slice-eco-case
 	@$(call eco_env,gpf_slice) BUILD_DIR=$(BUILD)/gpf_slice-eco-case ECO_CASE=tests/cases/eco_banned_cells.tcl \
-	  $(PNR_ECO_RUN) -log $(BUILD)/gpf_slice-eco-case/eco_update.log flow/eco_update.tcl > /dev/null || \
-	  { grep -E "^eco:|Error" $(BUILD)/gpf_slice-eco-case/eco_update.log; echo "eco-update-case: the ECO stopped"; exit 1; }
-	@grep -E "^banned " $(BUILD)/gpf_slice-eco-case/eco_report.txt
+	  ECO_PASS=setup ECO_START=$(SLICE)/final.odb \
+	  $(PNR_ECO_RUN) -log $(BUILD)/gpf_slice-eco-case/eco_setup.log flow/eco_update.tcl > /dev/null || \
+	  { grep -E "^eco:|Error" $(BUILD)/gpf_slice-eco-case/eco_setup.log; echo "eco-update-case: the ECO stopped"; exit 1; }
+	@grep -E "^banned " $(BUILD)/gpf_slice-eco-case/eco_setup_report.txt
 	@for class in slvt_sequential slvt_clock_gate sub_unit_drive; do \
-	  grep -qE "^banned $$class before [1-9][0-9]* after 0$$" $(BUILD)/gpf_slice-eco-case/eco_report.txt || \
+	  grep -qE "^banned $$class before [1-9][0-9]* after 0$$" $(BUILD)/gpf_slice-eco-case/eco_setup_report.txt || \
 	    { echo "eco-update-case: $$class not swapped"; exit 1; }; done
-	python3 scripts/targets/banned_cells.py --netlist gpf_slice=$(BUILD)/gpf_slice-eco-case/final.v \
+	python3 scripts/targets/banned_cells.py --netlist gpf_slice=$(BUILD)/gpf_slice-eco-case/setup.v \
 	  --banned $(KIT)/dont_use.txt --report $(BUILD)/gpf_slice-eco-case/banned_cells.txt
 	@echo "eco-update-case: every banned instance swapped"
 

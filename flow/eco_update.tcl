@@ -1,7 +1,13 @@
 source [file dirname [info script]]/settings.tcl
 
+# One pass a session, each with its corner alone, because the constraints place the port delays at the mean
+# clock arrival of the session, and a session with both corners reads hold at FF a few picoseconds better
+# than the views and sign-off do. The setup pass at SS swaps the banned cells; the hold pass at FF follows.
 set start_db $::env(ECO_START)
+set pass $::env(ECO_PASS)
+set corner [dict get {setup slow hold fast} $pass]
 set tool_args [expr {[info exists ::env(ECO_TOOL_ARGS)] ? $::env(ECO_TOOL_ARGS) : ""}]
+set hold_tool_args [expr {[info exists ::env(ECO_HOLD_TOOL_ARGS)] ? $::env(ECO_HOLD_TOOL_ARGS) : ""}]
 set eco_setup_margin 5
 set eco_hold_margin 5
 file mkdir $build
@@ -47,7 +53,7 @@ if {$level eq "gpf_top"} {
     }
   }
 }
-set eco_corners {slow fast}
+set eco_corners [list $corner]
 source [file dirname [info script]]/eco_libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -97,34 +103,24 @@ proc banned_census {} {
   return $counts
 }
 
-proc ps {seconds} {
-  format %.1f [expr {1e12 * $seconds}]
+proc ps {value} {
+  format %.1f [sta::time_sta_ui $value]
 }
 
-# setup at SS and FF, hold at both, from the extracted parasitics that are read last
 proc slack_figures {} {
-  set figures [dict create]
-  foreach corner $::eco_corners {
-    set scene [sta::find_scene $corner]
-    dict set figures ${corner}_setup_wns [ps [sta::worst_slack_scene $scene max]]
-    dict set figures ${corner}_setup_tns [ps [sta::total_negative_slack_scene_cmd $scene max]]
-    dict set figures ${corner}_hold_wns [ps [sta::worst_slack_scene $scene min]]
-    dict set figures ${corner}_hold_tns [ps [sta::total_negative_slack_scene_cmd $scene min]]
-  }
-  return $figures
+  dict create \
+    setup_wns [ps [sta::worst_slack_cmd max]] setup_tns [ps [sta::total_negative_slack_cmd max]] \
+    hold_wns [ps [sta::worst_slack_cmd min]] hold_tns [ps [sta::total_negative_slack_cmd min]]
 }
 
-# One rules file holds the one model, so one extraction serves both corners.
 define_process_corner -ext_model_index 0 rules
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
   write_spef $spef
-  foreach corner $::eco_corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
-read_extraction $build/start.spef
+read_extraction $build/${pass}_start.spef
 set banned_before [banned_census]
 set slack_before [slack_figures]
 puts "eco: banned before $banned_before"
@@ -225,12 +221,14 @@ if {$unreplaced ne ""} {
 # timing under the new capacitance, by sizing and buffering
 # Each repair runs only where its corner misses the margin, because the repair also pads ends that meet
 # it, and every cell it adds is one more change to the signed-off layout.
-repair_design
-if {[dict get $slack_before slow_setup_wns] < $eco_setup_margin} {
+if {$pass eq "setup"} {
+  repair_design
+}
+if {$pass eq "setup" && [dict get $slack_before setup_wns] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$tool_args
 }
-if {[dict get $slack_before fast_hold_wns] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent($level) {*}$tool_args
+if {$pass eq "hold" && [dict get $slack_before hold_wns] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent($level) {*}$tool_args {*}$hold_tool_args
 }
 
 # legalize only new and resized cells, with every other cell locked where it stands
@@ -335,18 +333,19 @@ global_connect
 check_placement -verbose
 
 # database, layout and netlists, ahead of extraction
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_masters $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
+set name [expr {$pass eq "hold" ? "final" : $pass}]
+write_db $build/$name.odb
+write_def $build/$name.def
+write_verilog -remove_cells $fill_masters $build/$name.v
+write_verilog -include_pwr_gnd $build/${name}_pg.v
 
-read_extraction $build/final.spef
+read_extraction $build/$name.spef
 set banned_after [banned_census]
 set slack_after [slack_figures]
 
 # report
-set report [open $build/eco_report.txt w]
-puts $report "level $level, start $start_db, kit $kit"
+set report [open $build/eco_${pass}_report.txt w]
+puts $report "level $level, $pass pass at corner $corner, start $start_db, kit $kit"
 foreach class [dict keys $banned_before] {
   puts $report "banned $class before [dict get $banned_before $class] after [dict get $banned_after $class]"
 }
@@ -358,9 +357,9 @@ puts $report "nets of changed cells [dict size $reroute]"
 puts $report "nets rerouted $rerouted"
 puts $report "antenna violations $antenna_violations"
 foreach key [dict keys $slack_before] {
-  puts $report [format "%s before %s after %s ps" $key [dict get $slack_before $key] [dict get $slack_after $key]]
+  puts $report [format "%s %s before %s after %s ps" $corner $key [dict get $slack_before $key] [dict get $slack_after $key]]
 }
 close $report
-puts [exec cat $build/eco_report.txt]
-report_checks -path_delay max -corner slow -digits 1 > $build/eco_timing.txt
-report_checks -path_delay min -corner fast -digits 1 >> $build/eco_timing.txt
+puts [exec cat $build/eco_${pass}_report.txt]
+report_checks -path_delay max -digits 1 > $build/eco_${pass}_timing.txt
+report_checks -path_delay min -digits 1 >> $build/eco_${pass}_timing.txt
