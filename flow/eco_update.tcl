@@ -322,6 +322,11 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 }
 set antenna_violations [check_antennas]
+set drc_text [string trim [exec cat $build/eco_drc.rpt]]
+set drc_violations [regexp -all -line {^\s*violation type} $drc_text]
+if {$drc_text ne "" && $drc_violations == 0} {
+  error "eco: cannot read $build/eco_drc.rpt"
+}
 
 # fill
 set fill_masters {}
@@ -356,6 +361,7 @@ puts $report "cells moved [llength $moved]"
 puts $report "nets of changed cells [dict size $reroute]"
 puts $report "nets rerouted $rerouted"
 puts $report "antenna violations $antenna_violations"
+puts $report "route violations $drc_violations"
 foreach key [dict keys $slack_before] {
   puts $report [format "%s %s before %s after %s ps" $corner $key [dict get $slack_before $key] [dict get $slack_after $key]]
 }
@@ -363,3 +369,8 @@ close $report
 puts [exec cat $build/eco_${pass}_report.txt]
 report_checks -path_delay max -digits 1 > $build/eco_${pass}_timing.txt
 report_checks -path_delay min -digits 1 >> $build/eco_${pass}_timing.txt
+
+# The layout is written before this check, so that the violations can be looked at.
+if {$drc_violations > 0 || $antenna_violations > 0} {
+  error "eco: $drc_violations route and $antenna_violations antenna violations are left"
+}
