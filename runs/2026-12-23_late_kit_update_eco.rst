@@ -175,12 +175,18 @@ started on the configuration of commit 2e6f134 before its ``[frozen]`` keeps wer
   PASS  parasitics   3 of 3 items passed, 1326 s
   PASS  slack        36 of 36 items passed, 1332 s
   PASS  corners      17 of 17 items passed, 1352 s
+  PASS  exceptions   3 of 3 items passed, 4392 s
+  PASS  clocks       10 of 10 items passed, 4393 s
+  PASS  constrained  19 of 19 items passed, 4393 s
+  PASS  sdc          20 of 20 items passed, 4396 s
+  figures: period_ns=0.909 setup_slack_ns=0.008412 hold_slack_ns=0.012622 timed_endpoints=1.0956e+05
+  SIGNOFF FAIL gpf_slice-eco (not signed off): 8 passed; failed: frozen; not run: ...
 
-Its clocks, constraints and exceptions checks were still running when this record was written.
+Every check of the timing group passed.
 
 The slice's worst setup slack at SS is +8.4 ps, against +10.6 ps in the slice's sign-off with the
 installed kit, and hold at FF is +12.6 ps. Its frozen check cannot run, because the ECO left the layout as
-it was, and is listed in ``signoff/pending``.
+it was. It is listed in ``signoff/pending``, and ``--only frozen`` with that row reads it as open.
 
 At the top, ``--only frozen`` passed all six keeps (outline, pins, pin order, ports, logic and clock tree)
 and counted 442 cells added, 0 removed, 47 resized, 27 moved and 3,238 nets rerouted. ``--only

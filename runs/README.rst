@@ -184,13 +184,32 @@ each run that decided something.
      - 0
      - 0
      - 16,882 after routing
+   * - kit-update ECO under a stand-in kit, sign-off's timing group and frozen check (commit be1bbd3)
+     - slice
+     - sign-off
+     - +8.4
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     -
+   * - kit-update ECO under a stand-in kit, sign-off's slack and frozen checks (commit be1bbd3)
+     - top
+     - sign-off
+     - -227.8
+     - -49.02
+     - +13.2 (FF)
+     -
+     - 0
+     -
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
 
 Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``,
 ``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``,
-``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``.
+``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``,
+``2026-12-23_late_kit_update_eco.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed levels of commits 2b56075 and e985ec8.
