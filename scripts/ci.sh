@@ -52,6 +52,10 @@ done
 start kit make kit
 start kit-bad make kit-bad
 
+# the kit-update ECO's own checks must fail on their bad cases
+start eco-bad sh -c 'for check in targets-bad-banned targets-bad-macros; do
+  make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+
 # the slice at full size through detailed routing and the routed hold repair, then its own checks
 make eco-gpf_slice > build/ci/route-gpf_slice.log 2>&1
 echo $? > build/ci/route-gpf_slice.status
@@ -72,7 +76,7 @@ wait
 
 for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
   check-route-bad scan-shift-cut clock-report-bad scan-shift early-gpf_slice early-gpf_top check-route \
-  equiv-gpf_slice equiv-gpf_top kit kit-bad function-gpf_slice function-gpf_top; do
+  equiv-gpf_slice equiv-gpf_top kit kit-bad targets-bad-banned targets-bad-macros function-gpf_slice function-gpf_top; do
   if [ -f "build/ci/$name.status" ]; then
     record "$name" "$(cat "build/ci/$name.status")"
   else
