@@ -184,8 +184,8 @@ intake's inputs, the AHB-Lite inputs and the offset port's R channel load port
 registers at every edge, and the logic works from those registers.
 ``fi_ready`` and ``axi_off_rready`` leave from registers, so two transfers can
 still arrive after either of them falls: the one in the port registers and the
-one at the pins. The intake therefore lowers ``fi_ready`` while its FIFO has
-two places left, and the offset buffer has a two-beat skid buffer between the
+one at the pins. The intake therefore lowers ``fi_ready`` while its FIFO still
+has room for both, and the offset buffer has a two-beat skid buffer between the
 port registers and its R register. A beat goes from the port registers straight
 into the R register whenever the skid buffer is empty and the R register is
 free, so the skid buffer adds no cycle to an uncontended line. The offset
