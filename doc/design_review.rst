@@ -212,6 +212,6 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - ``+test=latency``, top unit bench
 
 Of the covering tests, only those of cases T1 to T3 have been run, on commit
-7f8213b: every run of the top-level testbench passes, and the top unit bench
+7f8213b and 2de3043: every run of the top-level testbench passes, and the top unit bench
 ends with three latency vertices that issue no edge read, as it did before
 these fixes. The others have not been run yet.

@@ -742,7 +742,7 @@ The testbench counts from the cycle of ``axi_off_rvalid`` and
 ``axi_off_rready`` for the vertex's last offset beat to the cycle of
 ``axi_sK_arvalid`` for that vertex's first edge request. When v mod 16 is 15
 the count therefore starts at the second line's beat. Every vertex of the
-testbench's ``+test=latency`` run takes nine cycles (commit 7f8213b, run by
+testbench's ``+test=latency`` run takes nine cycles (commits 7f8213b and 2de3043, run by
 ``sh tb/bench.sh``).
 
 
