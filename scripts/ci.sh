@@ -55,6 +55,10 @@ done
 make check-route > build/ci/check-route.log 2>&1
 record check-route $?
 grep -E "^(FAIL|OPEN) " build/ci/check-route.log
+make targets-port-logic > build/ci/port-logic.log 2>&1
+record port-logic $?
+make targets-bad-port-logic > build/ci/port-logic-bad.log 2>&1
+record port-logic-bad $?
 for level in gpf_slice gpf_top; do
   make equiv-$level > build/ci/equiv-$level.log 2>&1
   record equiv-$level $?

@@ -24,12 +24,13 @@ target_spef = $(TARGETS)/estimated/$(1)_place.spef
 TARGET_CLOCKS := ideal
 endif
 
-.PHONY: targets targets-flat targets-vt targets-power targets-skew targets-outline targets-ir
+.PHONY: targets targets-flat targets-vt targets-power targets-skew targets-outline targets-ir targets-port-logic
 .PHONY: targets-bad targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline targets-bad-ir
+.PHONY: targets-bad-port-logic
 targets targets-%: PNR_THREADS = 4
 
 # make -k targets runs every check past a miss
-targets: targets-flat targets-vt targets-power targets-skew targets-outline targets-ir
+targets: targets-flat targets-vt targets-power targets-skew targets-outline targets-ir targets-port-logic
 
 # wire estimates of a level that has no extracted parasitics yet
 $(TARGETS)/estimated/%.spef:
@@ -105,6 +106,22 @@ targets-outline:
 	  grep -E ' (PASS|FAIL)' $(TARGETS)/outline_$$level.log || tail -n 3 $(TARGETS)/outline_$$level.log; \
 	done; exit $$status
 
+# logic between each port and its registers in the synthesized netlists, against the specification's
+# exceptions; the slice is a hardened block at the top
+PORT_LOGIC_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+  $(foreach macro,$(MACRO_VIEW_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+port_logic = python3 scripts/targets/port_logic.py $(foreach lib,$(PORT_LOGIC_LIBERTY),--liberty $(lib))
+
+targets-port-logic: synth-gpf_slice synth-gpf_top
+	@mkdir -p $(TARGETS)
+	@status=0; for level in gpf_slice gpf_top; do \
+	  blocks=$$([ $$level = gpf_top ] && echo --block gpf_slice=$(SLICE)/synth.v); \
+	  $(port_logic) --level $$level --netlist $(BUILD)/$$level/synth.v $$blocks \
+	    --report $(TARGETS)/port_logic_$$level.txt > $(TARGETS)/port_logic_$$level.log 2>&1 || status=1; \
+	  grep -E "^(failure|$$level)" $(TARGETS)/port_logic_$$level.log || tail -n 3 $(TARGETS)/port_logic_$$level.log; \
+	done; exit $$status
+
 # static IR drop across both levels, from the bumps to every cell: the routed slices' cells and supply
 # wires put into the routed top, with each level's sign-off power report for the standard cells
 FLAT_IR := $(TARGETS)/flat_ir
@@ -122,7 +139,8 @@ targets-ir:
 	  grep -E ' (PASS|FAIL)' $(TARGETS)/flat_ir.log || tail -n 3 $(TARGETS)/flat_ir.log; exit $$status
 
 # each check must fail on its bad case in tests/cases, with the figure that the case breaks
-targets-bad: targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline targets-bad-ir
+targets-bad: targets-bad-flat targets-bad-vt targets-bad-power targets-bad-skew targets-bad-outline targets-bad-ir \
+  targets-bad-port-logic
 
 # expect_miss: $(1) name, $(2) report, $(3) figure that must fail, $(4) command
 define expect_miss
@@ -172,3 +190,16 @@ targets-bad-outline:
 targets-bad-ir:
 	$(call expect_miss,targets-bad-ir,$(TARGETS)/bad/flat_ir.txt,flat_ir_VDD_pct,\
 	  FLAT_IR_FEEDS=tests/cases/flat_ir_corner_bumps FLAT_IR_REPORT=$(TARGETS)/bad/flat_ir.txt $(flat_ir_run))
+
+# a slice input that reaches a NAND gate, then a table row that names no port, then no table at all
+targets-bad-port-logic:
+	$(call expect_miss,targets-bad-port-logic,$(TARGETS)/bad/port_logic.txt,ready_in,\
+	  $(port_logic) --level gpf_slice --netlist tests/cases/port_logic_nand.v \
+	  --spec tests/cases/port_logic_table.rst --report $(TARGETS)/bad/port_logic.txt)
+	@grep -q '^listed_in .* LISTED' $(TARGETS)/bad/port_logic.txt || { echo "targets-bad-port-logic: the listed port is not excepted"; exit 1; }
+	@for case in stale_row no_table; do \
+	  $(port_logic) --level gpf_slice --netlist tests/cases/port_logic_nand.v --spec tests/cases/port_logic_$$case.rst \
+	    --report $(TARGETS)/bad/port_logic_$$case.txt > $(TARGETS)/bad/port_logic_$$case.log 2>&1 && \
+	    { echo "targets-bad-port-logic: the $$case case passed"; exit 1; }; \
+	  grep '^failure table' $(TARGETS)/bad/port_logic_$$case.txt || { echo "targets-bad-port-logic: $$case is not reported"; exit 1; }; \
+	done; echo "targets-bad-port-logic: the table's failures detected, as expected"
