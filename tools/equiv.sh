@@ -49,9 +49,17 @@ perl -0pi -e 's/\\\$adff  #\(\n    \.ARST_POLARITY\(1\x27h(\d)\),\n    \.ARST_VA
 
 clocks="clk"
 resets="rst_n: 0"
+unset="fixed"
+top_keys=""
 if grep -q "input hclk" "$work/in/net.v"; then
   clocks="clk, hclk"
   resets="rst_n: 0, hresetn: 0"
+fi
+# at the top the tree builder's copies of clock gates (clone_N_ and the flattened name of the gate) pair with
+# nothing in the reference, and 3,273 registers without a reset stay unknown after it
+if [ -n "$blackboxes" ]; then
+  unset="chosen_after_reset"
+  top_keys="cloned_gates: allow"
 fi
 {
   echo "input_paths:"
@@ -73,12 +81,13 @@ fi
   echo "clock: [$clocks]"
   echo "reset: {$resets}"
   echo "reset_cycles: 16"
-  echo "unset_registers: fixed"
+  echo "unset_registers: $unset"
+  [ -z "$top_keys" ] || echo "$top_keys"
   echo "constants: {scan_en: 0}"
   echo "control_rule: off"
   echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"
   echo "hints: ['in/stages']"
-  echo "threads: 8"
+  echo "threads: ${EQUIV_THREADS:-8}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-3000}"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
