@@ -52,10 +52,6 @@ done
 start kit make kit
 start kit-bad make kit-bad
 
-# the port rule on the synthesized levels, and its check's bad cases
-start port-logic make targets-port-logic
-start port-logic-bad make targets-bad-port-logic
-
 # the kit-update ECO's own checks must fail on their bad cases
 start eco-bad sh -c 'for check in targets-bad-banned targets-bad-macros; do
   make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
@@ -76,6 +72,10 @@ start early-gpf_top make $keep_views early-gpf_top
 start top-checks sh -c 'for check in check-floorplan check-scan-bad scan-shift-cut scan-shift clock-report-bad; do
   make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
 start check-route make check-route
+
+# the port rule on the synthesized levels, and its check's bad cases
+start port-logic make targets-port-logic
+start port-logic-bad make targets-bad-port-logic
 wait
 
 for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
