@@ -472,8 +472,9 @@ bind gpf_regs gpf_regs_probe u_bench_probe (
   .core_rst_n(core_rst_n), .cfg_enable(cfg_enable), .cfg_update(cfg_update)
 );
 
+// the core counts as enabled from the cycle after the slices' configuration copies have loaded
 bind gpf_top gpf_top_probe u_bench_probe (
-  .clk(clk), .core_enable(u_regs.cfg_enable),
+  .clk(clk), .core_enable(config_enable),
   .slice_config({u_slice3.cfg_edge_base, u_slice3.cfg_prop_base, u_slice3.cfg_arcache, u_slice3.cfg_arprot,
                  u_slice2.cfg_edge_base, u_slice2.cfg_prop_base, u_slice2.cfg_arcache, u_slice2.cfg_arprot,
                  u_slice1.cfg_edge_base, u_slice1.cfg_prop_base, u_slice1.cfg_arcache, u_slice1.cfg_arprot,
