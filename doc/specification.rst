@@ -819,8 +819,9 @@ the shift mode where the pin is held constant in the functional mode.
    * - gpf_slice
      - ``axi_arsize``, ``axi_arburst``, ``scan_out``
      - tie cells, because the interface fixes the burst size and type and the
-       scan stitch connects the chain outputs after synthesis
-     - none
+       scan stitch connects the chain outputs after synthesis, within the
+       port's inside budget
+     - 452
    * - gpf_top
      - ``fd_ready``
      - the load enable of ``fd_valid``, ``fd_tag`` and ``fd_error`` (one
@@ -828,6 +829,35 @@ the shift mode where the pin is held constant in the functional mode.
        multiplexer, with the port-closing AND on ``fd_valid``), besides the
        D pin of its own port register
      - 522
+   * - gpf_top
+     - ``axi_s*_arvalid``, ``axi_s*_rready``, ``out_s*_valid``,
+       ``out_s*_active``
+     - AND with the port's reset synchronizer after the slice's output
+       register, the reset gate after the handshake outputs
+     - 472
+   * - gpf_top
+     - ``axi_s*_arready``, ``axi_s*_rvalid``, ``out_s*_credit``,
+       ``out_s*_ready``
+     - AND with the same reset synchronizer before the slice's port register,
+       so that a slice never counts a handshake that the NoC or the array did
+       not see while the port is closed for a core reset
+     - 472
+   * - gpf_top
+     - ``axi_off_arburst``, ``axi_off_arsize``, ``axi_s*_arburst``,
+       ``axi_s*_arsize``, ``scan_out``
+     - tie cells for the fixed burst type and size, and the chain outputs
+       before the scan stitch, within the port's inside budget
+     - 472
+   * - gpf_top
+     - ``rst_n``, ``hresetn``
+     - asynchronous clear of the reset synchronizers, whose release is timed
+       as recovery in the period less the setup uncertainty
+     - 882
+   * - gpf_top
+     - ``scan_en``
+     - test enable of every clock gate, and the scan multiplexer of every
+       flop once the scan flops are swapped in
+     - 6,973
 
 
 Offset-to-edge latency
