@@ -60,6 +60,7 @@ module gpf_distributor (
   logic gated_clk;
   logic credit_clk;
   logic wake;
+  logic gate_reset;
 
   // descriptor queue
   logic [ENTRY_WIDTH-1:0] queue [QUEUE_DEPTH];
@@ -249,14 +250,17 @@ module gpf_distributor (
 
   // clock gates
   // The descriptor valid is too deep for a gate enable. The reader's busy flag covers it, and wake
-  // keeps the gate open in the cycle after a descriptor or a busy cycle.
+  // keeps the gate open in the cycle after a descriptor or a busy cycle. The core reset reaches the
+  // gate through a copy beside it, because the reset's own tree is too deep for an enable; the copy
+  // holds the gate open from the second reset cycle to the first cycle after the reset.
   always_ff @(posedge clk) begin
     wake <= desc_valid | busy;
+    gate_reset <= !rst_n;
   end
 
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(reader_busy | wake | !rst_n),
+    .enable(reader_busy | wake | gate_reset),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
