@@ -296,7 +296,9 @@ if {$level eq "gpf_slice"} {
   if {[llength $offset_rams] != 2 || [llength $counts] != 1} {
     error "top macros: found {$offset_rams} and {$counts}"
   }
-  set y [expr {$core_uy - $strip_height - $ram_height}]
+  # The offset port's 524 R inputs load port registers and a skid buffer of two beats, which take a band of
+  # the column under the pins, so the macros start below that band.
+  set y [expr {$core_uy - $strip_height - $offset_port_band - $ram_height}]
   foreach ram $offset_rams {
     place_macro -macro_name $ram -location [list [clear_of_tracks [expr {$core_lx + $macro_halo}] $ram_width] $y] -orientation MY
     set y [expr {$y - $ram_height - 2 * $macro_halo}]

@@ -31,6 +31,7 @@ set north_band 14.0
 set lane_band 2.0
 set lane_stack_gap 0.54
 set center_gap_min 6.0
+set offset_port_band 24.0
 
 # pins
 set pin_layers(north) {M5}
