@@ -574,7 +574,8 @@ module gpf_top (
 
     gpf_clock_gate u_gate_transport (
       .clk(clk),
-      .enable(transport_wake[slice] | transport_valid[slice] | transport_reset[slice]),
+      .enable(transport_wake[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice]
+              | transport_reset[slice]),
       .test_enable(scan_en),
       .gated_clk(transport_clk[slice])
     );
@@ -592,15 +593,12 @@ module gpf_top (
       end
     end
 
-    // The ready towards the slice is a register, set from the next fill of the two entries. The entries run
-    // on the free clock, because a gate enabled by the slice's cpl_valid missed setup by 203.5 ps across
-    // the die, and a gate enabled a cycle later would let the registered ready take a delta that no edge
-    // stores.
+    // the ready towards the slice is a register, set from the next fill of the two entries
     assign cpl_write[slice] = slice_cpl_valid[slice] && slice_cpl_ready[slice];
     assign cpl_read[slice] = delivered_valid[slice] && delivered_ready[slice];
     assign cpl_used_next[slice] = cpl_used[slice] + {1'b0, cpl_write[slice]} - {1'b0, cpl_read[slice]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge transport_clk[slice]) begin
       if (!core_rst_n) begin
         cpl_used[slice] <= '0;
         cpl_write_ptr[slice] <= 1'b0;
