@@ -514,3 +514,10 @@ kit-bad:
 # banned instances in the routed netlists
 kit-count:
 	python3 scripts/kit_update.py count --banned $(KIT)/banned.tsv $(KIT_NETLISTS)
+
+# the top's share of each slice port path, measured on the routed top at the slow corner, from which the
+# specification derives the slice's port budgets
+.PHONY: port-segments
+port-segments: finish-gpf_top views-gpf_slice
+	$(call pnr_env,gpf_top) CORNER=slow $(PNR_RUN) scripts/port_segments.tcl > $(TOP)/port_segments.log 2>&1
+	@grep -E "^(SEGMENT|reference|FAIL)" $(TOP)/port_segments.log

@@ -731,19 +731,77 @@ path is the period less the setup uncertainty and the outside delay.
      - 3,000
      - 6,973 (``clk``), 6,925 (``hclk``)
 
-The slice's AXI4 and output ports are wired straight through the 12.96 um strip to
-the top's ports, and the slice's registers at these ports are the top's port
-registers. The strip adds a port buffer of about 20 ps at the slow corner and
-under 1 ps of wire. The slice's budgets are therefore the top's plus 20 ps.
+The slice's AXI4 and output ports are wired through the strip to the top's
+ports, and the slice's registers at these ports are the top's port registers.
+The command, delta, configuration and reset ports run between registers of the
+top and the slice's port registers at its west edge.
 
-The command, delta and reset signals run between registers in the top's west
-column and registers at the slice's west edge. For slice 3 that is about
-420 um of repeated wire along a strip (about 190 ps) after a clock-to-output
-of about 60 ps. The slice's constraints keep 55% of the period outside for
-these ports, which leaves the top a margin of about 250 ps and the slice
-enough for a boundary register beside its pins. The configuration ports
-are driven by the copy beside the slice, and the 420 um hop runs from the
-master registers to that copy, register to register, in a whole cycle.
+Each slice pin's budget is derived from the top. It is the top's outside delay
+of the port (0 for the ports between the levels), plus the top's segment of the
+path at its placed length, plus 45 ps for the variation on the part of the
+clock tree that the two levels do not share and the slice's own check does not
+charge (twice 5% of a 600 ps top tree, less 5% of the slice's 300 ps), plus
+30 ps for a port band's spread from the mean. ``make port-segments`` measures
+the segments on the routed top at the slow corner. For a slice input it is the
+time from the mean clock arrival at the port registers to the data at the
+slice pin, less the top's outside delay, and for a slice output the time from
+the slice pin to the top's port or to the required time of the top's register.
+
+.. list-table:: Slice port budgets derived from the routed top of commit b2aa9b8 (make port-segments)
+   :header-rows: 1
+   :widths: 30 16 16 18 20
+
+   * - Ports
+     - Top outside (ps)
+     - Top segment (ps)
+     - Derived budget (ps)
+     - Slice inside (ps)
+   * - ``axi_r*``, ``axi_arready``
+     - 410
+     - 146.4
+     - 631
+     - 251
+   * - ``axi_ar*`` outputs, ``axi_rready``
+     - 410
+     - 241.5
+     - 727
+     - 155
+   * - ``out_credit``, ``out_ready``
+     - 320
+     - 160.5
+     - 556
+     - 326
+   * - ``out_*`` outputs
+     - 320
+     - 279.5
+     - 675
+     - 207
+   * - ``cmd_*``
+     - 0
+     - 345.5
+     - 421
+     - 461
+   * - ``cfg_*``
+     - 0
+     - 659.2
+     - 734
+     - 148
+   * - ``cpl_ready``, ``rst_n``
+     - 0
+     - 390.0
+     - 465
+     - 417
+   * - ``cpl_*`` outputs, ``cmd_credit``
+     - 0
+     - 704.6
+     - 780
+     - 102
+
+Most of the largest segments on that layout are hold buffers that the top put
+on its ports against the variation over 868 ps of clock latency, and the
+configuration and completion paths ran through logic that the port rule has
+since removed. The slice's constraints keep the budgets below until the table
+is measured again on a routed top with the port rule in place.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
