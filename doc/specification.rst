@@ -1023,7 +1023,9 @@ because a slice at eight lanes would hold 167,000 cells, beyond the about
 110,000 that sign-off handles at one level on ASAP7. The cell limits in the sign-off
 configuration (136,000 for a slice and 60,000 for the top) are ceilings at
 twice each level's eight-lane estimate. They are a size check, not a target,
-and both levels lie well within them.
+and both levels lie well within them. The port registers of the port rule (Timing budgets)
+bring the synthesis to 97,127 cells a slice and 36,030 for the top, 424,538
+in all.
 
 
 Verification

@@ -202,6 +202,51 @@ each run that decided something.
      -
      - 0
      -
+   * - port rule, configuration copies and gate enables, placement regions (dropped)
+     - top
+     - placement
+     - -1,232.7
+     - -129.4
+     - +29.5
+     - not run
+     - not run
+     -
+   * - port rule, configuration copies and gate enables (commit a442a52)
+     - slice
+     - route
+     - +27.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 13,909
+   * - the same, first layout
+     - top
+     - global route
+     - -115.1
+     - -1.21
+     - -141.3
+     - 0
+     - 65 after detailed route
+     -
+   * - the same, with a band under the offset port (commit a442a52)
+     - top
+     - route
+     - -203.5
+     - -4.15
+     - +5.2
+     - 0
+     - 0
+     - 5,296
+   * - delta entries on the free clock (reverted)
+     - top
+     - global route
+     - -263.1
+     - -44.1
+     - -142.5
+     - overflow
+     - not run
+     -
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -209,7 +254,8 @@ parasitics, and area stays the synthesized standard-cell area unless noted.
 Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-12-22-mutants.rst``,
 ``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``,
 ``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``,
-``2026-12-23_late_kit_update_eco.rst``.
+``2026-12-23_late_kit_update_eco.rst``, ``2026-12-23_clock_tree_trials.rst``,
+``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed levels of commits 2b56075 and e985ec8.
