@@ -89,6 +89,11 @@ pair FIFO never stall a lane. The merger's output slots wait for credit in most 
 (1,289 to 1,368 of them for the lanes of slice 0), which these counts do not yet tie to lost lookups. The
 lookup rate stays at 0.88 per lane and cycle.
 
+The slice's whole sign-off run on this layout (``signoff run signoff/gpf_slice.toml --record -j 6``, about
+5,600 s) ended in SIGNOFF PASS with 28 checks: setup +32.8 ps at SS, hold +11.9 ps at FF, 68.81 mW,
+static drop 0.61%, port registers within 22.8 ps of their mean, mean clock latency 354 ps. Its figures are
+in ``runs/signoff.csv``.
+
 Not run
 -------
 

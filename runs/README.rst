@@ -220,6 +220,15 @@ each run that decided something.
      - 0
      - 0
      - 13,909
+   * - whole sign-off run of that layout (commit a442a52)
+     - slice
+     - sign-off
+     - +32.8
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 17,332 after routing
    * - the same, first layout
      - top
      - global route
