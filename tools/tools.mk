@@ -17,6 +17,9 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 PNR_TREE_ARGS_gpf_slice := -max_skew 25
 PNR_TREE_ARGS_gpf_top := -clone_clock_gates -max_skew 100
 
+# repair settings that only this router has, sourced before the first repair of each level (flow/place.tcl)
+PNR_REPAIR_SETTINGS := tools/repair_settings.tcl
+
 # reading one window of a workload VCD for the power targets (scripts/targets/idle_power.tcl)
 PNR_ACTIVITY_HOOK := tools/activity.tcl
 
