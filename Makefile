@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-pnr_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1)_func.sdc SDC_FLOW=constraints/$(1)_flow.sdc SLICE_LEF=$(SLICE)/gpf_slice.lef SLICE_LIB_DIR=$(SLICE)
+pnr_env = REPAIR_SETTINGS=$(PNR_REPAIR_SETTINGS) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1)_func.sdc SDC_FLOW=constraints/$(1)_flow.sdc SLICE_LEF=$(SLICE)/gpf_slice.lef SLICE_LIB_DIR=$(SLICE)
 
 # slice
 synth-gpf_slice:
@@ -62,7 +62,7 @@ scan-gpf_slice: pdn-gpf_slice
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/scan.log flow/scan_swap.tcl > /dev/null)
 
 place-gpf_slice: scan-gpf_slice
-	$(call stage,$(SLICE)/place.odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
+	$(call stage,$(SLICE)/place.odb,flow/place.tcl $(PNR_REPAIR_SETTINGS) flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/scan.odb,\
 	$(call pnr_env,gpf_slice) $(PNR_RUN) -log $(SLICE)/place.log flow/place.tcl > /dev/null)
 
 cts-gpf_slice: place-gpf_slice
@@ -126,7 +126,7 @@ scan-gpf_top: pdn-gpf_top
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/scan.log flow/scan_swap.tcl > /dev/null)
 
 place-gpf_top: scan-gpf_top
-	$(call stage,$(TOP)/place.odb,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call stage,$(TOP)/place.odb,flow/place.tcl $(PNR_REPAIR_SETTINGS) flow/scan_stitch.tcl flow/report.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/scan.odb $(SLICE)/gpf_slice_slow.lib,\
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/place.log flow/place.tcl > /dev/null)
 
 cts-gpf_top: place-gpf_top views-gpf_slice

@@ -8,6 +8,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# the router's own repair settings, from the tool layer (tools/)
+source $::env(REPAIR_SETTINGS)
+
 # port buffers, so that each port that switches sees one cell
 buffer_ports -buffer_cell $port_buffer
 

@@ -85,6 +85,12 @@ set place_density_margin 0.08
 set place_density_floor(gpf_slice) 0.0
 set place_density_floor(gpf_top) 0.60
 set repair_setup_margin 0.0
+# Repair of nets against the noise of their neighbours, which no sign-off limit asks for (the router's repair
+# settings, tools/). At the top it cut the strips' long wires every 25 to 35 um with small buffers, about
+# 1.6 ps a micrometre on the command and completion paths of the far slices (10,494 buffers in 9,807 nets at
+# global route on the layout of commit a442a52), so the top runs without it. The slice keeps it, as signed off.
+set noise_repair(gpf_slice) 1
+set noise_repair(gpf_top) 0
 set max_utilization 80
 set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {
