@@ -561,8 +561,15 @@ the first edge after it.
    * - transport (one for each slice)
      - a flag registered from the distributor's chance of a command to that
        slice (an active chunk or a prepared vertex, and credit for the slice),
-       the command register, the slice's delivered valid and the two entries,
-       and a copy of the core reset beside the gate
+       the command register, and a copy of the core reset beside the gate
+   * - delivered entries (one for each slice)
+     - the slice's delivered valid, the two entries' count, and a copy of the
+       core reset beside the gate. The entries stand by the completion
+       tracker that reads them, at the other end of the die from the
+       transport registers, so they have a gate of their own there: with
+       one gate for both groups its enable gathered the slice's pin and the
+       entries' count from both ends, 203.5 ps late at SS on the routed top
+       of commit a442a52
    * - configuration copy (one for each slice)
      - a flag registered from the master's update and the slice's reset
 

@@ -272,6 +272,8 @@ module gpf_top (
   logic [3:0]  transport_clk;
   logic [3:0]  transport_wake;
   logic [3:0]  transport_reset;
+  logic [3:0]  delivered_clk;
+  logic [3:0]  delivered_reset;
   logic [3:0]  transport_valid;
   // packed, because each slice's part is written on that slice's own gated clock
   logic [3:0][5:0]  transport_tag;
@@ -566,18 +568,29 @@ module gpf_top (
   // there. Its enable comes from registers beside it: the wake flag is loaded a cycle ahead of each
   // command, because a command needs a chunk in the distributor and credit for the slice, and the
   // reset is copied there as well.
+  // The two entries of delivered deltas stand by the completion tracker in the column, which reads them, so
+  // they have a gate of their own there, enabled by the slice's cpl_valid, the entries' own count and a
+  // copy of the reset. With one gate for both groups, the gate's enable gathered the slice's completion pin
+  // and the entries' count from opposite ends of the die.
   for (genvar slice = 0; slice < 4; slice++) begin : g_transport
     always_ff @(posedge clk) begin
       transport_wake[slice] <= cmd_possible[slice];
       transport_reset[slice] <= !core_rst_n;
+      delivered_reset[slice] <= !core_rst_n;
     end
 
     gpf_clock_gate u_gate_transport (
       .clk(clk),
-      .enable(transport_wake[slice] | transport_valid[slice] | slice_cpl_valid[slice] | delivered_valid[slice]
-              | transport_reset[slice]),
+      .enable(transport_wake[slice] | transport_valid[slice] | transport_reset[slice]),
       .test_enable(scan_en),
       .gated_clk(transport_clk[slice])
+    );
+
+    gpf_clock_gate u_gate_delivered (
+      .clk(clk),
+      .enable(slice_cpl_valid[slice] | delivered_valid[slice] | delivered_reset[slice]),
+      .test_enable(scan_en),
+      .gated_clk(delivered_clk[slice])
     );
 
     always_ff @(posedge transport_clk[slice]) begin
@@ -598,7 +611,7 @@ module gpf_top (
     assign cpl_read[slice] = delivered_valid[slice] && delivered_ready[slice];
     assign cpl_used_next[slice] = cpl_used[slice] + {1'b0, cpl_write[slice]} - {1'b0, cpl_read[slice]};
 
-    always_ff @(posedge transport_clk[slice]) begin
+    always_ff @(posedge delivered_clk[slice]) begin
       if (!core_rst_n) begin
         cpl_used[slice] <= '0;
         cpl_write_ptr[slice] <= 1'b0;
