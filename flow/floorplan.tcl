@@ -355,6 +355,58 @@ if {$level eq "gpf_slice"} {
   place_pin_row [ports_matching {clk hclk rst_n hresetn fi_* fd_* ahb_* scan_*}] west 2.0 [expr {$die_uy - 2.0}] $pin_layers(west)
 }
 
+# Cells are kept off the corner where the column meets the north strip at slice 0's north-west corner:
+# every wire from the column into the strip turns there, beside the offset port's last pins, and two routed
+# tops ended with all of their router violations within a micrometre of that corner.
+if {$level eq "gpf_top"} {
+  set corner_box [[[ord::get_db_block] findInst u_slice0] getBBox]
+  set corner_x [ord::dbu_to_microns [$corner_box xMin]]
+  set corner_y [ord::dbu_to_microns [$corner_box yMax]]
+  lassign $strip_corner_keepout keepout_w keepout_h
+  set x1 [ord::microns_to_dbu [expr {$corner_x - $keepout_w}]]
+  set y1 [ord::microns_to_dbu [expr {$corner_y - $keepout_h / 2}]]
+  set x2 [ord::microns_to_dbu $corner_x]
+  set y2 [ord::microns_to_dbu [expr {$corner_y + $keepout_h / 2}]]
+  # row by row, leaving out the taps that stand in the area
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+      lappend taps [$inst getBBox]
+    }
+  }
+  set kept 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $y2 || [$row_box yMax] <= $y1} {
+      continue
+    }
+    set free [list [list $x1 $x2]]
+    foreach box $taps {
+      if {[$box yMin] != [$row_box yMin]} {
+        continue
+      }
+      set cut {}
+      foreach span $free {
+        lassign $span a b
+        if {[$box xMax] <= $a || [$box xMin] >= $b} {
+          lappend cut $span
+          continue
+        }
+        if {[$box xMin] > $a} { lappend cut [list $a [$box xMin]] }
+        if {[$box xMax] < $b} { lappend cut [list [$box xMax] $b] }
+      }
+      set free $cut
+    }
+    foreach span $free {
+      lassign $span a b
+      odb::dbBlockage_create [ord::get_db_block] $a [$row_box yMin] $b [$row_box yMax]
+      incr kept
+    }
+  }
+  puts [format "cells kept off %.3f %.3f %.3f %.3f in %d pieces" [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] \
+    [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] $kept]
+}
+
 # starting utilization, kept in the database for the floorplan check
 set core_box [[ord::get_db_block] getCoreArea]
 set own_area [expr {[ord::dbu_to_microns [$core_box dx]] * [ord::dbu_to_microns [$core_box dy]]}]

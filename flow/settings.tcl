@@ -32,6 +32,8 @@ set lane_band 2.0
 set lane_stack_gap 0.54
 set center_gap_min 6.0
 set offset_port_band 24.0
+# width and height of the area kept free of cells at the corner of the column, the north strip and slice 0
+set strip_corner_keepout {4.32 8.64}
 
 # pins
 set pin_layers(north) {M5}
