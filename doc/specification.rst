@@ -650,6 +650,12 @@ takes the column's 55 um of north edge, including the first channel.
 Alternating between M5 (0.048 um pitch) and M7 (0.064 um pitch), the pins need
 one track in four on M5 and one in three on M7.
 
+Cells are kept off an area 4.32 um wide and 8.64 um high at slice 0's
+north-west corner, on the column's side, where every wire from the column into
+the north strip turns beside the offset port's last pins. The taps at the ends
+of the rows stay in it. Two routed tops without it ended with all of their
+router violations within a micrometre of that corner.
+
 The strips carry the east-west signals with their repeaters, because the slices
 use M1 to M6 and the top's only extra layer, M7, is vertical. Each slice has 91
 signals of its own in the strips (commands, command credit, deltas, scan chains
