@@ -247,15 +247,43 @@ each run that decided something.
      - 0
      - 0
      - 5,296
-   * - delta entries on the free clock (reverted)
+   * - the same layout at global route, repeated on commit 6160557 (an earlier edition of this row gave
+       these figures to the trial below)
      - top
      - global route
      - -263.1
      - -44.1
      - -142.5
-     - overflow
+     - 1 edge
      - not run
      -
+   * - delta entries on the free clock (reverted)
+     - top
+     - global route
+     - -83.6
+     -
+     -
+     - 824 nets for 960 tracks
+     - not run
+     -
+   * - router's noise repair off at the top
+     - top
+     - global route
+     - -11.6
+     - -0.05
+     - -160.6
+     - 1 edge
+     - stopped at 83 to 352 at slice 0's north-west corner
+     -
+   * - and the delivered entries' own clock gate, and the corner kept free of cells (commit 66ac72b)
+     - top
+     - route
+     - +6.4
+     - 0
+     - +10.9
+     - 1 edge
+     - 0
+     - 5,332
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -264,7 +292,8 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-22_gpf_slice_first_signoff.rst``, ``2026-12-22_top_clock_tree_and_signoff.rst``,
 ``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``,
 ``2026-12-23_late_kit_update_eco.rst``, ``2026-12-23_clock_tree_trials.rst``,
-``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``.
+``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``,
+``2026-12-23_top_noise_repair_and_corner.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
-``make picture-route`` from the routed levels of commits 2b56075 and e985ec8.
+``make picture-route`` from the routed slice of commit 2b56075 and the routed top of commit 66ac72b.

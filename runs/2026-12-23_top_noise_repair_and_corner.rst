@@ -1,0 +1,110 @@
+Top: noise repair off, a gate for the delivered entries, and a free corner
+==========================================================================
+
+This record covers three changes to the top, made after reading the paths of the routed top of commit
+a442a52 (setup -203.5 ps and TNS -4.15 ns at the route stage, a hold ECO that could not be routed), and
+the runs that judged each of them. All runs are at 8 threads, from the same synthesized slice, whose
+layout the rebuild of commit 66ac72b reproduced byte for byte (final DEF, GDS and timing views).
+
+What the paths showed
+---------------------
+
+The worst path, from ``u_slice3/cpl_valid`` into slice 3's transport clock gate (-203.5 ps), ran from the
+slice's west pin down the channel, west along the south strip to x = 197 um, up the channel between slices
+0 and 1 to the gate's OR5 at (175, 106) um, and back east along the strip to the gate at (326, 11) um. Along
+the strips, the wires were cut every 25 to 35 um by BUFx2 and BUFx3 cells, 40 to 55 ps each, about 1.6 ps a
+micrometre; the command path from the distributor to ``transport_count[34]`` (-69.6 ps) and the delta
+entries of slice 3 (-141.0 ps) were made of the same chains. Most of those cells came from the router's
+repair of nets into and over hardened blocks against the noise of their neighbours (RSZ-9972: 9,516 nets;
+10,494 buffers inserted in 9,807 nets at global route). No limit of the sign-off asks for that repair.
+
+Second, the OR5 sat between the two ends of one register group: the gate clocked both the transport
+registers beside slice 3 and the slice's two delivered entries, which the completion tracker reads in the
+column, so its enable gathered the slice's pin and the entries' count from opposite ends of the die.
+
+Runs
+----
+
+Each run repeats the same placed netlist of its RTL through placement, the clock tree and global routing
+with the flow of its commit; WNS and TNS are at SS on the flow's own estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Clock tree
+     - Global route
+     - Route stage
+   * - flow of commit 6160557 (the layout of commit a442a52), repeated here
+     - -37.3 ps, -0.05 ns
+     - -235.7 ps, -2.84 ns
+     - -263.1 ps, -44.12 ns, 69,571 instances
+     - -203.5 ps, -4.15 ns (previous session)
+   * - noise repair off at the top (tools/repair_settings.tcl)
+     - -12.7 ps, -0.01 ns
+     - -99.4 ps, -0.48 ns
+     - -11.6 ps, -0.05 ns, 60,209 instances
+     - stopped: see below
+   * - and a clock gate of its own for each slice's delivered entries
+     - +45.8 ps
+     - +37.9 ps
+     - +5.5 ps
+     - not run
+   * - and cells kept off slice 0's north-west corner (commit 66ac72b)
+     - +49.5 ps
+     - +33.9 ps
+     - -6.0 ps on one endpoint, 60,338 instances
+     - +6.4 ps, TNS 0, hold +10.9 ps, no router violation, 71,298 instances
+
+With noise repair off, the route stage's hold repair added 14,124 buffers (against 20,162 before), and
+detailed routing then swung between 83 and 352 violations for about 1,000 s, every one of them within
+(54.6 to 55.3, 326.0 to 326.4) um, the north-west corner of slice 0. That is where the previous session's
+hold ECO left its 24 shorts, and where the first layout with the port rule left its 65 violations. Every
+wire from the column into the north strip turns at that corner, beside the last pins of the offset port,
+and the 512 port registers of ``axi_off_rdata`` and their hold buffers stand under those pins: each of
+them needs about 87 ps of hold padding at SS, which is the early and late derates of 5% over the 824 to
+950 ps of clock latency on either side of the check, with setup slack of +264 ps on the same path. The run
+was stopped, and the floorplan now keeps cells off an area of 4.32 x 8.64 um at the corner, on the column's
+side, row by row around the taps at the rows' ends. With it, the route stage routed clean in 44 s with
+10,960 hold buffers.
+
+Integrated build
+----------------
+
+``make gds report-gpf_top`` and ``make eco-update`` on commit 66ac72b (build folder of that checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold
+   * - route stage (both corners loaded)
+     - +6.4 ps, TNS 0
+     - +10.9 ps
+   * - routed hold ECO at FF (flow/eco.tcl)
+     -
+     - -29.5 ps before, +11.2 ps after, routed with no violation
+   * - final views, one corner a session
+     - +8.7 ps, TNS 0 (SS)
+     - +23.7 ps (SS), +11.1 ps (FF)
+   * - kit-update ECO, setup pass at SS under the updated kit
+     - -15.5 ps before, -2.6 ps after (12 cells resized, no banned instance)
+     - +25.2 ps (SS), +10.6 ps (FF)
+
+The kit-update ECO's one remaining miss is ``u_slice1/axi_araddr[22]`` to the port ``axi_s1_araddr[22]``:
+the updated slice's view gives that output 695.5 ps after the slice's clock pin, and the top has only its
+port buffer on the path (-2.6 ps against the 410 ps output delay). The slice's ECO changes nothing, since
+the slice meets its own constraints under the updated kit; the slice's budget for that port is the open
+item of deriving the slice's budgets from the top's segments.
+
+The whole floorplan-to-route flow of the top took under four minutes, and the clock tree and global route
+stages, which took several minutes each with noise repair, about a minute each.
+
+Not run
+-------
+
+The whole top sign-off run on this layout is recorded in the runs table and ``runs/signoff.csv`` once it
+ends. Flat timing, idle power and the flat IR drop, and the equivalence proof of the top were not run on
+commit 66ac72b when this record was written.
