@@ -10,11 +10,11 @@ layouts that it needs. The ports, registers and protocols are specified in the
 Postville-GPF interface specification, and the design, its floorplan and its
 budgets in the Postville-GPF specification.
 
-The figures below come from the routed databases of both levels, which the
-layouts of commit e985ec8 produce and later commits rebuild unchanged. The
-slice's whole sign-off run ended in SIGNOFF PASS. The top's whole run ended in
-SIGNOFF FAIL, and its misses are listed under Open items. The block is not
-signed off.
+The figures below come from the routed databases of both levels that commit
+66ac72b builds, whose slice is the slice of commit a442a52 byte for byte,
+unless a figure names another run. The slice's whole sign-off run ended in
+SIGNOFF PASS. The top meets timing at sign-off on this layout, and its misses
+are listed under Open items. The block is not signed off.
 
 
 Clocks
@@ -49,11 +49,9 @@ clock pin. The port bands are the registers that reach the ports of the band
 through logic alone: the AXI4 ports (north) and the output ports (south) of the
 slice, and the frontier, offset-port and AHB-Lite ports of the top.
 
-The figures are from ``make clock-report`` on commit ed6b596, which read
-``build/gpf_slice/final.odb`` (sha256 f8bae53097cc6b07) and
-``build/gpf_top/final.odb`` (sha256 0c3964f648a2b1d6) with their SPEF. At
-SS the north and south bands of the slice agree to 0.1 ps with the
-port-register skew target, which reads the same arrivals from path reports.
+The figures are from the clock report script (``scripts/clock_report.tcl``, the
+script of ``make clock-report``) run on the routed databases of commit 66ac72b
+with their SPEF, one corner a session.
 
 .. list-table:: Insertion delay at SS (ps)
    :header-rows: 1
@@ -70,91 +68,91 @@ port-register skew target, which reads the same arrivals from path reports.
    * - slice
      - ``clk``
      - all registers
-     - 20,908
-     - 315.0
-     - 334.7
-     - 360.5
-     - 45.5
+     - 21,963
+     - 328.6
+     - 348.2
+     - 367.3
+     - 38.8
    * - slice
      - ``clk``
      - north band
-     - 1,126
-     - 338.2
-     - 347.1
-     - 351.8
-     - 13.6
+     - 594
+     - 345.2
+     - 355.5
+     - 362.5
+     - 17.3
    * - slice
      - ``clk``
      - south band
      - 572
-     - 324.2
-     - 331.5
-     - 336.5
-     - 12.4
+     - 336.1
+     - 342.5
+     - 347.7
+     - 11.6
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 324.3
      - 334.0
-     - 352.8
-     - 28.5
+     - 346.6
+     - 360.9
+     - 26.9
    * - top
      - ``clk``
      - all registers
-     - 6,640
-     - 781.7
-     - 800.8
-     - 846.5
-     - 64.8
+     - 8,790
+     - 703.9
+     - 717.0
+     - 767.9
+     - 64.0
    * - top
      - ``clk``
      - frontier band
-     - 344
-     - 791.8
-     - 794.0
-     - 804.5
-     - 12.6
+     - 51
+     - 707.0
+     - 713.6
+     - 724.6
+     - 17.5
    * - top
      - ``clk``
      - offset-port band
-     - 640
-     - 790.6
-     - 804.7
-     - 811.4
-     - 20.8
+     - 586
+     - 708.7
+     - 715.1
+     - 730.5
+     - 21.9
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 775.0
-     - 788.8
-     - 829.1
-     - 54.2
+     - 681.1
+     - 687.5
+     - 701.8
+     - 20.7
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 452.3
-     - 472.9
-     - 500.4
-     - 48.1
+     - 391.4
+     - 409.7
+     - 427.4
+     - 36.0
    * - top
      - ``hclk``
      - all registers
-     - 342
-     - 183.5
-     - 190.6
-     - 192.3
-     - 8.9
+     - 357
+     - 130.9
+     - 135.4
+     - 136.8
+     - 5.8
    * - top
      - ``hclk``
      - AHB-Lite band
-     - 269
-     - 188.8
-     - 190.7
-     - 192.3
-     - 3.5
+     - 229
+     - 130.9
+     - 135.1
+     - 136.6
+     - 5.7
 
 .. list-table:: Insertion delay at FF (ps)
    :header-rows: 1
@@ -171,91 +169,91 @@ port-register skew target, which reads the same arrivals from path reports.
    * - slice
      - ``clk``
      - all registers
-     - 20,908
-     - 168.5
-     - 181.3
-     - 196.4
-     - 27.8
+     - 21,963
+     - 173.5
+     - 185.8
+     - 202.6
+     - 29.1
    * - slice
      - ``clk``
      - north band
-     - 1,126
-     - 178.3
-     - 190.2
-     - 195.4
-     - 17.1
+     - 594
+     - 177.5
+     - 192.1
+     - 195.3
+     - 17.9
    * - slice
      - ``clk``
      - south band
      - 572
-     - 173.8
-     - 181.7
-     - 185.4
-     - 11.6
+     - 173.5
+     - 181.9
+     - 184.7
+     - 11.2
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 174.8
-     - 182.1
-     - 190.8
-     - 16.0
+     - 177.1
+     - 185.7
+     - 196.2
+     - 19.1
    * - top
      - ``clk``
      - all registers
-     - 6,640
-     - 427.1
-     - 443.5
-     - 460.3
-     - 33.1
+     - 8,790
+     - 387.7
+     - 399.7
+     - 419.6
+     - 31.9
    * - top
      - ``clk``
      - frontier band
-     - 344
-     - 436.6
-     - 437.9
-     - 441.2
-     - 4.5
+     - 51
+     - 388.9
+     - 398.5
+     - 404.8
+     - 15.9
    * - top
      - ``clk``
      - offset-port band
-     - 640
-     - 434.0
-     - 443.2
-     - 446.6
-     - 12.6
+     - 586
+     - 398.7
+     - 403.9
+     - 411.6
+     - 12.8
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 427.1
-     - 434.2
-     - 454.1
-     - 26.9
+     - 382.7
+     - 387.8
+     - 398.6
+     - 15.9
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 259.3
-     - 268.4
-     - 283.3
-     - 24.0
+     - 232.0
+     - 238.2
+     - 247.5
+     - 15.5
    * - top
      - ``hclk``
      - all registers
-     - 342
-     - 101.4
-     - 105.7
-     - 108.3
-     - 6.9
+     - 357
+     - 67.1
+     - 71.6
+     - 74.4
+     - 7.3
    * - top
      - ``hclk``
      - AHB-Lite band
-     - 269
-     - 104.3
-     - 105.8
-     - 108.3
-     - 3.9
+     - 229
+     - 67.1
+     - 71.3
+     - 74.4
+     - 7.3
 
 The port registers of the NoC and array ports of slice k sit inside that
 slice, so their insertion delay from the block's ``clk`` pin is the latency of
@@ -274,37 +272,37 @@ the two runs above at the same corner.
      - North, FF
      - South, FF
    * - ``u_slice0``
-     - 473.6
-     - 820.7
-     - 805.1
-     - 268.5
-     - 458.7
-     - 450.2
+     - 418.9
+     - 774.4
+     - 761.4
+     - 247.5
+     - 439.6
+     - 429.4
    * - ``u_slice1``
-     - 500.4
-     - 847.5
-     - 831.9
-     - 283.3
-     - 473.5
-     - 465.0
+     - 427.4
+     - 782.9
+     - 769.9
+     - 239.8
+     - 431.9
+     - 421.7
    * - ``u_slice2``
-     - 465.4
-     - 812.5
-     - 796.9
-     - 262.5
-     - 452.7
-     - 444.2
+     - 401.1
+     - 756.6
+     - 743.6
+     - 233.7
+     - 425.8
+     - 415.6
    * - ``u_slice3``
-     - 452.3
-     - 799.4
-     - 783.8
-     - 259.3
-     - 449.5
-     - 441.0
+     - 391.4
+     - 746.9
+     - 733.9
+     - 232.0
+     - 424.1
+     - 413.9
 
-The bands of the four slices therefore span 783.8 to 847.5 ps at SS, against
-the top's own port bands at 794.0 and 804.7 ps. The clock pin of slice 1 is
-reached 27 to 48 ps later than those of the other three. The chip's tree must balance each of these
+The bands of the four slices therefore span 733.9 to 782.9 ps at SS, against
+the top's own port bands at 713.6 and 715.1 ps. The slices' clock pins are reached
+391.4 to 427.4 ps after ``clk``. The chip's tree must balance each of these
 groups against the registers at the other end of its ports.
 
 
@@ -314,10 +312,11 @@ Port budgets
 The I/O delays of the block are counted from the clock's mean arrival, not
 from the clock port. The constraints take as reference the register whose
 arrival is nearest the mean arrival of all registers of the clock, macros and
-clock gates left out, which is 334.7 ps in the slice and 800.8 ps at the top
+clock gates left out, which is 348.2 ps in the slice and 717.0 ps at the top
 at SS. The hand-off SDC names that register's clock pin in every
-``-reference_pin`` (``u_reset_sync_axi_s1.stage1`` for ``clk`` and
-``u_regs.u_sync_core_up.stage2`` for ``hclk`` at the top). The port registers lie within 30 ps of the mean of
+``-reference_pin`` (on the routed layouts of commit 66ac72b, the clock pin of
+``u_offset_buffer.hold_data[244]`` for ``clk`` and of ``u_regs.arcache[0]`` for ``hclk`` at the top,
+and of ``u_fill_buffer.drain_slot[2]`` in the slice). The port registers lie within 30 ps of the mean of
 their group, as the tables above show. The chip must therefore launch and
 capture each port within the outside delay below, measured from its own
 registers' clock and balanced against that reference.
@@ -557,13 +556,15 @@ layout than the one handed off.
      - complete
    * - sign-off
      - each level's ``report.json`` and a summary of each check
-     - slice PASS, top FAIL
+     - slice PASS (slice of commit a442a52), top FAIL on the levels check and
+       the lookup goal only
 
 
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` when these notes were written.
+These are the rows of ``signoff/pending`` when these notes were written (commit
+of the top's whole run on the layouts of commit 66ac72b).
 
 .. list-table::
    :header-rows: 1
@@ -574,24 +575,20 @@ These are the rows of ``signoff/pending`` when these notes were written.
    * - ``gpf_top:goals:lookups_per_lane_cycle``
      - 0.88 lookups per lane and cycle against 1.0, on the testbench's
        workload run
-   * - ``gpf_top:slack``
-     - the top's whole run misses setup at SS by 197.1 ps on 1,888 of 17,170
-       endpoints (clock-gate enables, AXI4 read data into the slices and the
-       offset buffer, the configuration bus to the far slices)
-   * - ``flat-timing``
-     - flat timing across both levels misses setup at SS by 150.0 ps; hold,
-       TT, FF and the shift mode pass
-   * - ``cell-count``
-     - 417,168 cells at four lanes against the planned 300,000
-   * - ``limits-cells``
-     - the locked limits plan more cells per level than the specification's
-       estimates, so the size check is looser than the specification
-   * - ``route:gpf_top:func:slow:setup``
-     - the route check of the top misses setup at SS by 179.8 ps
+   * - ``gpf_top:levels``
+     - the top's whole run passes every other check, but the slice's passing
+       run predates the top's last RTL change and has not been repeated
    * - ``equiv-gpf_top``
      - the equivalence run of the routed top ends inconclusive within its
-       budget; sign-off's own equivalence check passed on the top
-
-The top's run of commit a66e01b also failed its clocks check on a pending row
-that no longer matched a failure, and that row has since been removed. The
-ECO's views have not been made, because its databases do not exist yet.
+       budget; sign-off's own equivalence check passes on the top
+   * - ``clock-insertion``
+     - insertion delay at SS of 348.2 ps (mean) in the slice against an aim
+       of 300 ps, and 717.0 ps at the top against 600 ps
+   * - ``gpf_slice-eco:frozen``
+     - the sign-off command's frozen check refuses to compare the slice's
+       ECO with the signed-off slice, which it leaves the same
+   * - ``check-floorplan``
+     - the slice's starting utilization reads 62.9% against 62%
+   * - ``idle-power``
+     - the gate-level workload run of the slice's routed netlist fails, so
+       idle power is not measured on the port-rule netlists

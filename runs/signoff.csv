@@ -22,28 +22,28 @@ gpf_slice,setup_slack_ns,0.032808
 gpf_slice,synth_cells,97115
 gpf_slice,timed_endpoints,114838
 gpf_slice,wire_length_um,866458
-gpf_top,bench_gathers_per_cycle,14.07
-gpf_top,bench_idle_begin_ns,6391.39
-gpf_top,bench_idle_end_ns,6983.8
-gpf_top,bench_idle_start_ns,6437.8
-gpf_top,bench_interleave_gathers_per_cycle,14.17
+gpf_top,bench_gathers_per_cycle,14.13
+gpf_top,bench_idle_begin_ns,6413.23
+gpf_top,bench_idle_end_ns,7005.64
+gpf_top,bench_idle_start_ns,6459.64
+gpf_top,bench_interleave_gathers_per_cycle,14.29
 gpf_top,bench_lanes,4
-gpf_top,bench_load_begin_ns,129.675
-gpf_top,bench_load_end_ns,2008.83
-gpf_top,bench_load_start_ns,644.05
-gpf_top,bench_offset_to_edge_cycles,8
-gpf_top,bench_random_gathers_per_cycle,1.41
-gpf_top,cell_area_um2,7620.83
+gpf_top,bench_load_begin_ns,135.135
+gpf_top,bench_load_end_ns,2026.12
+gpf_top,bench_load_start_ns,661.55
+gpf_top,bench_offset_to_edge_cycles,9
+gpf_top,bench_random_gathers_per_cycle,1.43
+gpf_top,cell_area_um2,8004.94
 gpf_top,core_area_um2,183235
 gpf_top,die_area_um2,184187
-gpf_top,excepted_endpoints,14692
+gpf_top,excepted_endpoints,19098
 gpf_top,exceptions,19
-gpf_top,hold_slack_ns,0.013121
-gpf_top,lookups_per_lane_cycle,0.879375
+gpf_top,hold_slack_ns,0.010796
+gpf_top,lookups_per_lane_cycle,0.883125
 gpf_top,max_delays_ns,13.409
 gpf_top,period_ns,0.909
-gpf_top,power_mw,506.801
-gpf_top,setup_slack_ns,-0.197073
-gpf_top,synth_cells,31293
-gpf_top,timed_endpoints,46733
-gpf_top,wire_length_um,632916
+gpf_top,power_mw,298.315
+gpf_top,setup_slack_ns,0.014235
+gpf_top,synth_cells,36331
+gpf_top,timed_endpoints,57672
+gpf_top,wire_length_um,688735
