@@ -145,6 +145,17 @@ slice ended in BENCH FAIL and is listed. The route checks of the top (``flow/che
 modes at SS and FF) passed every item. A trial with a 30 ps setup margin in the top's repairs (route
 stage +26.7 ps) was not adopted, since sign-off passed without it.
 
+Hand-off
+--------
+
+``make handoff`` on commit 94e1df2, with the two runs above in ``build/signoff``, rebuilt the slice's
+stages to the same databases and collected 91 files and their sha256 manifest into
+``build/handoff/frozen``: both GDS, the slice's LEF and its Liberty views at SS, TT and FF, the netlists
+with and without supplies, SPEF of each level at each corner, the SDC of each mode, and each level's
+sign-off report. ``make pin-order`` read the routed databases again: no pin moved, and
+``doc/pin_order.rst`` changed only in the databases' checksums. The ECO's hand-off (``make handoff-eco``)
+waits for whole sign-off runs of the two ECO configurations.
+
 Not run
 -------
 
