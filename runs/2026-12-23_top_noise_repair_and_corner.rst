@@ -149,7 +149,7 @@ Hand-off
 --------
 
 ``make handoff`` on commit 94e1df2, with the two runs above in ``build/signoff``, rebuilt the slice's
-stages to the same databases and collected 91 files and their sha256 manifest into
+stages to the same databases and collected 92 files with their sha256 manifest into
 ``build/handoff/frozen``: both GDS, the slice's LEF and its Liberty views at SS, TT and FF, the netlists
 with and without supplies, SPEF of each level at each corner, the SDC of each mode, and each level's
 sign-off report. ``make pin-order`` read the routed databases again: no pin moved, and
