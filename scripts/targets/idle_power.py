@@ -56,6 +56,13 @@ def files(args):
         line = line.strip()
         if not line or line.startswith(LEVEL_RTL[args.level]):
             continue
+        # The stall probes bind to the lanes' RTL inside each slice. Where the slice is the netlist, they
+        # have nothing to bind to, and their check that some lane was counted would fail the run, so the
+        # power run of that level goes without them and without their stall counts.
+        if args.level == "gpf_slice" and line == "tb/gpf_bench_probes.sv":
+            print("idle_power: tb/gpf_bench_probes.sv left out: its stall probes bind to the slice's RTL lanes, "
+                  "which this run's netlist replaces, so this run has no stall counts")
+            continue
         bench.append(line.replace("$FLOW_HOME", flow_home))
     rvt = [str(path) for group, path in models.items() if str(path) not in bench]
     lines = [f"+define+POWER_SCOPE={SCOPES[args.level]}"] + bench + [args.netlist] + rvt + listed
