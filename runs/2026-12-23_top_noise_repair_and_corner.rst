@@ -141,7 +141,12 @@ targets-outline targets-port-logic`` gave flat timing across both levels that pa
 SS, TT and FF (setup +8.7 ps at SS, hold +7.3 ps at FF), SLVT shares of 3.20% (slice), 7.00% (top) and
 3.62% (block), every port-register group within its window, no port outside the port rule, and the
 slice's starting utilization of 62.9% (listed). The idle-power target's gate-level workload run of the
-slice ended in BENCH FAIL and is listed. The route checks of the top (``flow/check_route.tcl`` in both
+slice first ended in BENCH FAIL on the bench's own check that its stall probes counted some lane: those
+probes bind to the lanes' RTL, which the slice's netlist replaces. With the probes left out of that run's
+file list (commit 25627b0), ``make targets-power`` gave the slice an idle share of 3.52% (1.90 mW of
+54.02 mW of standard-cell power), and the top's gate-level run, with the slices in RTL, ended in BENCH
+FAIL at 29.6 ns on the probes' check that each slice's read-port address and R registers are cleared in
+the first cycle after reset. That run is not yet diagnosed and is listed. The route checks of the top (``flow/check_route.tcl`` in both
 modes at SS and FF) passed every item. A trial with a 30 ps setup margin in the top's repairs (route
 stage +26.7 ps) was not adopted, since sign-off passed without it.
 
