@@ -345,10 +345,12 @@ check-route-bad: eco-gpf_slice
 
 # floorplan and scan targets of the placed levels
 check-floorplan: place
-	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_floorplan.tcl
-	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_floorplan.tcl
-	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_scan.tcl
-	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_scan.tcl
+	@status=0; \
+	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
+	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
+	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_scan.tcl || status=1; \
+	$(call pnr_env,gpf_top) $(PNR_RUN) flow/check_scan.tcl || status=1; \
+	exit $$status
 
 # the check must reject a placed slice whose lane macros face outward
 check-floorplan-bad: place-gpf_slice

@@ -28,7 +28,7 @@ proc signal_driver {net} {
 
 proc is_repeater {inst} {
   set master [$inst getMaster]
-  expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}
+  expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]}
 }
 
 # the clock port behind a clock pin, through buffers and clock gates
@@ -75,7 +75,7 @@ proc chain_loads {net inversions} {
     if {[is_repeater $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend loads {*}[chain_loads $output [expr {$inversions + [string match INV* [$master getName]]}]]
+        lappend loads {*}[chain_loads $output [expr {$inversions + [regexp {^(CK)?INV} [$master getName]]}]]
       }
     } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
       lappend loads [list flop $inst $inversions]

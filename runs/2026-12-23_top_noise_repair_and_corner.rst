@@ -150,6 +150,17 @@ the first cycle after reset. That run is not yet diagnosed and is listed. The ro
 modes at SS and FF) passed every item. A trial with a 30 ps setup margin in the top's repairs (route
 stage +26.7 ps) was not adopted, since sign-off passed without it.
 
+Floorplan and scan checks
+-------------------------
+
+``make check-floorplan`` stopped at the slice's listed utilization miss, so its top and scan checks had
+not run in CI since that miss appeared; the target now runs all four checks and fails at the end. Run
+directly on commit 66ac72b, the top's floorplan check passed, and its scan check failed on chain 24: the
+repair without noise repair put a CKINVDCx20 inverter on the path from slice 3's ``scan_out[0]`` to the
+port, and the check took only BUF and INV cells for repeaters. It now counts CKINV cells as inverting
+repeaters; with that the top's scan check passes (9,115 scan flops, 32 slice chains passed through), the
+slice's passes, and both bad cases of ``make check-scan-bad`` still fail.
+
 Hand-off
 --------
 
