@@ -36,7 +36,7 @@ SIM_FOUR_STATE = $(SIM) sim -f $(1) --top $(2) --seed 1
 EQUIV := eqcheck
 EQUIV_RUN = sh tools/equiv.sh
 EQUIV_WALL_S ?= 3000
-EQUIV_THREADS ?= 8
+EQUIV_THREADS ?= 4
 export EQUIV_WALL_S EQUIV_THREADS
 
 # scan shift simulation of a placed netlist: cell models without specify blocks, four states from X
