@@ -311,14 +311,35 @@ early-gpf_slice: place-gpf_slice macro-views
 early-gpf_top: place-gpf_top views-gpf_slice macro-views
 	signoff run $(SIGNOFF_CONFIGS)/gpf_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/gpf_top.early
 
-# equivalence of each level's routed netlist against the rtl
+# equivalence of each level's routed netlist with the rtl, through its synthesized netlist
 equiv: equiv-gpf_slice equiv-gpf_top
 
 equiv-gpf_slice: eco-gpf_slice
-	$(EQUIV_RUN) gpf_slice $(SLICE)/eco.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
+	$(EQUIV_RUN) gpf_slice $(SLICE)/synth.v $(SLICE)/eco.v $(SLICE)/stages $(SLICE)/equiv "" $(SLICE_RTL)
 
 equiv-gpf_top: eco-gpf_top
-	$(EQUIV_RUN) gpf_top $(TOP)/eco.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+	$(EQUIV_RUN) gpf_top $(TOP)/synth.v $(TOP)/eco.v $(TOP)/stages $(TOP)/equiv gpf_slice $(TOP_RTL)
+
+# the check must fail on a copy of a clock gate moved to another gate's enable in the routed top, in its
+# layout job, and on two registers of the synthesized top with their data swapped, in its rtl job
+.PHONY: equiv-bad
+equiv-bad: eco-gpf_top
+	@bad=$(TOP)/equiv_bad; mkdir -p $$bad; \
+	  perl tests/cases/netlist_pin_swap.pl ENA clone_1_g_transport_0__u_gate_delivered_u_icg \
+	    'g_transport[1].u_gate_delivered.u_icg' < $(TOP)/eco.v > $$bad/eco.v && \
+	  perl tests/cases/netlist_pin_swap.pl D 'config_arcache[0]$$_DFF_P_' 'config_arcache[1]$$_DFF_P_' \
+	    < $(TOP)/synth.v > $$bad/synth.v || exit 1; \
+	  $(EQUIV_RUN) gpf_top $(TOP)/synth.v $$bad/eco.v $(TOP)/stages $$bad/layout gpf_slice $(TOP_RTL) \
+	    > $$bad/layout.log 2>&1; \
+	  $(EQUIV_RUN) gpf_top $$bad/synth.v $(TOP)/eco.v $(TOP)/stages $$bad/rtl gpf_slice $(TOP_RTL) \
+	    > $$bad/rtl.log 2>&1; \
+	  grep -h "^equiv: " $$bad/layout.log $$bad/rtl.log; \
+	  grep -q "^equiv: gpf_top rtl: exit 0," $$bad/layout.log && \
+	  grep -qE "^equiv: gpf_top layout: exit [1-9][0-9]*, [1-9][0-9]* points differ" $$bad/layout.log || \
+	    { echo "equiv-bad: the moved gate enable was not found in the layout job"; exit 1; }; \
+	  grep -qE "^equiv: gpf_top rtl: exit [1-9][0-9]*, [1-9][0-9]* points differ" $$bad/rtl.log || \
+	    { echo "equiv-bad: the swapped register data were not found in the rtl job"; exit 1; }; \
+	  echo "equiv-bad: both faults found, as expected"
 
 # the routed levels: legal macros, every supply pin and signal net connected, no router violation, and
 # no unconstrained endpoint or negative slack in any mode and corner that signoff/pending doesn't list

@@ -67,7 +67,8 @@ start slice-bad sh -c 'for check in check-floorplan-bad check-route-bad; do
 # the top on the slice's views, then its checks
 make eco-gpf_top > build/ci/route-gpf_top.log 2>&1
 echo $? > build/ci/route-gpf_top.status
-start equiv-gpf_top make equiv-gpf_top
+start equiv-gpf_top sh -c 'make equiv-gpf_top; status=$?
+  make equiv-bad > build/ci/equiv-bad.log 2>&1; echo $? > build/ci/equiv-bad.status; exit $status'
 start early-gpf_top make $keep_views early-gpf_top
 start top-checks sh -c 'for check in check-floorplan check-scan-bad scan-shift-cut scan-shift clock-report-bad; do
   make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
@@ -80,7 +81,7 @@ wait
 
 for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
   check-route-bad scan-shift-cut clock-report-bad scan-shift early-gpf_slice early-gpf_top check-route \
-  equiv-gpf_slice equiv-gpf_top kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top; do
+  equiv-gpf_slice equiv-gpf_top equiv-bad kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top; do
   if [ -f "build/ci/$name.status" ]; then
     record "$name" "$(cat "build/ci/$name.status")"
   else
