@@ -563,8 +563,8 @@ layout than the one handed off.
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` when these notes were written (commit
-of the top's whole run on the layouts of commit 66ac72b).
+These are the rows of ``signoff/pending`` that stay open on the layouts of
+commit 66ac72b.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +578,6 @@ of the top's whole run on the layouts of commit 66ac72b).
    * - ``gpf_top:levels``
      - the top's whole run passes every other check, but the slice's passing
        run predates the top's last RTL change and has not been repeated
-   * - ``equiv-gpf_top``
-     - the equivalence run of the routed top ends inconclusive within its
-       budget; sign-off's own equivalence check passes on the top
    * - ``clock-insertion``
      - insertion delay at SS of 348.2 ps (mean) in the slice against an aim
        of 300 ps, and 717.0 ps at the top against 600 ps

@@ -576,7 +576,8 @@ the first edge after it.
 At the top, the tree builder may copy a clock gate, so that each copy drives a
 part of the gate's registers through a smaller tree and is clocked closer to
 them. Each copy takes the same enable. Sign-off's equivalence check passed on
-the top with 15 such copies. The top's tree is balanced against each slice's insertion
+the top with 15 such copies, and the project's own check pairs each copy with
+its gate (46 copies of 16 gates on the routed top of commit 66ac72b). The top's tree is balanced against each slice's insertion
 delay from its timing view, with a skew limit of 100 ps for the tree itself.
 
 The idle standard-cell power, with both clocks running and no frontier
