@@ -39,10 +39,10 @@ Both hold ``scan_en`` at 0 and leave ``scan_out`` out, as the single job did. ``
 scan path and the clock gates' test enable, which the scan shift simulation checks, and it is 0 in the
 functional mode of the specification. A copy's latch is taken to power up as its gate's does. That is
 sound because the latch takes the enable at the first low phase of the clock, before the first edge that
-it lets through, and the registers behind it power up in any state anyway. The two jobs together prove the routed
-netlist against the RTL, because the layout job's claim holds from every shared starting state and the rtl
-job's from every state after the reset. The whole run has one wall budget, and the layout job gets what the
-rtl job leaves.
+it lets through, and the registers behind it power up in any state anyway. The two jobs together prove
+the routed netlist against the RTL, because the layout job's claim holds from every shared starting state
+and the rtl job's from every state after the reset. The whole run has one wall budget, and the layout job
+gets what the rtl job leaves.
 
 Results
 -------
