@@ -761,7 +761,7 @@ time from the mean clock arrival at the port registers to the data at the
 slice pin, less the top's outside delay, and for a slice output the time from
 the slice pin to the top's port or to the required time of the top's register.
 
-.. list-table:: Slice port budgets derived from the routed top of commit b2aa9b8 (make port-segments)
+.. list-table:: Slice port budgets derived from the routed top of commit 66ac72b (make port-segments)
    :header-rows: 1
    :widths: 30 16 16 18 20
 
@@ -772,50 +772,56 @@ the slice pin to the top's port or to the required time of the top's register.
      - Slice inside (ps)
    * - ``axi_r*``, ``axi_arready``
      - 410
-     - 146.4
-     - 631
-     - 251
+     - 225.3
+     - 711
+     - 171
    * - ``axi_ar*`` outputs, ``axi_rready``
      - 410
-     - 241.5
-     - 727
-     - 155
+     - 80.8
+     - 566
+     - 316
    * - ``out_credit``, ``out_ready``
      - 320
-     - 160.5
-     - 556
-     - 326
+     - 115.8
+     - 511
+     - 371
    * - ``out_*`` outputs
      - 320
-     - 279.5
-     - 675
-     - 207
+     - 195.7
+     - 591
+     - 291
    * - ``cmd_*``
      - 0
-     - 345.5
-     - 421
-     - 461
+     - 432.5
+     - 508
+     - 374
    * - ``cfg_*``
      - 0
-     - 659.2
-     - 734
-     - 148
+     - 466.8
+     - 542
+     - 340
    * - ``cpl_ready``, ``rst_n``
      - 0
-     - 390.0
-     - 465
-     - 417
+     - 406.7
+     - 482
+     - 400
    * - ``cpl_*`` outputs, ``cmd_credit``
      - 0
-     - 704.6
-     - 780
-     - 102
+     - 557.7
+     - 633
+     - 249
 
-Most of the largest segments on that layout are hold buffers that the top put
-on its ports against the variation over 868 ps of clock latency, and the
-configuration and completion paths ran through logic that the port rule has
-since removed. The slice's constraints keep the budgets below until the table
-is measured again on a routed top with the port rule in place.
+On that layout the reference, the mean clock arrival at the top's port
+registers, is 767.0 ps at the slow corner. The largest segments are the
+command, configuration and completion wires of the far slices, and the hold
+buffers that the top puts on its AXI4 read data. The derived budgets were tried
+as the slice's constraints. They leave the slice's AXI4 read data no window:
+with a minimum outside delay of 0, the hold buffers that the fast corner needs
+take about 200 ps at the slow corner, and 314 of the R inputs missed setup by
+up to 22.3 ps at global route, with hold still 14.7 ps short. The slice's
+constraints therefore keep the budgets below. A minimum outside delay derived
+from the top's shortest segment, which would let the slice drop most of those
+buffers, has not been measured.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
