@@ -85,9 +85,13 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_MERGE = $(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
   $(addprefix --gds ,$(GDS_CELLS)) --allow-empty fake.+
 
+# the routed ECO: a setup pass at the slow corner, then a hold pass at the fast one
 eco-gpf_slice: route-gpf_slice
-	$(call stage,$(SLICE)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/route.odb,\
-	$(call pnr_env,gpf_slice) CORNER=fast $(PNR_RUN) -log $(SLICE)/eco.log flow/eco.tcl > /dev/null)
+	$(call stage,$(SLICE)/eco_setup.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/route.odb,\
+	$(call pnr_env,gpf_slice) CORNER=slow ECO_PASS=setup ECO_START=$(SLICE)/route.odb ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)' \
+	  $(PNR_RUN) -log $(SLICE)/eco_setup.log flow/eco.tcl > /dev/null)
+	$(call stage,$(SLICE)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_slice_func.sdc $(SLICE)/eco_setup.odb,\
+	$(call pnr_env,gpf_slice) CORNER=fast ECO_PASS=hold ECO_START=$(SLICE)/eco_setup.odb $(PNR_RUN) -log $(SLICE)/eco.log flow/eco.tcl > /dev/null)
 
 finish-gpf_slice: eco-gpf_slice
 	$(call stage,$(SLICE)/final.odb,flow/finish.tcl flow/settings.tcl $(SLICE)/eco.odb,\
@@ -142,8 +146,11 @@ route-gpf_top: grt-gpf_top
 	$(call pnr_env,gpf_top) $(PNR_RUN) -log $(TOP)/route.log flow/route.tcl > /dev/null)
 
 eco-gpf_top: route-gpf_top views-gpf_slice
-	$(call stage,$(TOP)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/route.odb $(SLICE)/gpf_slice_fast.lib,\
-	$(call pnr_env,gpf_top) CORNER=fast $(PNR_RUN) -log $(TOP)/eco.log flow/eco.tcl > /dev/null)
+	$(call stage,$(TOP)/eco_setup.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/route.odb $(SLICE)/gpf_slice_slow.lib,\
+	$(call pnr_env,gpf_top) CORNER=slow ECO_PASS=setup ECO_START=$(TOP)/route.odb ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)' \
+	  $(PNR_RUN) -log $(TOP)/eco_setup.log flow/eco.tcl > /dev/null)
+	$(call stage,$(TOP)/eco.odb,flow/eco.tcl $(FLOW_COMMON) constraints/gpf_top_func.sdc $(TOP)/eco_setup.odb $(SLICE)/gpf_slice_fast.lib,\
+	$(call pnr_env,gpf_top) CORNER=fast ECO_PASS=hold ECO_START=$(TOP)/eco_setup.odb $(PNR_RUN) -log $(TOP)/eco.log flow/eco.tcl > /dev/null)
 
 finish-gpf_top: eco-gpf_top
 	$(call stage,$(TOP)/final.odb,flow/finish.tcl flow/settings.tcl $(TOP)/eco.odb,\
