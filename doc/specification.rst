@@ -372,24 +372,53 @@ or allocation, the pair FIFO cannot take the entry of a draining hit or of a
 gather from an edge line in error, or an allocation finds the miss request
 queue full. Drains and the walk continue during these stalls.
 
-When a property line has been written to the fill buffer, the lane loads it
-into its 512-bit line register, marks the way draining and walks the list from
-the head one waiter a cycle. Each step reads a slot, puts a pair into the
-lane's four-deep pair FIFO and frees the slot. The way becomes free after the
-last waiter. A lookup that meets a draining line takes its word in stage 2 and
-is never appended to the list being walked. For the pair FIFO a draining hit
-has priority over the walk, and the walk pauses in that cycle. Without this
-priority a hit on a line with a long list would wait for the whole walk and
-halve the lookup rate.
+When a property line has been written to the fill buffer, the fill buffer
+passes it to its lane over the drain bus once the lane's staging register is
+empty. The lane's ``fill_ready`` is the empty flag of that register and depends
+on nothing else. The lane starts the drain at once when the start rules below
+allow it, and otherwise holds the line in the staging register with its set,
+way and error flag. The way of a staged line stays pending. Lookups of that
+line merge and take queue slots as they would while it waits in the fill
+buffer, and no lookup reads the staging register. A drain start takes the
+staged line if there is one, and the line on the drain bus otherwise. It loads
+the 512-bit line register, marks the way draining and empties the staging
+register. The walk then goes through the list from the head one waiter a
+cycle. Each step reads a slot, puts a pair into the lane's pair FIFO and frees
+the slot. The way becomes free after the last waiter. A lookup that meets a
+draining line takes its word in stage 2 and is never appended to the list
+being walked.
 
-A lane drains one line at a time. A lookup of way W is one whose line matches
-the tag of W after the bypasses. The drain of way W may start only when stage 3
-holds no lookup of W and any lookup of W in stage 2 is stalled. A stalled
-lookup of W in stage 2 is then decided again as a draining hit. The line
-register is not reloaded while stage 2 holds a draining hit of the current
-line. These two rules keep a waiter from joining a list whose walk has already
-passed the head, and let the drain start when a stalled lookup of the same line
-is waiting for a queue slot that only this drain can free.
+The pair FIFO (``PAIR_FIFO_DEPTH`` = 8) takes up to two entries a cycle, one
+from the walk and one from stage 2 (a draining hit or a gather from an edge
+line in error). When both arrive in one cycle, the walk's entry is placed
+first. A lookup in stage 2 can push when it is a gather in error, a fresh
+lookup in a set with a draining way, or a held lookup whose held match is a
+draining way. The walk steps when the FIFO has at least two free entries, or
+one free entry while stage 2 holds no lookup that can push. A draining hit or a gather in error needs one free entry. When
+the FIFO is full both wait, and the first entry freed goes to the lookup, so a
+draining hit never waits for a walk. Without this, a hit on a line with a long
+list would wait for the whole walk and halve the lookup rate. The pairs of a
+lane leave in FIFO order, on which the completion counts do not depend.
+
+A lane walks one line at a time and holds at most one more in its staging
+register. A lookup of way W is one whose line matches the tag of W after the
+bypasses. The drain of way W, from the staging register or the drain bus, may
+start only when the line register is free and stage 3 holds no lookup of W.
+The line register is free when no walk is running, or in the cycle in which
+the walk pushes its last waiter. Stage 2 must also hold no fresh lookup in the
+set of W and no held lookup of W that can take a queue slot in that cycle. A
+stalled lookup of W in stage 2 is then decided again as a draining hit. These
+rules keep a waiter from joining a list whose walk has already passed the head.
+They also let a drain start while a stalled lookup of the same line waits for
+a queue slot that only this drain can free, so full slots never deadlock the
+lane. The line register is reloaded only in a cycle in which any draining hit
+of its line in stage 2 is taken. Because the walk pushes its last waiter only
+with room for a lookup's entry beside it, such a hit takes its word from the
+old line before the register loads. A staged line keeps its error flag, and
+every pair of its walk and every draining hit on it carries the error once its
+drain has started. The lane's reset empties the staging register with the way
+state and the pair FIFO. The fill buffer is reset in the same cycle, so no
+line is on the drain bus after reset.
 
 These are the only stalls and bypasses of the lane.
 
@@ -992,8 +1021,10 @@ a cycle, and its output slot takes one pair a cycle. The other paths keep up
 with the lanes. The edge dispatch takes most edge lines straight from the R
 register, which keeps the single-port edge buffer off the path. Each input
 queue takes two writes a cycle, twice the average of one gather a cycle that a
-lane receives at 0.5 edge lines a cycle. The draining-hit priority in the pair
-FIFO keeps the walk from blocking lookups. The per-tag counters let one delta
+lane receives at 0.5 edge lines a cycle. The pair FIFO takes a walk entry
+and a lookup entry in one cycle, so neither costs the other a cycle. Its
+backlog and the staging register let one line's walk follow the last waiter of
+the previous line without an idle cycle. The per-tag counters let one delta
 carry many gathers, so interleaved frontiers cost no tracker cycles.
 
 The queue bank bounds the memory latency that a lane can cover. At one waiter a
