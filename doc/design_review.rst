@@ -8,7 +8,10 @@ plans, and the design's own hazards. Only faults shown by a failing case were
 kept. The plan was then fixed, and the Postville-GPF specification and
 interface specification carry the fixes. Cases R1 to R12 come from the first
 round and S1 to S6 from the second. The T cases come from the first whole
-sign-off run of the top and the port rule that followed it.
+sign-off run of the top and the port rule that followed it. The U cases come
+from a review of the lane's staging register, its pair FIFO with two entries a
+cycle and the drain-start rules, made from the requirements and the
+specification alone and then checked against the lane's RTL.
 
 The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
 models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
@@ -243,6 +246,105 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - The table counts every register from the R port register to the AR
        output register of the slice, nine in all.
      - ``+test=latency``, top unit bench
+   * - U1
+     - A gather of line A enters stage 2 as the walk of A pushes its last
+       waiter and B starts. If the way of A were freed an edge later, the
+       gather would take a draining hit on A and read its word from the line
+       register, which already holds B.
+     - minor
+     - The way becomes free at the edge that ends the cycle of the last
+       push, the edge at which a starting drain loads the line register.
+     - pipeline model, ``+test=drain_race``
+   * - U2
+     - The miss table is not reset and a freed way keeps its tag. A match on
+       a free way would merge a gather onto a line never requested, or let
+       one line match both ways.
+     - minor
+     - A way matches only while it is pending or draining.
+     - pipeline model, ``+test=corners``, lane unit bench (stale tags)
+   * - U3
+     - The drain bus against the staging register. If the fill buffer read
+       a lane's next line while the previous one was on its way, the second
+       line would find the staging register full and either be lost or hold
+       the shared bus for a whole walk.
+     - minor
+     - The fill buffer holds at most one line of a lane between its read and
+       the lane taking it, reads the next only after seeing ``fill_ready`` at
+       1 in a cycle without a transfer, and frees the slot at the transfer.
+       A line on the bus is taken in the cycle it appears.
+     - pipeline model (staging register and drain bus), slice unit bench,
+       ``+test=drain_race``
+   * - U4
+     - A walk step was taken as one cycle. A room test at the queue-bank
+       read with the push a cycle later overflows the pair FIFO, and a slot
+       freed at the read can be reused before its word is pushed.
+     - minor
+     - A walk step is the push of one pair, with its room tested in the
+       cycle of the push. The slot is freed in that cycle, its word is held
+       in the bank's read data until then, and the next slot is read then.
+     - pipeline model, lane unit bench (draining hit after eight walk
+       pairs), ``+test=credit``
+   * - U5
+     - An allocating waiter was written with the list head of its way as
+       its next pointer. A freed way's head still names a slot that another
+       line may use, and the walk would run into that list.
+     - minor
+     - The list end is flagged one waiter ahead, at the head and beside
+       each next pointer. An allocating waiter sets the head's flag, and its
+       next pointer is never read.
+     - pipeline model, ``+test=drain_race``
+   * - U6
+     - The claim that drains follow each other without an idle cycle fails
+       for lists of fewer than four waiters, for lookups in the next line's
+       set, and when the fill buffer is busy. The head read in the start
+       cycle was not stated.
+     - minor
+     - A drain start reads the head in its start cycle, and the Throughput
+       section states the claim with its conditions.
+     - ``+test=workload``
+   * - U7
+     - Draining hits, one a cycle with the pair FIFO at seven entries and
+       the merger popping one a cycle, hold the walk and the staged line for
+       as long as they come.
+     - minor
+     - No rule added. The hits cost no lookup or output cycle and are
+       bounded by the input, which the specification now states.
+     - lane unit bench (draining hits with one free entry),
+       ``+test=workload``
+   * - U8
+     - A property response of a read issued before a core reset would
+       reach the fill buffer after its way was allocated again, and drain
+       as the new line.
+     - minor
+     - None needed in the design. A core reset also resets the memory side,
+       so no such response arrives, and all units of the slice are reset in
+       the same cycle. The specification now says so.
+     - ``+test=core_reset``, ``+test=first_cycle``
+   * - U9
+     - The parts that the lane's reset clears were listed only in part.
+     - minor
+     - The lane's reset stops the walk, empties stages 1 to 3, the staging
+       register and both FIFOs, frees every way and every queue slot. The
+       parts it keeps are written before they are next used.
+     - ``+test=core_reset`` with the reset-value probes, four-state reset
+       simulation
+   * - U10
+     - Whether a gather from an edge line in error blocks a drain start,
+       whether free pair FIFO entries include the merger's pop, and where the
+       line's error flag is kept.
+     - minor
+     - Such a gather has no set and never blocks a start, free entries are
+       counted before the pop, and the error flag is held beside the line
+       register.
+     - pipeline model, ``+test=errors``
+   * - U11
+     - Merges and held merges racing a drain start, lookups of a staged or
+       errored line, two pushes against a full FIFO, a full queue bank, the
+       miss request queue, a way reallocated right after its walk, a full
+       fill buffer and the reset of the named parts.
+     - none
+     - None needed, as each was found safe under the rules of U1 to U10.
+     - pipeline model, ``+test=drain_race``, ``+test=corners``
 
 Of the covering tests, only those of cases T1 to T3 have been run, on commit
 7f8213b and 2de3043: every run of the top-level testbench passes, and the top unit bench
@@ -306,3 +408,6 @@ had been run. The runs named for T1 and T2 pass on the RTL of commit f1c87d4.
 None of the covering tests, models or checks of cases R1 to S6 had been run
 when they were fixed. The fixes of cases T1 to T5 pass every testbench run and
 the top unit bench, and have not been through synthesis or layout.
+
+None of the covering tests or models of cases U1 to U11 has been run on these
+rules yet.

@@ -326,16 +326,23 @@ therefore needs no macro access and takes no lookup slot. A queue-bank slot
 holds the neighbor ID and frontier tag of a waiter and, until its line returns,
 the slot of the next waiter on that line.
 
+The end of a list is marked one waiter ahead. A flop beside each list head
+flags that the head is the last waiter of its list, and each slot holds beside
+its next pointer a flag that the next waiter is the last. An allocating waiter
+sets the flag of its head, so its own next pointer is never read, and the old
+head of a freed way never joins the new list.
+
 The pipeline starts one lookup a cycle.
 
 1. The input queue presents a gather and the miss table is read at its set.
    The set is compared with the sets of the two lookups ahead.
 2. Both ways' tags are compared with the line, and the lane decides to merge,
    allocate, take a draining hit or stall. The decision is registered.
-3. A merging or allocating waiter is written to the queue bank with the list
-   head of its way as its next pointer, and becomes the new head. On
-   allocation the tag is written to the miss table, the way becomes pending
-   and a miss request enters the miss request queue.
+3. A merging waiter is written to the queue bank with the list head of its
+   way as its next pointer, and an allocating waiter is written as the last
+   waiter of its list. Either becomes the new head. On allocation the tag is
+   written to the miss table, the way becomes pending and a miss request
+   enters the miss request queue.
 
 A tag written in stage 3 is visible to a macro read only from the next cycle,
 so a lookup can miss the allocations of the two lookups ahead of it. Stage 2
@@ -346,7 +353,10 @@ held tags are updated by each miss-table write to its set, and a stalled
 lookup does not decide on stale tags. The way states are read from the flops
 in stage 2 and are always current.
 
-The decision in stage 2 is as follows.
+A way matches a lookup when its tag after the bypasses equals the lookup's
+line and the way is pending or draining. The miss table is not reset and a
+freed way keeps its old tag, so a free way never matches. The decision in
+stage 2 is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -375,18 +385,35 @@ queue full. Drains and the walk continue during these stalls.
 When a property line has been written to the fill buffer, the fill buffer
 passes it to its lane over the drain bus once the lane's staging register is
 empty. The lane's ``fill_ready`` is the empty flag of that register and depends
-on nothing else. The lane starts the drain at once when the start rules below
-allow it, and otherwise holds the line in the staging register with its set,
-way and error flag. The way of a staged line stays pending. Lookups of that
-line merge and take queue slots as they would while it waits in the fill
-buffer, and no lookup reads the staging register. A drain start takes the
-staged line if there is one, and the line on the drain bus otherwise. It loads
-the 512-bit line register, marks the way draining and empties the staging
-register. The walk then goes through the list from the head one waiter a
-cycle. Each step reads a slot, puts a pair into the lane's pair FIFO and frees
-the slot. The way becomes free after the last waiter. A lookup that meets a
-draining line takes its word in stage 2 and is never appended to the list
-being walked.
+on nothing else. The fill buffer keeps a line on the drain bus until its lane's
+``fill_ready`` is 1, and frees the line's slot in that cycle. It holds at most
+one line of a lane between the macro read of the line and the lane taking it.
+It reads a lane's next line only when that lane's ``fill_ready`` was 1 in the
+previous cycle and the lane took no line in that cycle. A line on the drain bus
+therefore always finds its lane's staging register empty and is taken in the
+cycle it appears, and the shared bus never waits for a walk.
+
+The lane starts the drain at once when the start rules below allow it, and
+otherwise holds the line in the staging register with its set, way and error
+flag. The way of a staged line stays pending. Lookups of that line merge and
+take queue slots as they would while it waits in the fill buffer, and no lookup
+reads the staging register. A drain start takes the staged line if there is
+one, and the line on the drain bus otherwise. It loads the 512-bit line
+register and the line's error flag beside it, marks the way draining, empties
+the staging register and reads the head slot of the way from the queue bank,
+all in the start cycle.
+
+The walk then goes through the list from the head. A walk step is the push of
+one waiter's pair into the pair FIFO, at most one a cycle from the cycle after
+the start, and the step rule below tests the room for that push in the cycle of
+the push. In that cycle the walk frees the waiter's slot and, unless the waiter
+is the last, reads the next slot. The queue bank is read only by drain starts
+and walk steps, so its read data holds the waiter's word from the read until
+the push. The way becomes free at the clock edge that ends the cycle in which
+the walk pushes its last waiter, which is the edge at which a drain starting in
+that cycle loads the line register. A lookup that enters stage 2 at that edge,
+or is held there across it, sees the way free. A lookup that meets a draining
+line takes its word in stage 2 and is never appended to the list being walked.
 
 The pair FIFO (``PAIR_FIFO_DEPTH`` = 8) takes up to two entries a cycle, one
 from the walk and one from stage 2 (a draining hit or a gather from an edge
@@ -394,31 +421,50 @@ line in error). When both arrive in one cycle, the walk's entry is placed
 first. A lookup in stage 2 can push when it is a gather in error, a fresh
 lookup in a set with a draining way, or a held lookup whose held match is a
 draining way. The walk steps when the FIFO has at least two free entries, or
-one free entry while stage 2 holds no lookup that can push. A draining hit or a gather in error needs one free entry. When
-the FIFO is full both wait, and the first entry freed goes to the lookup, so a
-draining hit never waits for a walk. Without this, a hit on a line with a long
-list would wait for the whole walk and halve the lookup rate. The pairs of a
-lane leave in FIFO order, on which the completion counts do not depend.
+one free entry while stage 2 holds no lookup that can push. A draining hit or
+a gather in error needs one free entry. Free entries are counted from the
+FIFO's count at the start of the cycle, before the merger's pop in that cycle.
+When the FIFO is full both wait, and the first entry freed goes to the lookup,
+so a draining hit never waits for a walk. Without this, a hit on a line with a
+long list would wait for the whole walk and halve the lookup rate. The pairs of
+a lane leave in FIFO order, on which the completion counts do not depend.
+
+With one free entry the walk waits in every cycle in which stage 2 holds a
+lookup that can push. A run of draining hits, one a cycle while the merger
+pops one entry a cycle, therefore holds the walk, and with it the staged line,
+for as long as the run lasts, which the input bounds. The walk has no reserved
+turn, because such a run costs no lookup cycle and no output cycle. Each hit
+is a lookup, and its pair fills the lane's output slot.
 
 A lane walks one line at a time and holds at most one more in its staging
-register. A lookup of way W is one whose line matches the tag of W after the
-bypasses. The drain of way W, from the staging register or the drain bus, may
-start only when the line register is free and stage 3 holds no lookup of W.
-The line register is free when no walk is running, or in the cycle in which
-the walk pushes its last waiter. Stage 2 must also hold no fresh lookup in the
-set of W and no held lookup of W that can take a queue slot in that cycle. A
-stalled lookup of W in stage 2 is then decided again as a draining hit. These
-rules keep a waiter from joining a list whose walk has already passed the head.
-They also let a drain start while a stalled lookup of the same line waits for
-a queue slot that only this drain can free, so full slots never deadlock the
-lane. The line register is reloaded only in a cycle in which any draining hit
-of its line in stage 2 is taken. Because the walk pushes its last waiter only
-with room for a lookup's entry beside it, such a hit takes its word from the
-old line before the register loads. A staged line keeps its error flag, and
-every pair of its walk and every draining hit on it carries the error once its
-drain has started. The lane's reset empties the staging register with the way
-state and the pair FIFO. The fill buffer is reset in the same cycle, so no
-line is on the drain bus after reset.
+register. A lookup of way W is one that matches W. The drain of way W, from the
+staging register or the drain bus, may start only when the line register is
+free and stage 3 holds no lookup of W. The line register is free when no walk
+is running, or in the cycle in which the walk pushes its last waiter. Stage 2
+must also hold no fresh lookup in the set of W and no held lookup of W that can
+take a queue slot in that cycle. A gather from an edge line in error has no set
+and never blocks a drain start. A stalled lookup of W in stage 2 is then
+decided again as a draining hit. These rules keep a waiter from joining a list
+whose walk has already passed the head. They also let a drain start while a
+stalled lookup of the same line waits for a queue slot that only this drain can
+free, so full slots never deadlock the lane. The line register is reloaded only
+in a cycle in which any draining hit of its line in stage 2 is taken. Because
+the walk pushes its last waiter only with room for a lookup's entry beside it,
+such a hit takes its word from the old line before the register loads. A staged
+line keeps its error flag, and every pair of its walk and every draining hit on
+it carries the error once its drain has started.
+
+The lane's reset clears the valid flags of stage 1 and its skid entry, of
+stages 2 and 3, of the staging register and of the walk. It frees every way,
+empties the pair FIFO and the miss request queue and returns all 128 slots to
+the free-slot record. The miss table, the queue bank, the list heads with their
+flags, the line register and the held tags of stage 2 keep their contents,
+because each is written before it is next used. The fill buffer and the read
+port are reset in the same cycle, and a core reset also resets the memory side,
+so no R beat of a read issued before the reset arrives after it (Postville-GPF
+interface specification, section Resets). A line of an earlier read therefore
+never reaches a staging register, and the lane does not check a line against
+the state of its way.
 
 These are the only stalls and bypasses of the lane.
 
@@ -1021,11 +1067,33 @@ a cycle, and its output slot takes one pair a cycle. The other paths keep up
 with the lanes. The edge dispatch takes most edge lines straight from the R
 register, which keeps the single-port edge buffer off the path. Each input
 queue takes two writes a cycle, twice the average of one gather a cycle that a
-lane receives at 0.5 edge lines a cycle. The pair FIFO takes a walk entry
-and a lookup entry in one cycle, so neither costs the other a cycle. Its
-backlog and the staging register let one line's walk follow the last waiter of
-the previous line without an idle cycle. The per-tag counters let one delta
+lane receives at 0.5 edge lines a cycle. The per-tag counters let one delta
 carry many gathers, so interleaved frontiers cost no tracker cycles.
+
+The pair FIFO takes a walk entry and a lookup entry in one cycle when it has
+two free entries, so neither costs the other a cycle while the merger keeps
+up. With one free entry the walk waits for any lookup in stage 2 that can
+push, and a fresh lookup in the walking set counts as one even when it turns
+out to merge or miss. The staging register lets the walk of the next line
+start in the cycle in which the previous walk pushes its last waiter, so that
+the walk loses no cycle between lines, under these conditions:
+
+* The next line has reached the lane by then. The fill buffer hands a lane
+  one line at a time, and the next line is on the drain bus no earlier than
+  the fourth cycle after the previous drain start. A line with n < 4
+  waiters is therefore followed by 4 - n cycles without a walk step.
+* The fill buffer's macro port and its drain register are free in time. A
+  read waits at most one cycle for a write, and the drain register passes
+  one line of any lane every second cycle.
+* Stage 2 holds no fresh lookup in the set of the next line, and stage 3 no
+  lookup of its way. A lookup of that way delays the start by up to two
+  cycles and any other fresh lookup in its set by one. A stream of lookups
+  of that way delays it until the stream ends or a lookup finds no free
+  slot.
+
+The entries that the pair FIFO holds when a walk pauses or a drain starts
+late keep the lane's output slot busy, and a gap that outlasts them costs
+the lane an output cycle.
 
 The queue bank bounds the memory latency that a lane can cover. At one waiter a
 cycle, 128 slots hold 128 cycles of waiters, which covers the testbench's
