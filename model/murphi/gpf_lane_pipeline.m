@@ -4,15 +4,16 @@
 -- same set and every bypass applies.  Line numbers are a scalarset and the
 -- property data of a line is modelled as its number.  Not modelled: the
 -- stage 1 set compare across sets, fill and edge errors, the word select
--- within a line and the output merger.
+-- within a line, the output merger and the order of entries in the pair
+-- FIFO, which is held as a count.
 
 const
   LINE_COUNT: 3;
   WAY_COUNT: 2;
   SLOT_COUNT: 4;
-  PAIR_DEPTH: 2;
+  PAIR_DEPTH: 3;
   MISS_DEPTH: 1;
-  FLIGHT_MAX: 9;
+  FLIGHT_MAX: SLOT_COUNT + PAIR_DEPTH + 3;
 
 type
   Line: scalarset(LINE_COUNT);
@@ -22,7 +23,7 @@ type
   Link: 0..SLOT_COUNT;
   Owner: 0..WAY_COUNT;
   WayPhase: enum { FREE, PENDING, DRAINING };
-  RequestPhase: enum { NONE, QUEUED, OUTSTANDING, FILLED };
+  RequestPhase: enum { NONE, QUEUED, OUTSTANDING, FILLED, STAGED, LOADED };
   Decision: enum { STALL, MERGE, ALLOCATE, HIT };
 
 var
@@ -32,6 +33,7 @@ var
 
   -- stage 2, with the tags it holds
   s2_valid: boolean;
+  s2_held: boolean;
   s2_line: Line;
   s2_tag: array [Way] of Line;
 
@@ -59,7 +61,10 @@ var
   request_line: array [Way] of Line;
   fill_line: array [Way] of Line;
 
-  -- line register and walk read data
+  -- staging register, line register and walk read data
+  stage_valid: boolean;
+  stage_way: Way;
+  stage_line: Line;
   line_valid: boolean;
   line_way: Way;
   line_data: Line;
@@ -133,6 +138,7 @@ begin
   s1_valid := false;
   undefine s1_line;
   s2_valid := false;
+  s2_held := false;
   undefine s2_line;
   undefine s2_tag;
   s3_valid := false;
@@ -156,6 +162,9 @@ begin
   miss_length := 0;
   undefine request_line;
   undefine fill_line;
+  stage_valid := false;
+  undefine stage_way;
+  undefine stage_line;
   line_valid := false;
   undefine line_way;
   undefine line_data;
@@ -169,13 +178,12 @@ begin
 end;
 
 
--- inputs of a cycle: a new gather, a returning fill, read port grant,
--- output credit, and the fill buffer's choice when two lines are ready
-ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean; prefer: Way do
+-- inputs of a cycle: a new gather, a returning fill, read port grant and
+-- output credit
+ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean do
   rule "cycle"
     (fill = WAY_COUNT | request[fill] = OUTSTANDING) &
-    (grant -> miss_length > 0) & (pop -> pair_count > 0) &
-    (prefer != 0 -> (request[0] = FILLED & request[1] = FILLED))
+    (grant -> miss_length > 0) & (pop -> pair_count > 0)
   ==>
   var
     effective: array [Way] of Line;
@@ -187,10 +195,17 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
     way_free: boolean;
     free_way: Way;
     decision: Decision;
+    room: 0..PAIR_DEPTH;
+    way_draining: boolean;
+    can_push: boolean;
     walk_go: boolean;
-    eligible: array [Way] of boolean;
+    last_step: boolean;
+    bus_valid: boolean;
+    bus_way: Way;
+    from_stage: boolean;
+    start_way: Way;
     drain: boolean;
-    drain_way: Way;
+    held_hit: boolean;
     pushes: 0..2;
     read_slot: Link;
     s1_advance: boolean;
@@ -217,9 +232,11 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
     end;
 
     -- stage 2 compare with the bypass from stage 3
+    room := PAIR_DEPTH - pair_count;
     decision := STALL;
     matched := false;
     undefine hit_way;
+    slot_free := false;
     if s2_valid then
       for w: Way do
         if s3_valid & s3_allocate & s3_way = w then
@@ -243,7 +260,6 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
         end;
       end;
 
-      slot_free := false;
       undefine free_slot;
       for s: Slot do
         if !slot_free & !used[s] then
@@ -261,7 +277,7 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
       end;
 
       if matched & phase[hit_way] = DRAINING then
-        if pair_count < PAIR_DEPTH then decision := HIT; end;
+        if room > 0 then decision := HIT; end;
       elsif matched then
         if slot_free then decision := MERGE; end;
       else
@@ -280,46 +296,66 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
     cover "stall on the pair FIFO" s2_valid & decision = STALL & matched & phase[hit_way] = DRAINING;
     cover "held tags take a write" s2_valid & decision = STALL & written;
 
-    -- walk pauses for a draining hit and for a full pair FIFO
-    walk_go := walk_valid & decision != HIT & pair_count < PAIR_DEPTH;
+    -- walk steps with two free entries, or one that no lookup can claim
+    way_draining := exists w: Way do phase[w] = DRAINING endexists;
+    can_push := s2_valid & (s2_held ? (matched & phase[hit_way] = DRAINING) : way_draining);
+    walk_go := walk_valid & (room >= 2 | (room = 1 & !can_push));
+    last_step := walk_go & walk_next = SLOT_COUNT;
 
-    -- drain start, S1
-    drain := false;
-    undefine drain_way;
-    for w: Way do
-      eligible[w] := request[w] = FILLED & phase[w] = PENDING & !line_valid &
-                     !(s3_valid & s3_way = w) &
-                     !(s2_valid & matched & hit_way = w & decision != STALL);
-    end;
-    if eligible[prefer] then
-      drain := true;
-      drain_way := prefer;
-    else
+    cover "walk and hit push in one cycle" walk_go & decision = HIT;
+    cover "walk waits for a draining hit" walk_valid & !walk_go & decision = HIT;
+    cover "walk waits for a fresh lookup that takes no entry" walk_valid & room = 1 & can_push & decision != HIT;
+
+    -- drain bus, taken only into an empty staging register.  With one set
+    -- of two ways the fill buffer never holds two lines for the lane while
+    -- the staging register is empty, so it has no choice to make.
+    bus_valid := false;
+    undefine bus_way;
+    if !stage_valid then
       for w: Way do
-        if !drain & eligible[w] then
-          drain := true;
-          drain_way := w;
+        if !bus_valid & request[w] = FILLED then
+          bus_valid := true;
+          bus_way := w;
         end;
       end;
     end;
 
-    cover "drain under a stalled lookup of its way" drain & s2_valid & matched & hit_way = drain_way;
-    cover "walk paused by a draining hit" walk_valid & decision = HIT;
-    cover "two lines filled" request[0] = FILLED & request[1] = FILLED;
-
-    -- pair FIFO input
-    pushes := 0;
-    if s2_valid & decision = HIT then
-      if !line_valid | line_way != hit_way then error "draining hit without its line"; end;
-      if line_data != s2_line then error "draining hit took another line's word"; end;
-      pushes := pushes + 1;
+    -- drain start, staged line first, S1
+    from_stage := stage_valid;
+    if stage_valid then
+      start_way := stage_way;
+    elsif bus_valid then
+      start_way := bus_way;
+    else
+      undefine start_way;
     end;
+    drain := (stage_valid | bus_valid) &
+             (!line_valid | last_step) &
+             !(s3_valid & s3_way = start_way) &
+             !(s2_valid & !s2_held) &
+             !(s2_valid & s2_held & matched & hit_way = start_way & slot_free);
+    held_hit := s2_valid & matched & line_valid & decision = STALL;
+    if held_hit then held_hit := hit_way = line_way; end;
+
+    cover "drain from staging" drain & from_stage;
+    cover "drain in the cycle of the last waiter" drain & last_step;
+    cover "drain under a stalled lookup of its way" drain & s2_valid & matched & hit_way = start_way;
+    cover "line staged behind a walk" bus_valid & !drain & line_valid;
+    cover "line waits behind a staged line" stage_valid & exists w: Way do request[w] = FILLED endexists;
+
+    -- pair FIFO input, the walk's entry first
+    pushes := 0;
     if walk_go then
       if owner[walk_slot] != line_way then error "walk visits a slot of another list"; end;
       if walk_line != line_data then error "walked pair carries another line's word"; end;
       pushes := pushes + 1;
     end;
-    if pushes > 1 then error "two pairs for the pair FIFO in one cycle"; end;
+    if s2_valid & decision = HIT then
+      if !line_valid | line_way != hit_way then error "draining hit without its line"; end;
+      if line_data != s2_line then error "draining hit took another line's word"; end;
+      pushes := pushes + 1;
+    end;
+    if pushes > room then error "pair FIFO overflow"; end;
 
     -- output
     if pop & pair_count > 0 then
@@ -359,16 +395,31 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
     -- drain start loads the line register and reads the head slot
     if drain then
       if line_valid | walk_valid then error "line register reloaded during a walk"; end;
-      phase[drain_way] := DRAINING;
+      if held_hit then error "line register reloaded under a held draining hit"; end;
+      phase[start_way] := DRAINING;
+      request[start_way] := LOADED;
       line_valid := true;
-      line_way := drain_way;
-      line_data := fill_line[drain_way];
-      undefine fill_line[drain_way];
-      read_slot := old_head[drain_way];
+      line_way := start_way;
+      if from_stage then
+        line_data := stage_line;
+        stage_valid := false;
+        undefine stage_way;
+        undefine stage_line;
+      else
+        line_data := fill_line[start_way];
+        undefine fill_line[start_way];
+      end;
+      read_slot := old_head[start_way];
       walk_valid := true;
       walk_slot := read_slot;
       walk_line := old_line[read_slot];
       walk_next := old_next[read_slot];
+    elsif bus_valid then
+      stage_valid := true;
+      stage_way := bus_way;
+      stage_line := fill_line[bus_way];
+      undefine fill_line[bus_way];
+      request[bus_way] := STAGED;
     end;
 
     -- read port takes the oldest miss request
@@ -435,14 +486,17 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean;
     -- stage 1 into stage 2; the tags read this cycle miss this cycle's write
     if s2_valid & decision = STALL then
       -- held tags take every miss-table write, S2
+      s2_held := true;
       if written then s2_tag[written_way] := written_line; end;
     elsif s1_advance then
       s2_valid := true;
+      s2_held := false;
       s2_line := s1_line;
       s2_tag := old_table;
       if written then s2_tag[written_way] := written_line; end;
     else
       s2_valid := false;
+      s2_held := false;
       undefine s2_line;
       undefine s2_tag;
     end;
@@ -504,8 +558,14 @@ invariant "requests follow the way state"
   forall w: Way do
     (phase[w] = FREE -> request[w] = NONE) &
     (request[w] != NONE -> request_line[w] = way_line[w]) &
-    (phase[w] = DRAINING -> request[w] = FILLED)
+    ((phase[w] = DRAINING) = (request[w] = LOADED)) &
+    ((request[w] = STAGED) = (stage_valid & stage_way = w)) &
+    (request[w] = FILLED -> fill_line[w] = request_line[w])
   endforall;
+
+invariant "a staged line's way is pending and its line is that way's requested line"
+  stage_valid ->
+    (phase[stage_way] = PENDING & stage_line = request_line[stage_way]);
 
 invariant "no gather lost or duplicated"
   in_flight = gathers_held();
