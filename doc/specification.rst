@@ -1080,30 +1080,38 @@ RTL. Two Murphi models check the protocols at the smallest size at which
 requests collide. The message model ``gpf_messages`` holds the issued and
 delivered counting, and a message that a state does not expect is an error.
 The pipeline model ``gpf_lane_pipeline`` follows a lane cycle by cycle with
-its miss table, way state, queue bank and line register, and with only the
-stalls and bypasses stated in this manual. Both check ownership, data, order
-and deadlock, and each counterexample becomes a testbench case.
+its miss table, way state, queue bank, staging and line registers and pair
+FIFO, and with only the stalls and bypasses stated in this manual. Both check
+ownership, data, order and deadlock, and each counterexample becomes a
+testbench case.
 
 The message model runs at two tags, three lines, one set of two ways and up
 to two gathers a frontier (734,246 states). The pipeline model runs at one
-set of two ways, three lines, four queue slots, a two-deep pair FIFO and a
-one-deep miss request queue (264,623 states). Both pass. The message model
-showed that a source offering only nonzero counters never completes a
-frontier whose last vertex has degree 0, which is why the distributor also
-offers a counter whose last flag is pending. The models fix these points that
-the rules above leave open. A way becomes pending, and its queue slot is
-reserved, at the end of the stage-2 cycle that decides the allocation.
+set of two ways, three lines, four queue slots, a three-deep pair FIFO and a
+one-deep miss request queue (621,193 states). Three entries are the fewest at
+which the walk and a lookup can push together into a FIFO that already holds
+a pair. Both pass. The message model showed that a source offering only
+nonzero counters never completes a frontier whose last vertex has degree 0,
+which is why the distributor also offers a counter whose last flag is
+pending. The models fix these points that the rules above leave open. A way
+becomes pending, and its queue slot is reserved, at the end of the stage-2
+cycle that decides the allocation.
 Stage 1 repeats its miss-table read while it is held, and stage 2 takes the
 stage-3 write of the same cycle into its tags. A slot freed by the walk can
-be used from the next cycle. A draining hit that is stalled when its way is
-freed is decided again as a miss, which costs a second read of that line but
-delivers the right word.
+be used from the next cycle. The free entries of the pair FIFO are counted
+before the output takes one in the same cycle. A lookup is fresh in its first
+cycle in stage 2 and held in every later one. The fill buffer offers a line
+on the drain bus from the cycle after its fill.
 
 The message model leaves out AXI errors, chunking over several slices, more
 than two sources, output credit and the tracker's read-modify-write
-pipeline. The pipeline model leaves out sets other than one, fill errors,
-edge-error gathers, the word select within a line and the merger. Neither
-checks starvation under input that never stops.
+pipeline. The pipeline model leaves out sets other than one, fill errors and
+the error flag of a staged line, edge-error gathers, reset, the word select
+within a line and the merger. It counts the pairs in the pair FIFO but not
+their order. With one set of two ways the fill buffer never holds two lines
+of the lane while the staging register is empty, so its choice between two
+lines is not reached. Neither model checks starvation under input that never
+stops.
 
 The self-checking testbench at the top drives all interfaces from the
 interface specification and checks each pair, count and done transfer
