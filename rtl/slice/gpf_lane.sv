@@ -136,10 +136,24 @@ module gpf_lane #(
   logic [LINE_WIDTH-1:0] line_data;
   logic line_error;
   logic walk_push;
+  logic walk_room;
+  logic [PAIR_ENTRY_WIDTH-1:0] walk_pair;
+  logic [PAIR_ENTRY_WIDTH-1:0] lookup_pair;
   logic walk_end;
   logic line_free;
   logic drain_blocked;
   logic drain_start;
+  // staging register: the next line, taken from the drain bus while the current one walks
+  logic next_valid;
+  logic [SET_WIDTH-1:0] next_set;
+  logic next_way;
+  logic next_error;
+  logic [LINE_WIDTH-1:0] next_data;
+  logic next_load;
+  logic [SET_WIDTH-1:0] start_set;
+  logic start_way;
+  logic start_error;
+  logic start_candidate;
 
   // queue bank ports
   logic queue_read_enable;
@@ -166,7 +180,7 @@ module gpf_lane #(
 
   // lane clock gate, open during reset so that the synchronous reset lands
   assign lane_active = s1_valid || s2_valid || s3_valid || walk_valid || miss_count != '0 || pair_count != '0
-                       || slot_refill_pending;
+                       || slot_refill_pending || next_valid;
   assign clock_enable = !rst_n || gather_valid || fill_valid || lane_active;
 
   gpf_clock_gate u_clock_gate (
@@ -316,8 +330,8 @@ module gpf_lane #(
       s2_error <= s1_error;
       s2_fresh <= 1'b1;
       s2_pending <= pending_update(way_pending[s1_set], allocate_taken && same_set_s1_s2, allocate_way,
-                                   drain_start && fill_set == s1_set, fill_way);
-      s2_draining <= draining_update(way_draining[s1_set], drain_start && fill_set == s1_set, fill_way,
+                                   drain_start && start_set == s1_set, start_way);
+      s2_draining <= draining_update(way_draining[s1_set], drain_start && start_set == s1_set, start_way,
                                      walk_end && walk_set == s1_set, walk_way);
       s2_ahead_valid <= {allocate_taken && same_set_s1_s2 && allocate_way,
                          allocate_taken && same_set_s1_s2 && !allocate_way};
@@ -337,8 +351,8 @@ module gpf_lane #(
       s2_fresh <= 1'b0;
       // the held match keeps the stage 3 allocation, whose write the read missed
       s2_held_match <= s2_match;
-      s2_pending <= pending_update(s2_pending, 1'b0, 1'b0, drain_start && fill_set == s2_set, fill_way);
-      s2_draining <= draining_update(s2_draining, drain_start && fill_set == s2_set, fill_way,
+      s2_pending <= pending_update(s2_pending, 1'b0, 1'b0, drain_start && start_set == s2_set, start_way);
+      s2_draining <= draining_update(s2_draining, drain_start && start_set == s2_set, start_way,
                                      walk_end && walk_set == s2_set, walk_way);
       for (int way = 0; way < 2; way++) begin
         if (s3_valid && s3_set == s2_set && s3_way == way[0]) begin
@@ -408,8 +422,8 @@ module gpf_lane #(
         way_pending[s2_set][allocate_way] <= 1'b1;
       end
       if (drain_start) begin
-        way_pending[fill_set][fill_way] <= 1'b0;
-        way_draining[fill_set][fill_way] <= 1'b1;
+        way_pending[start_set][start_way] <= 1'b0;
+        way_draining[start_set][start_way] <= 1'b1;
       end
       if (walk_end) begin
         way_draining[walk_set][walk_way] <= 1'b0;
@@ -462,17 +476,47 @@ module gpf_lane #(
   // drain start
   // a lookup held in stage 2 for want of a slot does not block the drain of its
   // way. it is decided again in the next cycle, as a draining hit.
-  assign walk_push = walk_valid && pair_room && !s2_priority;
+  // the walk and a lookup may both push in one cycle; the walk leaves the last entry to a lookup
+  // that may be a draining hit
+  assign walk_room = pair_count <= PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH - 2)
+                     || (pair_count == PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH - 1) && !s2_priority);
+  assign walk_push = walk_valid && walk_room;
   assign walk_end = walk_push && walk_last;
   assign line_free = !walk_valid || walk_end;
-  assign drain_blocked = (s3_valid && s3_set == fill_set && s3_way == fill_way)
-                         || (s2_lookup && s2_set == fill_set
-                             && (s2_fresh || (s2_held_match[fill_way] && slot_available)));
-  assign fill_ready = rst_n && line_free && !drain_blocked;
-  assign drain_start = fill_valid && fill_ready;
+  // the line to start is the staged one, or the one on the drain bus when none is staged
+  assign start_candidate = next_valid || fill_valid;
+  assign start_set = next_valid ? next_set : fill_set;
+  assign start_way = next_valid ? next_way : fill_way;
+  assign start_error = next_valid ? next_error : fill_error;
+  assign drain_blocked = (s3_valid && s3_set == start_set && s3_way == start_way)
+                         || (s2_lookup && s2_set == start_set
+                             && (s2_fresh || (s2_held_match[start_way] && slot_available)));
+  assign drain_start = rst_n && start_candidate && line_free && !drain_blocked;
+  // the drain bus is taken whenever the staging register is empty; the line starts at once or is staged
+  assign fill_ready = rst_n && !next_valid;
+  assign next_load = fill_valid && fill_ready && !drain_start;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (next_load) begin
+      next_valid <= 1'b1;
+    end else if (drain_start) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (next_load) begin
+      next_set <= fill_set;
+      next_way <= fill_way;
+      next_error <= fill_error;
+      next_data <= fill_data;
+    end
+  end
 
   assign queue_read_enable = drain_start || (walk_push && !walk_last);
-  assign queue_read_addr = drain_start ? list_head[fill_set][fill_way] : queue_next;
+  assign queue_read_addr = drain_start ? list_head[start_set][start_way] : queue_next;
 
   // walk
   always_ff @(posedge gated_clk) begin
@@ -487,12 +531,12 @@ module gpf_lane #(
 
   always_ff @(posedge gated_clk) begin
     if (drain_start) begin
-      walk_set <= fill_set;
-      walk_way <= fill_way;
-      walk_slot <= list_head[fill_set][fill_way];
-      walk_last <= list_single[fill_set][fill_way];
-      line_data <= fill_data;
-      line_error <= fill_error;
+      walk_set <= start_set;
+      walk_way <= start_way;
+      walk_slot <= list_head[start_set][start_way];
+      walk_last <= list_single[start_set][start_way];
+      line_data <= next_valid ? next_data : fill_data;
+      line_error <= start_error;
     end else if (walk_push && !walk_last) begin
       walk_slot <= queue_next;
       walk_last <= queue_next_last;
@@ -505,18 +549,20 @@ module gpf_lane #(
   assign pair_room = pair_count != PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH);
   assign pair_from_lookup = draining_hit_taken || error_taken;
   assign pair_push = pair_from_lookup || walk_push;
-  // lookup pairs come only with s2_priority, walk pairs only without
-  assign pair_push_data = s2_priority ? {s2_error || line_error, s2_tag, lookup_word, s2_vertex}
-                                      : {line_error, queue_tag, walk_word, queue_vertex};
+  assign walk_pair = {line_error, queue_tag, walk_word, queue_vertex};
+  assign lookup_pair = {s2_error || line_error, s2_tag, lookup_word, s2_vertex};
+  assign pair_push_data = walk_push ? walk_pair : lookup_pair;
 
-  gpf_lane_fifo #(
+  gpf_lane_fifo_two_push #(
     .WIDTH(PAIR_ENTRY_WIDTH),
     .DEPTH(PAIR_FIFO_DEPTH)
   ) u_pair_fifo (
     .clk(gated_clk),
     .rst_n(rst_n),
-    .push(pair_push),
-    .push_data(pair_push_data),
+    .push_a(walk_push),
+    .push_a_data(walk_pair),
+    .push_b(pair_from_lookup),
+    .push_b_data(lookup_pair),
     .pop(pair_valid && pair_ready),
     .pop_data(pair_head),
     .count(pair_count)
@@ -546,7 +592,7 @@ module gpf_lane #(
   assign {miss_way, miss_line} = miss_head;
   assign miss_set = line_set(miss_line);
 
-  assign idle = !s1_valid && !s2_valid && !s3_valid && !walk_valid && miss_count == '0 && pair_count == '0
+  assign idle = !s1_valid && !s2_valid && !s3_valid && !walk_valid && !next_valid && miss_count == '0 && pair_count == '0
                 && pending_ways == '0;
 
   // the checks start at the first reset, since the registers may power up in any state. A low rst_n
@@ -568,6 +614,8 @@ module gpf_lane #(
                                   (pending_ways == '0) == (way_pending == '0));
   lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) pair_from_lookup |-> s2_priority);
   fill_of_pending: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
-                                    drain_start |-> way_pending[fill_set][fill_way]);
+                                    drain_start |-> way_pending[start_set][start_way]);
+  // the fill buffer offers a lane a line only when its staging register is empty, so the bus never waits
+  fill_taken: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) fill_valid |-> fill_ready);
 
 endmodule
