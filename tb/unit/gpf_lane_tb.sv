@@ -587,10 +587,10 @@ module gpf_lane_tb;
     pair_ready_rate = 30;
     step(200);
     log_pairs = 1'b0;
-    // the held draining hit follows the four walk pairs in the fifo
-    if (pair_log.size() < 5 || pair_log[4] != 7) begin
-      fail($sformatf("S6: pair after the four in the fifo has tag %0d, a draining hit (tag 7) expected",
-                     pair_log.size() < 5 ? -1 : pair_log[4]));
+    // the held draining hit follows the walk pairs that filled the fifo
+    if (pair_log.size() < gpf_pkg::PAIR_FIFO_DEPTH + 1 || pair_log[gpf_pkg::PAIR_FIFO_DEPTH] != 7) begin
+      fail($sformatf("S6: pair after the %0d in the fifo has tag %0d, a draining hit (tag 7) expected", gpf_pkg::PAIR_FIFO_DEPTH,
+                     pair_log.size() < gpf_pkg::PAIR_FIFO_DEPTH + 1 ? -1 : pair_log[gpf_pkg::PAIR_FIFO_DEPTH]));
     end
     for (int index = 0; index < 20; index++) begin
       send(line_a, index % 16, 8);
