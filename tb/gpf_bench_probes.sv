@@ -46,6 +46,18 @@ package gpf_probe_pkg;
   longint unsigned slice_count[4][SLICE_USES];
   longint unsigned window_cycles;
 
+  // lane rule coverage, summed over lanes
+  typedef enum int {
+    WALK_AND_LOOKUP_PUSH,
+    DRAIN_FROM_STAGING,
+    DRAIN_AT_LAST_WAITER,
+    WALK_WAITS_FOR_HIT
+  } lane_cover_t;
+
+  localparam int LANE_COVERS = 4;
+
+  longint unsigned lane_cover[LANE_COVERS];
+
   // slice and lane of a probe from its instance path, as u_sliceK and g_lane[L]
   function automatic int path_index(string path, string key);
     for (int i = 0; i + key.len() < path.len(); i++) begin
@@ -84,7 +96,19 @@ module gpf_lane_probe (
   input logic         slot_available,
   input logic         pair_room,
   input logic         miss_room,
-  input logic         gather_valid
+  input logic         gather_valid,
+  input logic         next_valid,
+  input logic         walk_push,
+  input logic         lookup_push,
+  input logic         drain_start,
+  input logic         walk_end,
+  input logic         fill_valid,
+  input logic         fill_ready,
+  input logic         pair_valid,
+  input logic         pair_ready,
+  input logic         pair_error,
+  input logic         miss_valid,
+  input logic         miss_ready
 );
 
   import gpf_probe_pkg::*;
@@ -93,6 +117,9 @@ module gpf_lane_probe (
   int slice;
   int lane;
   int reset_edges = 0;
+  int free_entries;
+  longint unsigned requests_since_reset = 0;
+  longint unsigned fills_since_reset = 0;
 
   initial begin
     path = $sformatf("%m");
@@ -107,8 +134,40 @@ module gpf_lane_probe (
       expect_cleared(path, "way state", way_pending == '0 && way_draining == '0 && pending_ways == '0);
       expect_cleared(path, "pair FIFO", pair_count == '0);
       expect_cleared(path, "miss request queue", miss_count == '0);
+      expect_cleared(path, "staging register", !next_valid);
     end
     reset_edges = rst_n ? 0 : reset_edges + 1;
+
+    // pair FIFO room, staging handshake, and no line from before a reset
+    if (!rst_n) begin
+      requests_since_reset = 0;
+      fills_since_reset = 0;
+    end else if (gpf_tb_pkg::bench_ready) begin
+      free_entries = gpf_pkg::PAIR_FIFO_DEPTH - int'(pair_count);
+      if (int'(walk_push) + int'(lookup_push) > free_entries) begin
+        gpf_tb_pkg::record_failure($sformatf("%s: %0d pushes into the pair FIFO with %0d free entries", path,
+                                             int'(walk_push) + int'(lookup_push), free_entries));
+      end
+      if (fill_ready != !next_valid) begin
+        gpf_tb_pkg::record_failure($sformatf("%s: fill_ready %0d with the staging register full %0d", path, fill_ready,
+                                             next_valid));
+      end
+      if (miss_valid && miss_ready) requests_since_reset++;
+      if (fill_valid && fill_ready) begin
+        fills_since_reset++;
+        if (fills_since_reset > requests_since_reset) begin
+          gpf_tb_pkg::record_failure($sformatf("%s: line %0d since reset taken after %0d requests since reset", path,
+                                               fills_since_reset, requests_since_reset));
+        end
+      end
+      if (pair_valid && pair_ready && !pair_error && fills_since_reset == 0) begin
+        gpf_tb_pkg::record_failure($sformatf("%s: a pair left before any line was filled since reset", path));
+      end
+      if (walk_push && lookup_push) lane_cover[WALK_AND_LOOKUP_PUSH]++;
+      if (drain_start && next_valid) lane_cover[DRAIN_FROM_STAGING]++;
+      if (drain_start && walk_end) lane_cover[DRAIN_AT_LAST_WAITER]++;
+      if (walk_valid && !walk_push && lookup_push && free_entries == 1) lane_cover[WALK_WAITS_FOR_HIT]++;
+    end
 
     if (slice >= 0 && lane >= 0) begin
       if (s2_valid && s2_done) lane_sample[slice][lane] = LOOKUP;
@@ -339,6 +398,7 @@ module gpf_top_probe (
   logic [347:0] config_before;
   logic enable_before = 1'b0;
   bit reported = 0;
+  bit cover_reported = 0;
 
   always @(posedge clk) begin
     if (gpf_tb_pkg::bench_ready && enable_before && core_enable) begin
@@ -379,7 +439,28 @@ module gpf_top_probe (
       reported = 1;
       report();
     end
+    if (gpf_tb_pkg::run_ending && !cover_reported) begin
+      cover_reported = 1;
+      report_cover();
+    end
   end
+
+  // the drain race run must reach every lane rule point
+  function automatic void report_cover();
+    string test;
+    bit missing;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    missing = 0;
+    for (int c = 0; c < LANE_COVERS; c++) begin
+      lane_cover_t point;
+      string name;
+      point = lane_cover_t'(c);
+      name = point.name();
+      $display("FIGURE cover_%s %0d", name.tolower(), lane_cover[c]);
+      if (lane_cover[c] == 0) missing = 1;
+    end
+    if (test == "drain_race" && missing) gpf_tb_pkg::fail("drain_race: a lane rule coverage point was never reached");
+  endfunction
 
   function automatic string use_name(lane_use_t use_value);
     string name;
@@ -441,7 +522,10 @@ bind gpf_lane gpf_lane_probe u_bench_probe (
   .walk_valid(walk_valid), .way_pending(way_pending), .way_draining(way_draining), .pending_ways(pending_ways),
   .pair_count(pair_count), .miss_count(miss_count), .s2_done(s2_done), .s2_lookup(s2_lookup), .s2_error(s2_error),
   .s2_hit(s2_hit), .s2_busy(s2_busy), .hit_pending(hit_pending), .hit_draining(hit_draining),
-  .slot_available(slot_available), .pair_room(pair_room), .miss_room(miss_room), .gather_valid(gather_valid)
+  .slot_available(slot_available), .pair_room(pair_room), .miss_room(miss_room), .gather_valid(gather_valid),
+  .next_valid(next_valid), .walk_push(walk_push), .lookup_push(pair_from_lookup), .drain_start(drain_start),
+  .walk_end(walk_end), .fill_valid(fill_valid), .fill_ready(fill_ready), .pair_valid(pair_valid), .pair_ready(pair_ready),
+  .pair_error(pair_error), .miss_valid(miss_valid), .miss_ready(miss_ready)
 );
 
 bind gpf_edge_dispatch gpf_dispatch_probe #(.LANES(NUM_LANES)) u_bench_probe (

@@ -2353,6 +2353,8 @@ module gpf_tb;
       reason = ledger.check_complete();
       if (reason != "") fail($sformatf("end of run: %s", reason));
     end
+    run_ending = 1;
+    repeat (2) @(negedge clk);
     for (int p = 0; p < 4; p++) begin
       if (array_port[p].empty_beats != 0) $display("note: out_s%0d sent %0d beats with no pair", p, array_port[p].empty_beats);
     end

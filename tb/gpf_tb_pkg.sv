@@ -168,6 +168,9 @@ package gpf_tb_pkg;
   bit stall_window;
   bit stall_report;
 
+  // set once the run has drained, so that probes report before the verdict
+  bit run_ending;
+
   function automatic void fail(string message);
     error_count++;
     $display("[%0.3f ns] check failed: %s", $realtime, message);

@@ -121,6 +121,36 @@ module gpf_lane_tb;
   bit gather_taken = 1'b0;
   bit fill_taken = 1'b0;
 
+  // pair fifo model and lane rule monitor
+  localparam int FIFO_DEPTH = gpf_pkg::PAIR_FIFO_DEPTH;
+  logic [70:0] fifo_model [$];
+  logic [27:0] way_line [bit [6:0]];
+  logic [27:0] walk_line;
+  logic [27:0] drain_order [$];
+  bit reset_before = 1'b1;
+  bit filled_since_reset = 1'b0;
+  int stuck_cycles = 0;
+
+  // coverage of the lane rules
+  longint cover_two_pushes = 0;
+  longint cover_staged_start = 0;
+  longint cover_start_at_last = 0;
+  longint cover_walk_waits_for_hit = 0;
+  longint cover_bus_held = 0;
+  longint cover_error_hits = 0;
+
+  // the gather that sits in stage 1 as its line's walk ends under a staged start
+  longint race_count = 0;
+  longint race_allocations = 0;
+  logic [27:0] race_line;
+  bit race_open = 1'b0;
+
+  // pairs of one line followed by a case
+  logic [27:0] watch_line = '1;
+  int watch_pairs = 0;
+  int watch_error_pairs = 0;
+  int max_pair_count = 0;
+
   always @(posedge dut.gated_clk) begin
     gated_edges++;
   end
@@ -171,6 +201,7 @@ module gpf_lane_tb;
     drive();
     #(PERIOD - 3);
     sample();
+    monitor();
   end
 
   task automatic drive();
@@ -217,6 +248,16 @@ module gpf_lane_tb;
         fill_way = requests[fill_index].way;
         fill_data = line_contents(requests[fill_index].line);
         fill_error = line_has_error(requests[fill_index].line);
+      end
+    end
+
+    // an idle drain bus carries no line, so the lane must not read it
+    if (!fill_offered) begin
+      fill_set = 6'($urandom);
+      fill_way = 1'($urandom);
+      fill_error = 1'($urandom);
+      for (int word = 0; word < 16; word++) begin
+        fill_data[32*word +: 32] = $urandom;
       end
     end
 
@@ -275,6 +316,13 @@ module gpf_lane_tb;
         fail($sformatf("vertex %h property %h expected %h", pair_vertex, pair_property, property_word(pair_vertex)));
       end
       pairs_received++;
+      if (pair_vertex[31:4] == watch_line) begin
+        watch_pairs++;
+        watch_error_pairs += int'(pair_error);
+      end
+      if (!pair_error && !filled_since_reset) begin
+        fail($sformatf("pair of vertex %h left before any line was filled since reset", pair_vertex));
+      end
       if (log_pairs) begin
         pair_log.push_back(int'(pair_tag));
       end
@@ -303,10 +351,16 @@ module gpf_lane_tb;
       request.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
       requests.push_back(request);
       misses_received++;
+      if (race_open && miss_line == race_line) begin
+        race_allocations++;
+        race_open = 1'b0;
+      end
       last_progress = cycle;
     end
 
     if (fill_valid && fill_ready) begin
+      way_line[{fill_set, fill_way}] = requests[fill_index].line;
+      filled_since_reset = 1'b1;
       requests.delete(fill_index);
       fill_taken = 1'b1;
       fills_accepted++;
@@ -323,8 +377,130 @@ module gpf_lane_tb;
     end
   endtask
 
+  // the lane's pair FIFO, staging register and walk against the lane rules
+  task automatic monitor();
+    int free_entries;
+    int pushes;
+    bit can_push;
+    bit pushing_lookup;
+    logic [1:0] draining;
+    logic [70:0] entry;
+
+    if (!rst_n) begin
+      reset_before = 1'b0;
+      filled_since_reset = 1'b0;
+      fifo_model.delete();
+      way_line.delete();
+      race_open = 1'b0;
+      return;
+    end
+
+    // first cycle after reset
+    if (!reset_before) begin
+      reset_before = 1'b1;
+      if (dut.next_valid || dut.pair_count != 0 || dut.walk_valid || pair_valid || !fill_ready) begin
+        fail($sformatf("first cycle after reset: staging register %0d, pair FIFO %0d entries, walk %0d, fill_ready %0d",
+                       dut.next_valid, dut.pair_count, dut.walk_valid, fill_ready));
+      end
+    end
+
+    free_entries = FIFO_DEPTH - int'(dut.pair_count);
+    pushes = int'(dut.walk_push) + int'(dut.pair_from_lookup);
+    if (free_entries < 0) begin
+      fail($sformatf("pair FIFO holds %0d entries", dut.pair_count));
+    end
+    if (pushes > free_entries) begin
+      fail($sformatf("%0d pushes into the pair FIFO with %0d free entries", pushes, free_entries));
+    end
+    if (int'(dut.pair_count) > max_pair_count) begin
+      max_pair_count = int'(dut.pair_count);
+    end
+
+    // entries leave in the order pushed, the walk's ahead of the lookup's
+    if (pair_valid && pair_ready) begin
+      if (fifo_model.size() == 0) begin
+        fail("pair left an empty pair FIFO");
+      end else begin
+        entry = fifo_model.pop_front();
+        if (entry != {pair_error, pair_tag, pair_property, pair_vertex}) begin
+          fail($sformatf("pair FIFO order: vertex %h tag %0d left, vertex %h tag %0d pushed first", pair_vertex, pair_tag,
+                         entry[31:0], entry[69:64]));
+        end
+      end
+    end
+    if (dut.walk_push) fifo_model.push_back(dut.walk_pair);
+    if (dut.pair_from_lookup) fifo_model.push_back(dut.lookup_pair);
+    if (fifo_model.size() > FIFO_DEPTH) begin
+      fail($sformatf("pair FIFO model holds %0d entries", fifo_model.size()));
+      fifo_model.delete();
+    end
+
+    if (fill_ready != !dut.next_valid) begin
+      fail($sformatf("fill_ready %0d with staging register full %0d", fill_ready, dut.next_valid));
+    end
+
+    // stage 2 decides on the current way state
+    if (dut.s2_valid && (dut.s2_pending != dut.way_pending[dut.s2_set] || dut.s2_draining != dut.way_draining[dut.s2_set])) begin
+      fail($sformatf("stage 2 way state pending %b draining %b, set %0d holds pending %b draining %b", dut.s2_pending,
+                     dut.s2_draining, dut.s2_set, dut.way_pending[dut.s2_set], dut.way_draining[dut.s2_set]));
+    end
+
+    // a lookup that can push, and one that does
+    draining = dut.way_draining[dut.s2_set];
+    can_push = dut.s2_valid && (dut.s2_error || (dut.s2_fresh ? |draining : |(dut.s2_held_match & draining)));
+    pushing_lookup = dut.s2_valid && (dut.s2_error || (dut.s2_lookup && dut.hit_draining));
+    if (dut.walk_push && free_entries == 1 && can_push) begin
+      fail("walk took the last free pair FIFO entry while stage 2 holds a lookup that can push");
+    end
+    if (pushing_lookup && free_entries > 0 && !dut.pair_from_lookup) begin
+      fail($sformatf("draining hit or error gather of vertex %h waits with %0d free pair FIFO entries", dut.s2_vertex,
+                     free_entries));
+    end
+
+    // coverage
+    if (dut.walk_push && dut.pair_from_lookup) cover_two_pushes++;
+    if (dut.drain_start && dut.next_valid) cover_staged_start++;
+    if (dut.drain_start && dut.walk_end) cover_start_at_last++;
+    if (dut.walk_valid && !dut.walk_push && free_entries == 1 && dut.pair_from_lookup) cover_walk_waits_for_hit++;
+    if (fill_valid && !fill_ready) cover_bus_held++;
+    if (dut.draining_hit_taken && dut.line_error) cover_error_hits++;
+
+    // a gather of the walking line in stage 1 as the walk ends and a staged line starts
+    if (dut.walk_end && dut.drain_start && dut.next_valid && dut.s1_valid && !dut.s1_error && dut.s1_line == walk_line) begin
+      race_count++;
+      race_line = walk_line;
+      race_open = 1'b1;
+    end
+
+    if (dut.drain_start) begin
+      walk_line = way_line.exists({dut.start_set, dut.start_way}) ? way_line[{dut.start_set, dut.start_way}] : '1;
+      drain_order.push_back(walk_line);
+    end
+  endtask
+
+  // a waiter is lost when the lane has nothing left in flight and still owes pairs
+  function automatic bit waiters_lost();
+    return outstanding > 0 && gathers.size() == 0 && !gather_valid && requests.size() == 0 && !fill_offered
+           && !dut.s1_valid && !dut.s2_valid && !dut.s3_valid && !dut.walk_valid && !dut.next_valid && !miss_valid
+           && dut.pair_count == 0;
+  endfunction
+
+  task automatic report_coverage();
+    $display("COVER walk_and_lookup_push %0d", cover_two_pushes);
+    $display("COVER drain_from_staging %0d", cover_staged_start);
+    $display("COVER drain_at_last_waiter %0d", cover_start_at_last);
+    $display("COVER walk_waits_for_hit %0d", cover_walk_waits_for_hit);
+    $display("COVER drain_bus_held %0d", cover_bus_held);
+    $display("COVER error_line_hits %0d", cover_error_hits);
+    if (cover_two_pushes == 0 || cover_staged_start == 0 || cover_start_at_last == 0 || cover_walk_waits_for_hit == 0
+        || cover_bus_held == 0 || cover_error_hits == 0) begin
+      fail("a lane rule coverage point was never reached");
+    end
+  endtask
+
   task automatic finish_bench();
     finished = 1'b1;
+    report_coverage();
     $display("STATS cycles %0d gathers %0d pairs %0d misses %0d fills %0d", cycle, gathers_accepted, pairs_received,
              misses_received, fills_accepted);
     if (errors == 0) begin
@@ -382,9 +558,14 @@ module gpf_lane_tb;
   task automatic wait_quiet(input string phase, input int limit = 100000);
     int waited;
     waited = 0;
-    while (!quiet() && waited < limit) begin
+    stuck_cycles = 0;
+    while (!quiet() && waited < limit && stuck_cycles < 20) begin
       step(1);
       waited++;
+      stuck_cycles = waiters_lost() ? stuck_cycles + 1 : 0;
+    end
+    if (stuck_cycles >= 20) begin
+      fail($sformatf("%s: %0d waiters never delivered, the lane holds nothing", phase, outstanding));
     end
     if (!quiet()) begin
       fail($sformatf("%s: not drained (outstanding %0d, requests %0d, queued %0d, idle %0d)", phase, outstanding,
@@ -442,6 +623,10 @@ module gpf_lane_tb;
     logic [27:0] line_c;
     logic [27:0] line_x;
     logic [27:0] line_z;
+    longint start_fills;
+    longint start_pairs_case;
+    longint start_cover;
+    int waited;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -630,6 +815,200 @@ module gpf_lane_tb;
       wait_quiet($sformatf("hit_at_last_waiter_%0d", offset));
     end
 
+    // a gather of the walking line in stage 1 as its last waiter leaves and a staged line starts:
+    // its way is free by then, so it must allocate again and never take the staged line's word
+    race_count = 0;
+    race_allocations = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      line_a = make_line(24, 2000 + offset);
+      line_b = make_line(25, 2000 + offset);
+      hold(line_a);
+      hold(line_b);
+      for (int index = 0; index < 6; index++) begin
+        send(line_a, index, 15);
+      end
+      for (int index = 0; index < 3; index++) begin
+        send(line_b, index, 16);
+      end
+      step(30);
+      release_line(line_a);
+      step(1);
+      release_line(line_b);
+      step(offset);
+      send(line_a, 12, 17);
+      wait_quiet($sformatf("gather_at_staged_start_%0d", offset));
+    end
+    $display("case a: %0d gathers in stage 1 at a staged start, %0d allocated again", race_count, race_allocations);
+    if (race_count == 0) begin
+      fail("case a: no gather of the walking line reached stage 1 as a staged line started");
+    end
+    if (race_allocations != race_count) begin
+      fail($sformatf("case a: %0d of %0d gathers that met a freed way allocated again", race_allocations, race_count));
+    end
+
+    // two lines returned back to back while a third walks
+    line_a = make_line(26, 2100);
+    line_b = make_line(27, 2100);
+    line_c = make_line(28, 2100);
+    hold(line_a);
+    hold(line_b);
+    hold(line_c);
+    for (int index = 0; index < 40; index++) begin
+      send(line_a, index % 16, 18);
+    end
+    for (int index = 0; index < 5; index++) begin
+      send(line_b, index, 19);
+      send(line_c, index, 20);
+    end
+    step(80);
+    start_fills = fills_accepted;
+    start_cover = cover_bus_held;
+    drain_order.delete();
+    release_line(line_a);
+    step(3);
+    release_line(line_b);
+    step(1);
+    release_line(line_c);
+    wait_quiet("two_lines_behind_walk");
+    if (fills_accepted - start_fills != 3) begin
+      fail($sformatf("case b: %0d lines taken for three", fills_accepted - start_fills));
+    end
+    if (cover_bus_held == start_cover) begin
+      fail("case b: the third line never waited on the drain bus");
+    end
+    if (drain_order.size() != 3 || drain_order[0] != line_a || drain_order[1] != line_b || drain_order[2] != line_c) begin
+      fail($sformatf("case b: %0d drains, not a, b and c in their order of return", drain_order.size()));
+    end
+
+    // no output credit for many cycles while the walk and draining hits compete
+    line_a = make_line(29, 2200);
+    hold(line_a);
+    for (int index = 0; index < 60; index++) begin
+      send(line_a, index % 16, 21);
+    end
+    step(100);
+    max_pair_count = 0;
+    pair_ready_force_low = 1'b1;
+    release_line(line_a);
+    step(20);
+    for (int index = 0; index < 30; index++) begin
+      send(line_a, index % 16, 22);
+    end
+    step(300);
+    if (max_pair_count != FIFO_DEPTH) begin
+      fail($sformatf("case c: pair FIFO reached %0d entries without credit", max_pair_count));
+    end
+    pair_log.delete();
+    log_pairs = 1'b1;
+    pair_ready_force_low = 1'b0;
+    pair_ready_rate = 50;
+    wait_quiet("credit_withheld_walk_and_hits");
+    log_pairs = 1'b0;
+    pair_ready_rate = 100;
+    if (pair_log.size() != 90) begin
+      fail($sformatf("case c: %0d pairs after credit returned, 90 expected", pair_log.size()));
+    end else if (pair_log[pair_log.size() - 1] != 21) begin
+      fail("case c: a draining hit left after the last walk pair, so the walk went ahead of the hits");
+    end
+
+    // draining hits every cycle with the pair FIFO one short of full, then the walk must finish
+    line_a = make_line(36, 2300);
+    hold(line_a);
+    for (int index = 0; index < 40; index++) begin
+      send(line_a, index % 16, 23);
+    end
+    step(100);
+    pair_ready_force_low = 1'b1;
+    release_line(line_a);
+    step(30);
+    for (int index = 0; index < 200; index++) begin
+      send(line_a, index % 16, 24);
+    end
+    step(5);
+    start_cover = cover_walk_waits_for_hit;
+    pair_ready_force_low = 1'b0;
+    waited = 0;
+    while ((gathers.size() > 0 || gather_valid || dut.s1_valid || dut.s2_valid) && waited < 1000) begin
+      step(1);
+      waited++;
+    end
+    if (cover_walk_waits_for_hit - start_cover < 150) begin
+      fail($sformatf("case d: walk waited for a draining hit in %0d cycles, about 200 expected",
+                     cover_walk_waits_for_hit - start_cover));
+    end
+    waited = 0;
+    while (dut.walk_valid && waited < 50) begin
+      step(1);
+      waited++;
+    end
+    if (dut.walk_valid) begin
+      fail("case d: walk did not finish after the draining hits stopped");
+    end
+    wait_quiet("hits_one_short_of_full");
+
+    // a property line in error staged behind a walk: every pair and draining hit of it carries the error
+    error_lines = 1'b1;
+    line_a = make_line(49, 2500);
+    line_b = make_line(39, 2500);
+    for (int high = 2501; !line_has_error(line_b); high++) begin
+      line_b = make_line(39, high);
+    end
+    if (line_has_error(line_a)) begin
+      line_a = make_line(49, 2501);
+    end
+    line_c = make_line(50, 2500);
+    if (line_has_error(line_c)) begin
+      line_c = make_line(50, 2501);
+    end
+    hold(line_a);
+    hold(line_b);
+    hold(line_c);
+    for (int index = 0; index < 20; index++) begin
+      send(line_a, index % 16, 28);
+      send(line_b, index % 16, 29);
+    end
+    send(line_c, 0, 32);
+    step(80);
+    start_cover = cover_error_hits;
+    watch_line = line_b;
+    watch_pairs = 0;
+    watch_error_pairs = 0;
+    pair_ready_force_low = 1'b1;
+    release_line(line_a);
+    step(2);
+    release_line(line_b);
+    step(10);
+    release_line(line_c);
+    step(2);
+    if (!dut.next_valid || !dut.next_error || !fill_valid || fill_error) begin
+      fail("case f: the line in error is not staged behind the walk with a clean line on the drain bus");
+    end
+    for (int index = 0; index < 10; index++) begin
+      send(line_a, index, 30);
+    end
+    step(10);
+    pair_ready_force_low = 1'b0;
+    pair_ready_rate = 40;
+    waited = 0;
+    while (walk_line != line_b && waited < 500) begin
+      step(1);
+      waited++;
+    end
+    for (int index = 0; index < 10; index++) begin
+      send(line_b, index, 31);
+    end
+    wait_quiet("error_line_staged");
+    pair_ready_rate = 100;
+    error_lines = 1'b0;
+    watch_line = '1;
+    if (watch_pairs != 30 || watch_error_pairs != 30) begin
+      fail($sformatf("case f: %0d of %0d pairs of the line in error carry the error, 30 expected", watch_error_pairs,
+                     watch_pairs));
+    end
+    if (cover_error_hits == start_cover) begin
+      fail("case f: no draining hit on the line in error");
+    end
+
     // fills without delay against a stream on few lines
     pair_ready_rate = 70;
     random_traffic(3000, 6, 3, 0);
@@ -724,6 +1103,42 @@ module gpf_lane_tb;
       fail("R4: lines pending before reset were not requested again");
     end
     wait_quiet("reset_with_misses_pending");
+
+    // reset in the middle of a walk with a line staged
+    line_a = make_line(37, 2400);
+    line_b = make_line(38, 2400);
+    hold(line_a);
+    hold(line_b);
+    for (int index = 0; index < 30; index++) begin
+      send(line_a, index % 16, 25);
+    end
+    for (int index = 0; index < 5; index++) begin
+      send(line_b, index, 26);
+    end
+    step(150);
+    pair_ready_force_low = 1'b1;
+    release_line(line_a);
+    step(2);
+    release_line(line_b);
+    step(30);
+    if (!dut.walk_valid || !dut.next_valid) begin
+      fail("case e: no walk with a staged line before the reset");
+    end
+    reset_lane(3);
+    pair_ready_force_low = 1'b0;
+    start_pairs_case = pairs_received;
+    start_misses = misses_received;
+    step(40);
+    if (pairs_received != start_pairs_case || misses_received != start_misses) begin
+      fail($sformatf("case e: %0d pairs and %0d requests in the 40 cycles after reset, none expected",
+                     pairs_received - start_pairs_case, misses_received - start_misses));
+    end
+    send(line_a, 3, 27);
+    send(line_b, 4, 27);
+    wait_quiet("reset_in_walk_with_staged_line");
+    if (misses_received - start_misses != 2) begin
+      fail($sformatf("case e: %0d requests after reset for the two lines in flight before it", misses_received - start_misses));
+    end
 
     random_traffic(2000, 12, 6, 0);
     wait_quiet("after_reset");
