@@ -209,7 +209,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
        testbench, and the ports of the synthesized slice traced to their
        registers
 
-   * - T1
+   * - T3
      - Port pins drive logic at the top. The first whole sign-off run of the
        top failed setup on the offset port at 538 endpoints (-77.6 ps) and on
        the offset buffer's clock-gate enable and its copy (-170.9 ps, from
@@ -225,7 +225,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
        logic exceptions.
      - ``+test=latency``, ``+test=corners``, ``+test=core_reset``, top unit
        bench
-   * - T2
+   * - T4
      - With the address phase in port registers, read data registered at the
        address phase would come a cycle late, and a write's data lands in its
        port register only after the data phase. A read right behind a write
@@ -237,7 +237,7 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
        write.
      - ``+test=ahb_reset``, top unit bench (back-to-back write and read,
        two-cycle ERROR)
-   * - T3
+   * - T5
      - The latency table listed seven stages, but the testbench measured eight
        cycles, because the distributor's vertex preparation stage was not
        listed. The R port register adds one more cycle, which leaves no margin
@@ -246,6 +246,59 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - The table counts every register from the R port register to the AR
        output register of the slice, nine in all.
      - ``+test=latency``, top unit bench
+   * - T6
+     - One copy of the configuration registers, behind one clock gate,
+       drives the ``cfg_`` ports of all four slices. The hop to slices 2
+       and 3 is about 420 um, and 82 of their endpoints miss setup at SS by
+       up to 119.9 ps.
+     - serious
+     - A copy beside each slice with its own clock gate loads from the
+       master two cycles after it, so the hop has a whole cycle. The intake
+       opens only after the copies have loaded, so the ``cfg_`` ports never
+       change while the core is enabled.
+     - ``+test=core_reset``, ``+test=ahb_reset``, top unit bench
+       (configuration after programming and after each reset)
+   * - T7
+     - A clock gate is clocked up to 300 ps before its registers, but the
+       distributor's enable comes through the offset reader's descriptor
+       valid (23 levels), the tracker's through its read pointers and the far
+       transport registers, and slice 3's transport enable from the
+       distributor's command register across the die. These enables miss
+       setup by up to 170.9 ps.
+     - serious
+     - Each enable is a register, or an OR of a few registers, worked out a
+       cycle ahead from terms that cover every reason for its registers to
+       change. Each reset term is kept, and a reset copied beside a gate
+       holds it open in the first cycle after the reset.
+     - every testbench run, ``+test=core_reset``, top unit bench
+   * - T8
+     - The send decision, from ``prep_zero`` through the degree-zero and
+       credit checks and the slice choice, drives the slice pointer, credit
+       and update registers, which are clocked 125 ps before
+       ``prep_zero``. 21 endpoints miss setup by up to 120.2 ps.
+     - serious
+     - The slice choice and whether a chunk is wanted are registered a cycle
+       ahead, so the send decision is one gate from registers, and the
+       credit pulses from the slices are registered before they are counted.
+     - top unit bench (command to the slice of most credit),
+       ``+test=workload``, ``+test=latency``
+   * - T9
+     - The tracker's round-robin grant sets the ready of each slice's
+       delivered entries beside that slice in the cycle it is decided, 420 um
+       away, after their valid has crossed the same distance.
+     - serious
+     - Two more entries for each slice in the tracker, whose ready towards the
+       transport registers is a register, and a registered ready towards the
+       slice.
+     - ``+test=interleave``, ``+test=credit``, top unit bench
+   * - T10
+     - ``fd_valid`` is gated after its register, and ``fd_ready`` reaches
+       the done queue's pointer and the tracker's flags, against the port
+       rule.
+     - minor
+     - Output registers for the ``fd_`` port that ``fd_ready`` only loads, and
+       a registered ``fd_ready`` for the done queue behind them.
+     - every testbench run, top unit bench
    * - U1
      - A gather of line A enters stage 2 as the walk of A pushes its last
        waiter and B starts. If the way of A were freed an edge later, the
@@ -346,68 +399,13 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - None needed, as each was found safe under the rules of U1 to U10.
      - pipeline model, ``+test=drain_race``, ``+test=corners``
 
-Of the covering tests, only those of cases T1 to T3 have been run, on commit
-7f8213b and 2de3043: every run of the top-level testbench passes, and the top unit bench
-ends with three latency vertices that issue no edge read, as it did before
-these fixes. The others have not been run yet.
-When R1 to S6 were reviewed, none of the covering tests, models or checks
-had been run. The runs named for T1 and T2 pass on the RTL of commit f1c87d4.
-     - One copy of the configuration registers, behind one clock gate,
-       drives the ``cfg_`` ports of all four slices. The hop to slices 2
-       and 3 is about 420 um, and 82 of their endpoints miss setup at SS by
-       up to 119.9 ps.
-     - serious
-     - A copy beside each slice with its own clock gate loads from the
-       master two cycles after it, so the hop has a whole cycle. The intake
-       opens only after the copies have loaded, so the ``cfg_`` ports never
-       change while the core is enabled.
-     - ``+test=core_reset``, ``+test=ahb_reset``, top unit bench
-       (configuration after programming and after each reset)
-   * - T2
-     - A clock gate is clocked up to 300 ps before its registers, but the
-       distributor's enable comes through the offset reader's descriptor
-       valid (23 levels), the tracker's through its read pointers and the far
-       transport registers, and slice 3's transport enable from the
-       distributor's command register across the die. These enables miss
-       setup by up to 170.9 ps.
-     - serious
-     - Each enable is a register, or an OR of a few registers, worked out a
-       cycle ahead from terms that cover every reason for its registers to
-       change. Each reset term is kept, and a reset copied beside a gate
-       holds it open in the first cycle after the reset.
-     - every testbench run, ``+test=core_reset``, top unit bench
-   * - T3
-     - The send decision, from ``prep_zero`` through the degree-zero and
-       credit checks and the slice choice, drives the slice pointer, credit
-       and update registers, which are clocked 125 ps before
-       ``prep_zero``. 21 endpoints miss setup by up to 120.2 ps.
-     - serious
-     - The slice choice and whether a chunk is wanted are registered a cycle
-       ahead, so the send decision is one gate from registers, and the
-       credit pulses from the slices are registered before they are counted.
-     - top unit bench (command to the slice of most credit),
-       ``+test=workload``, ``+test=latency``
-   * - T4
-     - The tracker's round-robin grant sets the ready of each slice's
-       delivered entries beside that slice in the cycle it is decided, 420 um
-       away, after their valid has crossed the same distance.
-     - serious
-     - Two more entries for each slice in the tracker, whose ready towards the
-       transport registers is a register, and a registered ready towards the
-       slice.
-     - ``+test=interleave``, ``+test=credit``, top unit bench
-   * - T5
-     - ``fd_valid`` is gated after its register, and ``fd_ready`` reaches
-       the done queue's pointer and the tracker's flags, against the port
-       rule.
-     - minor
-     - Output registers for the ``fd_`` port that ``fd_ready`` only loads, and
-       a registered ``fd_ready`` for the done queue behind them.
-     - every testbench run, top unit bench
-
 None of the covering tests, models or checks of cases R1 to S6 had been run
-when they were fixed. The fixes of cases T1 to T5 pass every testbench run and
-the top unit bench, and have not been through synthesis or layout.
+when those cases were fixed. The covering runs of cases T3 to T5 passed on
+commits 7f8213b and 2de3043, with the top unit bench ending on three latency
+vertices that issue no edge read, as before these fixes. The runs named for T1
+and T2 pass on the RTL of commit f1c87d4, and the fixes of cases T6 to T10 pass
+every testbench run and the top unit bench. All T fixes are in the layouts of
+commit 66ac72b, whose sign-off runs are recorded under ``runs/``.
 
 None of the covering tests or models of cases U1 to U11 has been run on these
 rules yet.
