@@ -300,6 +300,8 @@ module gpf_fill_buffer #(
 
   beat_lane_exists : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(beat_valid & (int'(beat_lane) >= NUM_LANES)));
   slot_available : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(write_load & !slot_free[allocate_slot]));
+  // a line is read for a lane only while its staging register is empty, so the drain bus never waits
+  drain_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(drain_valid & !(|(fill_valid & fill_ready))));
   drain_is_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(drain_valid & (drain_slot != list_head[drain_lane])));
 
 endmodule

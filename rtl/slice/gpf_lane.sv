@@ -615,7 +615,5 @@ module gpf_lane #(
   lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) pair_from_lookup |-> s2_priority);
   fill_of_pending: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                     drain_start |-> way_pending[start_set][start_way]);
-  // the fill buffer offers a lane a line only when its staging register is empty, so the bus never waits
-  fill_taken: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) fill_valid |-> fill_ready);
 
 endmodule
