@@ -2,10 +2,11 @@
 --
 -- All gathers fall in one miss-table set, so every lookup ahead is in the
 -- same set and every bypass applies.  Line numbers are a scalarset and the
--- property data of a line is modelled as its number.  Not modelled: the
--- stage 1 set compare across sets, fill and edge errors, the word select
--- within a line, the output merger and the order of entries in the pair
--- FIFO, which is held as a count.
+-- property data of a line is modelled as its number.  The miss table and the
+-- list heads are never cleared, so both start undefined and a freed way keeps
+-- its old tag and head.  Not modelled: the stage 1 set compare across sets,
+-- fill and edge errors, the word select within a line, the output merger and
+-- the order of entries in the pair FIFO, which is held as a count.
 
 const
   LINE_COUNT: 3;
@@ -84,7 +85,11 @@ var
 function list_start(w: Way): Link;
 begin
   if phase[w] = DRAINING & walk_valid & line_way = w then return walk_slot; end;
-  if phase[w] = PENDING then return head[w]; end;
+  if phase[w] = PENDING then
+    -- the allocating waiter is still in stage 3 and the head is stale
+    if s3_valid & s3_allocate & s3_way = w then return SLOT_COUNT; end;
+    return head[w];
+  end;
   return SLOT_COUNT;
 end;
 
@@ -147,9 +152,9 @@ begin
   undefine s3_slot;
   undefine s3_line;
   undefine table;
+  undefine head;
   for w: Way do
     phase[w] := FREE;
-    head[w] := SLOT_COUNT;
     request[w] := NONE;
   end;
   for s: Slot do
@@ -206,6 +211,8 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     start_way: Way;
     drain: boolean;
     held_hit: boolean;
+    stale_match: boolean;
+    stale_link: boolean;
     pushes: 0..2;
     read_slot: Link;
     s1_advance: boolean;
@@ -237,6 +244,7 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     matched := false;
     undefine hit_way;
     slot_free := false;
+    stale_match := false;
     if s2_valid then
       for w: Way do
         if s3_valid & s3_allocate & s3_way = w then
@@ -247,6 +255,9 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
           effective[w] := s2_tag[w];
         end;
         match[w] := false;
+        if phase[w] = FREE & !isundefined(effective[w]) then
+          if effective[w] = s2_line then stale_match := true; end;
+        end;
         if phase[w] != FREE then
           if isundefined(effective[w]) then
             error "stage 2 compares a tag that was never written";
@@ -295,12 +306,19 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     cover "stall on the miss request queue" s2_valid & decision = STALL & !matched & way_free & slot_free;
     cover "stall on the pair FIFO" s2_valid & decision = STALL & matched & phase[hit_way] = DRAINING;
     cover "held tags take a write" s2_valid & decision = STALL & written;
+    cover "lookup of the old line of a free way" stale_match;
 
     -- walk steps with two free entries, or one that no lookup can claim
     way_draining := exists w: Way do phase[w] = DRAINING endexists;
     can_push := s2_valid & (s2_held ? (matched & phase[hit_way] = DRAINING) : way_draining);
     walk_go := walk_valid & (room >= 2 | (room = 1 & !can_push));
     last_step := walk_go & walk_next = SLOT_COUNT;
+
+    -- a draining hit never waits for the walk, and two free entries take a step
+    if s2_valid & matched & decision != HIT & room > 0 then
+      if phase[hit_way] = DRAINING then error "draining hit waits for the walk"; end;
+    end;
+    if walk_valid & room >= 2 & !walk_go then error "walk waits with two free entries"; end;
 
     cover "walk and hit push in one cycle" walk_go & decision = HIT;
     cover "walk waits for a draining hit" walk_valid & !walk_go & decision = HIT;
@@ -378,8 +396,6 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
       else
         if owned_count(line_way) != 0 then error "drained way left a waiter behind"; end;
         phase[line_way] := FREE;
-        head[line_way] := SLOT_COUNT;
-        undefine table[line_way];
         undefine way_line[line_way];
         request[line_way] := NONE;
         line_valid := false;
@@ -438,6 +454,11 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
         error "stage 3 writes a slot it does not hold";
       end;
       bank_line[s3_slot] := s3_line;
+      stale_link := false;
+      if s3_allocate & !isundefined(old_head[s3_way]) then
+        if old_head[s3_way] != SLOT_COUNT then stale_link := used[old_head[s3_way]]; end;
+      end;
+      cover "allocation while the old head names a used slot" stale_link;
       if s3_allocate then
         bank_next[s3_slot] := SLOT_COUNT;
         table[s3_way] := s3_line;
