@@ -409,5 +409,10 @@ None of the covering tests, models or checks of cases R1 to S6 had been run
 when they were fixed. The fixes of cases T1 to T5 pass every testbench run and
 the top unit bench, and have not been through synthesis or layout.
 
-None of the covering tests or models of cases U1 to U11 has been run on these
-rules yet.
+The pipeline model passes on the rules as stated and fails on the other
+reading of cases U1, U2, U4, U5, U7 and U10 and of the head read of U6. The lane unit bench stops in its
+case of two lines returned back to back, on the lane's assertion that a line
+on the drain bus is taken at once, because the bench's fill buffer still holds
+a line on the bus while the staging register is full, which U3 excludes. The
+runs of the top-level testbench named for these cases have not been run on
+these rules.

@@ -1153,23 +1153,66 @@ FIFO, and with only the stalls and bypasses stated in this manual. Both check
 ownership, data, order and deadlock, and each counterexample becomes a
 testbench case.
 
-The message model runs at two tags, three lines, one set of two ways and up
-to two gathers a frontier (734,246 states). The pipeline model runs at one
-set of two ways, three lines, four queue slots, a three-deep pair FIFO and a
-one-deep miss request queue (621,193 states). Three entries are the fewest at
-which the walk and a lookup can push together into a FIFO that already holds
-a pair. Both pass. The message model showed that a source offering only
-nonzero counters never completes a frontier whose last vertex has degree 0,
-which is why the distributor also offers a counter whose last flag is
-pending. The models fix these points that the rules above leave open. A way
-becomes pending, and its queue slot is reserved, at the end of the stage-2
-cycle that decides the allocation.
-Stage 1 repeats its miss-table read while it is held, and stage 2 takes the
-stage-3 write of the same cycle into its tags. A slot freed by the walk can
-be used from the next cycle. The free entries of the pair FIFO are counted
-before the output takes one in the same cycle. A lookup is fresh in its first
-cycle in stage 2 and held in every later one. The fill buffer offers a line
-on the drain bus from the cycle after its fill.
+The message model runs at two tags, three lines, one set of two ways and up to
+two gathers a frontier (734,246 states). The pipeline model runs at one set of
+two ways, three lines, four queue slots, a three-deep pair FIFO and a one-deep
+miss request queue (1,063,593 states). Three entries are the fewest at which
+the walk and a lookup can push together into a FIFO that already holds a pair.
+The miss table and the list heads start undefined and are never cleared, so a
+freed way keeps its old tag and head. Both models pass. The message model
+showed that a source offering only nonzero counters never completes a frontier
+whose last vertex has degree 0, which is why the distributor also offers a
+counter whose last flag is pending. The models fix these points that the rules
+above leave open. A way becomes pending, and its queue slot is reserved, at
+the end of the stage-2 cycle that decides the allocation. Stage 1 repeats its
+miss-table read while it is held, and stage 2 takes the stage-3 write of the
+same cycle into its tags. A slot freed by the walk can be used from the next
+cycle. A lookup is fresh in its first cycle in stage 2 and held in every later
+one. The fill buffer offers a line on the drain bus from the cycle after its
+fill.
+
+The pipeline model decides the lane rules of cases U1, U2, U4, U5, U7 and U10
+of the Postville-GPF design review, and the head read in the start cycle of
+case U6. It passes on the rules as this manual states them and fails on each
+other reading, with a trace of the review's case or of one like it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Case
+     - Other reading
+     - Model fails on
+   * - U1
+     - the drained way is freed an edge after its last push
+     - a draining hit that takes the next line's word from the line register
+   * - U2
+     - a tag match counts on a free way
+     - a merge onto a free way
+   * - U4
+     - the room is tested at the queue-bank read and the pair is pushed a
+       cycle later
+     - pair FIFO overflow
+   * - U4
+     - the slot is freed at the read and read again at the push
+     - a slot given to a new waiter before the walk has pushed it
+   * - U5
+     - an allocating waiter is linked to the old head of its way
+     - a list that runs into a slot it does not own
+   * - U6
+     - the head is read in the cycle after the start
+     - a walk that waits with two free entries
+   * - U7
+     - the walk takes the last free entry when it did not push in the
+       previous cycle and its waiter is not the last
+     - a draining hit that waits for the walk
+   * - U10
+     - free entries are counted after the merger's pop
+     - more pushes than free entries at the start of the cycle
+
+Cases U3, U8 and U9 and the error gathers of case U10 concern the fill
+buffer's read of the next line, the resets and errors, which the model leaves
+out. The lane unit bench and the testbench cover them.
 
 The message model leaves out AXI errors, chunking over several slices, more
 than two sources, output credit and the tracker's read-modify-write
