@@ -407,5 +407,10 @@ and T2 pass on the RTL of commit f1c87d4, and the fixes of cases T6 to T10 pass
 every testbench run and the top unit bench. All T fixes are in the layouts of
 commit 66ac72b, whose sign-off runs are recorded under ``runs/``.
 
-None of the covering tests or models of cases U1 to U11 has been run on these
-rules yet.
+The pipeline model passes on the rules as stated and fails on the other
+reading of cases U1, U2, U4, U5, U7 and U10 and of the head read of U6. The lane unit bench stops in its
+case of two lines returned back to back, on the lane's assertion that a line
+on the drain bus is taken at once, because the bench's fill buffer still holds
+a line on the bus while the staging register is full, which U3 excludes. The
+runs of the top-level testbench named for these cases have not been run on
+these rules.
