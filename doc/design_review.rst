@@ -408,9 +408,9 @@ every testbench run and the top unit bench. All T fixes are in the layouts of
 commit 66ac72b, whose sign-off runs are recorded under ``runs/``.
 
 The pipeline model passes on the rules as stated and fails on the other
-reading of cases U1, U2, U4, U5, U7 and U10 and of the head read of U6. The lane unit bench stops in its
-case of two lines returned back to back, on the lane's assertion that a line
-on the drain bus is taken at once, because the bench's fill buffer still holds
-a line on the bus while the staging register is full, which U3 excludes. The
-runs of the top-level testbench named for these cases have not been run on
-these rules.
+reading of cases U1, U2, U4, U5, U7 and U10 and of the head read of U6. The
+check that the drain bus never waits (U3) sits in the fill buffer, where the
+handshake is made. The lane unit bench drives the bus more freely than the
+fill buffer does, so its case of two lines returned back to back also holds a
+line on the bus while the staging register is full. The lane unit bench and
+every run of the top-level testbench pass on commit 46dfa7d.
