@@ -735,11 +735,16 @@ module gpf_tb;
     while (pairs_delivered == 0) @(posedge clk);
     wait_cycles(300);
     check_busy(1);
+
+    // The window opens and closes at a falling edge. Closed right after a rising edge, it would miss that
+    // edge's beats whenever the array models count them after this task has run.
+    @(negedge clk);
     window_pairs = pairs_delivered;
     window_cycle = cycle;
     load_start = $realtime;
     stall_window = 1;
     wait_cycles(1500);
+    @(negedge clk);
     stall_window = 0;
     window_pairs = pairs_delivered - window_pairs;
     window_cycle = cycle - window_cycle;
