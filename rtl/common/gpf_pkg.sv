@@ -41,7 +41,7 @@ package gpf_pkg;
   localparam int LANE_SETS = 64;
   localparam int LANE_SLOTS = 128;
   localparam int LANE_INPUT_DEPTH = 16;
-  localparam int PAIR_FIFO_DEPTH = 8;
+  localparam int PAIR_FIFO_DEPTH = 12;
   localparam int MISS_QUEUE_DEPTH = 4;
 
   // property line index to lane: xor fold, then modulo the lane count
