@@ -326,16 +326,23 @@ therefore needs no macro access and takes no lookup slot. A queue-bank slot
 holds the neighbor ID and frontier tag of a waiter and, until its line returns,
 the slot of the next waiter on that line.
 
+The end of a list is marked one waiter ahead. A flop beside each list head
+flags that the head is the last waiter of its list, and each slot holds beside
+its next pointer a flag that the next waiter is the last. An allocating waiter
+sets the flag of its head, so its own next pointer is never read, and the old
+head of a freed way never joins the new list.
+
 The pipeline starts one lookup a cycle.
 
 1. The input queue presents a gather and the miss table is read at its set.
    The set is compared with the sets of the two lookups ahead.
 2. Both ways' tags are compared with the line, and the lane decides to merge,
    allocate, take a draining hit or stall. The decision is registered.
-3. A merging or allocating waiter is written to the queue bank with the list
-   head of its way as its next pointer, and becomes the new head. On
-   allocation the tag is written to the miss table, the way becomes pending
-   and a miss request enters the miss request queue.
+3. A merging waiter is written to the queue bank with the list head of its
+   way as its next pointer, and an allocating waiter is written as the last
+   waiter of its list. Either becomes the new head. On allocation the tag is
+   written to the miss table, the way becomes pending and a miss request
+   enters the miss request queue.
 
 A tag written in stage 3 is visible to a macro read only from the next cycle,
 so a lookup can miss the allocations of the two lookups ahead of it. Stage 2
@@ -346,7 +353,10 @@ held tags are updated by each miss-table write to its set, and a stalled
 lookup does not decide on stale tags. The way states are read from the flops
 in stage 2 and are always current.
 
-The decision in stage 2 is as follows.
+A way matches a lookup when its tag after the bypasses equals the lookup's
+line and the way is pending or draining. The miss table is not reset and a
+freed way keeps its old tag, so a free way never matches. The decision in
+stage 2 is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -372,24 +382,89 @@ or allocation, the pair FIFO cannot take the entry of a draining hit or of a
 gather from an edge line in error, or an allocation finds the miss request
 queue full. Drains and the walk continue during these stalls.
 
-When a property line has been written to the fill buffer, the lane loads it
-into its 512-bit line register, marks the way draining and walks the list from
-the head one waiter a cycle. Each step reads a slot, puts a pair into the
-lane's four-deep pair FIFO and frees the slot. The way becomes free after the
-last waiter. A lookup that meets a draining line takes its word in stage 2 and
-is never appended to the list being walked. For the pair FIFO a draining hit
-has priority over the walk, and the walk pauses in that cycle. Without this
-priority a hit on a line with a long list would wait for the whole walk and
-halve the lookup rate.
+When a property line has been written to the fill buffer, the fill buffer
+passes it to its lane over the drain bus once the lane's staging register is
+empty. The lane's ``fill_ready`` is the empty flag of that register and depends
+on nothing else. The fill buffer keeps a line on the drain bus until its lane's
+``fill_ready`` is 1, and frees the line's slot in that cycle. It holds at most
+one line of a lane between the macro read of the line and the lane taking it.
+It reads a lane's next line only when that lane's ``fill_ready`` was 1 in the
+previous cycle and the lane took no line in that cycle. A line on the drain bus
+therefore always finds its lane's staging register empty and is taken in the
+cycle it appears, and the shared bus never waits for a walk.
 
-A lane drains one line at a time. A lookup of way W is one whose line matches
-the tag of W after the bypasses. The drain of way W may start only when stage 3
-holds no lookup of W and any lookup of W in stage 2 is stalled. A stalled
-lookup of W in stage 2 is then decided again as a draining hit. The line
-register is not reloaded while stage 2 holds a draining hit of the current
-line. These two rules keep a waiter from joining a list whose walk has already
-passed the head, and let the drain start when a stalled lookup of the same line
-is waiting for a queue slot that only this drain can free.
+The lane starts the drain at once when the start rules below allow it, and
+otherwise holds the line in the staging register with its set, way and error
+flag. The way of a staged line stays pending. Lookups of that line merge and
+take queue slots as they would while it waits in the fill buffer, and no lookup
+reads the staging register. A drain start takes the staged line if there is
+one, and the line on the drain bus otherwise. It loads the 512-bit line
+register and the line's error flag beside it, marks the way draining, empties
+the staging register and reads the head slot of the way from the queue bank,
+all in the start cycle.
+
+The walk then goes through the list from the head. A walk step is the push of
+one waiter's pair into the pair FIFO, at most one a cycle from the cycle after
+the start, and the step rule below tests the room for that push in the cycle of
+the push. In that cycle the walk frees the waiter's slot and, unless the waiter
+is the last, reads the next slot. The queue bank is read only by drain starts
+and walk steps, so its read data holds the waiter's word from the read until
+the push. The way becomes free at the clock edge that ends the cycle in which
+the walk pushes its last waiter, which is the edge at which a drain starting in
+that cycle loads the line register. A lookup that enters stage 2 at that edge,
+or is held there across it, sees the way free. A lookup that meets a draining
+line takes its word in stage 2 and is never appended to the list being walked.
+
+The pair FIFO (``PAIR_FIFO_DEPTH`` = 12) takes up to two entries a cycle, one
+from the walk and one from stage 2 (a draining hit or a gather from an edge
+line in error). When both arrive in one cycle, the walk's entry is placed
+first. A lookup in stage 2 can push when it is a gather in error, a fresh
+lookup in a set with a draining way, or a held lookup whose held match is a
+draining way. The walk steps when the FIFO has at least two free entries, or
+one free entry while stage 2 holds no lookup that can push. A draining hit or
+a gather in error needs one free entry. Free entries are counted from the
+FIFO's count at the start of the cycle, before the merger's pop in that cycle.
+When the FIFO is full both wait, and the first entry freed goes to the lookup,
+so a draining hit never waits for a walk. Without this, a hit on a line with a
+long list would wait for the whole walk and halve the lookup rate. The pairs of
+a lane leave in FIFO order, on which the completion counts do not depend.
+
+With one free entry the walk waits in every cycle in which stage 2 holds a
+lookup that can push. A run of draining hits, one a cycle while the merger
+pops one entry a cycle, therefore holds the walk, and with it the staged line,
+for as long as the run lasts, which the input bounds. The walk has no reserved
+turn, because such a run costs no lookup cycle and no output cycle. Each hit
+is a lookup, and its pair fills the lane's output slot.
+
+A lane walks one line at a time and holds at most one more in its staging
+register. A lookup of way W is one that matches W. The drain of way W, from the
+staging register or the drain bus, may start only when the line register is
+free and stage 3 holds no lookup of W. The line register is free when no walk
+is running, or in the cycle in which the walk pushes its last waiter. Stage 2
+must also hold no fresh lookup in the set of W and no held lookup of W that can
+take a queue slot in that cycle. A gather from an edge line in error has no set
+and never blocks a drain start. A stalled lookup of W in stage 2 is then
+decided again as a draining hit. These rules keep a waiter from joining a list
+whose walk has already passed the head. They also let a drain start while a
+stalled lookup of the same line waits for a queue slot that only this drain can
+free, so full slots never deadlock the lane. The line register is reloaded only
+in a cycle in which any draining hit of its line in stage 2 is taken. Because
+the walk pushes its last waiter only with room for a lookup's entry beside it,
+such a hit takes its word from the old line before the register loads. A staged
+line keeps its error flag, and every pair of its walk and every draining hit on
+it carries the error once its drain has started.
+
+The lane's reset clears the valid flags of stage 1 and its skid entry, of
+stages 2 and 3, of the staging register and of the walk. It frees every way,
+empties the pair FIFO and the miss request queue and returns all 128 slots to
+the free-slot record. The miss table, the queue bank, the list heads with their
+flags, the line register and the held tags of stage 2 keep their contents,
+because each is written before it is next used. The fill buffer and the read
+port are reset in the same cycle, and a core reset also resets the memory side,
+so no R beat of a read issued before the reset arrives after it (Postville-GPF
+interface specification, section Resets). A line of an earlier read therefore
+never reaches a staging register, and the lane does not check a line against
+the state of its way.
 
 These are the only stalls and bypasses of the lane.
 
@@ -999,9 +1074,36 @@ a cycle, and its output slot takes one pair a cycle. The other paths keep up
 with the lanes. The edge dispatch takes most edge lines straight from the R
 register, which keeps the single-port edge buffer off the path. Each input
 queue takes two writes a cycle, twice the average of one gather a cycle that a
-lane receives at 0.5 edge lines a cycle. The draining-hit priority in the pair
-FIFO keeps the walk from blocking lookups. The per-tag counters let one delta
+lane receives at 0.5 edge lines a cycle. The per-tag counters let one delta
 carry many gathers, so interleaved frontiers cost no tracker cycles.
+
+The pair FIFO takes a walk entry and a lookup entry in one cycle when it has
+two free entries, so neither costs the other a cycle while the merger keeps
+up. With one free entry the walk waits for any lookup in stage 2 that can
+push, and a fresh lookup in the walking set counts as one even when it turns
+out to merge or miss. The staging register lets the walk of the next line
+start in the cycle in which the previous walk pushes its last waiter, so that
+the walk loses no cycle between lines, under these conditions:
+
+* The next line has reached the lane by then. The fill buffer hands a lane
+  one line at a time, and the next line is on the drain bus no earlier than
+  the fourth cycle after the previous drain start. A line with n < 4
+  waiters is therefore followed by 4 - n cycles without a walk step.
+* The fill buffer's macro port and its drain register are free in time. A
+  read waits at most one cycle for a write, and the drain register passes
+  one line of any lane every second cycle.
+* Stage 2 holds no fresh lookup in the set of the next line, and stage 3 no
+  lookup of its way. A lookup of that way delays the start by up to two
+  cycles and any other fresh lookup in its set by one. A stream of lookups
+  of that way delays it until the stream ends or a lookup finds no free
+  slot.
+
+The entries that the pair FIFO holds when a walk pauses or a drain starts
+late keep the lane's output slot busy, and a gap that outlasts them costs
+the lane an output cycle. The depth of 12 is the least that kept every lane's
+output slot full over the workload's window. At 8 entries the lanes of the
+testbench's workload lost 18 of 24,000 output cycles (15.99 gathers a cycle),
+and at 12 entries 4 (16.00).
 
 The queue bank bounds the memory latency that a lane can cover. At one waiter a
 cycle, 128 slots hold 128 cycles of waiters, which covers the testbench's
@@ -1014,8 +1116,11 @@ The sustained workload of the testbench holds these conditions. Its vertices
 have degrees of 256 or more to keep edge lines full, and their neighbor IDs
 fall on a working set of property lines that stays in flight and spreads
 evenly over the lanes, each line serving 32 or more gathers in each slice. The
-goal is one lookup per lane and cycle over the steady window. It has not been
-measured.
+goal is one lookup per lane and cycle over the steady window. The workload
+run reads 16.00 gathers a cycle over the 16 lanes, on seeds 1 to 4. Before the
+staging register and the two-entry pair FIFO input it read 14.13, because
+lane 1 of every slice ran out of queue slots for about 211 of the 1,500 cycles
+and the edge dispatch held the other lanes behind it.
 
 
 Sizing
@@ -1044,8 +1149,9 @@ because a slice at eight lanes would hold 167,000 cells, beyond the about
 configuration (136,000 for a slice and 60,000 for the top) are ceilings at
 twice each level's eight-lane estimate. They are a size check, not a target,
 and both levels lie well within them. The port registers of the port rule (Timing budgets)
-bring the synthesis to 97,127 cells a slice and 36,030 for the top, 424,538
-in all.
+bring the synthesis to 97,127 cells a slice and 36,338 for the top. Each
+lane's staging register and the eight more entries of its pair FIFO add about
+1,100 flops.
 
 
 Verification
@@ -1056,30 +1162,81 @@ RTL. Two Murphi models check the protocols at the smallest size at which
 requests collide. The message model ``gpf_messages`` holds the issued and
 delivered counting, and a message that a state does not expect is an error.
 The pipeline model ``gpf_lane_pipeline`` follows a lane cycle by cycle with
-its miss table, way state, queue bank and line register, and with only the
-stalls and bypasses stated in this manual. Both check ownership, data, order
-and deadlock, and each counterexample becomes a testbench case.
+its miss table, way state, queue bank, staging and line registers and pair
+FIFO, and with only the stalls and bypasses stated in this manual. Both check
+ownership, data, order and deadlock, and each counterexample becomes a
+testbench case.
 
-The message model runs at two tags, three lines, one set of two ways and up
-to two gathers a frontier (734,246 states). The pipeline model runs at one
-set of two ways, three lines, four queue slots, a two-deep pair FIFO and a
-one-deep miss request queue (264,623 states). Both pass. The message model
-showed that a source offering only nonzero counters never completes a
-frontier whose last vertex has degree 0, which is why the distributor also
-offers a counter whose last flag is pending. The models fix these points that
-the rules above leave open. A way becomes pending, and its queue slot is
-reserved, at the end of the stage-2 cycle that decides the allocation.
-Stage 1 repeats its miss-table read while it is held, and stage 2 takes the
-stage-3 write of the same cycle into its tags. A slot freed by the walk can
-be used from the next cycle. A draining hit that is stalled when its way is
-freed is decided again as a miss, which costs a second read of that line but
-delivers the right word.
+The message model runs at two tags, three lines, one set of two ways and up to
+two gathers a frontier (734,246 states). The pipeline model runs at one set of
+two ways, three lines, four queue slots, a three-deep pair FIFO and a one-deep
+miss request queue (1,063,593 states). Three entries are the fewest at which
+the walk and a lookup can push together into a FIFO that already holds a pair.
+The miss table and the list heads start undefined and are never cleared, so a
+freed way keeps its old tag and head. Both models pass. The message model
+showed that a source offering only nonzero counters never completes a frontier
+whose last vertex has degree 0, which is why the distributor also offers a
+counter whose last flag is pending. The models fix these points that the rules
+above leave open. A way becomes pending, and its queue slot is reserved, at
+the end of the stage-2 cycle that decides the allocation. Stage 1 repeats its
+miss-table read while it is held, and stage 2 takes the stage-3 write of the
+same cycle into its tags. A slot freed by the walk can be used from the next
+cycle. A lookup is fresh in its first cycle in stage 2 and held in every later
+one. The fill buffer offers a line on the drain bus from the cycle after its
+fill.
+
+The pipeline model decides the lane rules of cases U1, U2, U4, U5, U7 and U10
+of the Postville-GPF design review, and the head read in the start cycle of
+case U6. It passes on the rules as this manual states them and fails on each
+other reading, with a trace of the review's case or of one like it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Case
+     - Other reading
+     - Model fails on
+   * - U1
+     - the drained way is freed an edge after its last push
+     - a draining hit that takes the next line's word from the line register
+   * - U2
+     - a tag match counts on a free way
+     - a merge onto a free way
+   * - U4
+     - the room is tested at the queue-bank read and the pair is pushed a
+       cycle later
+     - pair FIFO overflow
+   * - U4
+     - the slot is freed at the read and read again at the push
+     - a slot given to a new waiter before the walk has pushed it
+   * - U5
+     - an allocating waiter is linked to the old head of its way
+     - a list that runs into a slot it does not own
+   * - U6
+     - the head is read in the cycle after the start
+     - a walk that waits with two free entries
+   * - U7
+     - the walk takes the last free entry when it did not push in the
+       previous cycle and its waiter is not the last
+     - a draining hit that waits for the walk
+   * - U10
+     - free entries are counted after the merger's pop
+     - more pushes than free entries at the start of the cycle
+
+Cases U3, U8 and U9 and the error gathers of case U10 concern the fill
+buffer's read of the next line, the resets and errors, which the model leaves
+out. The lane unit bench and the testbench cover them.
 
 The message model leaves out AXI errors, chunking over several slices, more
 than two sources, output credit and the tracker's read-modify-write
-pipeline. The pipeline model leaves out sets other than one, fill errors,
-edge-error gathers, the word select within a line and the merger. Neither
-checks starvation under input that never stops.
+pipeline. The pipeline model leaves out sets other than one, fill errors and
+the error flag of a staged line, edge-error gathers, reset, the word select
+within a line and the merger. It counts the pairs in the pair FIFO but not
+their order. With one set of two ways the fill buffer never holds two lines
+of the lane while the staging register is empty, so its choice between two
+lines is not reached. Neither model checks starvation under input that never
+stops.
 
 The self-checking testbench at the top drives all interfaces from the
 interface specification and checks each pair, count and done transfer

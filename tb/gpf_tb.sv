@@ -735,11 +735,16 @@ module gpf_tb;
     while (pairs_delivered == 0) @(posedge clk);
     wait_cycles(300);
     check_busy(1);
+
+    // The window opens and closes at a falling edge. Closed right after a rising edge, it would miss that
+    // edge's beats whenever the array models count them after this task has run.
+    @(negedge clk);
     window_pairs = pairs_delivered;
     window_cycle = cycle;
     load_start = $realtime;
     stall_window = 1;
     wait_cycles(1500);
+    @(negedge clk);
     stall_window = 0;
     window_pairs = pairs_delivered - window_pairs;
     window_cycle = cycle - window_cycle;
@@ -2353,6 +2358,8 @@ module gpf_tb;
       reason = ledger.check_complete();
       if (reason != "") fail($sformatf("end of run: %s", reason));
     end
+    run_ending = 1;
+    repeat (2) @(negedge clk);
     for (int p = 0; p < 4; p++) begin
       if (array_port[p].empty_beats != 0) $display("note: out_s%0d sent %0d beats with no pair", p, array_port[p].empty_beats);
     end
