@@ -210,7 +210,7 @@ module gpf_read_port_probe (
   input logic       axi_rid_edge,
   input logic       axi_arvalid,
   input logic       candidate_valid,
-  input logic       skid_valid,
+  input logic [1:0] skid_count,
   input logic [7:0] outstanding_beats,
   input logic [6:0] fill_reserved
 );
@@ -228,7 +228,7 @@ module gpf_read_port_probe (
 
   always @(posedge clk) begin
     if (rst_n && reset_edges >= 3) begin
-      expect_cleared(path, "address and R registers", !axi_arvalid && !candidate_valid && !beat_valid && !skid_valid);
+      expect_cleared(path, "address and R registers", !axi_arvalid && !candidate_valid && !beat_valid && skid_count == '0);
       expect_cleared(path, "outstanding beats and fill reservations", outstanding_beats == '0 && fill_reserved == '0);
     end
     reset_edges = rst_n ? 0 : reset_edges + 1;
@@ -252,7 +252,7 @@ module gpf_merger_probe #(
   input logic [LANES-1:0] slot_valid,
   input logic [LANES-1:0] slot_error,
   input logic             credit_nonzero,
-  input logic             ready_sample,
+  input logic             ready_port,
   input logic             out_valid
 );
 
@@ -276,7 +276,7 @@ module gpf_merger_probe #(
 
     if (slice >= 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        merger_credit_wait[slice][lane] = slot_valid[lane] && !slot_error[lane] && !(credit_nonzero && ready_sample);
+        merger_credit_wait[slice][lane] = slot_valid[lane] && !slot_error[lane] && !(credit_nonzero && ready_port);
       end
     end
   end
@@ -457,13 +457,13 @@ bind gpf_edge_buffer gpf_edge_buffer_probe u_bench_probe (
 bind gpf_read_port gpf_read_port_probe u_bench_probe (
   .clk(clk), .rst_n(rst_n), .beat_valid(beat_valid), .beat_edge(beat_edge), .edge_beat_accept(edge_beat_accept),
   .fill_beat_accept(fill_beat_accept), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rid_edge(axi_rid[10]),
-  .axi_arvalid(axi_arvalid), .candidate_valid(candidate_valid), .skid_valid(skid_valid),
+  .axi_arvalid(axi_arvalid), .candidate_valid(candidate_valid), .skid_count(skid_count),
   .outstanding_beats(outstanding_beats), .fill_reserved(fill_reserved)
 );
 
 bind gpf_output_merger gpf_merger_probe #(.LANES(NUM_LANES)) u_bench_probe (
   .clk(clk), .rst_n(rst_n), .slot_valid(slot_valid), .slot_error(slot_error), .credit_nonzero(credit_nonzero),
-  .ready_sample(ready_sample), .out_valid(out_valid)
+  .ready_port(ready_port), .out_valid(out_valid)
 );
 
 bind gpf_regs gpf_regs_probe u_bench_probe (
