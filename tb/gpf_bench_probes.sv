@@ -466,6 +466,11 @@ bind gpf_output_merger gpf_merger_probe #(.LANES(NUM_LANES)) u_bench_probe (
   .ready_port(ready_port), .out_valid(out_valid)
 );
 
+// The register interface and the top are RTL only where the top is: in the power target's gate-level run
+// of the top (scripts/targets/idle_power.py defines GPF_BENCH_NETLIST_TOP) the routed netlist has no
+// gpf_regs, and no config_enable, which a bind would make an undriven implicit net, so that the cfg_ check
+// could never fire there.
+`ifndef GPF_BENCH_NETLIST_TOP
 bind gpf_regs gpf_regs_probe u_bench_probe (
   .hclk(hclk), .hrst_n(hrst_n), .ctrl_enable(ctrl_enable), .off_base(off_base), .edge_base(edge_base),
   .prop_base(prop_base), .arcache(arcache), .arprot(arprot), .irq_enable(irq_enable), .clk(clk),
@@ -480,3 +485,4 @@ bind gpf_top gpf_top_probe u_bench_probe (
                  u_slice1.cfg_edge_base, u_slice1.cfg_prop_base, u_slice1.cfg_arcache, u_slice1.cfg_arprot,
                  u_slice0.cfg_edge_base, u_slice0.cfg_prop_base, u_slice0.cfg_arcache, u_slice0.cfg_arprot})
 );
+`endif

@@ -64,8 +64,15 @@ def files(args):
                   "which this run's netlist replaces, so this run has no stall counts")
             continue
         bench.append(line.replace("$FLOW_HOME", flow_home))
+    defines = [f"+define+POWER_SCOPE={SCOPES[args.level]}"]
+    # The routed top has neither gpf_regs nor the top's config_enable, so the probes of those two are left
+    # out there; the slices stay RTL, and their probes, with the reset checks, are bound as in the RTL run.
+    if args.level == "gpf_top" and "tb/gpf_bench_probes.sv" in bench:
+        defines.append("+define+GPF_BENCH_NETLIST_TOP")
+        print("idle_power: the bench probes of gpf_regs and gpf_top left out: the top's netlist has neither "
+              "gpf_regs nor config_enable, so this run has no cfg_ stability check; the slices' probes stay")
     rvt = [str(path) for group, path in models.items() if str(path) not in bench]
-    lines = [f"+define+POWER_SCOPE={SCOPES[args.level]}"] + bench + [args.netlist] + rvt + listed
+    lines = defines + bench + [args.netlist] + rvt + listed
     lines.append(str(Path(__file__).parent / "power_dump.sv"))
     (out / "files.f").write_text("\n".join(lines) + "\n")
     print(f"{out / 'files.f'}: {len(lines) - 1} files")
