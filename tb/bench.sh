@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 mkdir -p build/bench
 
 files=$(grep -v '^\s*$' tb/bench_files.txt | sed "s#\$FLOW_HOME#$FLOW_HOME#")
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module gpf_tb \
+verilator --binary --timing -j 4 -Wno-fatal -Werror-IMPLICIT --timescale 1ns/1ps --top-module gpf_tb \
   -Mdir build/bench/obj -o Vgpf_tb $files > build/bench/build.log 2>&1
 if [ ! -x build/bench/obj/Vgpf_tb ]; then
   grep -E '%Error' build/bench/build.log | head -20
