@@ -589,6 +589,3 @@ of the top's whole run on the layouts of commit 66ac72b).
        ECO with the signed-off slice, which it leaves the same
    * - ``check-floorplan``
      - the slice's starting utilization reads 62.9% against 62%
-   * - ``idle-power``
-     - the gate-level workload run of the slice's routed netlist fails, so
-       idle power is not measured on the port-rule netlists

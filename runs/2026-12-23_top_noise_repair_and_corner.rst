@@ -146,7 +146,11 @@ probes bind to the lanes' RTL, which the slice's netlist replaces. With the prob
 file list (commit 25627b0), ``make targets-power`` gave the slice an idle share of 3.52% (1.90 mW of
 54.02 mW of standard-cell power), and the top's gate-level run, with the slices in RTL, ended in BENCH
 FAIL at 29.6 ns on the probes' check that each slice's read-port address and R registers are cleared in
-the first cycle after reset. That run is not yet diagnosed and is listed. The route checks of the top (``flow/check_route.tcl`` in both
+the first cycle after reset. The cause was the probe: its bind named the read port's skid_valid, which
+had become skid_count, so the check read an undriven implicit net (z in four states, 0 in Verilator);
+bound to skid_count (commit 8d74851), with the top's two RTL-only probes left out of the top's gate run
+(commit d50e6b4), the run passes and the top's idle share reads 14.24% (2.83 mW of 19.87 mW), the
+block's 4.42%, on the layouts of commit 6370f14. The route checks of the top (``flow/check_route.tcl`` in both
 modes at SS and FF) passed every item. A trial with a 30 ps setup margin in the top's repairs (route
 stage +26.7 ps) was not adopted, since sign-off passed without it.
 
