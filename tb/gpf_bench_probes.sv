@@ -269,7 +269,7 @@ module gpf_read_port_probe (
   input logic       axi_rid_edge,
   input logic       axi_arvalid,
   input logic       candidate_valid,
-  input logic       skid_valid,
+  input logic [1:0] skid_count,
   input logic [7:0] outstanding_beats,
   input logic [6:0] fill_reserved
 );
@@ -287,7 +287,7 @@ module gpf_read_port_probe (
 
   always @(posedge clk) begin
     if (rst_n && reset_edges >= 3) begin
-      expect_cleared(path, "address and R registers", !axi_arvalid && !candidate_valid && !beat_valid && !skid_valid);
+      expect_cleared(path, "address and R registers", !axi_arvalid && !candidate_valid && !beat_valid && skid_count == '0);
       expect_cleared(path, "outstanding beats and fill reservations", outstanding_beats == '0 && fill_reserved == '0);
     end
     reset_edges = rst_n ? 0 : reset_edges + 1;
@@ -311,7 +311,7 @@ module gpf_merger_probe #(
   input logic [LANES-1:0] slot_valid,
   input logic [LANES-1:0] slot_error,
   input logic             credit_nonzero,
-  input logic             ready_sample,
+  input logic             ready_port,
   input logic             out_valid
 );
 
@@ -335,7 +335,7 @@ module gpf_merger_probe #(
 
     if (slice >= 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        merger_credit_wait[slice][lane] = slot_valid[lane] && !slot_error[lane] && !(credit_nonzero && ready_sample);
+        merger_credit_wait[slice][lane] = slot_valid[lane] && !slot_error[lane] && !(credit_nonzero && ready_port);
       end
     end
   end
@@ -541,15 +541,20 @@ bind gpf_edge_buffer gpf_edge_buffer_probe u_bench_probe (
 bind gpf_read_port gpf_read_port_probe u_bench_probe (
   .clk(clk), .rst_n(rst_n), .beat_valid(beat_valid), .beat_edge(beat_edge), .edge_beat_accept(edge_beat_accept),
   .fill_beat_accept(fill_beat_accept), .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rid_edge(axi_rid[10]),
-  .axi_arvalid(axi_arvalid), .candidate_valid(candidate_valid), .skid_valid(skid_valid),
+  .axi_arvalid(axi_arvalid), .candidate_valid(candidate_valid), .skid_count(skid_count),
   .outstanding_beats(outstanding_beats), .fill_reserved(fill_reserved)
 );
 
 bind gpf_output_merger gpf_merger_probe #(.LANES(NUM_LANES)) u_bench_probe (
   .clk(clk), .rst_n(rst_n), .slot_valid(slot_valid), .slot_error(slot_error), .credit_nonzero(credit_nonzero),
-  .ready_sample(ready_sample), .out_valid(out_valid)
+  .ready_port(ready_port), .out_valid(out_valid)
 );
 
+// The register interface and the top are RTL only where the top is: in the power target's gate-level run
+// of the top (scripts/targets/idle_power.py defines GPF_BENCH_NETLIST_TOP) the routed netlist has no
+// gpf_regs, and no config_enable, which a bind would make an undriven implicit net, so that the cfg_ check
+// could never fire there.
+`ifndef GPF_BENCH_NETLIST_TOP
 bind gpf_regs gpf_regs_probe u_bench_probe (
   .hclk(hclk), .hrst_n(hrst_n), .ctrl_enable(ctrl_enable), .off_base(off_base), .edge_base(edge_base),
   .prop_base(prop_base), .arcache(arcache), .arprot(arprot), .irq_enable(irq_enable), .clk(clk),
@@ -564,3 +569,4 @@ bind gpf_top gpf_top_probe u_bench_probe (
                  u_slice1.cfg_edge_base, u_slice1.cfg_prop_base, u_slice1.cfg_arcache, u_slice1.cfg_arprot,
                  u_slice0.cfg_edge_base, u_slice0.cfg_prop_base, u_slice0.cfg_arcache, u_slice0.cfg_arprot})
 );
+`endif
