@@ -1151,7 +1151,8 @@ twice each level's eight-lane estimate. They are a size check, not a target,
 and both levels lie well within them. The port registers of the port rule (Timing budgets)
 bring the synthesis to 97,127 cells a slice and 36,338 for the top. Each
 lane's staging register and the eight more entries of its pair FIFO add about
-1,100 flops.
+1,100 flops, so a slice synthesizes to 114,277 cells with 26,315 flops and
+16,735 um2 of cells, and the block to 493,446 cells.
 
 
 Verification
