@@ -285,6 +285,43 @@ each run that decided something.
      - 0
      - 5,332
 
+   * - slice budgets derived from the routed top (trial, stopped)
+     - slice
+     - global route
+     - -22.3
+     - -4.67
+     - -14.7
+     - not read
+     - not run
+     - 13,909
+   * - staging register and twelve-entry pair FIFO, routed ECO with a setup pass (commit abf0527)
+     - slice
+     - route
+     - +28.9
+     - 0
+     - +10.7
+     - none left
+     - 0
+     - 16,735
+   * - the same
+     - top
+     - route
+     - -41.5
+     - -0.73
+     - +10.2
+     - none left
+     - 0
+     - 5,332
+   * - the same, after the routed ECO's setup and hold passes
+     - top
+     - final views
+     - +7.2
+     - 0
+     - +9.7 (FF)
+     - none left
+     - 0
+     - 5,332
+
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
 
@@ -293,7 +330,8 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-22_top_grid_hold_and_slice_pass.rst``, ``2026-12-23_top_whole_run_and_flat_ir.rst``,
 ``2026-12-23_late_kit_update_eco.rst``, ``2026-12-23_clock_tree_trials.rst``,
 ``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``,
-``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``.
+``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``,
+``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed slice of commit 2b56075 and the routed top of commit 66ac72b.
