@@ -293,7 +293,7 @@ each run that decided something.
      - -14.7
      - not read
      - not run
-     - 13,909
+     - 13,915
    * - staging register and twelve-entry pair FIFO, routed ECO with a setup pass (commit abf0527)
      - slice
      - route
