@@ -225,15 +225,15 @@ TOP_ECO := $(BUILD)/gpf_top-eco
 KIT_FILES = $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(sort $(wildcard $(KIT)/lib/*/*.lib))
 ECO_COMMON := flow/eco_libraries.tcl flow/settings.tcl
 
-eco_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)-eco KIT_DIR=$(KIT) SDC_FUNC=constraints/$(1)_func.sdc \
+eco_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)-eco KIT_DIR=$(KIT) SDC_FUNC=constraints/$(1)_func.sdc ECO_SDC=$(wildcard constraints/$(1)_eco.sdc) \
   SLICE_LIB_DIR=$(SLICE_ECO) SLICE_LEF=$(SLICE_ECO)/gpf_slice.lef ECO_TOOL_ARGS='$(PNR_ECO_TOOL_ARGS)' \
   ECO_HOLD_TOOL_ARGS='$(PNR_ECO_HOLD_ARGS)'
 
 # $(1) level, $(2) inputs beside the scripts, the constraints and the kit
 define eco_passes
-	$(call stage,$(BUILD)/$(1)-eco/setup.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(BUILD)/$(1)/final.odb $(KIT_FILES) $(2),\
+	$(call stage,$(BUILD)/$(1)-eco/setup.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(wildcard constraints/$(1)_eco.sdc) $(BUILD)/$(1)/final.odb $(KIT_FILES) $(2),\
 	$(call eco_env,$(1)) ECO_PASS=setup ECO_START=$(BUILD)/$(1)/final.odb $(PNR_ECO_RUN) -log $(BUILD)/$(1)-eco/eco_setup.log flow/eco_update.tcl > /dev/null)
-	$(call stage,$(BUILD)/$(1)-eco/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(BUILD)/$(1)-eco/setup.odb $(KIT_FILES) $(2),\
+	$(call stage,$(BUILD)/$(1)-eco/final.odb,flow/eco_update.tcl $(ECO_COMMON) constraints/$(1)_func.sdc $(wildcard constraints/$(1)_eco.sdc) $(BUILD)/$(1)-eco/setup.odb $(KIT_FILES) $(2),\
 	$(call eco_env,$(1)) ECO_PASS=hold ECO_START=$(BUILD)/$(1)-eco/setup.odb $(PNR_ECO_RUN) -log $(BUILD)/$(1)-eco/eco_hold.log flow/eco_update.tcl > /dev/null)
 endef
 

@@ -57,6 +57,9 @@ set eco_corners [list $corner]
 source [file dirname [info script]]/eco_libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
 source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
