@@ -50,7 +50,7 @@ through logic alone: the AXI4 ports (north) and the output ports (south) of the
 slice, and the frontier, offset-port and AHB-Lite ports of the top.
 
 The figures are from the clock report script (``scripts/clock_report.tcl``, the
-script of ``make clock-report``) run on the routed databases of commit 66ac72b
+script of ``make clock-report``) run on the routed databases of commit abf0527
 with their SPEF, one corner a session.
 
 .. list-table:: Insertion delay at SS (ps)
@@ -68,91 +68,91 @@ with their SPEF, one corner a session.
    * - slice
      - ``clk``
      - all registers
-     - 21,963
-     - 328.6
-     - 348.2
-     - 367.3
-     - 38.8
+     - 26,323
+     - 398.6
+     - 414.4
+     - 460.8
+     - 62.2
    * - slice
      - ``clk``
      - north band
      - 594
-     - 345.2
-     - 355.5
-     - 362.5
-     - 17.3
+     - 416.6
+     - 436.0
+     - 439.5
+     - 22.9
    * - slice
      - ``clk``
      - south band
      - 572
-     - 336.1
-     - 342.5
-     - 347.7
-     - 11.6
+     - 399.8
+     - 404.0
+     - 410.4
+     - 10.6
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 334.0
-     - 346.6
-     - 360.9
-     - 26.9
+     - 402.9
+     - 412.3
+     - 441.8
+     - 38.9
    * - top
      - ``clk``
      - all registers
      - 8,790
-     - 703.9
-     - 717.0
-     - 767.9
-     - 64.0
+     - 787.3
+     - 805.0
+     - 861.8
+     - 74.5
    * - top
      - ``clk``
      - frontier band
      - 51
-     - 707.0
-     - 713.6
-     - 724.6
-     - 17.5
+     - 788.5
+     - 796.9
+     - 811.9
+     - 23.4
    * - top
      - ``clk``
      - offset-port band
      - 586
-     - 708.7
-     - 715.1
-     - 730.5
-     - 21.9
+     - 792.2
+     - 812.2
+     - 818.9
+     - 26.7
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 681.1
-     - 687.5
-     - 701.8
-     - 20.7
+     - 769.9
+     - 777.7
+     - 793.9
+     - 24.1
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 391.4
-     - 409.7
-     - 427.4
-     - 36.0
+     - 404.7
+     - 416.3
+     - 429.5
+     - 24.8
    * - top
      - ``hclk``
      - all registers
      - 357
-     - 130.9
-     - 135.4
-     - 136.8
-     - 5.8
+     - 145.7
+     - 151.3
+     - 153.3
+     - 7.6
    * - top
      - ``hclk``
      - AHB-Lite band
      - 229
-     - 130.9
-     - 135.1
-     - 136.6
-     - 5.7
+     - 145.7
+     - 151.2
+     - 153.3
+     - 7.6
 
 .. list-table:: Insertion delay at FF (ps)
    :header-rows: 1
@@ -169,91 +169,91 @@ with their SPEF, one corner a session.
    * - slice
      - ``clk``
      - all registers
-     - 21,963
-     - 173.5
-     - 185.8
-     - 202.6
-     - 29.1
+     - 26,323
+     - 214.4
+     - 225.2
+     - 246.0
+     - 31.7
    * - slice
      - ``clk``
      - north band
      - 594
-     - 177.5
-     - 192.1
-     - 195.3
-     - 17.9
+     - 223.4
+     - 229.8
+     - 235.8
+     - 12.4
    * - slice
      - ``clk``
      - south band
      - 572
-     - 173.5
-     - 181.9
-     - 184.7
-     - 11.2
+     - 218.3
+     - 221.7
+     - 224.5
+     - 6.2
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 177.1
-     - 185.7
-     - 196.2
-     - 19.1
+     - 219.4
+     - 224.5
+     - 232.5
+     - 13.1
    * - top
      - ``clk``
      - all registers
      - 8,790
-     - 387.7
-     - 399.7
-     - 419.6
-     - 31.9
+     - 431.9
+     - 445.5
+     - 476.2
+     - 44.3
    * - top
      - ``clk``
      - frontier band
      - 51
-     - 388.9
-     - 398.5
-     - 404.8
-     - 15.9
+     - 434.2
+     - 437.2
+     - 442.8
+     - 8.6
    * - top
      - ``clk``
      - offset-port band
      - 586
-     - 398.7
-     - 403.9
-     - 411.6
-     - 12.8
+     - 433.3
+     - 448.4
+     - 452.6
+     - 19.3
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 382.7
-     - 387.8
-     - 398.6
-     - 15.9
+     - 430.4
+     - 436.5
+     - 441.0
+     - 10.6
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 232.0
-     - 238.2
-     - 247.5
-     - 15.5
+     - 228.9
+     - 239.2
+     - 246.2
+     - 17.3
    * - top
      - ``hclk``
      - all registers
      - 357
-     - 67.1
-     - 71.6
-     - 74.4
-     - 7.3
+     - 76.9
+     - 81.6
+     - 83.2
+     - 6.3
    * - top
      - ``hclk``
      - AHB-Lite band
      - 229
-     - 67.1
-     - 71.3
-     - 74.4
-     - 7.3
+     - 76.9
+     - 81.2
+     - 83.2
+     - 6.3
 
 The port registers of the NoC and array ports of slice k sit inside that
 slice, so their insertion delay from the block's ``clk`` pin is the latency of
@@ -272,37 +272,37 @@ the two runs above at the same corner.
      - North, FF
      - South, FF
    * - ``u_slice0``
-     - 418.9
-     - 774.4
-     - 761.4
-     - 247.5
-     - 439.6
-     - 429.4
+     - 404.7
+     - 840.7
+     - 808.7
+     - 228.9
+     - 458.7
+     - 450.6
    * - ``u_slice1``
-     - 427.4
-     - 782.9
-     - 769.9
-     - 239.8
-     - 431.9
-     - 421.7
+     - 419.7
+     - 855.7
+     - 823.7
+     - 240.7
+     - 470.5
+     - 462.4
    * - ``u_slice2``
-     - 401.1
-     - 756.6
-     - 743.6
-     - 233.7
-     - 425.8
-     - 415.6
+     - 429.5
+     - 865.5
+     - 833.5
+     - 246.2
+     - 476.0
+     - 467.9
    * - ``u_slice3``
-     - 391.4
-     - 746.9
-     - 733.9
-     - 232.0
-     - 424.1
-     - 413.9
+     - 411.4
+     - 847.4
+     - 815.4
+     - 241.1
+     - 470.9
+     - 462.8
 
-The bands of the four slices therefore span 733.9 to 782.9 ps at SS, against
-the top's own port bands at 713.6 and 715.1 ps. The slices' clock pins are reached
-391.4 to 427.4 ps after ``clk``. The chip's tree must balance each of these
+The bands of the four slices therefore span 808.7 to 865.5 ps at SS, against
+the top's own port bands at 796.9 and 812.2 ps. The slices' clock pins are reached
+404.7 to 429.5 ps after ``clk``. The chip's tree must balance each of these
 groups against the registers at the other end of its ports.
 
 
@@ -312,11 +312,11 @@ Port budgets
 The I/O delays of the block are counted from the clock's mean arrival, not
 from the clock port. The constraints take as reference the register whose
 arrival is nearest the mean arrival of all registers of the clock, macros and
-clock gates left out, which is 348.2 ps in the slice and 717.0 ps at the top
+clock gates left out, which is 414.4 ps in the slice and 805.0 ps at the top
 at SS. The hand-off SDC names that register's clock pin in every
-``-reference_pin`` (on the routed layouts of commit 66ac72b, the clock pin of
-``u_offset_buffer.hold_data[244]`` for ``clk`` and of ``u_regs.arcache[0]`` for ``hclk`` at the top,
-and of ``u_fill_buffer.drain_slot[2]`` in the slice). The port registers lie within 30 ps of the mean of
+``-reference_pin`` (on the routed layouts of commit abf0527, the clock pin of
+``u_regs.cfg_arcache[0]`` for ``clk`` and of ``u_regs.arcache[0]`` for ``hclk`` at the top,
+and of ``u_output_merger.counted_error[0]`` in the slice). The port registers lie within 30 ps of the mean of
 their group, as the tables above show. The chip must therefore launch and
 capture each port within the outside delay below, measured from its own
 registers' clock and balanced against that reference.
