@@ -10,7 +10,6 @@ set tool_args [expr {[info exists ::env(ECO_TOOL_ARGS)] ? $::env(ECO_TOOL_ARGS) 
 read_db $::env(ECO_START)
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -30,6 +29,10 @@ proc read_extraction {spef} {
   read_spef $spef
 }
 read_extraction $build/eco_${pass}_start.spef
+
+# The constraints take their reference pin from the clock arrivals when they are read, so they are read
+# on the extraction, as sign-off reads them, and not on the estimates.
+read_sdc $::env(SDC_FUNC)
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: %s pass, setup wns before %.1f ps, hold wns before %.1f ps" $pass $setup_before $hold_before]
