@@ -1,27 +1,27 @@
 name,figure,value
-gpf_slice,bench_gathers_per_cycle,14.13
-gpf_slice,bench_idle_begin_ns,6413.23
-gpf_slice,bench_idle_end_ns,7005.64
-gpf_slice,bench_idle_start_ns,6459.64
-gpf_slice,bench_interleave_gathers_per_cycle,14.29
+gpf_slice,bench_gathers_per_cycle,16
+gpf_slice,bench_idle_begin_ns,5532.35
+gpf_slice,bench_idle_end_ns,6124.76
+gpf_slice,bench_idle_start_ns,5578.76
+gpf_slice,bench_interleave_gathers_per_cycle,16
 gpf_slice,bench_lanes,4
 gpf_slice,bench_load_begin_ns,135.135
-gpf_slice,bench_load_end_ns,2026.12
-gpf_slice,bench_load_start_ns,661.55
+gpf_slice,bench_load_end_ns,2026.57
+gpf_slice,bench_load_start_ns,661.57
 gpf_slice,bench_offset_to_edge_cycles,9
-gpf_slice,bench_random_gathers_per_cycle,1.43
-gpf_slice,cell_area_um2,17332.1
+gpf_slice,bench_random_gathers_per_cycle,1.41
+gpf_slice,cell_area_um2,20731
 gpf_slice,core_area_um2,35259.6
 gpf_slice,die_area_um2,35719.8
 gpf_slice,excepted_endpoints,8
 gpf_slice,exceptions,2
-gpf_slice,hold_slack_ns,0.011854
+gpf_slice,hold_slack_ns,0.006915
 gpf_slice,period_ns,0.909
-gpf_slice,power_mw,68.8133
-gpf_slice,setup_slack_ns,0.032808
-gpf_slice,synth_cells,97115
-gpf_slice,timed_endpoints,114838
-gpf_slice,wire_length_um,866458
+gpf_slice,power_mw,79.2873
+gpf_slice,setup_slack_ns,0.042668
+gpf_slice,synth_cells,114265
+gpf_slice,timed_endpoints,136638
+gpf_slice,wire_length_um,986150
 gpf_top,bench_gathers_per_cycle,14.13
 gpf_top,bench_idle_begin_ns,6413.23
 gpf_top,bench_idle_end_ns,7005.64
