@@ -564,7 +564,7 @@ Open items
 ----------
 
 These are the rows of ``signoff/pending`` that stay open on the layouts of
-commit 66ac72b.
+commit fe5155a.
 
 .. list-table::
    :header-rows: 1
@@ -572,17 +572,13 @@ commit 66ac72b.
 
    * - Key
      - Item
-   * - ``gpf_top:goals:lookups_per_lane_cycle``
-     - 0.88 lookups per lane and cycle against 1.0, on the testbench's
-       workload run
-   * - ``gpf_top:levels``
-     - the top's whole run passes every other check, but the slice's passing
-       run predates the top's last RTL change and has not been repeated
    * - ``clock-insertion``
-     - insertion delay at SS of 348.2 ps (mean) in the slice against an aim
-       of 300 ps, and 717.0 ps at the top against 600 ps
-   * - ``gpf_slice-eco:frozen``
-     - the sign-off command's frozen check refuses to compare the slice's
-       ECO with the signed-off slice, which it leaves the same
+     - insertion delay at SS of 414.4 ps (mean) in the slice against an aim
+       of 300 ps, and 805.0 ps at the top against 600 ps
    * - ``check-floorplan``
-     - the slice's starting utilization reads 62.9% against 62%
+     - the slice's starting utilization reads 71.0% against 62% in its frozen
+       outline, after the lane's staging register and deeper pair FIFO
+   * - ``slice-port-budgets``
+     - the slice's constraints keep their own port budgets, because the
+       budgets derived from the routed top leave the AXI4 read data no
+       window between setup and hold
