@@ -334,4 +334,4 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
-``make picture-route`` from the routed slice of commit 2b56075 and the routed top of commit 66ac72b.
+``make picture-route`` from the routed slice of commit abf0527 and the routed top of commit fe5155a.
