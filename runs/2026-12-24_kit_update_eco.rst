@@ -3,7 +3,8 @@ Late kit update ECO on the staging register's layouts
 
 ``make kit`` and ``make eco-update`` were run on the routed databases of commit abf0527 (the layouts of
 the lane's staging register), first as they stood and then with the slice's AR outputs repaired to
-their derived budget (commit 375b864). The kit check agreed with the installed kit on every output. The
+their derived budget (commit 375b864), and last on the top of commit fe5155a, whose routed ECO reads its
+constraints after extraction. The kit check agreed with the installed kit on every output. The
 ECO swaps each banned instance, repairs setup at SS and then hold at FF, each in a session with one
 corner, legalizes only the cells that it adds or resizes, and routes only the nets that they touch.
 
@@ -119,3 +120,22 @@ wherever WNS is positive. Sign-off's own figures for both ECO levels follow in t
 
 With the slice's layout changed, sign-off's frozen check compares it with the signed-off slice and
 passes (``--only frozen``, 6 of 6 items); it had refused to compare a layout with itself.
+
+On the top of commit fe5155a
+----------------------------
+
+The slice's ECO is the same as above. The top's setup pass resized 21 cells and rerouted 5,418 nets, and
+took the top from -6.2 ps to +6.2 ps at SS in the flow's view, with hold +10.7 ps at FF and nothing for
+its hold pass to do. Sign-off's checks of the top's ECO with ``--only slack,electrical,frozen`` on commit
+e4c371e::
+
+  PASS  frozen       6 of 6 items passed, 156 s
+  PASS  electrical   13 of 13 items passed, 393 s
+  FAIL  slack        41 of 42 items passed, 394 s
+        fail setup/func/SS: -0.009171 ns (at least 0), axi_off_rdata[449] to u_offset_buffer.port_data[449]$_DFF_P_/D;
+        123 of 21566 endpoints miss, by 0.2657 ns in all
+
+The miss is the frozen top's miss on the offset read data (``runs/2026-12-24_top_offset_port_window.rst``)
+with the updated kit's capacitance on top, and it stays listed. The whole sign-off runs of the ECO levels
+were started on the layouts of commit abf0527 and stopped for want of memory beside the frozen levels'
+runs, so the ECO hand-off (``make handoff-eco``) was not collected.
