@@ -11,10 +11,11 @@ Postville-GPF interface specification, and the design, its floorplan and its
 budgets in the Postville-GPF specification.
 
 The figures below come from the routed databases of both levels that commit
-66ac72b builds, whose slice is the slice of commit a442a52 byte for byte,
+fe5155a builds, whose slice is the slice of commit abf0527 byte for byte,
 unless a figure names another run. The slice's whole sign-off run ended in
-SIGNOFF PASS. The top meets timing at sign-off on this layout, and its misses
-are listed under Open items. The block is not signed off.
+SIGNOFF PASS. The top misses setup at SS by 6.2 ps on 23 inputs of the offset
+port, which is listed under Open items with the other misses. The block is
+not signed off.
 
 
 Clocks
@@ -572,6 +573,22 @@ commit fe5155a.
 
    * - Key
      - Item
+   * - ``gpf_top:slack:setup/func/SS``
+     - setup at SS misses by 6.2 ps on 23 inputs ``axi_off_rdata`` of the
+       offset port, whose hold buffers from the route stage leave more hold
+       than the fast corner needs; the kit-update ECO misses by 9.2 ps on the
+       same inputs
+   * - ``gpf_top:clocks:port_skew/func/SS/clk``
+     - three of the top's 645 port registers lie up to 56.1 ps from the mean
+       at SS against 45.5 ps (``slice_port_open[3]`` the latest)
+   * - ``gpf_top:levels``
+     - the top's whole run judged the levels check before the slice's run
+       beside it had ended; the check alone passes afterwards
+   * - ``idle-power``
+     - the top's idle standard-cell share reads 16.19% against 15%; the slice
+       reads 3.05% and the block 3.95%
+   * - ``targets-outline``
+     - the routed slice's utilization reads 82.7% against 80%
    * - ``clock-insertion``
      - insertion delay at SS of 414.4 ps (mean) in the slice against an aim
        of 300 ps, and 805.0 ps at the top against 600 ps
