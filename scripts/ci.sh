@@ -24,6 +24,7 @@ record() {
   else
     echo "ci: $name FAILED, see build/ci/$name.log"
     tail -n 20 "build/ci/$name.log"
+    stage_log "build/ci/$name.log"
     failed=$((failed + 1))
   fi
 }
@@ -31,6 +32,18 @@ record() {
 # A step runs in the background into build/ci/NAME.log and leaves its exit status in NAME.status; the
 # results are recorded in a fixed order once every step has ended. Each later step starts as soon as the
 # level it reads is built, so the slice's checks run beside the top's flow.
+# the log of a flow stage that a step's make call left unfinished: its output file's name, less the
+# extension, names the log beside it
+stage_log() {
+  local stage
+  stage=$(grep -oE "\*\*\* \[[^]]*\] Error" "$1" | head -n 1 | sed -E 's/^\*\*\* \[[^:]*: *([^]]*)\] Error$/\1/')
+  [ -n "$stage" ] || return 0
+  for log in $(ls -t build/gpf_*/*.log build/gpf_*-eco/*.log 2>/dev/null | head -n 3); do
+    echo "ci: last lines of $log"
+    tail -n 15 "$log"
+  done
+}
+
 start() {
   local name=$1
   shift
@@ -56,23 +69,29 @@ start kit-bad make kit-bad
 start eco-bad sh -c 'for check in targets-bad-banned targets-bad-macros; do
   make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
 
-# the slice at full size through detailed routing and the routed hold repair, then its own checks
+# the slice at full size through detailed routing and the routed hold repair, then its own checks; a
+# failed flow leaves the steps that read it unrun, since each of their make calls would run the failed
+# stage again, side by side
 make eco-gpf_slice > build/ci/route-gpf_slice.log 2>&1
 echo $? > build/ci/route-gpf_slice.status
-start equiv-gpf_slice make equiv-gpf_slice
-start early-gpf_slice make $keep_views early-gpf_slice
-start slice-bad sh -c 'for check in check-floorplan-bad check-route-bad; do
-  make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+if [ "$(cat build/ci/route-gpf_slice.status)" -eq 0 ]; then
+  start equiv-gpf_slice make equiv-gpf_slice
+  start early-gpf_slice make $keep_views early-gpf_slice
+  start slice-bad sh -c 'for check in check-floorplan-bad check-route-bad; do
+    make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
 
-# the top on the slice's views, then its checks
-make eco-gpf_top > build/ci/route-gpf_top.log 2>&1
-echo $? > build/ci/route-gpf_top.status
-start equiv-gpf_top sh -c 'make equiv-gpf_top; status=$?
-  make equiv-bad > build/ci/equiv-bad.log 2>&1; echo $? > build/ci/equiv-bad.status; exit $status'
-start early-gpf_top make $keep_views early-gpf_top
-start top-checks sh -c 'for check in check-floorplan check-scan-bad scan-shift-cut scan-shift clock-report-bad; do
-  make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
-start check-route make check-route
+  # the top on the slice's views, then its checks
+  make eco-gpf_top > build/ci/route-gpf_top.log 2>&1
+  echo $? > build/ci/route-gpf_top.status
+fi
+if [ -f build/ci/route-gpf_top.status ] && [ "$(cat build/ci/route-gpf_top.status)" -eq 0 ]; then
+  start equiv-gpf_top sh -c 'make equiv-gpf_top; status=$?
+    make equiv-bad > build/ci/equiv-bad.log 2>&1; echo $? > build/ci/equiv-bad.status; exit $status'
+  start early-gpf_top make $keep_views early-gpf_top
+  start top-checks sh -c 'for check in check-floorplan check-scan-bad scan-shift-cut scan-shift clock-report-bad; do
+    make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+  start check-route make check-route
+fi
 
 # the port rule on the synthesized levels, and its check's bad cases
 start port-logic make targets-port-logic
@@ -90,7 +109,8 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
   fi
   case $name in
     check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
-    function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log" ;;
+    function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log"
+      grep -hE "^[0-9]+,[a-z]+,survived," build/signoff/ci_${name#function-}/mutants/mutants.csv 2>/dev/null ;;
   esac
 done
 
