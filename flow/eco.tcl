@@ -24,7 +24,7 @@ if {$pass eq "hold"} {
 # timing takes an extraction only once it is read back
 define_process_corner -ext_model_index 0 rules
 proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_wires $::platform/setRC.tcl $::platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }

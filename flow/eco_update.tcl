@@ -118,7 +118,7 @@ proc slack_figures {} {
 
 define_process_corner -ext_model_index 0 rules
 proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  extract_wires $::kit/setRC.tcl $::kit/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }

@@ -66,5 +66,5 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_wires $platform/setRC.tcl $platform/rcx_patterns.rules
 write_spef $build/final.spef

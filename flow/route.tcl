@@ -15,7 +15,7 @@ write_db $build/droute.odb
 
 # hold and setup again on extracted wires, then the changed nets are routed once more
 proc extract_corners {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_wires $::platform/setRC.tcl $::platform/rcx_patterns.rules
   write_spef $::build/route_extracted.spef
   foreach corner $::corners {
     read_spef -corner $corner $::build/route_extracted.spef

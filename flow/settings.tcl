@@ -124,5 +124,25 @@ set hold_repair_stages(gpf_top) {}
 set hold_buffer_percent(gpf_slice) 20
 set hold_buffer_percent(gpf_top) 40
 
+# extraction
+# The platform's set_layer_rc -via lines leave each cut layer's resistance in the database as the number
+# they give in kilohms, and extraction reads it as ohms, a thousandth of the kit's value. Before each
+# extraction the cut layers are set in ohms from the same lines, as sign-off's extraction has them.
+proc extract_wires {rc_script rules} {
+  set file [open $rc_script]
+  set cuts 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $file
+  if {$cuts == 0} {
+    error "extract_wires: no cut layer resistance in $rc_script"
+  }
+  extract_parasitics -ext_model_file $rules
+}
+
 # routing
 set route_layer_adjustment 0.2
