@@ -112,8 +112,20 @@ if {![file exists $drc_report]} {
   check [expr {$drc_count == 0}] $prefix:drc "$drc_count router violations"
 }
 
-# timing on the extracted wires
-read_spef $build/route_extracted.spef
+# timing on a fresh extraction of the repaired database, with the constraints read again on it, because
+# their reference pin follows the clock arrivals when they are read. A layout that extraction refuses fails,
+# and the route stage's extraction then stands in, so that the later checks still run.
+define_process_corner -ext_model_index 0 rules
+set spef $build/check_route_${mode}_$corner.spef
+if {[catch {extract_wires $platform/setRC.tcl $platform/rcx_patterns.rules} message]} {
+  check 0 $prefix:$mode:$corner:extraction "no extraction of the repaired database: $message"
+  set spef $build/route_extracted.spef
+} else {
+  write_spef $spef
+}
+read_spef $spef
+read_sdc $sdc_file
+
 # an input port that drives nothing (an unread bit of a bus) is listed too, but is no endpoint
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set listed_count 0
