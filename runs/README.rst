@@ -321,6 +321,15 @@ each run that decided something.
      - none left
      - 0
      - 5,332
+   * - a051af1, cut layers in ohms before each extraction (same slice layout)
+     - top
+     - final views
+     - +13.5
+     - 0
+     - +9.7 (FF)
+     - none left
+     - 0
+     - 5,332
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -331,7 +340,8 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-23_late_kit_update_eco.rst``, ``2026-12-23_clock_tree_trials.rst``,
 ``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``,
 ``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``,
-``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``.
+``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``,
+``2026-12-24_extraction_via_resistance.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed slice of commit abf0527 and the routed top of commit fe5155a.
