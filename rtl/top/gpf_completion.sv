@@ -3,6 +3,10 @@ module gpf_completion (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // vertices taken at the intake
+  input  logic        vertex_taken,
+  input  logic [5:0]  vertex_taken_tag,
+
   // issued deltas from the distributor
   input  logic        issued_valid,
   output logic        issued_ready,
@@ -99,6 +103,9 @@ module gpf_completion (
   logic        frontier_done;
 
   // per-tag flags
+  logic        opening;
+  logic [5:0]  opening_tag;
+  logic [63:0] open;
   logic [63:0] live;
   logic [63:0] last_flag;
   logic [63:0] error_flag;
@@ -131,7 +138,7 @@ module gpf_completion (
 
   gpf_clock_gate u_gate (
     .clk(clk),
-    .enable(wake | error_clear | !rst_n),
+    .enable(wake | error_clear | vertex_taken | opening | !rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -346,6 +353,28 @@ module gpf_completion (
     end
   end
 
+  // A frontier is open from the intake of its first vertex to its done transfer, whatever its
+  // counters hold, so that the busy summary also covers vertices without gathers.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      opening <= 1'b0;
+      open <= '0;
+    end else begin
+      opening <= vertex_taken;
+      for (int tag = 0; tag < 64; tag++) begin
+        if (opening && opening_tag == 6'(tag)) begin
+          open[tag] <= 1'b1;
+        end else if (fd_fired && fd_tag_last == 6'(tag)) begin
+          open[tag] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    opening_tag <= vertex_taken_tag;
+  end
+
   // done queue, one entry per tag at most; an entry keeps the error flag of its frontier, which no
   // longer changes once the frontier is done
   assign done_empty = done_write_ptr == done_read_ptr;
@@ -420,7 +449,7 @@ module gpf_completion (
     end
   end
 
-  assign busy = (|live) || take || read_valid || write_valid || written_valid || !done_empty || head_valid || fd_valid
+  assign busy = (|open) || opening || (|live) || take || read_valid || write_valid || written_valid || !done_empty || head_valid || fd_valid
                 || fd_fired;
 
 endmodule

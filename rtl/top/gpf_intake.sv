@@ -14,6 +14,8 @@ module gpf_intake (
   output logic [31:0] out_vertex,
   output logic [5:0]  out_tag,
   output logic        out_last,
+  output logic        taken,
+  output logic [5:0]  taken_tag,
   output logic        busy
 );
 
@@ -96,6 +98,8 @@ module gpf_intake (
   assign out_vertex = head[31:0];
   assign out_tag = head[37:32];
   assign out_last = head[38];
+  assign taken = push;
+  assign taken_tag = port_tag;
   assign busy = !empty | push;
 
 endmodule

@@ -191,6 +191,8 @@ module gpf_top (
   logic        vertex_ready;
   logic [31:0] vertex_id;
   logic [5:0]  vertex_tag;
+  logic        vertex_taken;
+  logic [5:0]  vertex_taken_tag;
   logic        vertex_last;
   logic        intake_busy;
 
@@ -437,6 +439,8 @@ module gpf_top (
     .out_vertex(vertex_id),
     .out_tag(vertex_tag),
     .out_last(vertex_last),
+    .taken(vertex_taken),
+    .taken_tag(vertex_taken_tag),
     .busy(intake_busy)
   );
 
@@ -775,6 +779,8 @@ module gpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .vertex_taken(vertex_taken),
+    .vertex_taken_tag(vertex_taken_tag),
     .issued_valid(issued_valid),
     .issued_ready(issued_ready),
     .issued_tag(issued_tag),
