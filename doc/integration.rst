@@ -362,8 +362,9 @@ Resets
 
 ``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are
 asserted asynchronously, active low, and synchronized inside the block.
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``hresetn`` for at
-least 4 ``hclk`` cycles. The clock of each domain must run while its reset is
+``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 5 ``hclk``
+cycles, because the ``hclk`` side must see the core reset to restart its
+configuration crossing, and ``hresetn`` for at least 4 ``hclk`` cycles. The clock of each domain must run while its reset is
 low, because the logic behind the synchronizers is reset synchronously. The
 order of release at power-up is free, and either reset may be asserted alone,
 at any time and in mid-traffic.

@@ -34,7 +34,7 @@ Top-level ports
      - in
      - 1
      - core reset, active low, asynchronous, low for at least 16 ``clk``
-       cycles
+       cycles and at least 5 ``hclk`` cycles
    * - ``hclk``
      - in
      - 1
@@ -355,7 +355,7 @@ other logic.
    * - ``cmd_count``
      - in
      - 9
-     - number of edges, 1 to 256
+     - number of edges, 1 to 256, spanning at most 16 edge lines
    * - ``cmd_credit``
      - out
      - 1
@@ -563,13 +563,21 @@ Bits not named in the table read 0 and ignore writes.
 
 ``CTRL.ENABLE`` opens the intake. While the core's copy of ``ENABLE`` is 0,
 ``fi_ready`` is 0. Clearing ``ENABLE`` stops the intake only, and vertices
-already accepted complete. Writes to the base registers and to ``AXI_ATTR``
-are ignored while ``CTRL.ENABLE`` reads 1, so the configuration is static
-while the block is enabled.
+already accepted complete. A frontier whose last vertex has not been accepted
+stays in flight while ``ENABLE`` is 0 and completes once its last vertex is
+sent after ``ENABLE`` is set again, so software clears ``ENABLE`` to
+reprogram only after the source has sent the last vertex of every frontier
+that it started. Writes to the base registers and to ``AXI_ATTR`` are ignored
+while ``CTRL.ENABLE`` reads 1, so the configuration is static while the block
+is enabled. The core applies the bases and ``AXI_ATTR`` as soon as its own
+copy of ``ENABLE`` is 0, and vertices still in flight use them at once.
+Software therefore writes them only after ``STATUS.BUSY`` and ``CFG_PENDING``
+read 0 following the write that cleared ``ENABLE``.
 
 ``STATUS.BUSY`` is 1 while a frontier is in flight. ``STATUS.ERROR`` reads
 ``ERR_INFO.VALID``. ``STATUS.CFG_PENDING`` is 1 while a configuration set is
-crossing to the core or waiting to cross.
+crossing to the core or waiting to cross, and a ``STATUS`` read right behind
+an accepted configuration write, back to back, reads it as 1.
 
 ``ERR_INFO`` holds the first error since it was last cleared. ``SOURCE`` is 0
 for the offset port and 1 to 4 for slice 0 to 3, and ``TAG`` is the frontier
@@ -579,8 +587,11 @@ tag of a vertex or gather that met the error. Later errors do not change it.
 both 1.
 
 ``ERR_INFO``, ``FRONTIERS_DONE`` and ``STATUS.BUSY`` are core state and are
-read through the status crossing. A read returns a value that the core held a
-few cycles before. A write of 1 to ``IRQ_STATUS`` makes ``ERR_INFO.VALID`` read
+read through the status crossing. A read returns a value that the core held
+at most 8 ``hclk`` cycles plus 7 ``clk`` cycles before. For ``BUSY`` and
+``FRONTIERS_DONE`` this counts from the intake or done transfer that changed
+the value. The crossing makes one send at a time, with two synchronizer
+stages and a load each way. A write of 1 to ``IRQ_STATUS`` makes ``ERR_INFO.VALID`` read
 0 at once, and it stays 0 until the core records a new error after the clear
 has arrived. A read that follows a write to a RW register returns the written
 value, unless the write was ignored.
@@ -594,7 +605,10 @@ request and acknowledge crossing. A set carries the registers written since
 the previous set, each with its latest value, and the core updates exactly
 those registers and keeps the others. An accepted write to ``CTRL``, a base
 register or ``AXI_ATTR`` starts a set, or joins the next one when a set is
-already crossing. A set reaches the core within about 10 ``clk`` cycles plus 2
+already crossing. A write is handed to the crossing at the end of the cycle
+after its data phase when no set is crossing and the core is out of reset.
+Otherwise it joins the next set, which is handed over when the crossing set
+is acknowledged, and an AHB reset before then drops it. A set reaches the core within about 10 ``clk`` cycles plus 2
 ``hclk`` cycles, and ``CFG_PENDING`` reads 0 once the last set has arrived.
 After setting ``ENABLE``, software waits for ``CFG_PENDING`` to read 0 before
 vertices are sent. The slices take the configuration from copies beside them,
@@ -625,10 +639,12 @@ from ``AXI_ATTR`` on each request. No burst crosses a 4 KB boundary.
      - 0 or 1
      - the line of off[v], and when v mod 16 is 15 also the next line, in
        the same burst when both lie in one 4 KB page and as a second request
-       otherwise
+       otherwise. The line that the reader requested last is not requested
+       again while it holds it
    * - edge lines
-     - 0 to 15
-     - consecutive edge lines of one chunk, split at 4 KB boundaries
+     - 0 to 7
+     - consecutive edge lines of one chunk, each burst taking the chunk's
+       next lines up to 8 and up to the 4 KB boundary
    * - property line
      - 0
      - prop_base + 64 x (n >> 4) for neighbor n
@@ -717,8 +733,11 @@ A done transfer happens at an edge where ``fd_valid`` and ``fd_ready`` are 1.
 ``fd_tag`` and ``fd_error`` hold while ``fd_valid`` waits, and ``fd_ready`` can
 stay 0 for any time while the other frontiers go on counting. ``fd_valid``,
 ``fd_tag`` and ``fd_error`` leave registers, and ``fd_ready`` only loads them.
-While ``fd_ready`` stays at 1, ``fd_valid`` falls for at least one cycle after
-each done transfer, so done transfers come at most every other cycle.
+``fd_valid`` falls for at least one cycle after each done transfer whose
+previous cycle also had ``fd_ready`` at 1, so while ``fd_ready`` stays at 1
+done transfers come at most every other cycle. The first done transfer after
+a cycle with ``fd_ready`` at 0 can be followed by another in the next
+cycle.
 ``fd_error`` is 1 when a gather of the frontier met an AXI error or a vertex
 had inconsistent offsets. All pairs of a frontier have left the output ports before its done
 transfer starts. Each done transfer increments ``FRONTIERS_DONE``.
@@ -813,8 +832,9 @@ AHB reset
 ``hclk`` domain. ``CTRL``, the base registers, ``AXI_ATTR`` and ``IRQ_ENABLE``
 read their reset values afterwards, and ``ahb_irq`` is 0. The core keeps its
 configuration and keeps running. ``ERR_INFO``, ``FRONTIERS_DONE`` and
-``STATUS.BUSY`` read 0 until the core has sent its status again, a few cycles
-after the reset, and then show the core's values. A response whose address
+``STATUS.BUSY`` read 0 until the core has sent its status again, within 8
+``hclk`` cycles plus 4 ``clk`` cycles after ``hresetn`` rises, and then show
+the core's values. A response whose address
 phase came before the reset ends as it would without it. After that,
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY for the rest of the reset,
 because the manager drives IDLE transfers during it, as the protocol
@@ -892,9 +912,15 @@ so the cases on property lines apply to gathers of one slice.
      - each gather gives a separate pair
    * - memory written while gathers of its line are in flight
      - merged gathers all see the data of the one read, so the graph arrays
-       must not change while a frontier that reads them is in flight
+       must not change while a frontier that reads them is in flight. After
+       the offset array changes, software writes ``CTRL``, which sends a set,
+       before the next vertex is sent, because the reader may still hold the
+       old line
    * - consecutive vertices on one offset line
-     - the line is read once
+     - the line is read once. The reader keeps only the last line that it
+       requested, the second of a pair, until a configuration set reaches the
+       core or the core is reset, so a vertex on any other line, and the first
+       vertex after a set, reads its line again
    * - error responses on offset, edge and property lines
      - as in the section on AXI4 read ports, with no count lost
    * - errors from several sources close together

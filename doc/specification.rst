@@ -13,14 +13,16 @@ The block is built in ASAP7 for 1.1 GHz at the slow corner as four identical
 hardened slices (``gpf_slice``) and a top level (``gpf_top``). At the planned
 size of eight lanes a slice it was estimated at about 300,000 cells and 83
 SRAM macros. It is built with four lanes a slice, the smallest size accepted,
-which synthesizes to about 417,000 cells and 51 macros. The chip carries eight
+which synthesizes to about 493,000 cells and 51 macros (section Sizing). The chip carries eight
 copies, one per cluster. The ports and registers are specified in the
 Postville-GPF interface specification, and the chip-level obligations are in
 the Postville-GPF integration notes.
 
-This manual states the design as planned. Synthesis, layout and the testbench
-have not been run on it yet. Each cell count, area, throughput and slack
-below is therefore a planned figure unless the text says otherwise.
+Both levels have been synthesized, laid out, simulated in the testbench and
+run through sign-off. The sizes and outlines below are those built. The
+measured result of each target, with the run that made it, is kept in one
+place, the Targets table of the repository's README, and the Targets section
+below gives the limits.
 
 
 Function
@@ -172,12 +174,16 @@ Top level
 The offset reader reads one line for a vertex, or two when v mod 16 is 15,
 because off[v+1] is then the first word of the next line. Two lines that lie in
 one 4 KB page are read as one burst of two beats, and two lines on either side
-of a page boundary are read as two single-beat reads. A line that the previous
-vertex has already requested is not read again.
+of a page boundary are read as two single-beat reads. The reader keeps the
+last line that it requested, the second of a pair, until a configuration set
+reaches the core or the core is reset, and a vertex whose off[v] lies in that
+line takes it from the offset buffer instead of reading it again.
 
 The distributor cuts the range of a vertex into chunks of at most 256 edges.
-The first chunk runs from off[v] to a line boundary. Each later chunk
-starts on a line boundary, and a chunk spans at most 16 edge lines. Each
+The first chunk runs from off[v] to the end of the sixteenth edge line
+counted from the line of off[v], which is 256 - (off[v] mod 16) edges, or to
+the end of the range. Each later chunk starts on a line boundary, and a chunk
+spans at most 16 edge lines. Each
 chunk goes to the slice with the most command credit, round robin among
 slices with equal credit. The distributor holds ``CMD_QUEUE_DEPTH`` = 4
 credits for each slice after reset, spends one for each command and regains
@@ -657,8 +663,8 @@ delay from its timing view, with a skew limit of 100 ps for the tree itself.
 
 The idle standard-cell power, with both clocks running and no frontier
 pending, must be at most 15% of the full-load figure. It is measured by the
-project's script on the same netlist and workload as the power check. It
-has not been measured yet.
+project's script on the same netlist and workload as the power check. The
+measured shares are in the README's Targets table.
 
 
 Scan
@@ -1066,7 +1072,7 @@ IDs a cycle needs 8 / 16 = 0.5 edge beats a cycle. When each property line
 serves 32 or more gathers in the slice, the slice needs at most 8 / 32 = 0.25
 property beats a cycle. Together this is 0.75 of the one beat a cycle that the
 slice's R channel carries. The AR channel carries one request for each property
-line and one for each 16 edge lines, well under one a cycle.
+line and one for each 8 edge lines, well under one a cycle.
 
 The memory side therefore leaves headroom and the lanes set the rate. A lane
 cannot look up more than one gather a cycle because its miss table is read once
@@ -1141,8 +1147,8 @@ lowest value accepted and the nearest to 300,000. A slice then holds 12
 macros and the block 51. The outlines in the Floorplan section are
 derived from the synthesized areas at 4 lanes.
 
-The planned size of the block is therefore the four-lane synthesis, about
-417,000 cells and 51 macros. The figures of 300,000 cells and 83 macros
+The planned size of the block is therefore the four-lane synthesis, 51
+macros and the cells given at the end of this section. The figures of 300,000 cells and 83 macros
 remain the estimates for eight lanes, which this design does not build,
 because a slice at eight lanes would hold 167,000 cells, beyond the about
 110,000 that sign-off handles at one level on ASAP7. The cell limits in the sign-off
@@ -1379,8 +1385,9 @@ separate sign-off configuration with the same limits.
 Targets
 -------
 
-No target has been measured yet. The table gives each target and the planned
-figure where the design has one.
+The table gives each target, its limit and the figure that the design was
+built to. The measured figures, each with the run that made it, are in the
+README's Targets table.
 
 .. list-table::
    :header-rows: 1
@@ -1388,7 +1395,7 @@ figure where the design has one.
 
    * - Target
      - Limit
-     - Planned, or as synthesized
+     - As built
    * - setup and hold, both modes, SS and FF, with OCV
      - no negative slack
      - not estimated
@@ -1415,16 +1422,16 @@ figure where the design has one.
      - 1.0 (16 gathers a cycle at 4 lanes)
    * - block size
      - about 300,000 cells estimated at 8 lanes
-     - 417,168 cells synthesized at 4 lanes, the planned size
+     - about 493,000 cells synthesized at 4 lanes (section Sizing)
    * - SRAM macros
      - 83 estimated at 8 lanes
      - 51 at 4 lanes, the planned count
    * - die aspect ratio
      - 1.6:1
-     - 536.22 x 336.96 um at 4 lanes
+     - 543.132 x 339.120 um at 4 lanes (section Floorplan)
    * - slice utilization at start
      - 62%
-     - 62%
+     - 62% at the outline's freeze (section Floorplan)
    * - channels between partitions
      - at most 12 um
-     - 12 um
+     - 10.368 um
