@@ -375,6 +375,9 @@ stage 2 is as follows.
    * - tag match, way draining this line
      - draining hit, which takes the property word from the line register
        in stage 2 and puts the pair into the pair FIFO, needs room there
+   * - tag match, way starting to drain in this cycle
+     - draining hit, which takes the word from the starting line in the
+       staging register or on the drain bus, needs room in the pair FIFO
    * - no match, a way free
      - allocate, needs a free queue slot and room in the miss request queue
    * - no match, both ways busy
@@ -426,7 +429,9 @@ from the walk and one from stage 2 (a draining hit or a gather from an edge
 line in error). When both arrive in one cycle, the walk's entry is placed
 first. A lookup in stage 2 can push when it is a gather in error, a fresh
 lookup in a set with a draining way, or a held lookup whose held match is a
-draining way. The walk steps when the FIFO has at least two free entries, or
+draining way. While a line waits to start and no walk runs or the walk is at
+its last waiter, a fresh lookup in that line's set and a held lookup of its
+way can push too. The walk steps when the FIFO has at least two free entries, or
 one free entry while stage 2 holds no lookup that can push. A draining hit or
 a gather in error needs one free entry. Free entries are counted from the
 FIFO's count at the start of the cycle, before the merger's pop in that cycle.
@@ -444,16 +449,23 @@ is a lookup, and its pair fills the lane's output slot.
 
 A lane walks one line at a time and holds at most one more in its staging
 register. A lookup of way W is one that matches W. The drain of way W, from the
-staging register or the drain bus, may start only when the line register is
-free and stage 3 holds no lookup of W. The line register is free when no walk
-is running, or in the cycle in which the walk pushes its last waiter. Stage 2
-must also hold no fresh lookup in the set of W and no held lookup of W that can
-take a queue slot in that cycle. A gather from an edge line in error has no set
-and never blocks a drain start. A stalled lookup of W in stage 2 is then
-decided again as a draining hit. These rules keep a waiter from joining a list
-whose walk has already passed the head. They also let a drain start while a
-stalled lookup of the same line waits for a queue slot that only this drain can
-free, so full slots never deadlock the lane. The line register is reloaded only
+staging register or the drain bus, starts when the line register is free. The
+line register is free when no walk is running, or in the cycle in which the
+walk pushes its last waiter. The start waits while stage 2 holds a lookup in
+the set of W and a walk of the other way of that set is running, and while
+stage 2 holds a fresh lookup in the set of W, or a held lookup of W, with the
+pair FIFO full. A gather from an edge line in error has no set and never
+blocks a drain start.
+
+In the start cycle a lookup of W in stage 2 does not merge. It is a draining
+hit on the starting line, and with the pair FIFO full it stalls and is decided
+again in the next cycle as a draining hit on the line register. A waiter that
+stage 3 appends to W in the start cycle heads the walk, which reads it from
+the queue bank in the next cycle and pushes it from the cycle after. These
+rules keep a waiter from joining a list whose walk has already passed the
+head, and no stream of lookups of W holds the start back. A stalled lookup of
+W that waits for a queue slot that only this drain can free becomes a draining
+hit, so full slots never deadlock the lane. The line register is reloaded only
 in a cycle in which any draining hit of its line in stage 2 is taken. Because
 the walk pushes its last waiter only with room for a lookup's entry beside it,
 such a hit takes its word from the old line before the register loads. A staged
@@ -1098,11 +1110,10 @@ the walk loses no cycle between lines, under these conditions:
 * The fill buffer's macro port and its drain register are free in time. A
   read waits at most one cycle for a write, and the drain register passes
   one line of any lane every second cycle.
-* Stage 2 holds no fresh lookup in the set of the next line, and stage 3 no
-  lookup of its way. A lookup of that way delays the start by up to two
-  cycles and any other fresh lookup in its set by one. A stream of lookups
-  of that way delays it until the stream ends or a lookup finds no free
-  slot.
+* No lookup of the next line's set meets a full pair FIFO or a walk of the
+  other way of that set, which delay the start by a cycle each. A waiter
+  that stage 3 appends to the line's way in the start cycle delays the
+  walk's first step by one cycle.
 
 The entries that the pair FIFO holds when a walk pauses or a drain starts
 late keep the lane's output slot busy, and a gap that outlasts them costs

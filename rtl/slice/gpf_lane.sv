@@ -88,6 +88,7 @@ module gpf_lane #(
   logic [1:0] s2_hit;
   logic hit_pending;
   logic hit_draining;
+  logic hit_starting;
   logic hit_way;
   logic allocate_way;
   logic s2_lookup;
@@ -154,6 +155,14 @@ module gpf_lane #(
   logic start_way;
   logic start_error;
   logic start_candidate;
+  logic [LINE_WIDTH-1:0] start_data;
+  logic start_in_set;
+  logic [1:0] start_ways;
+  logic start_after_append;
+  logic walk_fetch;
+  logic s2_start_lookup;
+  logic [LINE_WIDTH-1:0] lookup_line;
+  logic lookup_error;
 
   // queue bank ports
   logic queue_read_enable;
@@ -259,22 +268,29 @@ module gpf_lane #(
   assign s2_match = s2_fresh ? fresh_match : s2_held_match;
   assign s2_busy = s2_pending | s2_draining;
   assign s2_hit = s2_match & s2_busy;
-  assign hit_pending = |(s2_hit & s2_pending);
+  // a lookup of the way that starts to drain in this cycle does not merge, but takes its word from the
+  // starting line
+  assign hit_pending = |(s2_hit & s2_pending & ~start_ways);
   assign hit_draining = |(s2_hit & s2_draining);
+  assign hit_starting = |(s2_hit & start_ways);
   assign hit_way = s2_hit[1];
   assign allocate_way = s2_busy[0];
 
   assign s2_lookup = s2_valid && !s2_error;
   assign merge_taken = s2_lookup && hit_pending && slot_available;
   assign allocate_taken = s2_lookup && s2_hit == 2'b00 && s2_busy != 2'b11 && slot_available && miss_room;
-  assign draining_hit_taken = s2_lookup && hit_draining && pair_room;
+  assign draining_hit_taken = s2_lookup && (hit_draining || hit_starting) && pair_room;
   assign error_taken = s2_valid && s2_error && pair_room;
   assign s2_done = merge_taken || allocate_taken || draining_hit_taken || error_taken;
   assign input_pop = s1_valid && (!s2_valid || s2_done);
 
-  // a fresh lookup in the walking set may be a draining hit, and its compare
-  // comes too late to steer the walk, so the walk gives it the cycle.
-  assign s2_priority = s2_valid && (s2_error || (s2_fresh ? |s2_draining : |(s2_held_match & s2_draining)));
+  // a fresh lookup in the walking set, or in the set of a line that may start after the walk's last
+  // step, may be a draining hit, and its compare comes too late to steer the walk, so the walk gives
+  // it the cycle.
+  assign s2_start_lookup = start_candidate && (!walk_valid || walk_last) && s2_set == start_set
+                           && (s2_fresh || s2_held_match[start_way]);
+  assign s2_priority = s2_valid && (s2_error || (s2_fresh ? |s2_draining : |(s2_held_match & s2_draining))
+                                    || s2_start_lookup);
 
   function automatic logic [1:0] pending_update(
     input logic [1:0] pending,
@@ -474,13 +490,11 @@ module gpf_lane #(
   assign queue_next_last = queue_read_data[WAITER_NEXT_LAST_BIT];
 
   // drain start
-  // a lookup held in stage 2 for want of a slot does not block the drain of its
-  // way. it is decided again in the next cycle, as a draining hit.
   // the walk and a lookup may both push in one cycle; the walk leaves the last entry to a lookup
   // that may be a draining hit
   assign walk_room = pair_count <= PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH - 2)
                      || (pair_count == PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH - 1) && !s2_priority);
-  assign walk_push = walk_valid && walk_room;
+  assign walk_push = walk_valid && !walk_fetch && walk_room;
   assign walk_end = walk_push && walk_last;
   assign line_free = !walk_valid || walk_end;
   // the line to start is the staged one, or the one on the drain bus when none is staged
@@ -488,10 +502,20 @@ module gpf_lane #(
   assign start_set = next_valid ? next_set : fill_set;
   assign start_way = next_valid ? next_way : fill_way;
   assign start_error = next_valid ? next_error : fill_error;
-  assign drain_blocked = (s3_valid && s3_set == start_set && s3_way == start_way)
-                         || (s2_lookup && s2_set == start_set
-                             && (s2_fresh || (s2_held_match[start_way] && slot_available)));
+  assign start_data = next_valid ? next_data : fill_data;
+
+  // A lookup in the set of the starting line takes the starting line's word, so a walk of the other
+  // way of that set, in its last step, holds the start back by a cycle. With the pair FIFO full the
+  // start waits instead, and a lookup of its way merges rather than stall.
+  assign drain_blocked = s2_lookup && s2_set == start_set
+                         && ((walk_valid && walk_set == start_set)
+                             || (!pair_room && (s2_fresh || s2_held_match[start_way])));
   assign drain_start = rst_n && start_candidate && line_free && !drain_blocked;
+  assign start_in_set = drain_start && s2_set == start_set;
+  assign start_ways = {start_in_set && start_way, start_in_set && !start_way};
+
+  // a waiter that stage 3 appends in the start cycle heads the walk, which reads it a cycle later
+  assign start_after_append = s3_valid && s3_set == start_set && s3_way == start_way;
   // the drain bus is taken whenever the staging register is empty; the line starts at once or is staged
   assign fill_ready = rst_n && !next_valid;
   assign next_load = fill_valid && fill_ready && !drain_start;
@@ -515,17 +539,21 @@ module gpf_lane #(
     end
   end
 
-  assign queue_read_enable = drain_start || (walk_push && !walk_last);
-  assign queue_read_addr = drain_start ? list_head[start_set][start_way] : queue_next;
+  assign queue_read_enable = (drain_start && !start_after_append) || walk_fetch || (walk_push && !walk_last);
+  assign queue_read_addr = walk_fetch ? walk_slot : drain_start ? list_head[start_set][start_way] : queue_next;
 
   // walk
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       walk_valid <= 1'b0;
-    end else if (drain_start) begin
-      walk_valid <= 1'b1;
-    end else if (walk_end) begin
-      walk_valid <= 1'b0;
+      walk_fetch <= 1'b0;
+    end else begin
+      walk_fetch <= drain_start && start_after_append;
+      if (drain_start) begin
+        walk_valid <= 1'b1;
+      end else if (walk_end) begin
+        walk_valid <= 1'b0;
+      end
     end
   end
 
@@ -533,9 +561,9 @@ module gpf_lane #(
     if (drain_start) begin
       walk_set <= start_set;
       walk_way <= start_way;
-      walk_slot <= list_head[start_set][start_way];
-      walk_last <= list_single[start_set][start_way];
-      line_data <= next_valid ? next_data : fill_data;
+      walk_slot <= start_after_append ? s3_slot : list_head[start_set][start_way];
+      walk_last <= start_after_append ? s3_allocate_flag : list_single[start_set][start_way];
+      line_data <= start_data;
       line_error <= start_error;
     end else if (walk_push && !walk_last) begin
       walk_slot <= queue_next;
@@ -544,13 +572,15 @@ module gpf_lane #(
   end
 
   // pair fifo, lookup pairs ahead of the walk
-  assign lookup_word = line_data[s2_vertex[3:0]*VERTEX_WIDTH +: VERTEX_WIDTH];
+  assign lookup_line = start_in_set ? start_data : line_data;
+  assign lookup_error = start_in_set ? start_error : line_error;
+  assign lookup_word = lookup_line[s2_vertex[3:0]*VERTEX_WIDTH +: VERTEX_WIDTH];
   assign walk_word = line_data[queue_vertex[3:0]*VERTEX_WIDTH +: VERTEX_WIDTH];
   assign pair_room = pair_count != PAIR_COUNT_WIDTH'(PAIR_FIFO_DEPTH);
   assign pair_from_lookup = draining_hit_taken || error_taken;
   assign pair_push = pair_from_lookup || walk_push;
   assign walk_pair = {line_error, queue_tag, walk_word, queue_vertex};
-  assign lookup_pair = {s2_error || line_error, s2_tag, lookup_word, s2_vertex};
+  assign lookup_pair = {s2_error || lookup_error, s2_tag, lookup_word, s2_vertex};
   assign pair_push_data = walk_push ? walk_pair : lookup_pair;
 
   gpf_lane_fifo_two_push #(
@@ -609,7 +639,9 @@ module gpf_lane #(
 
   single_hit: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) s2_lookup |-> s2_hit != 2'b11);
   hit_on_walk: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
-                                draining_hit_taken |-> walk_valid && s2_set == walk_set && hit_way == walk_way);
+                                draining_hit_taken && !hit_starting |-> walk_valid && s2_set == walk_set && hit_way == walk_way);
+  hit_on_start: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
+                                 hit_starting |-> drain_start && s2_set == start_set && hit_way == start_way);
   pending_count: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
                                   (pending_ways == '0) == (way_pending == '0));
   lookup_pair_priority: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) pair_from_lookup |-> s2_priority);
