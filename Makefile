@@ -371,7 +371,10 @@ check-route-bad: eco-gpf_slice
 	    { echo "check-route-bad: $$key not reported"; exit 1; }; done; \
 	  echo "check-route-bad: failures detected, as expected"
 
-# floorplan and scan targets of the placed levels
+# floorplan and scan targets of the placed levels. Only the starting utilization is keyed, so a pending row
+# can stand for it alone, and every other miss fails the target.
+check-floorplan check-floorplan-bad check-scan-bad: private PNR_THREADS = 4
+
 check-floorplan: place
 	@status=0; \
 	$(call pnr_env,gpf_slice) $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
@@ -384,8 +387,11 @@ check-floorplan: place
 check-floorplan-bad: place-gpf_slice
 	@$(call pnr_env,gpf_slice) CHECK_CASE=tests/cases/floorplan_outward_macro.tcl $(PNR_RUN) flow/check_floorplan.tcl \
 	  > $(SLICE)/check_floorplan_bad.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|check_floorplan)" $(SLICE)/check_floorplan_bad.log; \
+	  grep -E "^(FAIL|OPEN|check_floorplan)" $(SLICE)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the bad case passed"; exit 1; fi; \
+	  grep -q "^FAIL .* has its pins toward the core's middle" $(SLICE)/check_floorplan_bad.log && \
+	  grep -q "^check_floorplan gpf_slice: 1 failed" $(SLICE)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the case did not fail on the turned macro alone"; exit 1; }; \
 	  echo "check-floorplan-bad: failure detected, as expected"
 
 clean-flow:
@@ -393,14 +399,19 @@ clean-flow:
 
 .PHONY: check-scan-bad scan-shift scan-shift-cut
 
-# the chain check must reject a slice with a cut chain and a top with a scanned synchronizer
+# the chain check must reject a slice with a cut chain and a top with a scanned synchronizer, each with the
+# miss that its case makes
 check-scan-bad: place
 	@for case in gpf_slice:scan_broken_chain gpf_top:scan_synchronizer_swapped; do \
-	  level=$${case%%:*}; log=$(BUILD)/$$level/check_scan_bad.log; \
-	  $(call pnr_env,$$level) CHECK_CASE=tests/cases/$${case#*:}.tcl $(PNR_RUN) flow/check_scan.tcl > $$log 2>&1; status=$$?; \
+	  level=$${case%%:*}; name=$${case#*:}; log=$(BUILD)/$$level/check_scan_bad.log; \
+	  $(call pnr_env,$$level) CHECK_CASE=tests/cases/$$name.tcl $(PNR_RUN) flow/check_scan.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|check_scan)" $$log; \
 	  if [ $$status -eq 0 ]; then echo "check-scan-bad: the bad $$level case passed"; exit 1; fi; \
-	  if ! grep -q "^FAIL" $$log; then echo "check-scan-bad: the $$level case stopped before its checks"; exit 1; fi; \
+	  case $$name in \
+	    scan_broken_chain) expect="FAIL chain 3 runs from";; \
+	    *) expect="FAIL no synchronizer flop is a scan flop";; \
+	  esac; \
+	  if ! grep -q "^$$expect" $$log; then echo "check-scan-bad: the $$level case did not report its miss"; exit 1; fi; \
 	done; echo "check-scan-bad: failures detected, as expected"
 
 # scan shift simulation through every chain of each placed level

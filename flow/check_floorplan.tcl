@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/pending_keys.tcl
 
 set failures 0
 
@@ -53,7 +54,8 @@ if {$property eq "NULL"} {
   check 0 "starting utilization recorded by the floorplan"
 } else {
   set starting [expr {100.0 * [$property getValue]}]
-  check [expr {$starting <= 100.0 * $utilization + 0.5}] [format "starting utilization %.1f%%, planned %.0f%%" $starting [expr {100.0 * $utilization}]]
+  check_keyed [expr {$starting <= 100.0 * $utilization + 0.5}] floorplan:$level:starting_utilization \
+    [format "starting utilization %.1f%%, planned %.0f%%" $starting [expr {100.0 * $utilization}]]
 }
 
 # outline

@@ -109,6 +109,7 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
   fi
   case $name in
     check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
+    check-floorplan) grep -E "^OPEN " build/ci/check-floorplan.log ;;
     function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log"
       grep -hE "^[0-9]+,[a-z]+,survived," build/signoff/ci_${name#function-}/mutants/mutants.csv 2>/dev/null ;;
   esac
