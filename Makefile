@@ -529,22 +529,37 @@ clock-report-bad: finish-gpf_slice
 	  if [ -e $(CLOCK_REPORT)/bad/$$case.tsv ]; then echo "clock-report-bad: the $$case case left a table"; exit 1; fi; \
 	done; echo "clock-report-bad: failures detected, as expected"
 
-# every level from this checkout to GDS and its hand-off views, then the sign-off command on each level,
-# slice first, the project's own checks and the hand-off collection. A failing step does not stop the later
-# ones; the target passes only if each level ends in SIGNOFF PASS and every own check passes.
+# every level from this checkout to GDS and its hand-off views, and the kit-update ECO from the kit in
+# build/kit, then the sign-off command on each, the project's own checks and both hand-off collections. The
+# slice and its ECO are judged side by side, and both top runs start once both slice runs have ended,
+# because the levels check reads the slice's report. A sign-off run holds 10 to 14 GB, so no more than two
+# run at once. A failing step does not stop the later ones, and the target passes only if every run ends in
+# SIGNOFF PASS and every own check passes. Each step that fails adds its name to SIGNOFF_FAILED, and no
+# line that runs the sign-off command names $(MAKE), so that make -n signoff runs none of them.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 .PHONY: signoff
 signoff:
+	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) handoff-views gds macro-views
-	@status=0; for level in gpf_slice gpf_top; do \
-	  signoff run $(SIGNOFF_CONFIGS)/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff_$$level.log; \
-	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
-	done; \
-	$(MAKE) -k targets TARGET_STAGE=final || status=1; \
-	$(MAKE) -k scan-shift reset-check check-route || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	$(MAKE) kit && $(MAKE) eco-update || echo "kit or eco-update" >> $(SIGNOFF_FAILED)
+	@for configs in "gpf_slice gpf_slice-eco" "gpf_top gpf_top-eco"; do \
+	  for config in $$configs; do \
+	    signoff run $(SIGNOFF_CONFIGS)/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	      > $(BUILD)/signoff_$$config.log 2>&1 & \
+	  done; wait; \
+	  for config in $$configs; do \
+	    echo "$$config: $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$config.log || echo "signoff $$config" >> $(SIGNOFF_FAILED); \
+	  done; \
+	done
+	$(MAKE) -k targets TARGET_STAGE=final || echo targets >> $(SIGNOFF_FAILED)
+	$(MAKE) -k targets-eco || echo targets-eco >> $(SIGNOFF_FAILED)
+	$(MAKE) -k scan-shift reset-check check-route || \
+	  echo "chains, reset or route" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -s -d, $(SIGNOFF_FAILED))"; exit 1; fi
 
 # the late kit update of the specification, made from the installed kit into build/kit and checked against it
 KIT := $(BUILD)/kit
