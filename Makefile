@@ -424,10 +424,73 @@ scan-shift-cut: place
 	@for level in gpf_slice gpf_top; do \
 	  if sh tests/scan/scan_shift.sh $$level $(BUILD) cut -- $(SIM_NETLIST) > /dev/null; then \
 	    echo "scan-shift-cut: the cut $$level chain passed"; exit 1; fi; \
-	  grep -E "^(FAIL|scan:)" $(BUILD)/$$level/scan_shift_cut/sim.log; \
-	  if ! grep -q "^scan: .* 1 failed" $(BUILD)/$$level/scan_shift_cut/sim.log; then \
+	  grep -E "^(FAIL|scan:)" $(BUILD)/$$level/scan_shift_place_cut/sim.log; \
+	  if ! grep -q "^scan: .* 1 failed" $(BUILD)/$$level/scan_shift_place_cut/sim.log; then \
 	    echo "scan-shift-cut: the $$level run did not fail on exactly the cut chain"; exit 1; fi; \
 	done; echo "scan-shift-cut: failures detected, as expected"
+
+# The clock tree, the route stage's repairs, the routed ECO and the kit update all edit cells and nets after
+# placement, and the constraints leave scan_en and the chain inputs free for them to buffer. The chains are
+# checked again on each routed level's final database and netlist, and on those of the kit-update ECO, whose
+# folders hold no chain table, so the stitch's is read.
+.PHONY: check-scan-final check-scan-eco scan-shift-final scan-shift-eco scan-final-bad scan-eco-bad
+check-scan-final check-scan-eco scan-final-bad scan-eco-bad: private PNR_THREADS = 4
+
+# $(1) suffix of the level folders: none for the routed levels, -eco for the kit-update ECO
+define check_scan_final
+	@status=0; for level in gpf_slice gpf_top; do \
+	  folder=$(BUILD)/$$level$(1); log=$$folder/check_scan_final.log; \
+	  LEVEL=$$level BUILD_DIR=$$folder SCAN_DB=$$folder/final.odb SCAN_CHAINS=$(BUILD)/$$level/scan_chains.tsv \
+	    $(PNR_RUN) flow/check_scan.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(FAIL|OPEN|check_scan)" $$log || tail -n 3 $$log; \
+	done; exit $$status
+endef
+
+define scan_shift_final
+	@status=0; for level in gpf_slice gpf_top; do \
+	  SCAN_NETLIST=final.v SCAN_SUFFIX=$(1) sh tests/scan/scan_shift.sh $$level $(BUILD) -- $(SIM_NETLIST) || status=1; \
+	done; exit $$status
+endef
+
+# the cases of check-scan-bad and scan-shift-cut, on the same final databases and netlists
+define scan_final_bad
+	@for entry in gpf_slice:scan_broken_chain gpf_top:scan_synchronizer_swapped; do \
+	  level=$${entry%%:*}; name=$${entry#*:}; folder=$(BUILD)/$$level$(1); log=$$folder/check_scan_bad.log; \
+	  LEVEL=$$level BUILD_DIR=$$folder SCAN_DB=$$folder/final.odb SCAN_CHAINS=$(BUILD)/$$level/scan_chains.tsv \
+	    CHECK_CASE=tests/cases/$$name.tcl $(PNR_RUN) flow/check_scan.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|check_scan)" $$log; \
+	  if [ $$status -eq 0 ]; then echo "$@: the bad $$level$(1) database passed"; exit 1; fi; \
+	  case $$name in \
+	    scan_broken_chain) expect="FAIL chain 3 runs from";; \
+	    *) expect="FAIL no synchronizer flop is a scan flop";; \
+	  esac; \
+	  grep -q "^$$expect" $$log || { echo "$@: the $$level$(1) case did not report its miss"; exit 1; }; \
+	done
+	@for level in gpf_slice gpf_top; do \
+	  if SCAN_NETLIST=final.v SCAN_SUFFIX=$(1) sh tests/scan/scan_shift.sh $$level $(BUILD) cut -- $(SIM_NETLIST) > /dev/null; then \
+	    echo "$@: the cut $$level$(1) chain passed"; exit 1; fi; \
+	  log=$(BUILD)/$$level$(1)/scan_shift_final_cut/sim.log; grep -E "^(FAIL|scan:)" $$log; \
+	  grep -q "^scan: .* 1 failed" $$log || { echo "$@: the $$level$(1) run did not fail on exactly the cut chain"; exit 1; }; \
+	done; echo "$@: failures detected, as expected"
+endef
+
+check-scan-final: finish-gpf_slice finish-gpf_top
+	$(call check_scan_final,)
+
+scan-shift-final: finish-gpf_slice finish-gpf_top
+	$(call scan_shift_final,)
+
+check-scan-eco: eco-update-gpf_top
+	$(call check_scan_final,-eco)
+
+scan-shift-eco: eco-update-gpf_top
+	$(call scan_shift_final,-eco)
+
+scan-final-bad: finish-gpf_slice finish-gpf_top
+	$(call scan_final_bad,)
+
+scan-eco-bad: eco-update-gpf_top
+	$(call scan_final_bad,-eco)
 
 # continuous integration: the test command of the README
 .PHONY: ci
@@ -555,7 +618,7 @@ signoff:
 	done
 	$(MAKE) -k targets TARGET_STAGE=final || echo targets >> $(SIGNOFF_FAILED)
 	$(MAKE) -k targets-eco || echo targets-eco >> $(SIGNOFF_FAILED)
-	$(MAKE) -k scan-shift reset-check check-route || \
+	$(MAKE) -k scan-shift check-scan-final scan-shift-final check-scan-eco scan-shift-eco reset-check check-route || \
 	  echo "chains, reset or route" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)

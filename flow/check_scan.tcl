@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/pending_keys.tcl
 
 set failures 0
 
@@ -11,7 +12,17 @@ proc check {ok text} {
   }
 }
 
-read_db $build/place.odb
+# the placed database unless SCAN_DB names a later one, and the stitch's chain table unless SCAN_CHAINS
+# names it, as the kit-update ECO's folder holds none
+set database $build/place.odb
+if {[info exists ::env(SCAN_DB)]} {
+  set database $::env(SCAN_DB)
+}
+set chain_table $build/scan_chains.tsv
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set chain_table $::env(SCAN_CHAINS)
+}
+read_db $database
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
@@ -237,8 +248,8 @@ if {$level eq "gpf_slice"} {
 }
 
 # chain table of the stitch against the netlist
-if {[file exists $build/scan_chains.tsv]} {
-  set table [open $build/scan_chains.tsv]
+if {[file exists $chain_table]} {
+  set table [open $chain_table]
   set differ {}
   while {[gets $table line] >= 0} {
     if {[string match #* $line]} {
@@ -253,7 +264,7 @@ if {[file exists $build/scan_chains.tsv]} {
   close $table
   check [expr {[llength $differ] == 0}] "chain lengths equal those of scan_chains.tsv (differ: $differ)"
 } else {
-  check 0 "scan_chains.tsv written by the stitch"
+  check 0 "$chain_table written by the stitch"
 }
 
 # scan_en tree
@@ -279,10 +290,12 @@ proc enable_tree {net depth} {
   list [expr {max([lindex $worst 0], $loads)}] [expr {max([lindex $worst 1], $depth)}] [lindex $worst 2]
 }
 lassign [enable_tree [[$block findBTerm scan_en] getNet] 0] fanout levels sinks
-check [expr {$fanout <= $scan_enable_fanout && $levels > 0}] \
+# keyed by folder and database, so that a row for the routed top leaves the placed top unlisted
+set enable_key scan:[file tail $build]:[file rootname [file tail $database]]:scan_en_tree
+check_keyed [expr {$fanout <= $scan_enable_fanout && $levels > 0}] $enable_key \
   "scan_en buffered: $sinks loads in $levels levels, largest fanout $fanout, at most $scan_enable_fanout"
 
-puts "check_scan $level: [llength $scan_flops] scan flops, $own_chains own chains\
+puts "check_scan [file tail $build] [file tail $database]: [llength $scan_flops] scan flops, $own_chains own chains\
   ([join [lmap chain [lsort -integer [array names chain_length]] {string cat $chain: $chain_length($chain)}] { }]),\
   $passed_chains passed through, $failures failed"
 if {$failures > 0} {

@@ -63,6 +63,7 @@ done
 
 # the late kit update from the installed kit, and its check's bad case
 start kit make kit
+kit_job=$!
 start kit-bad make kit-bad
 
 # the kit-update ECO's own checks must fail on their bad cases
@@ -85,6 +86,11 @@ if [ "$(cat build/ci/route-gpf_slice.status)" -eq 0 ]; then
   echo $? > build/ci/route-gpf_top.status
 fi
 if [ -f build/ci/route-gpf_top.status ] && [ "$(cat build/ci/route-gpf_top.status)" -eq 0 ]; then
+  # Both levels are finished ahead of the jobs that read them, since clock-report-bad and the kit update
+  # need the finishing step too, and two make calls must never run one stage side by side.
+  make finish-gpf_slice finish-gpf_top > build/ci/finish.log 2>&1
+  echo $? > build/ci/finish.status
+
   start equiv-gpf_top sh -c 'make equiv-gpf_top; status=$?
     make equiv-bad > build/ci/equiv-bad.log 2>&1; echo $? > build/ci/equiv-bad.status; exit $status'
   start early-gpf_top make $keep_views early-gpf_top
@@ -93,13 +99,27 @@ if [ -f build/ci/route-gpf_top.status ] && [ "$(cat build/ci/route-gpf_top.statu
   start check-route make check-route
 fi
 
+# the chains of the routed levels and of the kit-update ECO, which is built once the kit is written
+if [ -f build/ci/finish.status ] && [ "$(cat build/ci/finish.status)" -eq 0 ]; then
+  start routed-chains sh -c 'for check in check-scan-final scan-shift-final scan-final-bad; do
+    make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+  wait $kit_job
+  if [ "$(cat build/ci/kit.status)" -eq 0 ]; then
+    start eco-chains sh -c 'make eco-update-gpf_top > build/ci/eco-update.log 2>&1; echo $? > build/ci/eco-update.status
+      [ "$(cat build/ci/eco-update.status)" -eq 0 ] || exit 1
+      for check in check-scan-eco scan-shift-eco scan-eco-bad; do
+        make $check > build/ci/$check.log 2>&1; echo $? > build/ci/$check.status; done'
+  fi
+fi
+
 # the port rule on the synthesized levels, and its check's bad cases
 start port-logic make targets-port-logic
 start port-logic-bad make targets-bad-port-logic
 wait
 
 for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
-  check-route-bad scan-shift-cut clock-report-bad scan-shift early-gpf_slice early-gpf_top check-route \
+  check-route-bad scan-shift-cut clock-report-bad scan-shift finish check-scan-final scan-shift-final scan-final-bad \
+  eco-update check-scan-eco scan-shift-eco scan-eco-bad early-gpf_slice early-gpf_top check-route \
   equiv-gpf_slice equiv-gpf_top equiv-bad kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top; do
   if [ -f "build/ci/$name.status" ]; then
     record "$name" "$(cat "build/ci/$name.status")"
@@ -109,7 +129,7 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
   fi
   case $name in
     check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
-    check-floorplan) grep -E "^OPEN " build/ci/check-floorplan.log ;;
+    check-floorplan|check-scan-final|check-scan-eco) grep -E "^OPEN " "build/ci/$name.log" ;;
     function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log"
       grep -hE "^[0-9]+,[a-z]+,survived," build/signoff/ci_${name#function-}/mutants/mutants.csv 2>/dev/null ;;
   esac

@@ -1,5 +1,5 @@
 # cuts chain 3 in the middle: the flop there reads its own output, as before stitching
-set table [open $build/scan_chains.tsv]
+set table [open $chain_table]
 while {[gets $table line] >= 0} {
   set fields [split $line "\t"]
   if {[lindex $fields 0] eq "3"} {

@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: scan_shift.sh LEVEL BUILD [cut] -- SIMULATOR COMMAND...
-# SCAN_NETLIST names the level's netlist in BUILD/LEVEL (place.v unless set).
+# SCAN_NETLIST names the netlist in each level's folder (place.v unless set), and SCAN_SUFFIX is added to
+# the folders' names (BUILD/LEVEL-eco for the kit-update ECO). The chain tables are always the stitch's.
 set -eu
 
 level=$1
@@ -13,8 +14,10 @@ if [ "$1" = cut ]; then
 fi
 [ "$1" = -- ] && shift
 
-work=$build/$level/scan_shift
-[ $cut -eq 1 ] && work=$build/$level/scan_shift_cut
+netlist_name=${SCAN_NETLIST:-place.v}
+suffix=${SCAN_SUFFIX:-}
+work=$build/$level$suffix/scan_shift_${netlist_name%.v}
+[ $cut -eq 1 ] && work=${work}_cut
 rm -rf "$work"
 mkdir -p "$work/cells"
 
@@ -47,9 +50,8 @@ sum_lengths() {
 }
 
 slice_table=$build/gpf_slice/scan_chains.tsv
-netlist_name=${SCAN_NETLIST:-place.v}
-slice_netlist=$build/gpf_slice/$netlist_name
-netlist=$build/$level/$netlist_name
+slice_netlist=$build/gpf_slice$suffix/$netlist_name
+netlist=$build/$level$suffix/$netlist_name
 table=$build/$level/scan_chains.tsv
 for file in "$slice_table" "$slice_netlist" "$netlist" "$table"; do
   [ -f "$file" ] || { echo "scan shift: $file missing"; exit 1; }
@@ -77,7 +79,7 @@ plusargs="$plusargs $(lengths "$table" | awk '{printf " +length%d=%d", $1, $2}')
 # the cut case: the flop in the middle of the level's first chain reads a constant
 if [ $cut -eq 1 ]; then
   victim=$(awk -F'\t' '!/^#/ {print $1, $(7 + int($5 / 2)); exit}' "$table")
-  python3 - "$netlist" "$work/place.v" "$victim" <<'PYTHON'
+  python3 - "$netlist" "$work/$netlist_name" "$victim" <<'PYTHON'
 import re, sys
 source, target, victim = sys.argv[1:]
 chain, victim = victim.split(" ", 1)
@@ -88,7 +90,7 @@ match = re.compile(r"\.SI\([^()]*\)").search(text, start)
 open(target, "w").write(text[:match.start()] + ".SI(1'b0)" + text[match.end():])
 print("scan shift: cut chain", chain, "at", victim)
 PYTHON
-  netlist=$work/place.v
+  netlist=$work/$netlist_name
 fi
 
 {
@@ -102,7 +104,7 @@ fi
 start=$(date +%s)
 status=0
 "$@" $defines -f "$work/files.f" --top gpf_scan_shift_tb $plusargs > "$work/sim.log" 2>&1 || status=$?
-echo "scan shift $level: simulator exit $status in $(( $(date +%s) - start )) s" | tee -a "$work/sim.log"
+echo "scan shift $level$suffix $netlist_name: simulator exit $status in $(( $(date +%s) - start )) s" | tee -a "$work/sim.log"
 grep -E "^(FAIL|scan:|scan shift)" "$work/sim.log" | head -50
 grep -q "^scan: [0-9]* passed, 0 failed" "$work/sim.log" || status=1
 exit $status
