@@ -16,6 +16,58 @@ set_wire_rc -clock -layer $clock_wire_layer
 set tree_tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster {*}$tree_tool_options
+
+# The gate copies that the tree builder and the repairs make join their gate's scan_en net, past the
+# stitch's fanout limit. Loads past the limit, the copies first, move to a buffer of their own.
+proc split_enable_net {net} {
+  global scan_enable_buffer scan_enable_fanout
+  set block [ord::get_db_block]
+  set loads {}
+  set copies {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      split_enable_net [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      lappend copies $iterm
+    } else {
+      lappend others $iterm
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] <= $scan_enable_fanout} {
+    return 0
+  }
+  set excess [expr {[llength $loads] + 1 - $scan_enable_fanout}]
+  set by_x {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}}
+  set moved [lrange [concat [lsort -command $by_x $copies] [lsort -command $by_x $others]] 0 [expr {$excess - 1}]]
+  if {[llength $moved] < $excess} {
+    error "scan_en net [$net getName]: [llength $loads] loads, too few outside the tree's buffers to move"
+  }
+  set name [$net getName]_split
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
+  set output [odb::dbNet_create $block $name]
+  set xs [lmap iterm $moved {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $moved {lindex [$iterm getAvgXY] 2}]
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}] \
+    [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  puts "scan_en net $name: [llength $moved] of [llength $loads] loads moved to a buffer"
+  return 1
+}
 detailed_placement
 
 # constraints again with propagated clocks, so the port budgets follow the tree
@@ -27,6 +79,8 @@ repair_timing -setup -setup_margin $repair_setup_margin
 if {"cts" in $hold_repair_stages($level)} {
   repair_timing -hold -hold_margin $hold_margin
 }
+split_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+global_connect
 detailed_placement
 check_placement
 
