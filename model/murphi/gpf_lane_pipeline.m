@@ -1,12 +1,15 @@
 -- lane lookup pipeline, one rule firing per clock cycle
 --
 -- All gathers fall in one miss-table set, so every lookup ahead is in the
--- same set and every bypass applies.  Line numbers are a scalarset and the
--- property data of a line is modelled as its number.  The miss table and the
--- list heads are never cleared, so both start undefined and a freed way keeps
--- its old tag and head.  Not modelled: the stage 1 set compare across sets,
--- fill and edge errors, the word select within a line, the output merger and
--- the order of entries in the pair FIFO, which is held as a count.
+-- same set and every bypass applies.  A lookup in stage 2 then holds back a
+-- start at the walk's last step, so a start hit beside the walk's last push,
+-- for which the walk leaves its last pair FIFO entry, is not reached.  Line
+-- numbers are a scalarset and the property data of a line is modelled as its
+-- number.  The miss table and the list heads are never cleared, so both
+-- start undefined and a freed way keeps its old tag and head.  Not modelled:
+-- the stage 1 set compare across sets, fill and edge errors, the word select
+-- within a line, the output merger and the order of entries in the pair
+-- FIFO, which is held as a count.
 
 const
   LINE_COUNT: 3;
@@ -70,6 +73,7 @@ var
   line_way: Way;
   line_data: Line;
   walk_valid: boolean;
+  walk_fetch: boolean;
   walk_slot: Slot;
   walk_line: Line;
   walk_next: Link;
@@ -80,6 +84,7 @@ var
   owner: array [Slot] of Owner;
   way_line: array [Way] of Line;
   in_flight: 0..FLIGHT_MAX;
+  walk_appended: boolean;
 
 
 function list_start(w: Way): Link;
@@ -174,12 +179,14 @@ begin
   undefine line_way;
   undefine line_data;
   walk_valid := false;
+  walk_fetch := false;
   undefine walk_slot;
   undefine walk_line;
   undefine walk_next;
   pair_count := 0;
   undefine way_line;
   in_flight := 0;
+  walk_appended := false;
 end;
 
 
@@ -202,14 +209,22 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     decision: Decision;
     room: 0..PAIR_DEPTH;
     way_draining: boolean;
+    last_waiter: boolean;
     can_push: boolean;
     walk_go: boolean;
     last_step: boolean;
     bus_valid: boolean;
     bus_way: Way;
+    waiting: boolean;
     from_stage: boolean;
     start_way: Way;
+    start_line: Line;
+    other_walk: boolean;
+    full_wait: boolean;
     drain: boolean;
+    starting: boolean;
+    appended: boolean;
+    hit_line: Line;
     held_hit: boolean;
     stale_match: boolean;
     stale_link: boolean;
@@ -219,12 +234,14 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     written: boolean;
     written_way: Way;
     written_line: Line;
+    old_phase: array [Way] of WayPhase;
     old_table: array [Way] of Line;
     old_head: array [Way] of Link;
     old_line: array [Slot] of Line;
     old_next: array [Slot] of Link;
   begin
     -- values at the start of the cycle
+    old_phase := phase;
     old_table := table;
     old_head := head;
     old_line := bank_line;
@@ -240,10 +257,10 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
 
     -- stage 2 compare with the bypass from stage 3
     room := PAIR_DEPTH - pair_count;
-    decision := STALL;
     matched := false;
     undefine hit_way;
     slot_free := false;
+    way_free := false;
     stale_match := false;
     if s2_valid then
       for w: Way do
@@ -278,7 +295,6 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
           free_slot := s;
         end;
       end;
-      way_free := false;
       undefine free_way;
       for w: Way do
         if !way_free & phase[w] = FREE then
@@ -286,8 +302,66 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
           free_way := w;
         end;
       end;
+    end;
 
-      if matched & phase[hit_way] = DRAINING then
+    -- drain bus, taken only into an empty staging register.  With one set
+    -- of two ways the fill buffer never holds two lines for the lane while
+    -- the staging register is empty, so it has no choice to make.
+    bus_valid := false;
+    undefine bus_way;
+    if !stage_valid then
+      for w: Way do
+        if !bus_valid & request[w] = FILLED then
+          bus_valid := true;
+          bus_way := w;
+        end;
+      end;
+    end;
+
+    -- line waiting to start, staged line first
+    waiting := stage_valid | bus_valid;
+    from_stage := stage_valid;
+    if stage_valid then
+      start_way := stage_way;
+      start_line := stage_line;
+    elsif bus_valid then
+      start_way := bus_way;
+      start_line := fill_line[bus_way];
+    else
+      undefine start_way;
+      undefine start_line;
+    end;
+
+    -- walk steps with two free entries, or one that no lookup can claim.
+    -- While a line waits and the walk is at its last waiter, a lookup that
+    -- may hit the starting line claims the entry too.
+    way_draining := exists w: Way do phase[w] = DRAINING endexists;
+    last_waiter := walk_valid & !walk_fetch & walk_next = SLOT_COUNT;
+    can_push := s2_valid & (s2_held ? (matched & phase[hit_way] = DRAINING) : way_draining);
+    if waiting & (!walk_valid | last_waiter) & s2_valid then
+      if !s2_held | (matched & hit_way = start_way) then can_push := true; end;
+    end;
+    walk_go := walk_valid & !walk_fetch & (room >= 2 | (room = 1 & !can_push));
+    last_step := walk_go & walk_next = SLOT_COUNT;
+
+    -- drain start once the line register is free.  With one set, every
+    -- lookup is in the starting line's set and a running walk is of the
+    -- set's other way.
+    other_walk := s2_valid & walk_valid;
+    full_wait := false;
+    if waiting & room = 0 & s2_valid then
+      full_wait := !s2_held | (matched & hit_way = start_way);
+    end;
+    drain := waiting & (!line_valid | last_step) & !other_walk & !full_wait;
+    starting := false;
+    if drain & s2_valid & matched then starting := hit_way = start_way; end;
+    appended := false;
+    if drain & s3_valid then appended := s3_way = start_way; end;
+
+    -- stage 2 decision, in which a lookup of the starting way is a draining hit
+    decision := STALL;
+    if s2_valid then
+      if matched & (phase[hit_way] = DRAINING | starting) then
         if room > 0 then decision := HIT; end;
       elsif matched then
         if slot_free then decision := MERGE; end;
@@ -308,58 +382,36 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
     cover "held tags take a write" s2_valid & decision = STALL & written;
     cover "lookup of the old line of a free way" stale_match;
 
-    -- walk steps with two free entries, or one that no lookup can claim
-    way_draining := exists w: Way do phase[w] = DRAINING endexists;
-    can_push := s2_valid & (s2_held ? (matched & phase[hit_way] = DRAINING) : way_draining);
-    walk_go := walk_valid & (room >= 2 | (room = 1 & !can_push));
-    last_step := walk_go & walk_next = SLOT_COUNT;
-
-    -- a draining hit never waits for the walk, and two free entries take a step
+    -- a draining hit never waits for the walk, and two free entries take a
+    -- step except in the cycle that reads an appended head
     if s2_valid & matched & decision != HIT & room > 0 then
-      if phase[hit_way] = DRAINING then error "draining hit waits for the walk"; end;
+      if phase[hit_way] = DRAINING | starting then error "draining hit waits for the walk"; end;
     end;
-    if walk_valid & room >= 2 & !walk_go then error "walk waits with two free entries"; end;
+    if walk_valid & room >= 2 & !walk_go & !(walk_fetch & walk_appended) then
+      error "walk waits with two free entries";
+    end;
 
     cover "walk and hit push in one cycle" walk_go & decision = HIT;
     cover "walk waits for a draining hit" walk_valid & !walk_go & decision = HIT;
     cover "walk waits for a fresh lookup that takes no entry" walk_valid & room = 1 & can_push & decision != HIT;
+    cover "walk leaves its last entry to a held lookup of the waiting line"
+      last_waiter & room = 1 & s2_held & waiting & matched & hit_way = start_way & phase[hit_way] = PENDING;
 
-    -- drain bus, taken only into an empty staging register.  With one set
-    -- of two ways the fill buffer never holds two lines for the lane while
-    -- the staging register is empty, so it has no choice to make.
-    bus_valid := false;
-    undefine bus_way;
-    if !stage_valid then
-      for w: Way do
-        if !bus_valid & request[w] = FILLED then
-          bus_valid := true;
-          bus_way := w;
-        end;
-      end;
-    end;
-
-    -- drain start, staged line first, S1
-    from_stage := stage_valid;
-    if stage_valid then
-      start_way := stage_way;
-    elsif bus_valid then
-      start_way := bus_way;
-    else
-      undefine start_way;
-    end;
-    drain := (stage_valid | bus_valid) &
-             (!line_valid | last_step) &
-             !(s3_valid & s3_way = start_way) &
-             !(s2_valid & !s2_held) &
-             !(s2_valid & s2_held & matched & hit_way = start_way & slot_free);
     held_hit := s2_valid & matched & line_valid & decision = STALL;
     if held_hit then held_hit := hit_way = line_way; end;
 
     cover "drain from staging" drain & from_stage;
     cover "drain in the cycle of the last waiter" drain & last_step;
-    cover "drain under a stalled lookup of its way" drain & s2_valid & matched & hit_way = start_way;
+    cover "drain under a stalled lookup of its way" drain & s2_valid & s2_held & matched & hit_way = start_way;
     cover "line staged behind a walk" bus_valid & !drain & line_valid;
     cover "line waits behind a staged line" stage_valid & exists w: Way do request[w] = FILLED endexists;
+    cover "start hit" starting & decision = HIT;
+    cover "start waits on a full pair FIFO" waiting & (!line_valid | last_step) & !other_walk & full_wait;
+    cover "start waits for a walk of the other way" waiting & last_step & other_walk;
+    cover "appended waiter heads the walk" appended;
+
+    -- the start waits while the pair FIFO is full, so a start hit never stalls
+    if starting & room = 0 then error "start hit meets a full pair FIFO"; end;
 
     -- pair FIFO input, the walk's entry first
     pushes := 0;
@@ -369,11 +421,16 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
       pushes := pushes + 1;
     end;
     if s2_valid & decision = HIT then
-      if !line_valid | line_way != hit_way then error "draining hit without its line"; end;
-      if line_data != s2_line then error "draining hit took another line's word"; end;
+      if starting then
+        hit_line := start_line;
+      else
+        if !line_valid | line_way != hit_way then error "draining hit without its line"; end;
+        hit_line := line_data;
+      end;
+      if hit_line != s2_line then error "draining hit took another line's word"; end;
       pushes := pushes + 1;
     end;
-    if pushes > room then error "pair FIFO overflow"; end;
+    if pair_count + pushes > PAIR_DEPTH then error "pair FIFO overflow"; end;
 
     -- output
     if pop & pair_count > 0 then
@@ -381,6 +438,14 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
       in_flight := in_flight - 1;
     end;
     pair_count := pair_count + pushes;
+
+    -- a head appended in the start cycle is read a cycle later, without a push
+    if walk_fetch then
+      walk_line := old_line[walk_slot];
+      walk_next := old_next[walk_slot];
+      walk_fetch := false;
+      walk_appended := false;
+    end;
 
     -- walk step: free the slot, read the next one
     if walk_go then
@@ -408,7 +473,8 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
       end;
     end;
 
-    -- drain start loads the line register and reads the head slot
+    -- drain start loads the line register and reads the head slot, or takes
+    -- the waiter that stage 3 appends in this cycle as the head
     if drain then
       if line_valid | walk_valid then error "line register reloaded during a walk"; end;
       if held_hit then error "line register reloaded under a held draining hit"; end;
@@ -416,20 +482,27 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
       request[start_way] := LOADED;
       line_valid := true;
       line_way := start_way;
+      line_data := start_line;
       if from_stage then
-        line_data := stage_line;
         stage_valid := false;
         undefine stage_way;
         undefine stage_line;
       else
-        line_data := fill_line[start_way];
         undefine fill_line[start_way];
       end;
-      read_slot := old_head[start_way];
       walk_valid := true;
-      walk_slot := read_slot;
-      walk_line := old_line[read_slot];
-      walk_next := old_next[read_slot];
+      walk_appended := appended;
+      if appended then
+        walk_fetch := true;
+        walk_slot := s3_slot;
+        undefine walk_line;
+        undefine walk_next;
+      else
+        read_slot := old_head[start_way];
+        walk_slot := read_slot;
+        walk_line := old_line[read_slot];
+        walk_next := old_next[read_slot];
+      end;
     elsif bus_valid then
       stage_valid := true;
       stage_way := bus_way;
@@ -468,7 +541,7 @@ ruleset arrive: boolean; l: Line; fill: WayChoice; grant: boolean; pop: boolean 
         request[s3_way] := QUEUED;
         request_line[s3_way] := s3_line;
       else
-        if phase[s3_way] != PENDING then error "merge onto a way that is not pending"; end;
+        if old_phase[s3_way] != PENDING then error "merge onto a way that is not pending"; end;
         bank_next[s3_slot] := old_head[s3_way];
       end;
       head[s3_way] := s3_slot;
