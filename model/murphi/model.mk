@@ -35,3 +35,41 @@ model: $(model_checkers)
 	  fi; \
 	done; \
 	exit $$status
+
+# Each wrong reading of the lane rules in tests/cases is patched into a copy of
+# the pipeline model, which must then fail with the error named on the patch's
+# first line. One thread keeps the search order, and with it the error found
+# first, the same from run to run.
+model_readings := $(sort $(wildcard tests/cases/model_*.patch))
+
+.PHONY: model-bad
+model-bad:
+	@status=0; \
+	if [ -z "$(model_readings)" ]; then echo "model-bad: FAIL, no readings in tests/cases"; exit 1; fi; \
+	for reading in $(model_readings); do \
+	  name=$$(basename $$reading .patch); \
+	  dir=$(MODEL_BUILD)/bad/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n '1s/^expect: //p' $$reading); \
+	  if [ -z "$$expect" ] || ! patch -s -o - -r - \
+	       model/murphi/gpf_lane_pipeline.m $$reading > $$dir/model.m 2> $$dir/patch.log; then \
+	    echo "model-bad $$name: FAIL, no expected error or the patch does not apply"; status=1; continue; \
+	  fi; \
+	  if ! rumur --threads 1 --output $$dir/model.c $$dir/model.m > $$dir/build.log 2>&1 \
+	     || ! cc -O2 -mcx16 -o $$dir/model $$dir/model.c -lpthread >> $$dir/build.log 2>&1; then \
+	    echo "model-bad $$name: FAIL, does not build"; status=1; continue; \
+	  fi; \
+	  timeout $(MODEL_TIME_LIMIT) $$dir/model > $$dir/model.log 2>&1; \
+	  code=$$?; \
+	  found=$$(grep -A2 'error trace for the error' $$dir/model.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "model-bad $$name: FAIL, time limit of $(MODEL_TIME_LIMIT) s reached"; status=1; \
+	  elif [ $$code -eq 0 ]; then \
+	    echo "model-bad $$name: FAIL, the model passes on this reading"; status=1; \
+	  elif ! printf '%s\n' "$$found" | grep -qF -- "$$expect"; then \
+	    echo "model-bad $$name: FAIL, expected '$$expect', found '$$found'"; status=1; \
+	  else \
+	    echo "model-bad $$name: fails as expected ($$found)"; \
+	  fi; \
+	done; \
+	exit $$status
