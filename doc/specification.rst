@@ -405,24 +405,26 @@ cycle it appears, and the shared bus never waits for a walk.
 The lane starts the drain at once when the start rules below allow it, and
 otherwise holds the line in the staging register with its set, way and error
 flag. The way of a staged line stays pending. Lookups of that line merge and
-take queue slots as they would while it waits in the fill buffer, and no lookup
-reads the staging register. A drain start takes the staged line if there is
-one, and the line on the drain bus otherwise. It loads the 512-bit line
-register and the line's error flag beside it, marks the way draining, empties
-the staging register and reads the head slot of the way from the queue bank,
-all in the start cycle.
+take queue slots as they would while it waits in the fill buffer, and only a
+draining hit in the start cycle reads the staging register. A drain start takes
+the staged line if there is one, and the line on the drain bus otherwise. It
+loads the 512-bit line register and the line's error flag beside it, marks the
+way draining and empties the staging register, all in the start cycle. It also
+reads the head slot of the way from the queue bank in that cycle, unless stage 3
+appends a waiter to the way in the same cycle.
 
 The walk then goes through the list from the head. A walk step is the push of
 one waiter's pair into the pair FIFO, at most one a cycle from the cycle after
 the start, and the step rule below tests the room for that push in the cycle of
 the push. In that cycle the walk frees the waiter's slot and, unless the waiter
-is the last, reads the next slot. The queue bank is read only by drain starts
-and walk steps, so its read data holds the waiter's word from the read until
-the push. The way becomes free at the clock edge that ends the cycle in which
-the walk pushes its last waiter, which is the edge at which a drain starting in
-that cycle loads the line register. A lookup that enters stage 2 at that edge,
-or is held there across it, sees the way free. A lookup that meets a draining
-line takes its word in stage 2 and is never appended to the list being walked.
+is the last, reads the next slot. The queue bank is read only by drain starts,
+walk steps and the read of an appended head, so its read data holds the
+waiter's word from the read until the push. The way becomes free at the clock
+edge that ends the cycle in which the walk pushes its last waiter, which is the
+edge at which a drain starting in that cycle loads the line register. A lookup
+that enters stage 2 at that edge, or is held there across it, sees the way
+free. A lookup that meets a draining line takes its word in stage 2 and is
+never appended to the list being walked.
 
 The pair FIFO (``PAIR_FIFO_DEPTH`` = 12) takes up to two entries a cycle, one
 from the walk and one from stage 2 (a draining hit or a gather from an edge
@@ -458,19 +460,19 @@ pair FIFO full. A gather from an edge line in error has no set and never
 blocks a drain start.
 
 In the start cycle a lookup of W in stage 2 does not merge. It is a draining
-hit on the starting line, and with the pair FIFO full it stalls and is decided
-again in the next cycle as a draining hit on the line register. A waiter that
-stage 3 appends to W in the start cycle heads the walk, which reads it from
-the queue bank in the next cycle and pushes it from the cycle after. These
-rules keep a waiter from joining a list whose walk has already passed the
-head, and no stream of lookups of W holds the start back. A stalled lookup of
-W that waits for a queue slot that only this drain can free becomes a draining
-hit, so full slots never deadlock the lane. The line register is reloaded only
-in a cycle in which any draining hit of its line in stage 2 is taken. Because
-the walk pushes its last waiter only with room for a lookup's entry beside it,
-such a hit takes its word from the old line before the register loads. A staged
-line keeps its error flag, and every pair of its walk and every draining hit on
-it carries the error once its drain has started.
+hit on the starting line, and it always finds room in the pair FIFO, because
+the start waits while such a lookup meets a full FIFO and the walk leaves its
+last entry to it. A waiter that stage 3 appends to W in the start cycle heads
+the walk, which reads it from the queue bank in the next cycle and pushes it
+from the cycle after. These rules keep a waiter from joining a list whose walk
+has already passed the head, and no stream of lookups of W holds the start
+back. A stalled lookup of W that waits for a queue slot that only this drain
+can free becomes a draining hit, so full slots never deadlock the lane. The
+line register is reloaded only in a cycle in which any draining hit of its line
+in stage 2 is taken. Because the walk pushes its last waiter only with room for
+a lookup's entry beside it, such a hit takes its word from the old line before
+the register loads. A staged line keeps its error flag, and every pair of its
+walk and every draining hit on it carries the error once its drain has started.
 
 The lane's reset clears the valid flags of stage 1 and its skid entry, of
 stages 2 and 3, of the staging register and of the walk. It frees every way,
