@@ -11,7 +11,10 @@ round and S1 to S6 from the second. The T cases come from the first whole
 sign-off run of the top and the port rule that followed it. The U cases come
 from a review of the lane's staging register, its pair FIFO with two entries a
 cycle and the drain-start rules, made from the requirements and the
-specification alone and then checked against the lane's RTL.
+specification alone and then checked against the lane's RTL. The V cases come
+from the change of the drain-start rules that lets a line start under a stream
+of lookups of its way, and from a review of the new rules made in the same way
+and then checked in the pipeline model.
 
 The runs named ``+test=`` are the runs of the top-level testbench. The Murphi
 models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
@@ -398,6 +401,49 @@ models are ``gpf_messages`` (completion counting) and ``gpf_lane_pipeline``
      - none
      - None needed, as each was found safe under the rules of U1 to U10.
      - pipeline model, ``+test=drain_race``, ``+test=corners``
+   * - V1
+     - With two property lines a lane, about half the lookups are of the
+       staged line's way. A staged line could not start while stage 2 held a
+       fresh lookup in its set or stage 3 a lookup of its way, so a stream of
+       them held the start back while the pair FIFO ran empty. A copy of the
+       workload with two lines a lane, degrees of 256 to 1,024 and a
+       6,000-cycle window read 15.87 to 15.99 gathers a cycle against 16
+       (seeds 1 to 3).
+     - minor
+     - A drain starts when the line register is free. It waits only for a
+       lookup in its set while a walk of the set's other way runs, and for a
+       fresh lookup in its set or a held lookup of its way that meets a full
+       pair FIFO. In the start cycle a lookup of the starting way is a
+       draining hit on the starting line, a waiter that stage 3 appends heads
+       the walk and is read a cycle later, and the walk leaves its last pair
+       FIFO entry to a lookup that may hit the starting line. This replaces
+       the drain-start rules of R1 and S1. The same copy of the workload then
+       read 16.00 (commit a892430).
+     - ``+test=workload``, pipeline model (start hit, appended head, both
+       waits) and its four wrong readings of the rules, lane unit bench. The
+       workload run's 1,500-cycle window is too short to show the fault at two
+       decimals. On seeds 1 to 4 it reads 16.00 with the old rules as well,
+       with 23,997 of 24,000 lane cycles looking up on seed 1 against 24,000
+       now.
+   * - V2
+     - Three statements of the lane section still followed the old rules. A
+       drain start was said to read the head slot in its start cycle and the
+       queue bank to be read only by drain starts and walk steps, but a
+       waiter that stage 3 appends in the start cycle is read a cycle later.
+       No lookup was said to read the staging register, but a start hit does.
+     - minor
+     - The specification states both exceptions.
+     - pipeline model (appended head read in the start cycle fails)
+   * - V3
+     - The rules said that a start hit meeting a full pair FIFO stalls and
+       hits the line register a cycle later. The start waits while such a
+       lookup meets a full FIFO, and the walk leaves its last entry to it, so
+       the case cannot occur. The pipeline model's cover of it was not hit in
+       any of 1,052,477 states.
+     - none
+     - The specification states that a start hit always finds room, and the
+       pipeline model reports a start hit on a full FIFO as an error.
+     - pipeline model
 
 None of the covering tests, models or checks of cases R1 to S6 had been run
 when those cases were fixed. The covering runs of cases T3 to T5 passed on
@@ -414,3 +460,21 @@ handshake is made. The lane unit bench drives the bus more freely than the
 fill buffer does, so its case of two lines returned back to back also holds a
 line on the bus while the staging register is full. The lane unit bench and
 every run of the top-level testbench pass on commit 46dfa7d.
+
+On the rules of case V1 the pipeline model passes with 1,052,477 states, and
+``make model-bad`` shows it failing on the four wrong readings of V1 and again
+on those of U2, U5, U6 and U10. The lane's RTL of commit a892430 was read
+against the V1 rules and implements them as stated, and the lane unit bench and
+every run of the top-level testbench pass on it. The model cannot judge
+every part of those rules. With one set, a lookup in stage 2 holds back every
+start at a walk's last step, so the model also passes when the walk does not
+leave its last entry to a lookup of a waiting line. Taken out of the RTL, that
+rule fails the lane unit bench on the lane's lookup priority assertion. The
+model passes without the start's wait for a walk of the set's other way,
+because it takes a hit's word by way, while the lane selects it by set and
+needs the wait. Without the wait on a full pair FIFO the model passes too
+(1,011,833 states), once its cover of a line waiting behind a staged line is
+taken out, since that case is then not reached. A start hit then stalls on the
+full FIFO 179,760 times in the search and hits the line register a cycle
+later, as the rules stated before case V3, so that wait is a choice of the
+design rather than a condition of correctness.

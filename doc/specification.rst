@@ -1190,7 +1190,7 @@ testbench case.
 The message model runs at two tags, three lines, one set of two ways and up to
 two gathers a frontier (734,246 states). The pipeline model runs at one set of
 two ways, three lines, four queue slots, a three-deep pair FIFO and a one-deep
-miss request queue (1,063,593 states). Three entries are the fewest at which
+miss request queue (1,052,477 states). Three entries are the fewest at which
 the walk and a lookup can push together into a FIFO that already holds a pair.
 The miss table and the list heads start undefined and are never cleared, so a
 freed way keeps its old tag and head. Both models pass. The message model
@@ -1206,9 +1206,10 @@ one. The fill buffer offers a line on the drain bus from the cycle after its
 fill.
 
 The pipeline model decides the lane rules of cases U1, U2, U4, U5, U7 and U10
-of the Postville-GPF design review, and the head read in the start cycle of
-case U6. It passes on the rules as this manual states them and fails on each
-other reading, with a trace of the review's case or of one like it.
+and the drain-start rules of case V1 of the Postville-GPF design review, and
+the head read in the start cycle of case U6. It passes on the rules as this
+manual states them and fails on each other reading listed below, with a trace
+of the review's case or of one like it.
 
 .. list-table::
    :header-rows: 1
@@ -1243,20 +1244,45 @@ other reading, with a trace of the review's case or of one like it.
    * - U10
      - free entries are counted after the merger's pop
      - more pushes than free entries at the start of the cycle
+   * - V1
+     - the walk starts at the head read in the start cycle when stage 3
+       appends a waiter to the starting way in that cycle
+     - a waiter left off the list being walked
+   * - V1
+     - the waiter that stage 3 appends in the start cycle is read from the
+       queue bank in that cycle
+     - a walk that reads a queue-bank word before stage 3 has written it
+   * - V1
+     - a start hit takes its word from the line register
+     - a draining hit without its line
+   * - V1
+     - a lookup of the starting way merges in the start cycle
+     - a merge onto a way that is draining
+
+The readings of cases U2, U5, U6, U10 and V1 are kept as patches to the model
+among the project's test cases, and ``make model-bad`` checks that the model
+fails on each with the error that its patch names. Those of cases U1, U4 and U7
+are not kept and were not tried on the model of the present rules.
 
 Cases U3, U8 and U9 and the error gathers of case U10 concern the fill
 buffer's read of the next line, the resets and errors, which the model leaves
 out. The lane unit bench and the testbench cover them.
 
 The message model leaves out AXI errors, chunking over several slices, more
-than two sources, output credit and the tracker's read-modify-write
-pipeline. The pipeline model leaves out sets other than one, fill errors and
-the error flag of a staged line, edge-error gathers, reset, the word select
-within a line and the merger. It counts the pairs in the pair FIFO but not
-their order. With one set of two ways the fill buffer never holds two lines
-of the lane while the staging register is empty, so its choice between two
-lines is not reached. Neither model checks starvation under input that never
-stops.
+than two sources, output credit and the tracker's read-modify-write pipeline.
+The pipeline model leaves out sets other than one, fill errors and the error
+flag of a staged line, edge-error gathers, reset, the word select within a line
+and the merger. It counts the pairs in the pair FIFO but not their order. With
+one set, a lookup in stage 2 holds back every start at the walk's last step, so
+the model never has a start hit beside the walk's last push. It therefore also
+passes when the walk does not leave its last entry to a lookup of a waiting
+line, and the lane unit bench covers that rule through the lane's assertion
+that a lookup pushes only while it has priority over the walk. The model takes
+a hit's word by way, while the lane selects the starting line's word by set, so
+the model does not need the start's wait for a walk of the other way and passes
+without it. With one set of two ways the fill buffer never holds two lines of
+the lane while the staging register is empty, so its choice between two lines
+is not reached. Neither model checks starvation under input that never stops.
 
 The self-checking testbench at the top drives all interfaces from the
 interface specification and checks each pair, count and done transfer
