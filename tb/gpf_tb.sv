@@ -2301,6 +2301,102 @@ module gpf_tb;
     check_done_count();
   endtask
 
+  // STATUS.BUSY over frontiers held open between their vertices
+  //
+  // A change of BUSY reaches the hclk side within two round trips of the status crossing, because a send
+  // can wait for the acknowledge of the one before it. That is about 27 ns at these clocks, so a STATUS
+  // read that ends 40 ns after a done transfer must show it.
+  localparam real STATUS_LAG_NS = 40.0;
+
+  function automatic int vertex_on_own_line(int degree);
+    int vertex;
+    align_vertex(16, 5);
+    vertex = add_graph_vertex(degree);
+    for (int e = 0; e < degree; e++) set_edge(vertex, e, random.next() & 32'h000f_ffff);
+    return vertex;
+  endfunction
+
+  // recorded without stopping the run, so that the later steps still report
+  task automatic expect_open(int tag, string when, bit [31:0] status);
+    if (!status[0]) record_failure($sformatf("busy_open: STATUS.BUSY reads 0 %s, with tag %0d in flight", when, tag));
+  endtask
+
+  // reads STATUS every few hclk cycles for at least 100 ns and until CFG_PENDING reads 0
+  task automatic poll_open(int tag, string when);
+    bit [31:0] status;
+    real start;
+    int reads;
+    start = $realtime;
+    reads = 0;
+    do begin
+      repeat (4) @(posedge hclk);
+      u_ahb.read(REG_STATUS, status);
+      reads++;
+      expect_open(tag, when, status);
+    end while ($realtime - start < 100.0 || status[2]);
+    $display("busy_open: tag %0d %s: %0d STATUS reads over %0.1f ns", tag, when, reads, $realtime - start);
+  endtask
+
+  task automatic busy_open_frontier(int tag, int first, int last, bit first_delivered);
+    fi_item_t item;
+    bit [31:0] status;
+    real done_time;
+
+    // first vertex alone, then fi idle
+    tag_busy[tag] = 1;
+    item.vertex = 32'(first);
+    item.tag = 6'(tag);
+    item.last = 0;
+    fi_queue.push_back(item);
+    @(accept_event);
+    $display("busy_open: tag %0d: first vertex %0d taken at cycle %0d", tag, first, cycle);
+    if (first_delivered) begin
+      while (model.pairs_missing(tag) != 0) @(posedge clk);
+      $display("busy_open: tag %0d: every pair of vertex %0d delivered at cycle %0d", tag, first, cycle);
+    end
+    wait_cycles(600);
+    u_ahb.read(REG_STATUS, status);
+    expect_open(tag, "600 cycles after its first vertex", status);
+
+    // ENABLE cleared and set again while the frontier is open
+    u_ahb.write(REG_CTRL, 32'h0);
+    poll_open(tag, "with ENABLE cleared");
+    u_ahb.write(REG_CTRL, 32'h1);
+    poll_open(tag, "with ENABLE set again");
+
+    // last vertex; BUSY falls within the crossing's lag of the done transfer
+    item.vertex = 32'(last);
+    item.last = 1;
+    fi_queue.push_back(item);
+    wait_tag_free(tag);
+    done_time = $realtime;
+    do u_ahb.read(REG_STATUS, status); while (status[0] && $realtime - done_time < STATUS_LAG_NS);
+    if (status[0]) record_failure($sformatf("busy_open: STATUS.BUSY still reads 1 %0.1f ns after the done transfer of tag %0d", $realtime - done_time, tag));
+    else $display("busy_open: tag %0d: BUSY read 0 %0.1f ns after the done transfer", tag, $realtime - done_time);
+  endtask
+
+  task automatic test_busy_open();
+    int empty_first;
+    int gather_last;
+    int gather_first;
+    int empty_last;
+    configure(4'h3, 3'h0);
+    irq_check = 1;
+    for (int p = 0; p < 5; p++) begin
+      memory_port[p].latency_min = 2;
+      memory_port[p].latency_max = 6;
+    end
+    empty_first = vertex_on_own_line(0);
+    gather_last = vertex_on_own_line(24);
+    gather_first = vertex_on_own_line(40);
+    empty_last = vertex_on_own_line(0);
+    publish_graph();
+
+    busy_open_frontier(21, empty_first, gather_last, 0);
+    busy_open_frontier(22, gather_first, empty_last, 1);
+    check_done_count();
+  endtask
+
   // run
   initial begin
     setup();
@@ -2348,6 +2444,7 @@ module gpf_tb;
       "ahb_pipeline": test_ahb_pipeline();
       "config_refused": test_config_refused();
       "first_cycle": test_first_cycle();
+      "busy_open": test_busy_open();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
