@@ -26,8 +26,10 @@ bad_case() {
   fi
 }
 
-# an AR transfer of slice 0 counted twice, an expected AHB read inverted, the credit of the first active cycle withheld
+# an AR transfer of slice 0 counted twice, an expected AHB read inverted, the credit of the first active cycle
+# withheld, no lag allowed to the status crossing
 bad_case ledger "+test=latency +break=ledger" "read 2 times for 1 vertices"
 bad_case ahb "+test=ahb_pipeline +break=ahb" "AHB step 1 (AHB_READ at 010): read"
 bad_case first_credit "+test=first_cycle +break=first_credit" "sent no beat on the credit of its first active cycle"
+bad_case status_lag "+test=busy_open +break=status_lag" "beyond the status lag"
 exit $status

@@ -2302,11 +2302,9 @@ module gpf_tb;
   endtask
 
   // STATUS.BUSY over frontiers held open between their vertices
-  //
-  // A change of BUSY reaches the hclk side within two round trips of the status crossing, because a send
-  // can wait for the acknowledge of the one before it. That is about 27 ns at these clocks, so a STATUS
-  // read that ends 40 ns after a done transfer must show it.
-  localparam real STATUS_LAG_NS = 40.0;
+  function automatic real status_lag_ns();
+    return (break_case == "status_lag") ? 0.0 : 8.0 * 2.5 + 7.0 * period_ns;
+  endfunction
 
   function automatic int vertex_on_own_line(int degree);
     int vertex;
@@ -2340,7 +2338,9 @@ module gpf_tb;
   task automatic busy_open_frontier(int tag, int first, int last, bit first_delivered);
     fi_item_t item;
     bit [31:0] status;
+    bit error;
     real done_time;
+    real read_start;
 
     // first vertex alone, then fi idle
     tag_busy[tag] = 1;
@@ -2370,9 +2370,17 @@ module gpf_tb;
     fi_queue.push_back(item);
     wait_tag_free(tag);
     done_time = $realtime;
-    do u_ahb.read(REG_STATUS, status); while (status[0] && $realtime - done_time < STATUS_LAG_NS);
-    if (status[0]) record_failure($sformatf("busy_open: STATUS.BUSY still reads 1 %0.1f ns after the done transfer of tag %0d", $realtime - done_time, tag));
-    else $display("busy_open: tag %0d: BUSY read 0 %0.1f ns after the done transfer", tag, $realtime - done_time);
+    do begin
+      @(negedge hclk);
+      read_start = $realtime;
+      u_ahb.transfer(1'b0, REG_STATUS, 32'h0, 3'b010, 1'b1, status, error);
+    end while (status[0] && read_start - done_time < status_lag_ns());
+    if (status[0]) begin
+      record_failure($sformatf("busy_open: STATUS.BUSY reads 1 in a read started %0.1f ns after the done transfer of tag %0d, beyond the status lag of %0.1f ns",
+                               read_start - done_time, tag, status_lag_ns()));
+    end else begin
+      $display("busy_open: tag %0d: BUSY read 0 in a read started %0.1f ns after the done transfer", tag, read_start - done_time);
+    end
   endtask
 
   task automatic test_busy_open();
