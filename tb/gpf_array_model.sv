@@ -1,6 +1,5 @@
 module gpf_array_model #(
   parameter int PORT = 0,
-  parameter int DEPTH = 16,
   parameter int READY_GRACE = 4
 ) (
   input  logic         clk,
@@ -52,13 +51,14 @@ module gpf_array_model #(
         end else begin
           granted--;
         end
-        if (!settings.array_reset && occupancy < DEPTH) occupancy++;
+        if (!settings.array_reset && occupancy < settings.places) occupancy++;
         if (out_mask == 0) settings.empty_beats++;
         for (int i = 0; i < 8; i++) begin
           if (out_mask[i]) begin
             reason = model.take_pair(i, int'(out_tag[6*i +: 6]), out_data[64*i +: 32], out_data[64*i+32 +: 32]);
             if (reason != "") fail($sformatf("out_s%0d: %s", PORT, reason));
             settings.pairs++;
+            settings.slot_pairs[i]++;
             pairs_delivered++;
           end
         end
@@ -79,7 +79,7 @@ module gpf_array_model #(
       drive_ready = !(settings.array_reset || settings.ready_drop);
       since_credit++;
       drive_credit = drive_ready && out_active && judge && !settings.withhold
-                     && (granted + occupancy < DEPTH) && since_credit >= settings.credit_period;
+                     && (granted + occupancy < settings.places) && since_credit >= settings.credit_period;
       if (drive_credit) begin
         granted++;
         since_credit = 0;

@@ -552,6 +552,17 @@ module gpf_tb;
     return {line, 4'(random.range(0, 15))};
   endfunction
 
+  function automatic void shuffle_line(ref bit [31:0] line_words[16]);
+    for (int i = 15; i > 0; i--) begin
+      int j;
+      bit [31:0] swap;
+      j = int'(random.range(0, i));
+      swap = line_words[i];
+      line_words[i] = line_words[j];
+      line_words[j] = swap;
+    end
+  endfunction
+
   // edges of a vertex spread evenly over the lanes: each line of 16 holds two neighbors of each lane
   function automatic void fill_spread(int vertex, int degree, int lines_per_lane, bit [27:0] working[8][4]);
     bit [31:0] line_words[16];
@@ -560,14 +571,7 @@ module gpf_tb;
         line_words[2*lane] = neighbor_on(working[lane][random.range(0, lines_per_lane - 1)]);
         line_words[2*lane+1] = neighbor_on(working[lane][random.range(0, lines_per_lane - 1)]);
       end
-      for (int i = 15; i > 0; i--) begin
-        int j;
-        bit [31:0] swap;
-        j = int'(random.range(0, i));
-        swap = line_words[i];
-        line_words[i] = line_words[j];
-        line_words[j] = swap;
-      end
+      shuffle_line(line_words);
       for (int i = 0; i < 16 && base + i < degree; i++) set_edge(vertex, base + i, line_words[i]);
     end
   endfunction
@@ -699,37 +703,111 @@ module gpf_tb;
   task automatic print_rate(string figure, longint unsigned pairs, longint unsigned cycles);
     real rate;
     rate = (cycles == 0) ? 0.0 : real'(pairs) / real'(cycles);
-    $display("FIGURE %s %0.2f", figure, rate);
+    $display("FIGURE %s %0.6f", figure, rate);
   endtask
 
-  // sustained merge-by-line workload
+  // sustained merge-by-line workload, built for the design's lanes per slice and checked against the
+  // lane count that the pairs' slots show
+  localparam int WORKLOAD_LANES = 4;
+  localparam int WORKLOAD_IN_FLIGHT = 16;
+  localparam int WORKLOAD_FRONTIER = 10;
+  localparam int WORKLOAD_WINDOW = 5000;
+  localparam int WORKLOAD_VERTICES = 240;
+
+  int workload_pool[$];
+  int workload_taken = 0;
+  bit workload_feeding = 0;
+  bit workload_dry = 0;
+  int workload_left[WORKLOAD_IN_FLIGHT];
+  int workload_tag[WORKLOAD_IN_FLIGHT];
+
+  // every edge line holds 16 / lanes neighbors of each lane on the lane's two lines, in random order
+  function automatic void fill_lanes(int vertex, int degree, bit [27:0] working[WORKLOAD_LANES][2]);
+    bit [31:0] line_words[16];
+    for (int base = 0; base < degree; base += 16) begin
+      for (int i = 0; i < 16; i++) line_words[i] = neighbor_on(working[i % WORKLOAD_LANES][random.range(0, 1)]);
+      shuffle_line(line_words);
+      for (int i = 0; i < 16 && base + i < degree; i++) set_edge(vertex, base + i, line_words[i]);
+    end
+  endfunction
+
+  // Each slot holds one frontier in flight and starts the next one, on another tag, after the done
+  // transfer of its last. Vertices go out one slot after another, so that all frontiers interleave.
+  task automatic workload_source();
+    int turn;
+    turn = 0;
+    foreach (workload_left[slot]) begin
+      workload_left[slot] = 0;
+      workload_tag[slot] = slot - WORKLOAD_IN_FLIGHT;
+    end
+    while (1) begin
+      bit sending;
+      @(posedge clk);
+      sending = 0;
+      foreach (workload_left[slot]) if (workload_left[slot] != 0) sending = 1;
+      if (!workload_feeding && !sending) break;
+      if (fi_queue.size() >= 2) continue;
+      for (int step = 0; step < WORKLOAD_IN_FLIGHT; step++) begin
+        int slot;
+        fi_item_t item;
+        slot = (turn + step) % WORKLOAD_IN_FLIGHT;
+        if (workload_left[slot] == 0 && workload_feeding && (workload_tag[slot] < 0 || !tag_busy[workload_tag[slot]])) begin
+          if (workload_taken + WORKLOAD_FRONTIER > workload_pool.size()) begin
+            workload_dry = 1;
+            continue;
+          end
+          workload_tag[slot] = (workload_tag[slot] + WORKLOAD_IN_FLIGHT) % 64;
+          workload_left[slot] = WORKLOAD_FRONTIER;
+          tag_busy[workload_tag[slot]] = 1;
+        end
+        if (workload_left[slot] == 0) continue;
+        item.vertex = 32'(workload_pool[workload_taken]);
+        item.tag = 6'(workload_tag[slot]);
+        workload_taken++;
+        workload_left[slot]--;
+        item.last = (workload_left[slot] == 0);
+        fi_queue.push_back(item);
+        turn = slot + 1;
+        break;
+      end
+    end
+  endtask
+
   task automatic test_workload();
-    bit [27:0] working[8][4];
-    int degrees[4] = '{256, 320, 384, 512};
-    bit [31:0] vertices[$];
+    bit [27:0] working[WORKLOAD_LANES][2];
     longint unsigned window_pairs;
     longint unsigned window_cycle;
+    int unsigned slice_pairs[4];
+    int unsigned slot_pairs[4][8];
+    int unsigned short_cycles;
     real load_start;
     real load_end;
     real idle_start;
     real idle_end;
-    int vertex;
     configure(4'hb, 3'h2);
-    choose_working_set(working);
+    for (int p = 0; p < 4; p++) array_port[p].places = 1023;
+
+    // two property lines per lane, lanes L and L + 4 of the eight-lane fold, so that the pairs' slots
+    // also rule out eight lanes
+    for (int lane = 0; lane < WORKLOAD_LANES; lane++) begin
+      working[lane][0] = line_in_lane(lane);
+      working[lane][1] = line_in_lane(lane + WORKLOAD_LANES);
+    end
     align_edges(16, 0);
-    for (int f = 0; f < 8; f++) begin
-      vertices = {};
-      for (int i = 0; i < 30; i++) begin
-        int degree;
-        degree = degrees[random.range(0, 3)];
-        vertex = add_graph_vertex(degree);
-        fill_spread(vertex, degree, 2, working);
-        vertices.push_back(32'(vertex));
-      end
-      push_frontier(f, vertices);
+    for (int i = 0; i < WORKLOAD_VERTICES; i++) begin
+      int degree;
+      int vertex;
+      degree = 16 * int'(random.range(16, 64));
+      vertex = add_graph_vertex(degree);
+      fill_lanes(vertex, degree, working);
+      workload_pool.push_back(vertex);
     end
     publish_graph();
     irq_check = 1;
+    workload_feeding = 1;
+    fork
+      workload_source();
+    join_none
 
     // steady window
     while (pairs_delivered == 0) @(posedge clk);
@@ -741,20 +819,40 @@ module gpf_tb;
     @(negedge clk);
     window_pairs = pairs_delivered;
     window_cycle = cycle;
+    for (int p = 0; p < 4; p++) begin
+      slice_pairs[p] = array_port[p].pairs;
+      for (int i = 0; i < 8; i++) slot_pairs[p][i] = array_port[p].slot_pairs[i];
+    end
+    short_cycles = 0;
     load_start = $realtime;
     stall_window = 1;
-    wait_cycles(1500);
+    for (int c = 0; c < WORKLOAD_WINDOW; c++) begin
+      @(posedge clk);
+      if (model.flight_count() < WORKLOAD_IN_FLIGHT) short_cycles++;
+    end
     @(negedge clk);
     stall_window = 0;
+    workload_feeding = 0;
     window_pairs = pairs_delivered - window_pairs;
     window_cycle = cycle - window_cycle;
     load_end = $realtime;
-    if (fi_queue.size() == 0 && busy_count() < 2) fail("workload: the frontiers ran dry inside the steady window");
+    if (workload_dry) fail("workload: the frontiers ran dry inside the steady window");
     print_rate("gathers_per_cycle", window_pairs, window_cycle);
-    if (model.lane_count() == 0) fail("workload: pair slots fit no lane count from 4 to 8");
+    for (int p = 0; p < 4; p++) begin
+      print_rate($sformatf("gathers_per_cycle_s%0d", p), array_port[p].pairs - slice_pairs[p], window_cycle);
+      for (int i = 0; i < WORKLOAD_LANES; i++) begin
+        $display("workload: out_s%0d lane %0d idle in %0d of %0d window cycles", p, i,
+                 window_cycle - (array_port[p].slot_pairs[i] - slot_pairs[p][i]), window_cycle);
+      end
+    end
+    $display("workload: fewer than %0d frontiers in flight in %0d of %0d window cycles", WORKLOAD_IN_FLIGHT, short_cycles, window_cycle);
+    if (model.lane_count() != WORKLOAD_LANES) begin
+      fail($sformatf("workload: pairs placed as %0d lanes per slice, the workload is built for %0d", model.lane_count(), WORKLOAD_LANES));
+    end
     $display("FIGURE lanes %0d", model.lane_count());
     stall_report = 1;
     wait_idle("workload");
+    $display("workload: %0d of %0d vertices sent", workload_taken, WORKLOAD_VERTICES);
 
     // idle with clocks running, and at least idle_cycles core cycles from the last done transfer
     idle_window = 1;

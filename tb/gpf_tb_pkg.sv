@@ -33,6 +33,7 @@ package gpf_tb_pkg;
 
   // processing array side of one output port
   class array_port_settings;
+    int places;
     int credit_period;
     int drain_period;
     bit withhold;
@@ -43,8 +44,10 @@ package gpf_tb_pkg;
     int unsigned beats;
     int unsigned empty_beats;
     int unsigned pairs;
+    int unsigned slot_pairs[8];
 
     function new();
+      places = 16;
       credit_period = 1;
       drain_period = 1;
     endfunction
