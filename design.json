@@ -76,7 +76,9 @@
    "+test=core_reset",
    "+test=ahb_reset",
    "+test=errors",
-   "+test=corners"
+   "+test=corners",
+   "+test=toggle,ahb_pipeline,config_refused,first_cycle",
+   "+test=busy_open"
   ]
  },
  "spec": "doc/specification.rst",

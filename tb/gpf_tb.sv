@@ -1900,6 +1900,8 @@ module gpf_tb;
     int unsigned requests_after[5];
     configure(4'h3, 3'h0);
     irq_check = 1;
+    ar_waits = '{default: 0};
+    fd_waits = 0;
     choose_working_set(working);
     for (int p = 0; p < 5; p++) memory_port[p].arready_toggle = 1;
     fd_ready_toggle = 1;
@@ -2503,18 +2505,82 @@ module gpf_tb;
     check_done_count();
   endtask
 
-  // run
-  initial begin
-    setup();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random = new(64'(seed));
+  function automatic void default_bases();
     memory.offset_base = 40'h1a_3c00_0f40;
     memory.edge_base = 40'h2b_5000_0a40;
     memory.prop_base = 40'h63_0000_0000;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "interleave": test_interleave();
+      "drain_race": test_drain_race();
+      "credit": test_credit();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "errors": test_errors();
+      "corners": test_corners();
+      "toggle": test_toggle();
+      "ahb_pipeline": test_ahb_pipeline();
+      "config_refused": test_config_refused();
+      "first_cycle": test_first_cycle();
+      "busy_open": test_busy_open();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run may name several tests, as +test=toggle,ahb_pipeline, to stay within the sign-off command's
+  // twelve runs. Each test after the first starts from both resets, with the bench's port settings,
+  // bases and frontier state as at the start of a run; the graph keeps growing.
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ledger.clear();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fi_queue.delete();
+    fi_presenting = 0;
+    fi_valid_percent = 100;
+    fd_ready_percent = 100;
+    fd_ready_toggle = 0;
+    fd_hold = 0;
+    irq_check = 0;
+    irq_expected = 0;
+    traffic_stop = 0;
+    watch_first = 0;
+    for (int p = 0; p < 5; p++) memory_port[p] = new();
+    for (int p = 0; p < 4; p++) array_port[p] = new();
+    default_bases();
+    repeat (20) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    core_reset_end();
+    repeat (4) @(posedge hclk);
+    u_ahb.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff);
+  endtask
+
+  // run
+  initial begin
+    string tests[$];
+    int from;
+    setup();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(64'(seed));
+    default_bases();
     memory.property_salt = random.next();
     offset_queue = {32'h0};
-    watchdog_cycles = 40000;
+    watchdog_cycles = 40000 * tests.size();
     if (test_name == "workload") watchdog_cycles = 30000;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     if (idle_cycles < 0) fail($sformatf("bench: +idle_cycles=%0d is negative", idle_cycles));
@@ -2535,37 +2601,20 @@ module gpf_tb;
     repeat (4) @(posedge hclk);
     u_ahb.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random": test_random();
-      "interleave": test_interleave();
-      "drain_race": test_drain_race();
-      "credit": test_credit();
-      "core_reset": test_core_reset();
-      "ahb_reset": test_ahb_reset();
-      "errors": test_errors();
-      "corners": test_corners();
-      "toggle": test_toggle();
-      "ahb_pipeline": test_ahb_pipeline();
-      "config_refused": test_config_refused();
-      "first_cycle": test_first_cycle();
-      "busy_open": test_busy_open();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    wait_idle("end of run");
-    if (model.flight_count() != 0) fail($sformatf("%0d frontiers still expected at the end", model.flight_count()));
-    begin
+    foreach (tests[i]) begin
       string reason;
+      if (i > 0) restart();
+      run_test(tests[i]);
+      wait_idle($sformatf("end of %s", tests[i]));
+      if (model.flight_count() != 0) fail($sformatf("%s: %0d frontiers still expected at the end", tests[i], model.flight_count()));
       reason = ledger.check_complete();
-      if (reason != "") fail($sformatf("end of run: %s", reason));
+      if (reason != "") fail($sformatf("end of %s: %s", tests[i], reason));
+      for (int p = 0; p < 4; p++) begin
+        if (array_port[p].empty_beats != 0) $display("note: %s: out_s%0d sent %0d beats with no pair", tests[i], p, array_port[p].empty_beats);
+      end
     end
     run_ending = 1;
     repeat (2) @(negedge clk);
-    for (int p = 0; p < 4; p++) begin
-      if (array_port[p].empty_beats != 0) $display("note: out_s%0d sent %0d beats with no pair", p, array_port[p].empty_beats);
-    end
     $display("run %s: %0d vertices, %0d pairs, %0d cycles, pairs placed as %0d lanes per slice", test_name, vertices_accepted, pairs_delivered, cycle, model.lane_count());
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
