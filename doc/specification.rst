@@ -1120,8 +1120,8 @@ the walk loses no cycle between lines, under these conditions:
 The entries that the pair FIFO holds when a walk pauses or a drain starts
 late keep the lane's output slot busy, and a gap that outlasts them costs
 the lane an output cycle. The depth of 12 is the least that kept every lane's
-output slot full over the workload's window. At 8 entries the lanes of the
-testbench's workload lost 18 of 24,000 output cycles (15.99 gathers a cycle),
+output slot full over the former workload's window. At 8 entries the lanes of
+that workload lost 18 of 24,000 output cycles (15.99 gathers a cycle),
 and at 12 entries 4 (16.00).
 
 The queue bank bounds the memory latency that a lane can cover. At one waiter a
@@ -1131,15 +1131,24 @@ slot, which makes this bound conservative. A longer latency stalls lookups for
 slots but does not deadlock, because the drain-start rules let a line drain
 while a lookup waits for a slot.
 
-The sustained workload of the testbench holds these conditions. Its vertices
-have degrees of 256 or more to keep edge lines full, and their neighbor IDs
-fall on a working set of property lines that stays in flight and spreads
-evenly over the lanes, each line serving 32 or more gathers in each slice. The
-goal is one lookup per lane and cycle over the steady window. The workload
-run reads 16.00 gathers a cycle over the 16 lanes, on seeds 1 to 4. Before the
-staging register and the two-entry pair FIFO input it read 14.13, because
-lane 1 of every slice ran out of queue slots for about 211 of the 1,500 cycles
-and the edge dispatch held the other lanes behind it.
+The sustained workload of the testbench holds these conditions. It keeps 16
+frontiers of 10 vertices in flight, interleaved vertex by vertex. Each vertex
+has 256 to 1,024 edges in whole edge lines, and every edge line holds four
+neighbors of each lane in random order, on two property lines of that lane
+that stay in flight for the whole run, so each line serves 32 or more gathers
+in each slice. Each array grants a credit every cycle into 1,023 places. The
+goal is one lookup per lane and cycle over the steady window of 5,000 cycles.
+On the RTL of commit 988f7bc the run reads 15.9588 gathers a cycle on seed 1
+and 15.9392 to 15.9484 on seeds 2 to 4, which is 0.997 lookups per lane and
+cycle, so the goal is not met. Each lane's output slot is idle in 3 to 25 of
+the 5,000 cycles.
+
+The former workload sent eight frontiers of 30 vertices of 256 to 512 edges
+one after another into arrays of 16 places, and its rate was printed with two
+decimals. It read 16.00 over a window of 1,500 cycles, with 4 of 24,000 output
+cycles lost. Before the staging register and the two-entry pair FIFO input it
+read 14.13, because lane 1 of every slice ran out of queue slots for about 211
+of the 1,500 cycles and the edge dispatch held the other lanes behind it.
 
 
 Sizing
@@ -1286,7 +1295,9 @@ is not reached. Neither model checks starvation under input that never stops.
 
 The self-checking testbench at the top drives all interfaces from the
 interface specification and checks each pair, count and done transfer
-against the reference model. Its runs are selected by ``+test=``.
+against the reference model. Its runs are selected by ``+test=``. A run can
+name several tests separated by commas, which then follow one another, each
+after both resets, so that the sign-off command's limit of twelve runs holds.
 
 .. list-table::
    :header-rows: 1
@@ -1296,7 +1307,8 @@ against the reference model. Its runs are selected by ``+test=``.
      - Purpose
    * - ``workload``
      - sustained workload, prints ``FIGURE gathers_per_cycle`` over its
-       steady window and ``FIGURE lanes``, gives the activity for power
+       steady window, the rate of each slice and ``FIGURE lanes``, gives the
+       activity for power
    * - ``latency``
      - uncontended vertices, prints ``FIGURE offset_to_edge_cycles``, the
        largest over its vertices
@@ -1336,6 +1348,11 @@ against the reference model. Its runs are selected by ``+test=``.
      - a vertex, an AR handshake, an R beat and a credit cycle in the first
        cycle after a core reset, idle and in mid-traffic, and AHB-Lite
        transfers from the first ``hclk`` cycle after an AHB reset alone
+   * - ``busy_open``
+     - a frontier held open between its first and last vertex, whose first
+       vertex has degree 0 or has had all its gathers delivered, across
+       ``ENABLE`` cleared and set again: ``STATUS.BUSY`` reads 1 until the
+       done transfer and 0 within the status lag after it
 
 In every run each AR transfer is counted against the lines that the accepted
 vertices need. A line that no vertex needs, a property line read twice while
