@@ -2464,7 +2464,7 @@ module gpf_tb;
     u_ahb.write(REG_CTRL, 32'h1);
     poll_open(tag, "with ENABLE set again");
 
-    // last vertex; BUSY falls within the crossing's lag of the done transfer
+    // last vertex, then BUSY at 0 within the status lag of the done transfer
     item.vertex = 32'(last);
     item.last = 1;
     fi_queue.push_back(item);
@@ -2480,6 +2480,42 @@ module gpf_tb;
                                read_start - done_time, tag, status_lag_ns()));
     end else begin
       $display("busy_open: tag %0d: BUSY read 0 in a read started %0.1f ns after the done transfer", tag, read_start - done_time);
+    end
+  endtask
+
+  // a STATUS read whose address phase starts at least the status lag after the last done transfer
+  task automatic read_status_settled(output bit [31:0] status);
+    bit error;
+    real settled;
+    settled = last_done_time + status_lag_ns();
+    if ($realtime < settled) #(settled - $realtime);
+    @(negedge hclk);
+    u_ahb.transfer(1'b0, REG_STATUS, 32'h0, 3'b010, 1'b1, status, error);
+  endtask
+
+  // every tag once, each frontier of two vertices of degree 0: the first alone opens the tag
+  task automatic busy_every_tag(int first, int last);
+    fi_item_t item;
+    bit [31:0] status;
+    real taken_time;
+    for (int tag = 0; tag < 64; tag++) begin
+      tag_busy[tag] = 1;
+      item.vertex = 32'(first);
+      item.tag = 6'(tag);
+      item.last = 0;
+      fi_queue.push_back(item);
+      @(accept_event);
+      taken_time = $realtime;
+      #(status_lag_ns());
+      @(negedge hclk);
+      u_ahb.read(REG_STATUS, status);
+      expect_open(tag, $sformatf("%0.1f ns after its first vertex", $realtime - taken_time), status);
+      item.vertex = 32'(last);
+      item.last = 1;
+      fi_queue.push_back(item);
+      wait_tag_free(tag);
+      read_status_settled(status);
+      if (status[0]) record_failure($sformatf("busy_open: STATUS.BUSY reads 1 after the done transfer of tag %0d, with no frontier in flight", tag));
     end
   endtask
 
@@ -2502,6 +2538,7 @@ module gpf_tb;
 
     busy_open_frontier(21, empty_first, gather_last, 0);
     busy_open_frontier(22, gather_first, empty_last, 1);
+    busy_every_tag(empty_first, empty_last);
     check_done_count();
   endtask
 
@@ -2534,7 +2571,7 @@ module gpf_tb;
 
   // A run may name several tests, as +test=toggle,ahb_pipeline, to stay within the sign-off command's
   // twelve runs. Each test after the first starts from both resets, with the bench's port settings,
-  // bases and frontier state as at the start of a run; the graph keeps growing.
+  // bases and frontier state as at the start of a run. The graph keeps growing.
   task automatic restart();
     @(negedge clk);
     rst_n = 1'b0;
@@ -2603,10 +2640,13 @@ module gpf_tb;
 
     foreach (tests[i]) begin
       string reason;
+      bit [31:0] status;
       if (i > 0) restart();
       run_test(tests[i]);
       wait_idle($sformatf("end of %s", tests[i]));
       if (model.flight_count() != 0) fail($sformatf("%s: %0d frontiers still expected at the end", tests[i], model.flight_count()));
+      read_status_settled(status);
+      if (status[0]) fail($sformatf("end of %s: STATUS.BUSY reads 1 with every frontier done", tests[i]));
       reason = ledger.check_complete();
       if (reason != "") fail($sformatf("end of %s: %s", tests[i], reason));
       for (int p = 0; p < 4; p++) begin
