@@ -600,6 +600,8 @@ clock-report-bad: finish-gpf_slice
 # SIGNOFF PASS and every own check passes. Each step that fails adds its name to SIGNOFF_FAILED, and no
 # line that runs the sign-off command names $(MAKE), so that make -n signoff runs none of them.
 SIGNOFF_JOBS ?= 4
+# --record writes each run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 .PHONY: signoff
 signoff:
@@ -608,7 +610,7 @@ signoff:
 	$(MAKE) kit && $(MAKE) eco-update || echo "kit or eco-update" >> $(SIGNOFF_FAILED)
 	@for configs in "gpf_slice gpf_slice-eco" "gpf_top gpf_top-eco"; do \
 	  for config in $$configs; do \
-	    signoff run $(SIGNOFF_CONFIGS)/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	    signoff run $(SIGNOFF_CONFIGS)/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$config \
 	      > $(BUILD)/signoff_$$config.log 2>&1 & \
 	  done; wait; \
 	  for config in $$configs; do \
