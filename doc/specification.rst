@@ -1139,17 +1139,7 @@ that stay in flight for the whole run, so each line serves 32 or more gathers
 in each slice. Each array grants a credit every cycle into 1,023 places. The
 goal is one lookup per lane and cycle over the steady window of 5,000 cycles.
 The run reads 16.000000 gathers a cycle on seeds 1 to 4, with no idle cycle in
-any lane's output slot, since a drain no longer waits for lookups of its line
-(commit a892430). Before that change it read 15.9588 on seed 1 and 15.9392 to
-15.9484 on seeds 2 to 4, 0.997 lookups per lane and cycle, with each lane's
-output slot idle in 3 to 25 of the 5,000 cycles.
-
-The former workload sent eight frontiers of 30 vertices of 256 to 512 edges
-one after another into arrays of 16 places, and its rate was printed with two
-decimals. It read 16.00 over a window of 1,500 cycles, with 4 of 24,000 output
-cycles lost. Before the staging register and the two-entry pair FIFO input it
-read 14.13, because lane 1 of every slice ran out of queue slots for about 211
-of the 1,500 cycles and the edge dispatch held the other lanes behind it.
+any lane's output slot.
 
 
 Sizing
