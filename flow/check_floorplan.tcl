@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_utilization [expr {100.0 * $used / $own_area}]
-check [expr {$placed_utilization <= $max_utilization}] \
+check_keyed [expr {$placed_utilization <= $max_utilization}] floorplan:$level:placed_utilization \
   [format "placed utilization %.1f%% at most %d%%" $placed_utilization $max_utilization]
 
 set property [odb::dbDoubleProperty_find $block starting_utilization]
