@@ -622,6 +622,8 @@ signoff:
 	$(MAKE) -k targets-eco || echo targets-eco >> $(SIGNOFF_FAILED)
 	$(MAKE) -k scan-shift check-scan-final scan-shift-final check-scan-eco scan-shift-eco reset-check check-route || \
 	  echo "chains, reset or route" >> $(SIGNOFF_FAILED)
+	MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/bench.sh > $(BUILD)/bench.log 2>&1 || \
+	  echo "bench, see $(BUILD)/bench.log" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -s -d, $(SIGNOFF_FAILED))"; exit 1; fi

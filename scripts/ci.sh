@@ -61,6 +61,10 @@ for level in gpf_slice gpf_top; do
     --out build/signoff/ci_$level
 done
 
+# every run of the testbench with its probes, which the sign-off bench cannot bind, at the C++
+# optimization that keeps the build to minutes
+start bench env MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/bench.sh
+
 # the late kit update from the installed kit, and its check's bad case
 start kit make kit
 kit_job=$!
@@ -120,7 +124,8 @@ wait
 for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floorplan-bad check-scan-bad \
   check-route-bad scan-shift-cut clock-report-bad scan-shift finish check-scan-final scan-shift-final scan-final-bad \
   eco-update check-scan-eco scan-shift-eco scan-eco-bad early-gpf_slice early-gpf_top check-route \
-  equiv-gpf_slice equiv-gpf_top equiv-bad kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top; do
+  equiv-gpf_slice equiv-gpf_top equiv-bad kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top \
+  bench; do
   if [ -f "build/ci/$name.status" ]; then
     record "$name" "$(cat "build/ci/$name.status")"
   else
@@ -130,6 +135,7 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
   case $name in
     check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
     check-floorplan|check-scan-final|check-scan-eco) grep -E "^OPEN " "build/ci/$name.log" ;;
+    bench) grep -E "FIGURE gathers_per_cycle|^total run time|BENCH FAIL" "build/ci/$name.log" ;;
     function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log"
       grep -hE "^[0-9]+,[a-z]+,survived," build/signoff/ci_${name#function-}/mutants/mutants.csv 2>/dev/null ;;
   esac
