@@ -846,6 +846,11 @@ module gpf_tb;
       end
     end
     $display("workload: fewer than %0d frontiers in flight in %0d of %0d window cycles", WORKLOAD_IN_FLIGHT, short_cycles, window_cycle);
+    // the goal of one lookup per lane and cycle, every lane busy in every window cycle
+    if (window_pairs < longint'(4 * WORKLOAD_LANES) * window_cycle) begin
+      fail($sformatf("workload: %0d pairs in %0d window cycles, fewer than one per lane and cycle over %0d lanes",
+                     window_pairs, window_cycle, 4 * WORKLOAD_LANES));
+    end
     if (model.lane_count() != WORKLOAD_LANES) begin
       fail($sformatf("workload: pairs placed as %0d lanes per slice, the workload is built for %0d", model.lane_count(), WORKLOAD_LANES));
     end
