@@ -18,7 +18,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster {*}$tree_tool_options
 
 # The gate copies that the tree builder and the repairs make join their gate's scan_en net, past the
-# stitch's fanout limit. Loads past the limit, the copies first, move to a buffer of their own.
+# stitch's fanout limit. Loads past the limit, the copies first, move to a buffer of their own, named
+# apart from its net, since parasitics readers take a shared name for the instance.
 proc split_enable_net {net} {
   global scan_enable_buffer scan_enable_fanout
   set block [ord::get_db_block]
@@ -50,7 +51,7 @@ proc split_enable_net {net} {
     error "scan_en net [$net getName]: [llength $loads] loads, too few outside the tree's buffers to move"
   }
   set name [$net getName]_split
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   set xs [lmap iterm $moved {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $moved {lindex [$iterm getAvgXY] 2}]

@@ -45,6 +45,44 @@ check_placement
 # setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin
+
+# The repair may fold an output's port buffer into the logic ahead of it, which then drives the port
+# itself. Each such output gets a port buffer again, with the logic's other loads left on its side.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [$master isSequential] || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
+    continue
+  }
+  set name port_buffer_restored_$restored
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+  set inner [odb::dbNet_create $block ${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set box [[$driver getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr restored
+}
+puts "place: $restored port buffers restored after the setup repair"
+global_connect
 detailed_placement
 check_placement
 
