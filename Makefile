@@ -620,6 +620,7 @@ signoff:
 	done
 	$(MAKE) -k targets TARGET_STAGE=final || echo targets >> $(SIGNOFF_FAILED)
 	$(MAKE) -k targets-eco || echo targets-eco >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-unchanged || echo eco-unchanged >> $(SIGNOFF_FAILED)
 	$(MAKE) -k scan-shift check-scan-final scan-shift-final check-scan-eco scan-shift-eco reset-check check-route || \
 	  echo "chains, reset or route" >> $(SIGNOFF_FAILED)
 	MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/bench.sh > $(BUILD)/bench.log 2>&1 || \
@@ -627,6 +628,17 @@ signoff:
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -s -d, $(SIGNOFF_FAILED))"; exit 1; fi
+
+# A level that the kit-update ECO left unchanged, as the slice whose kit holds no banned cell and whose
+# timing holds: sign-off's frozen check refuses a final layout equal to its start, so the ECO's DEF and
+# netlist are held equal to the frozen level's here. ECO_LEVEL=gpf_top, whose ECO changes cells, must fail.
+ECO_LEVEL ?= gpf_slice
+.PHONY: eco-unchanged
+eco-unchanged:
+	@cmp -s $(BUILD)/$(ECO_LEVEL)/final.def $(BUILD)/$(ECO_LEVEL)-eco/final.def && \
+	  cmp -s $(BUILD)/$(ECO_LEVEL)/final.v $(BUILD)/$(ECO_LEVEL)-eco/final.v && \
+	  echo "eco-unchanged: $(ECO_LEVEL)-eco has the frozen level's DEF and netlist byte for byte" || \
+	  { echo "eco-unchanged: FAIL $(ECO_LEVEL)-eco differs from the frozen level"; exit 1; }
 
 # the late kit update of the specification, made from the installed kit into build/kit and checked against it
 KIT := $(BUILD)/kit
