@@ -13,7 +13,7 @@ The block is built in ASAP7 for 1.1 GHz at the slow corner as four identical
 hardened slices (``gpf_slice``) and a top level (``gpf_top``). At the planned
 size of eight lanes a slice it was estimated at about 300,000 cells and 83
 SRAM macros. It is built with four lanes a slice, the smallest size accepted,
-which synthesizes to about 493,000 cells and 51 macros (section Sizing). The chip carries eight
+which synthesizes to about 506,000 cells and 51 macros (section Sizing). The chip carries eight
 copies, one per cluster. The ports and registers are specified in the
 Postville-GPF interface specification, and the chip-level obligations are in
 the Postville-GPF integration notes.
@@ -1170,8 +1170,9 @@ twice each level's eight-lane estimate. They are a size check, not a target,
 and both levels lie well within them. The port registers of the port rule (Timing budgets)
 bring the synthesis to 97,127 cells a slice and 36,338 for the top. Each
 lane's staging register and the eight more entries of its pair FIFO add about
-1,100 flops, so a slice synthesizes to 114,277 cells with 26,315 flops and
-16,735 um2 of cells, and the block to 493,446 cells.
+1,100 flops, and the drain start from the staged line another 3,218 cells,
+so a slice synthesizes to 117,495 cells with 26,319 flops and 17,006 um2 of
+cells. With the top at 36,228 cells the block comes to 506,208.
 
 
 Verification
@@ -1469,7 +1470,7 @@ README's Targets table.
      - 1.0 (16 gathers a cycle at 4 lanes)
    * - block size
      - about 300,000 cells estimated at 8 lanes
-     - about 493,000 cells synthesized at 4 lanes (section Sizing)
+     - about 506,000 cells synthesized at 4 lanes (section Sizing)
    * - SRAM macros
      - 83 estimated at 8 lanes
      - 51 at 4 lanes, the planned count
