@@ -330,6 +330,42 @@ each run that decided something.
      - none left
      - 0
      - 5,332
+   * - 8348efc, drain start from the staged line
+     - slice
+     - route
+     - +23.4
+     - 0
+     - +10.4
+     - none left
+     - 0
+     - 17,006
+   * - whole sign-off run, slice of commit 8348efc
+     - slice
+     - sign-off
+     - +34.4
+     - 0
+     - +7.6
+     - none left
+     - 0
+     - 17,006
+   * - 430f4ab, open-frontier busy flags, scan enable split, port buffers restored
+     - top
+     - route
+     - +28.6
+     - 0
+     - +10.6
+     - none left
+     - 0
+     - 5,332
+   * - whole sign-off run, top of commit 430f4ab (levels failed on a stale pending row only)
+     - top
+     - sign-off
+     - +37.2
+     - 0
+     - +7.8
+     - none left
+     - 0
+     - 5,332
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -341,7 +377,7 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``,
 ``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``,
 ``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``,
-``2026-12-24_extraction_via_resistance.rst``.
+``2026-12-24_extraction_via_resistance.rst``, ``2026-12-25_drain_start_and_busy.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
-``make picture-route`` from the routed slice of commit abf0527 and the routed top of commit fe5155a.
+``make picture-route`` from the routed slice of commit 8348efc and the routed top of commit 430f4ab.
