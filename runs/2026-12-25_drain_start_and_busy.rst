@@ -123,6 +123,6 @@ Layout
      -
    * - top, kit-update ECO
      - final, updated kit
-     - +13.4
-     - +6.8 (FF)
+     - -13.4 (TNS -24.8 ps)
+     - +5.4 (FF)
      -
