@@ -82,3 +82,32 @@ gpf_top,setup_slack_ns,0.03716
 gpf_top,synth_cells,36221
 gpf_top,timed_endpoints,58042
 gpf_top,wire_length_um,685605
+gpf_top-eco,bench_gathers_per_cycle,16
+gpf_top-eco,bench_gathers_per_cycle_s0,4
+gpf_top-eco,bench_gathers_per_cycle_s1,4
+gpf_top-eco,bench_gathers_per_cycle_s2,4
+gpf_top-eco,bench_gathers_per_cycle_s3,4
+gpf_top-eco,bench_idle_begin_ns,5957.31
+gpf_top-eco,bench_idle_end_ns,6549.73
+gpf_top-eco,bench_idle_start_ns,6003.73
+gpf_top-eco,bench_interleave_gathers_per_cycle,15.9938
+gpf_top-eco,bench_lanes,4
+gpf_top-eco,bench_load_begin_ns,135.135
+gpf_top-eco,bench_load_end_ns,5207.02
+gpf_top-eco,bench_load_start_ns,657.02
+gpf_top-eco,bench_offset_to_edge_cycles,9
+gpf_top-eco,bench_random_gathers_per_cycle,1.40645
+gpf_top-eco,cell_area_um2,8210.51
+gpf_top-eco,core_area_um2,183235
+gpf_top-eco,die_area_um2,184187
+gpf_top-eco,excepted_endpoints,19250
+gpf_top-eco,exceptions,19
+gpf_top-eco,hold_slack_ns,0.002749
+gpf_top-eco,lookups_per_lane_cycle,1
+gpf_top-eco,max_delays_ns,13.409
+gpf_top-eco,period_ns,0.909
+gpf_top-eco,power_mw,322.438
+gpf_top-eco,setup_slack_ns,0.024304
+gpf_top-eco,synth_cells,36221
+gpf_top-eco,timed_endpoints,58042
+gpf_top-eco,wire_length_um,685608

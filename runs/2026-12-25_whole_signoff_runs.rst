@@ -1,0 +1,117 @@
+Whole sign-off runs of the frozen levels and the kit-update ECO
+==============================================================
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on commit de561ce on a machine whose build
+folder started empty. It rebuilt both levels from the checkout, wrote the late kit update, built the
+kit-update ECO and ran the four sign-off configurations, the slice and its ECO side by side and then the
+top and its ECO side by side.
+
+Rebuild
+-------
+
+The flow gave the same reports as on the machine where the layouts of commit 430f4ab were first built:
+the slice's route stage at +23.4 ps setup at SS, its final views at +188.5 ps setup and +10.4 ps hold at
+FF, and the ECO's figures of the slice (+18.1 ps at SS and +10.0 ps at FF under the updated kit, no cell
+changed). The top's ECO reads -13.4 ps at SS (TNS -24.8 ps) and +5.4 ps at FF in the flow's own final
+views under the updated kit, where sign-off reads +24.3 ps. The sign-off figures of the slice and the top
+that ``--record`` wrote equal those recorded for the same layouts before, figure for figure.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Power
+     - Time at -j 6
+   * - gpf_slice
+     - SIGNOFF PASS, 28 checks
+     - +34.4 ps
+     - +7.6 ps
+     - 74.18 mW
+     - 5,884 s
+   * - gpf_slice-eco
+     - SIGNOFF OPEN, 28 checks pass, frozen open (tool item)
+     - +29.9 ps
+     - +6.7 ps
+     - 74.69 mW
+     - 5,508 s
+   * - gpf_top
+     - SIGNOFF PASS, 29 checks
+     - +37.2 ps
+     - +7.8 ps
+     - 320.22 mW
+     - 5,645 s
+   * - gpf_top-eco
+     - SIGNOFF OPEN, 29 checks pass, levels open
+     - +24.3 ps
+     - +2.7 ps
+     - 322.44 mW
+     - 5,453 s
+
+Excerpts of the logs (``build/signoff_NAME.log``)::
+
+  gpf_slice      SIGNOFF PASS gpf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  gpf_slice-eco  OPEN  frozen       0 of 1 items passed
+                         error run: frozen.start is the final layout itself [open: tool: ...]
+                 SIGNOFF OPEN gpf_slice-eco (not signed off): 28 passed; open: frozen; not applicable: antenna,
+                 rebuilt, levels, faults, record
+  gpf_top        PASS  clocks       16 of 16 items passed
+                 PASS  levels       1 of 1 items passed
+                 SIGNOFF PASS gpf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  gpf_top-eco    PASS  frozen       6 of 6 items passed
+                 OPEN  levels       0 of 1 items passed
+                         fail gpf_slice: build/signoff/gpf_slice-eco/report.json says OPEN [open: listed at the
+                         block's level]
+                 SIGNOFF OPEN gpf_top-eco (not signed off): 29 passed; open: levels; not applicable: antenna,
+                 rebuilt, faults, record
+
+The slice's ECO changes nothing, because the slice holds no banned cell and meets timing under the
+updated kit, so its final DEF and netlist equal the frozen slice's byte for byte. The frozen check of
+signoff 1.6d still refuses such a layout, as it did when first tried: ``--only frozen`` on the rebuilt
+layouts stopped with the same message before the whole run. The top ECO's levels check is open only
+because it reads that verdict. ``make eco-unchanged`` stands in for the frozen check of the slice.
+
+Surviving mutants
+-----------------
+
+Both mutant checks pass their bars. The survivors, as the runs name them:
+
+- slice 7: ``queue_credit[lane] >= 5'd2`` with bit 0 of the constant inverted (``>= 3``), in the edge
+  dispatch's pick;
+- slice 17: bit 0 of ``s2_hit & start_ways`` stuck at 0 in a lane's ``hit_starting``, so a lookup of way
+  0 in the start cycle is not taken as a start hit;
+- slice 29: ``merge_taken || allocate_taken`` stuck at 1 as the condition of ``s3_next_last``;
+- slice 90 (control): a lane's reset term of ``s3_valid`` stuck at 1;
+- top 9: the offset buffer's slot-error clear on allocation stuck at 0;
+- top 14: bit 2 of a miss queue's count stuck at 0 in the entry compare;
+- top 21: a configuration copy's update stuck at 1, so that it loads in every cycle;
+- top 97 (control): the output merger's clear of ``offer_valid`` stuck at 0;
+- top 104 (control): ``s2_fresh || s2_held_match[start_way]`` stuck at 1 in ``s2_start_lookup``.
+
+No new test was written for them in this pass; they stay listed in ``signoff/pending``.
+
+Flat timing
+-----------
+
+``make -k targets TARGET_STAGE=final`` on the rebuilt layouts gives the flat figures of before: setup at
+SS -16.7 ps on ``axi_s3_arready`` into slice 3's AR-ready port register and -3.5 ps on
+``axi_s2_arready``; hold at FF -12.9 ps, TNS -149.4 ps. The hold misses were traced in the check's own
+session (mode func, FF): all 23 end at top outputs (``fd_tag``, ``fd_valid``, ``axi_off_ar*`` and
+``axi_s0_rready``) and start at the top's port registers. The worst::
+
+  u_completion.fd_tag[0]$_DFFE_PP_/CLK   370.7 ps  (data arrival at fd_tag[0] 454.2 ps)
+  reference: u_slice3/g_lane[3].u_lane.s1_vertex[2]$_DFFE_PP_/CLK  472.6 ps (late), behind the lane's clock gate
+  uncertainty 8.0, pessimism removal -13.5: required 467.1 ps, slack -12.9 ps
+
+The port budgets count from the mean clock arrival at the registers. In the flat netlist that mean takes
+in the slices' own registers, and its reference pin lies at 441.7 ps at FF and 771.4 ps at SS, midway
+between early and late; with the slices' timing views, where the slices are no sinks, it lies at 407.5 ps
+and 725.0 ps. The flat reference is 34.2 ps later at FF and 46.4 ps later at SS, and every flat miss lies
+within that move: outputs lose it from hold and inputs from setup. The top's tree is balanced to the
+views' reference, as the architecture's port timing counts from the port registers. A tree balanced to
+the flat mean, and budgets counted in the flat check from the port registers alone, were not tried.
