@@ -366,6 +366,33 @@ each run that decided something.
      - none left
      - 0
      - 5,332
+   * - make signoff on commit de561ce: top of commit 430f4ab, SIGNOFF PASS
+     - top
+     - sign-off
+     - +37.2
+     - 0
+     - +7.8
+     - none left
+     - 0
+     - 5,332
+   * - make signoff on commit de561ce: kit-update ECO of the slice, SIGNOFF OPEN (frozen, tool item)
+     - slice
+     - sign-off, updated kit
+     - +29.9
+     - 0
+     - +6.7
+     - none left
+     - 0
+     - 17,006
+   * - make signoff on commit de561ce: kit-update ECO of the top, SIGNOFF OPEN (levels)
+     - top
+     - sign-off, updated kit
+     - +24.3
+     - 0
+     - +2.7
+     - none left
+     - 0
+     - 5,332
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -377,7 +404,8 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-23_bench_handshakes_resets_stalls.rst``, ``2026-12-23_port_rule_and_gate_enables.rst``,
 ``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``,
 ``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``,
-``2026-12-24_extraction_via_resistance.rst``, ``2026-12-25_drain_start_and_busy.rst``.
+``2026-12-24_extraction_via_resistance.rst``, ``2026-12-25_drain_start_and_busy.rst``,
+``2026-12-25_whole_signoff_runs.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
 placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
 ``make picture-route`` from the routed slice of commit 8348efc and the routed top of commit 430f4ab.
