@@ -1,10 +1,11 @@
 Whole sign-off runs of the frozen levels and the kit-update ECO
 ==============================================================
 
-``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on commit de561ce on a machine whose build
-folder started empty. It rebuilt both levels from the checkout, wrote the late kit update, built the
-kit-update ECO and ran the four sign-off configurations, the slice and its ECO side by side and then the
-top and its ECO side by side.
+On commit de561ce, on a machine whose build folder started empty, ``make handoff-views gds
+macro-views``, ``make kit`` and ``make eco-update`` rebuilt both levels from the checkout, the late kit
+update and the kit-update ECO in 16 minutes. ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` then
+found them current and ran the four sign-off configurations, the slice and its ECO side by side and then
+the top and its ECO side by side.
 
 Rebuild
 -------
@@ -76,6 +77,21 @@ signoff 1.6d still refuses such a layout, as it did when first tried: ``--only f
 layouts stopped with the same message before the whole run. The top ECO's levels check is open only
 because it reads that verdict. ``make eco-unchanged`` stands in for the frozen check of the slice.
 
+Own checks
+----------
+
+After the four runs, make signoff ran the project's own checks on the same build. ``make -k targets``
+failed on its listed items alone: flat timing (below), the top's idle share of 15.62% against 15% and
+the slice's utilization (83.1% routed, 71.7% starting); SLVT shares, port skew, port logic and the flat
+drop passed. ``make targets-eco``, ``make eco-unchanged``, the chain flush and chain check of the
+placed, final and ECO levels, the reset check, the route checks and ``tb/bench.sh`` with its probes
+passed, and ``make handoff`` and ``make handoff-eco`` collected 92 files each. The make signoff took
+3 hours and 34 minutes and ended naming ``signoff gpf_slice-eco``, ``signoff gpf_top-eco`` and
+``targets`` as failed.
+
+``.ci/run`` on a clean clone of commit ff8e7c3, with an empty HOME, passed 33 steps with none failed and
+none open, in 15 minutes beside the end of that make signoff.
+
 Surviving mutants
 -----------------
 
@@ -89,11 +105,15 @@ Both mutant checks pass their bars. The survivors, as the runs name them:
 - slice 90 (control): a lane's reset term of ``s3_valid`` stuck at 1;
 - top 9: the offset buffer's slot-error clear on allocation stuck at 0;
 - top 14: bit 2 of a miss queue's count stuck at 0 in the entry compare;
-- top 21: a configuration copy's update stuck at 1, so that it loads in every cycle;
-- top 97 (control): the output merger's clear of ``offer_valid`` stuck at 0;
+- top 21: a configuration copy's update stuck at 1, so that it loads in every cycle; read from the RTL
+  (not proved), the copy's sources change only with a configuration set, which also raises the update,
+  so a copy that loads in every cycle may hold the same values as one that loads on the update;
+- top 97 (control): the output merger's clear of ``offer_valid`` stuck at 0; the clear already assigns
+  0, so as read from the run's note this mutant may not change the logic at all;
 - top 104 (control): ``s2_fresh || s2_held_match[start_way]`` stuck at 1 in ``s2_start_lookup``.
 
-No new test was written for them in this pass; they stay listed in ``signoff/pending``.
+No new test was written for them in this pass, and no mutant was proved equivalent; they stay listed in
+``signoff/pending``.
 
 Flat timing
 -----------
