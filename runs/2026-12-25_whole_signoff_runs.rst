@@ -102,7 +102,7 @@ Both mutant checks pass their bars. The survivors, as the runs name them:
 - slice 17: bit 0 of ``s2_hit & start_ways`` stuck at 0 in a lane's ``hit_starting``, so a lookup of way
   0 in the start cycle is not taken as a start hit; read from the RTL, the lookup is then neither a merge
   nor an allocation and waits in stage 2 for the next cycle, where it is a draining hit, so the mutant
-  costs a cycle and the bench's rates do not show it;
+  costs a cycle, which the bench's rates do not show;
 - slice 29: ``merge_taken || allocate_taken`` stuck at 1 as the condition of ``s3_next_last``;
 - slice 90 (control): a lane's reset term of ``s3_valid`` stuck at 1;
 - top 9: the offset buffer's slot-error clear on allocation stuck at 0;
@@ -114,7 +114,8 @@ Both mutant checks pass their bars. The survivors, as the runs name them:
   0, so as read from the run's note this mutant may not change the logic at all;
 - top 104 (control): ``s2_fresh || s2_held_match[start_way]`` stuck at 1 in ``s2_start_lookup``; read
   from the RTL, a held lookup that does not match the starting way then also takes the cycle from the
-  walk, which delays the walk and changes no pair.
+  walk, which delays the walk by a cycle. The bench checks every pair and the rates, and neither shows
+  such a delay.
 
 No new test was written for them in this pass, and no mutant was proved equivalent; they stay listed in
 ``signoff/pending``.
