@@ -11,8 +11,8 @@ Rebuild
 -------
 
 The flow gave the same reports as on the machine where the layouts of commit 430f4ab were first built:
-the slice's route stage at +23.4 ps setup at SS, its final views at +188.5 ps setup and +10.4 ps hold at
-FF, and the ECO's figures of the slice (+18.1 ps at SS and +10.0 ps at FF under the updated kit, no cell
+the slice's final views at +23.4 ps setup at SS and +10.4 ps hold at FF, the top's at +2.5 ps and
++7.2 ps, and the ECO's figures of the slice (+18.1 ps at SS and +10.0 ps at FF under the updated kit, no cell
 changed). The top's ECO reads -13.4 ps at SS (TNS -24.8 ps) and +5.4 ps at FF in the flow's own final
 views under the updated kit, where sign-off reads +24.3 ps. The sign-off figures of the slice and the top
 that ``--record`` wrote equal those recorded for the same layouts before, figure for figure.
