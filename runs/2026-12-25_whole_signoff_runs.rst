@@ -10,12 +10,13 @@ the top and its ECO side by side.
 Rebuild
 -------
 
-The flow gave the same reports as on the machine where the layouts of commit 430f4ab were first built:
-the slice's final views at +23.4 ps setup at SS and +10.4 ps hold at FF, the top's at +2.5 ps and
-+7.2 ps, and the ECO's figures of the slice (+18.1 ps at SS and +10.0 ps at FF under the updated kit, no cell
-changed). The top's ECO reads -13.4 ps at SS (TNS -24.8 ps) and +5.4 ps at FF in the flow's own final
-views under the updated kit, where sign-off reads +24.3 ps. The sign-off figures of the slice and the top
-that ``--record`` wrote equal those recorded for the same layouts before, figure for figure.
+The flow's final views read +23.4 ps setup at SS and +10.4 ps hold at FF for the slice, as the record of
+the drain start gives them, and +2.5 ps and +7.2 ps for the top. The slice's ECO changed no cell (+18.1
+ps at SS and +10.0 ps at FF under the updated kit, as before). The top's ECO reads -13.4 ps at SS (TNS
+-24.8 ps) and +5.4 ps at FF in the flow's own final views under the updated kit, where sign-off reads
++24.3 ps. Every figure that ``--record`` wrote for the slice, the slice's ECO and the top equals the one
+recorded for the same layouts before, so the rebuilt layouts are taken to be the same; their files were
+not compared with the earlier ones, which this machine does not hold.
 
 Verdicts
 --------
