@@ -639,8 +639,9 @@ from ``AXI_ATTR`` on each request. No burst crosses a 4 KB boundary.
      - 0 or 1
      - the line of off[v], and when v mod 16 is 15 also the next line, in
        the same burst when both lie in one 4 KB page and as a second request
-       otherwise. The line that the reader requested last is not requested
-       again while it holds it
+       otherwise. The line of off[v] is not requested when it is the line
+       that the reader requested last and still holds. The next line of a
+       pair is always requested
    * - edge lines
      - 0 to 7
      - consecutive edge lines of one chunk, each burst taking the chunk's
