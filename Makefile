@@ -520,18 +520,16 @@ bench-bad:
 	sh tb/bench_bad.sh
 
 # the lane's unit bench, two-state with its assertions
-LANE_BENCH_FILES := rtl/common/gpf_pkg.sv rtl/common/gpf_clock_gate.sv rtl/common/gpf_sram_1r1w_128x64.sv \
-  rtl/common/gpf_sram_1r1w_64x64.sv rtl/macro_models/fakeregfile_128x64.sv rtl/macro_models/fakeregfile_64x64.sv \
-  rtl/slice/gpf_lane.sv rtl/slice/gpf_lane_fifo.sv rtl/slice/gpf_lane_free_slots.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/unit/gpf_lane_tb.sv
+LANE_BENCH_FILES = $(subst $$FLOW_HOME,$(FLOW_HOME),$(shell grep -v '^\s*$$' tb/unit/lane_bench_files.txt))
 
+LANE_BUILD ?= $(BUILD)/lane
 .PHONY: lane-bench
 lane-bench:
-	mkdir -p $(BUILD)/lane
+	mkdir -p $(LANE_BUILD)
 	verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --top-module gpf_lane_tb \
-	  -Mdir $(BUILD)/lane/obj -o Vgpf_lane_tb $(LANE_BENCH_FILES) > $(BUILD)/lane/build.log 2>&1
-	$(BUILD)/lane/obj/Vgpf_lane_tb > $(BUILD)/lane/run.log 2>&1; grep -E '^(COVER|FIGURE|ERROR|case)' $(BUILD)/lane/run.log; \
-	  grep -v '^- ' $(BUILD)/lane/run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 3 $(BUILD)/lane/run.log; exit 1; }
+	  -Mdir $(LANE_BUILD)/obj -o Vgpf_lane_tb $(LANE_BENCH_FILES) > $(LANE_BUILD)/build.log 2>&1
+	$(LANE_BUILD)/obj/Vgpf_lane_tb > $(LANE_BUILD)/run.log 2>&1; grep -E '^(COVER|FIGURE|ERROR|case)' $(LANE_BUILD)/run.log; \
+	  grep -v '^- ' $(LANE_BUILD)/run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 3 $(LANE_BUILD)/run.log; exit 1; }
 	@echo "lane-bench: BENCH PASS"
 
 # four-state reset simulation of the top: no control output unknown at the end of reset or after it

@@ -138,6 +138,15 @@ module gpf_lane_tb;
   longint cover_walk_waits_for_hit = 0;
   longint cover_bus_held = 0;
   longint cover_error_hits = 0;
+  longint cover_start_hits [2] = '{0, 0};
+  longint cover_last_step_past_held = 0;
+  longint cover_reset_on_lookup = 0;
+
+  // values for the coming clock edge, read back after it. the walk cannot push in the cycle in which it
+  // reads a head that stage 3 appended in the start cycle.
+  bit reset_next_edge = 1'b0;
+  bit lookup_next_edge = 1'b0;
+  bit head_read_next = 1'b0;
 
   // the gather that sits in stage 1 as its line's walk ends under a staged start
   longint race_count = 0;
@@ -385,6 +394,39 @@ module gpf_lane_tb;
     bit pushing_lookup;
     logic [1:0] draining;
     logic [70:0] entry;
+    bit reset_edge;
+    bit lookup_edge;
+    bit head_read;
+    bit walk_ready;
+    bit line_waits;
+    logic [5:0] waiting_set;
+    logic waiting_way;
+    string flags;
+
+    reset_edge = reset_next_edge;
+    lookup_edge = lookup_next_edge;
+    head_read = head_read_next;
+    reset_next_edge = !rst_n;
+    lookup_next_edge = dut.merge_taken || dut.allocate_taken;
+    head_read_next = dut.drain_start && dut.s3_valid && dut.s3_set == dut.start_set && dut.s3_way == dut.start_way;
+
+    // flags cleared at every reset edge
+    if (reset_edge) begin
+      flags = "";
+      if (dut.s1_valid) flags = {flags, " stage 1"};
+      if (dut.skid_valid) flags = {flags, " skid"};
+      if (dut.s2_valid) flags = {flags, " stage 2"};
+      if (dut.s3_valid) flags = {flags, " stage 3"};
+      if (dut.next_valid) flags = {flags, " staging"};
+      if (dut.walk_valid) flags = {flags, " walk"};
+      if (dut.pair_count != 0) flags = {flags, " pair FIFO"};
+      if (dut.miss_count != 0) flags = {flags, " miss queue"};
+      if (dut.way_pending != '0 || dut.way_draining != '0) flags = {flags, " way state"};
+      if (flags != "") begin
+        fail($sformatf("not cleared after a reset edge:%s", flags));
+      end
+      if (lookup_edge) cover_reset_on_lookup++;
+    end
 
     if (!rst_n) begin
       reset_before = 1'b0;
@@ -446,11 +488,40 @@ module gpf_lane_tb;
     end
 
     // a lookup that can push, and one that does
+    line_waits = dut.next_valid || fill_valid;
+    waiting_set = dut.next_valid ? dut.next_set : fill_set;
+    waiting_way = dut.next_valid ? dut.next_way : fill_way;
     draining = dut.way_draining[dut.s2_set];
-    can_push = dut.s2_valid && (dut.s2_error || (dut.s2_fresh ? |draining : |(dut.s2_held_match & draining)));
+    can_push = dut.s2_valid && (dut.s2_error || (dut.s2_fresh ? |draining : |(dut.s2_held_match & draining))
+                                || (line_waits && (!dut.walk_valid || dut.walk_last) && dut.s2_set == waiting_set
+                                    && (dut.s2_fresh || dut.s2_held_match[waiting_way])));
     pushing_lookup = dut.s2_valid && (dut.s2_error || (dut.s2_lookup && dut.hit_draining));
+
+    // walk step rule
+    walk_ready = dut.walk_valid && !head_read;
+    if (walk_ready && !dut.walk_push && free_entries >= 2) begin
+      fail($sformatf("walk waits with %0d free pair FIFO entries", free_entries));
+    end
     if (dut.walk_push && free_entries == 1 && can_push) begin
       fail("walk took the last free pair FIFO entry while stage 2 holds a lookup that can push");
+    end
+    if (walk_ready && !dut.walk_push && free_entries == 1 && !can_push) begin
+      fail({"walk waits with one free pair FIFO entry while stage 2 holds no lookup that can push",
+            $sformatf(" (stage 2 valid %0d fresh %0d vertex %h)", dut.s2_valid, dut.s2_fresh, dut.s2_vertex)});
+    end
+    if (walk_ready && dut.walk_last && free_entries == 1 && line_waits && dut.s2_valid && !dut.s2_error && !dut.s2_fresh
+        && dut.s2_set == waiting_set && dut.s2_held_match[!waiting_way] && !dut.s2_held_match[waiting_way]) begin
+      cover_last_step_past_held++;
+    end
+
+    // draining hit on the starting line
+    if (dut.drain_start && dut.s2_valid && !dut.s2_error && way_line.exists({dut.start_set, dut.start_way})
+        && dut.s2_vertex[31:4] == way_line[{dut.start_set, dut.start_way}]) begin
+      cover_start_hits[dut.start_way]++;
+      if (!dut.pair_from_lookup) begin
+        fail($sformatf("lookup of vertex %h not taken as a draining hit in the start cycle of way %0d of set %0d",
+                       dut.s2_vertex, dut.start_way, dut.start_set));
+      end
     end
     if (pushing_lookup && free_entries > 0 && !dut.pair_from_lookup) begin
       fail($sformatf("draining hit or error gather of vertex %h waits with %0d free pair FIFO entries", dut.s2_vertex,
@@ -492,8 +563,13 @@ module gpf_lane_tb;
     $display("COVER walk_waits_for_hit %0d", cover_walk_waits_for_hit);
     $display("COVER drain_bus_held %0d", cover_bus_held);
     $display("COVER error_line_hits %0d", cover_error_hits);
+    $display("COVER start_hit_way0 %0d", cover_start_hits[0]);
+    $display("COVER start_hit_way1 %0d", cover_start_hits[1]);
+    $display("COVER last_step_past_held_lookup %0d", cover_last_step_past_held);
+    $display("COVER reset_on_taken_lookup %0d", cover_reset_on_lookup);
     if (cover_two_pushes == 0 || cover_staged_start == 0 || cover_start_at_last == 0 || cover_walk_waits_for_hit == 0
-        || cover_bus_held == 0 || cover_error_hits == 0) begin
+        || cover_bus_held == 0 || cover_error_hits == 0 || cover_start_hits[0] == 0 || cover_start_hits[1] == 0
+        || cover_last_step_past_held == 0 || cover_reset_on_lookup == 0) begin
       fail("a lane rule coverage point was never reached");
     end
   endtask
@@ -1009,6 +1085,53 @@ module gpf_lane_tb;
       fail("case f: no draining hit on the line in error");
     end
 
+    // the walk pushes its last waiter into the last free pair FIFO entry while a line of way 0 waits on the
+    // drain bus and a lookup of way 1 in its set is held for want of a slot (case g)
+    line_a = make_line(57, 2600);
+    line_b = make_line(58, 2600);
+    line_c = make_line(58, 2601);
+    line_x = make_line(59, 2600);
+    line_z = make_line(60, 2600);
+    hold(line_a);
+    hold(line_b);
+    hold(line_c);
+    hold(line_x);
+    hold(line_z);
+    send(line_b, 0, 33);
+    send(line_c, 0, 34);
+    send(line_a, 0, 35);
+    for (int index = 0; index < FIFO_DEPTH - 1; index++) begin
+      send(line_z, index, 36);
+    end
+    for (int index = 0; index < gpf_pkg::LANE_SLOTS - FIFO_DEPTH - 2; index++) begin
+      send(line_x, index % 16, 37);
+    end
+    step(200);
+    pair_ready_force_low = 1'b1;
+    release_line(line_z);
+    step(40);
+    for (int index = 0; index < FIFO_DEPTH - 1; index++) begin
+      send(line_x, index, 38);
+    end
+    send(line_c, 1, 39);
+    step(40);
+    if (!dut.s2_valid || dut.s2_fresh || dut.s2_vertex[31:4] != line_c || dut.pair_count != FIFO_DEPTH - 1) begin
+      fail($sformatf("case g: stage 2 valid %0d fresh %0d vertex %h with %0d pairs, a held lookup of %h and %0d expected",
+                     dut.s2_valid, dut.s2_fresh, dut.s2_vertex, dut.pair_count, line_c, FIFO_DEPTH - 1));
+    end
+    start_cover = cover_last_step_past_held;
+    release_line(line_a);
+    step(1);
+    release_line(line_b);
+    step(5);
+    if (cover_last_step_past_held == start_cover) begin
+      fail("case g: the walk never reached its last waiter beside the held lookup with one free entry");
+    end
+    pair_ready_force_low = 1'b0;
+    release_line(line_c);
+    release_line(line_x);
+    wait_quiet("held_lookup_beside_waiting_line");
+
     // fills without delay against a stream on few lines
     pair_ready_rate = 70;
     random_traffic(3000, 6, 3, 0);
@@ -1068,8 +1191,19 @@ module gpf_lane_tb;
     // reset in traffic (R4)
     random_traffic(2000, 16, 8, 2);
     step(700);
+
+    // enter reset as stage 2 takes a lookup
+    waited = 0;
+    while (!(dut.merge_taken || dut.allocate_taken) && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    start_cover = cover_reset_on_lookup;
     edges_before = gated_edges;
     reset_lane(16);
+    if (cover_reset_on_lookup == start_cover) begin
+      fail("R4: reset did not meet a lookup taken in stage 2");
+    end
     if (gated_edges - edges_before < 16) begin
       fail("R4: lane clock closed during reset");
     end
