@@ -75,7 +75,8 @@ module gpf_axi_memory #(
     int region;
     if (arsize != 3'b110) fail($sformatf("%s arsize %0d, expected 64 bytes (6)", name, arsize));
     if (arburst != 2'b01) fail($sformatf("%s arburst %0d, expected INCR", name, arburst));
-    if (arcache != settings.arcache || arprot != settings.arprot) begin
+    if ((arcache != settings.arcache || arprot != settings.arprot)
+        && !(settings.attribute_change && arcache == settings.arcache_before && arprot == settings.arprot_before)) begin
       fail($sformatf("%s arcache %h arprot %h, programmed %h %h", name, arcache, arprot, settings.arcache, settings.arprot));
     end
     if (araddr[5:0] != 0) fail($sformatf("%s araddr %h is not line aligned", name, araddr));
@@ -166,6 +167,10 @@ module gpf_axi_memory #(
           pending.push_back(request);
           settings.requests++;
           settings.outstanding++;
+          if (settings.hold_cycles > 0 && settings.hold_start < 0 && memory.region_of(araddr) == 2) begin
+            settings.hold_start = longint'(cycle);
+            settings.hold_end = longint'(cycle) + longint'(settings.hold_cycles);
+          end
         end
 
         // data channel
@@ -202,6 +207,8 @@ module gpf_axi_memory #(
         // the phase slips every 97 cycles, so that requests meet arready at 0 as well as at 1
         if (settings.arready_toggle) drive_arready = (cycle % 97 == 0) ? drive_arready : !drive_arready;
         else drive_arready = random.chance(settings.arready_percent);
+        // arready held low for hold_cycles from the first edge burst taken
+        if (settings.hold_start >= 0 && longint'(cycle) < settings.hold_end) drive_arready = 0;
       end
     end
   end

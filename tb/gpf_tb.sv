@@ -1730,7 +1730,128 @@ module gpf_tb;
     check_done_count();
   endtask
 
-  // degree 0, 4 KB straddles, v mod 16 = 15, tag reuse, 64 frontiers in flight, full queues, both ways busy
+  // a property line of a given lane of four and a given set, used by no other gather of the run
+  bit line_used[bit [27:0]];
+
+  function automatic bit [27:0] fresh_line(int lane, int set);
+    bit [27:0] line;
+    do begin
+      line = 28'(random.next()) & 28'h00f_ffff;
+      line[8:3] = 6'(set);
+      line[1:0] = 2'(lane) ^ line[9:8] ^ line[17:16] ^ line[25:24];
+    end while (line_used.exists(line));
+    line_used[line] = 1;
+    return line;
+  endfunction
+
+  // Miss request queues filled and held without a pop: each slice's arready falls with its first edge
+  // burst and stays low while the edge lines return, so every lane gets far more distinct lines than its
+  // queue holds. Each line is needed by one gather only and has a set of its own within its lane, so no
+  // lookup merges or finds both ways busy, and each line must be read exactly once.
+  localparam int HOLD_CYCLES = 240;
+  localparam int HOLD_LINES = 12;
+  localparam int HOLD_LEAD = 64;
+
+  task automatic queue_hold_round(int tag);
+    bit [31:0] vertices[$];
+    line_address_t edge_lines[$];
+    longint released;
+    int lanes_full;
+    longint lead_min;
+    for (int p = 1; p < 5; p++) begin
+      memory_port[p].beat_cycle.delete();
+      memory_port[p].request_cycle.delete();
+      memory_port[p].hold_start = -1;
+      memory_port[p].hold_cycles = HOLD_CYCLES;
+    end
+
+    // four vertices of four edge lines in one 256-byte block, so that each is one burst; every edge line
+    // holds four gathers of each lane
+    for (int v = 0; v < 4; v++) begin
+      int vertex;
+      int count;
+      bit [31:0] line_words[16];
+      count = 0;
+      while (((memory.edge_base + 40'(edge_queue.size() + count) * 4) & 40'hff) != 0) count++;
+      if (count > 0) void'(add_graph_vertex(count));
+      vertex = add_graph_vertex(64);
+      for (int block = 0; block < 4; block++) begin
+        for (int i = 0; i < 16; i++) begin
+          bit [27:0] line;
+          line = fresh_line(i % WORKLOAD_LANES, 16 * v + 4 * block + i / WORKLOAD_LANES);
+          line_words[i] = neighbor_on(line);
+          ledger.add_single(memory.prop_line(line_words[i]));
+        end
+        shuffle_line(line_words);
+        for (int i = 0; i < 16; i++) set_edge(vertex, 16 * block + i, line_words[i]);
+        edge_lines.push_back(memory.edge_line(vertex_begin(vertex) + 32'(16 * block)));
+      end
+      vertices.push_back(32'(vertex));
+    end
+    publish_graph();
+    push_frontier(tag, vertices);
+
+    // every slice held and released, then its queued requests drained
+    released = -1;
+    for (int c = 0; c < 3000; c++) begin
+      bit all_held;
+      @(posedge clk);
+      all_held = 1;
+      for (int p = 1; p < 5; p++) begin
+        if (memory_port[p].hold_start < 0) all_held = 0;
+        else if (memory_port[p].hold_end > released) released = memory_port[p].hold_end;
+      end
+      if (all_held && longint'(cycle) > released + 400) break;
+    end
+
+    // each slice read what the edge lines it fetched need, and every lane had HOLD_LINES lines delivered
+    // at least HOLD_LEAD cycles before arready rose
+    lanes_full = 0;
+    lead_min = longint'(HOLD_CYCLES);
+    for (int p = 1; p < 5; p++) begin
+      longint delivered[WORKLOAD_LANES][$];
+      int edge_count;
+      if (memory_port[p].hold_start < 0) begin
+        fail($sformatf("queue hold: axi_s%0d took no edge burst", p - 1));
+        continue;
+      end
+      edge_count = 0;
+      foreach (edge_lines[i]) begin
+        if (!memory_port[p].beat_cycle.exists(edge_lines[i])) continue;
+        edge_count++;
+        for (int word = 0; word < 16; word++) begin
+          bit [31:0] neighbor;
+          line_address_t line;
+          neighbor = memory.word_at(40'(edge_lines[i]) * 64 + 40'(4 * word));
+          line = memory.prop_line(neighbor);
+          if (!memory_port[p].request_cycle.exists(line)) begin
+            fail($sformatf("queue hold: axi_s%0d never read property line %h, which a gather of its edge line %h needs", p - 1, line, edge_lines[i]));
+          end
+          delivered[lane_of_neighbor_at(neighbor, WORKLOAD_LANES)].push_back(memory_port[p].beat_cycle[edge_lines[i]]);
+        end
+      end
+      for (int lane = 0; lane < WORKLOAD_LANES; lane++) begin
+        longint lead;
+        delivered[lane].sort();
+        lead = (delivered[lane].size() < HOLD_LINES) ? -1 : memory_port[p].hold_end - delivered[lane][HOLD_LINES - 1];
+        $display("queue hold: axi_s%0d lane %0d: %0d lines from %0d edge lines, line %0d delivered %0d cycles before arready rose",
+                 p - 1, lane, delivered[lane].size(), edge_count, HOLD_LINES, lead);
+        if (lead >= longint'(HOLD_LEAD)) lanes_full++;
+        if (lead < lead_min) lead_min = lead;
+      end
+      memory_port[p].hold_cycles = 0;
+    end
+    $display("FIGURE queue_hold_lanes_full %0d", lanes_full);
+    $display("FIGURE queue_hold_lead_cycles_min %0d", lead_min);
+    if (lanes_full != 4 * WORKLOAD_LANES) fail($sformatf("queue hold: only %0d of %0d lanes had %0d lines in time to fill the queue", lanes_full, 4 * WORKLOAD_LANES, HOLD_LINES));
+    wait_idle("queue hold");
+
+    // the later gathers of the run may share these lines
+    ledger.property_single.delete();
+  endtask
+
+  // held miss request queues, degree 0, 4 KB straddles, v mod 16 = 15, tag reuse, 64 frontiers in flight,
+  // full queues, both ways busy
   task automatic test_corners();
     bit [31:0] vertices[$];
     bit [27:0] lines[$];
@@ -1750,6 +1871,10 @@ module gpf_tb;
     bit line_taken[bit [27:0]];
     configure(4'h3, 3'h0);
     irq_check = 1;
+
+    // miss request queues full without a pop
+    queue_hold_round(62);
+    queue_hold_round(63);
     fd_ready_percent = 60;
 
     for (int i = 0; i < 4; i++) begin
@@ -2144,6 +2269,152 @@ module gpf_tb;
     check_done_count();
   endtask
 
+  // AXI_ATTR changed with ENABLE at 0 while all four slices issue reads: every slice takes the new
+  // value at the same edge. A request counts in the cycle in which its arvalid rises, with arready at 1.
+  localparam int SWITCH_COUNT = 10;
+  localparam int SWITCH_SPAN = 4;
+
+  bit switch_watch = 0;
+  bit [6:0] switch_old;
+  bit [6:0] switch_new;
+  longint switch_first_new;
+  int switch_first_slice;
+  longint switch_presented[4][$];
+  bit s_ar_waiting[4] = '{default: 1'b0};
+
+  always @(posedge clk) begin
+    if (bench_ready && judge && rst_n) begin
+      bit presented[4];
+      bit old_value[4];
+      for (int k = 0; k < 4; k++) begin
+        presented[k] = s_arvalid[k] && !s_ar_waiting[k];
+        s_ar_waiting[k] = s_arvalid[k] && !s_arready[k];
+        old_value[k] = presented[k] && {s_arprot[k], s_arcache[k]} == switch_old;
+      end
+      if (switch_watch) begin
+        for (int k = 0; k < 4; k++) begin
+          if (!presented[k]) continue;
+          switch_presented[k].push_back(longint'(cycle));
+          if ({s_arprot[k], s_arcache[k]} == switch_new && switch_first_new < 0) begin
+            switch_first_new = longint'(cycle);
+            switch_first_slice = k;
+          end
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (old_value[k] && switch_first_new >= 0) begin
+            fail($sformatf("attribute switch: axi_s%0d presented the old AXI_ATTR %h in cycle %0d, axi_s%0d the new %h already in cycle %0d",
+                           k, switch_old, cycle, switch_first_slice, switch_new, switch_first_new));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic attribute_switch(int tag);
+    bit [31:0] vertices[$];
+    bit [6:0] attribute;
+    int exposed[4];
+    int switched;
+    int unsigned requests_before[5];
+    int unsigned requests_now[5];
+    bit dense;
+    attribute = {memory_port[1].arprot, memory_port[1].arcache};
+
+    // dense property reads in every slice: twelve chunks of 256 neighbors on lines of their own
+    for (int v = 0; v < 12; v++) begin
+      int vertex;
+      vertex = add_graph_vertex(256);
+      for (int e = 0; e < 256; e++) set_edge(vertex, e, neighbor_on(fresh_line(e % WORKLOAD_LANES, int'(random.range(0, 63)))));
+      vertices.push_back(32'(vertex));
+    end
+    publish_graph();
+    count_requests(requests_before);
+    push_frontier(tag, vertices);
+    do begin
+      @(posedge clk);
+      count_requests(requests_now);
+      dense = (fi_queue.size() == 0);
+      for (int p = 1; p < 5; p++) if (requests_now[p] < requests_before[p] + 32) dense = 0;
+    end while (!dense);
+
+    // intake closed, the work taken keeps reading; each set of a new AXI_ATTR is one switch
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_config();
+    exposed = '{default: 0};
+    switched = 0;
+    for (int s = 0; s < SWITCH_COUNT; s++) begin
+      bit [6:0] next;
+      int count_before[4];
+      int count_after[4];
+      next = attribute + 7'h13;
+      switch_old = attribute;
+      switch_new = next;
+      switch_first_new = -1;
+      foreach (switch_presented[k]) switch_presented[k].delete();
+      for (int p = 0; p < 5; p++) memory_port[p].begin_attribute_change(next[3:0], next[6:4]);
+      switch_watch = 1;
+      u_ahb.write(REG_AXI_ATTR, {25'h0, next});
+      for (int c = 0; c < 200 && switch_first_new < 0; c++) @(posedge clk);
+      wait_cycles(2 * SWITCH_SPAN);
+      switch_watch = 0;
+      for (int p = 0; p < 5; p++) memory_port[p].end_attribute_change();
+      attribute = next;
+      if (switch_first_new < 0) begin
+        fail($sformatf("attribute switch: no slice presented AXI_ATTR %h", next));
+        continue;
+      end
+
+      // requests of each slice in the span before the switch edge and from it on
+      for (int k = 0; k < 4; k++) begin
+        count_before[k] = 0;
+        count_after[k] = 0;
+        for (int i = 0; i < switch_presented[k].size(); i++) begin
+          longint offset;
+          offset = switch_presented[k][i] - switch_first_new;
+          if (offset >= -longint'(SWITCH_SPAN) && offset < 0) count_before[k]++;
+          if (offset >= 0 && offset < longint'(SWITCH_SPAN)) count_after[k]++;
+        end
+      end
+      $display("attribute switch %0d to %h at cycle %0d: requests in the %0d cycles before and after, s0 %0d %0d, s1 %0d %0d, s2 %0d %0d, s3 %0d %0d",
+               s, next, switch_first_new, SWITCH_SPAN, count_before[0], count_after[0], count_before[1], count_after[1],
+               count_before[2], count_after[2], count_before[3], count_after[3]);
+
+      // A slice that took the value two edges early would show it on a request in one of the two cycles
+      // before the switch edge, and is seen when another slice presents a request in that cycle or later.
+      for (int k = 0; k < 4; k++) begin
+        longint own;
+        bit other;
+        own = -1;
+        other = 0;
+        for (int i = 0; i < switch_presented[k].size(); i++) begin
+          if (switch_presented[k][i] >= switch_first_new - 2 && switch_presented[k][i] < switch_first_new && own < 0) own = switch_presented[k][i];
+        end
+        for (int j = 0; j < 4; j++) begin
+          for (int i = 0; i < switch_presented[j].size(); i++) begin
+            if (j != k && own >= 0 && switch_presented[j][i] >= own && switch_presented[j][i] < switch_first_new) other = 1;
+          end
+        end
+        if (other) exposed[k]++;
+      end
+      switched++;
+
+      // one slice's request waits a cycle, so that the slices meet in other phases at the next switch
+      @(negedge clk);
+      #0.1;
+      memory_port[s % 4 + 1].hold_start = longint'(cycle);
+      memory_port[s % 4 + 1].hold_end = longint'(cycle) + 1;
+    end
+    for (int k = 0; k < 4; k++) $display("FIGURE attribute_switch_exposed_s%0d %0d", k, exposed[k]);
+    $display("FIGURE attribute_switch_count %0d", switched);
+    for (int k = 0; k < 4; k++) begin
+      if (exposed[k] < 2) fail($sformatf("attribute switch: axi_s%0d met another slice before the switch edge in only %0d of %0d switches", k, exposed[k], switched));
+    end
+
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_config();
+    wait_idle("attribute switch");
+  endtask
+
   // configuration writes refused while enabled, on the hclk side and, after an AHB reset alone, in the core
   task automatic test_config_refused();
     bit [27:0] working[8][4];
@@ -2259,6 +2530,9 @@ module gpf_tb;
     memory.prop_base = first_prop_base;
     for (int f = 0; f < 4; f++) push_spread_frontier(36 + f, working);
     wait_idle("config with ENABLE in one set");
+
+    // AXI_ATTR switched with ENABLE cleared while reads are in flight
+    attribute_switch(40);
     check_done_count();
   endtask
 

@@ -13,6 +13,12 @@ package gpf_tb_pkg;
     int exokay_percent;
     bit [3:0] arcache;
     bit [2:0] arprot;
+    bit attribute_change;
+    bit [3:0] arcache_before;
+    bit [2:0] arprot_before;
+    int hold_cycles;
+    longint hold_start;
+    longint hold_end;
     longint beat_cycle[line_address_t];
     longint request_cycle[line_address_t];
     int unsigned requests;
@@ -28,6 +34,21 @@ package gpf_tb_pkg;
       exokay_percent = 0;
       arcache = 4'h3;
       arprot = 3'h0;
+      hold_start = -1;
+      hold_end = -1;
+    endfunction
+
+    // a new AXI_ATTR on its way: requests may carry either value until end_attribute_change
+    function void begin_attribute_change(bit [3:0] cache, bit [2:0] prot);
+      arcache_before = arcache;
+      arprot_before = arprot;
+      arcache = cache;
+      arprot = prot;
+      attribute_change = 1;
+    endfunction
+
+    function void end_attribute_change();
+      attribute_change = 0;
     endfunction
   endclass
 
@@ -65,6 +86,7 @@ package gpf_tb_pkg;
     int unsigned edge_taken[line_address_t];
     bit property_wanted[line_address_t];
     bit property_open[4][line_address_t];
+    int unsigned property_single[line_address_t];
     int unsigned transfers[5];
 
     function new(graph_memory memory_in);
@@ -78,6 +100,12 @@ package gpf_tb_pkg;
       edge_taken.delete();
       property_wanted.delete();
       foreach (property_open[k]) property_open[k].delete();
+      property_single.delete();
+    endfunction
+
+    // a property line that exactly one gather of the run needs, so that all slices together read it once
+    function void add_single(line_address_t line);
+      property_single[line] = 0;
     endfunction
 
     function void add_vertex(bit [31:0] vertex);
@@ -118,6 +146,10 @@ package gpf_tb_pkg;
           if (edge_taken[line] > edge_wanted[line]) return $sformatf("edge line %h read %0d times for %0d vertices", line, edge_taken[line], edge_wanted[line]);
         end else begin
           if (!property_wanted.exists(line)) return $sformatf("property line %h read, but no accepted gather needs it", line);
+          if (property_single.exists(line)) begin
+            property_single[line]++;
+            if (property_single[line] > 1) return $sformatf("property line %h read %0d times, though a single gather needs it", line, property_single[line]);
+          end
           if (property_open[port - 1].exists(line)) return $sformatf("property line %h read again while its first read is outstanding", line);
           property_open[port - 1][line] = 1;
         end
