@@ -532,6 +532,11 @@ lane-bench:
 	  grep -v '^- ' $(LANE_BUILD)/run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 3 $(LANE_BUILD)/run.log; exit 1; }
 	@echo "lane-bench: BENCH PASS"
 
+# each mutant patch of tests/cases/mutants on a copy of the RTL, against the bench that its header names
+.PHONY: mutant-tests
+mutant-tests:
+	scripts/mutant_tests.sh
+
 # four-state reset simulation of the top: no control output unknown at the end of reset or after it
 .PHONY: reset-check
 reset-check:

@@ -65,6 +65,10 @@ done
 # optimization that keeps the build to minutes
 start bench env MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" tb/bench.sh
 
+# the lane's unit bench, and each mutant patch of tests/cases/mutants on the bench that its header names
+start lane-bench make lane-bench
+start mutant-tests env MUTANT_TEST_JOBS=2 scripts/mutant_tests.sh
+
 # the late kit update from the installed kit, and its check's bad case
 start kit make kit
 kit_job=$!
@@ -125,7 +129,7 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
   check-route-bad scan-shift-cut clock-report-bad scan-shift finish check-scan-final scan-shift-final scan-final-bad \
   eco-update check-scan-eco scan-shift-eco scan-eco-bad early-gpf_slice early-gpf_top check-route \
   equiv-gpf_slice equiv-gpf_top equiv-bad kit kit-bad targets-bad-banned targets-bad-macros port-logic port-logic-bad function-gpf_slice function-gpf_top \
-  bench; do
+  bench lane-bench mutant-tests; do
   if [ -f "build/ci/$name.status" ]; then
     record "$name" "$(cat "build/ci/$name.status")"
   else
@@ -136,6 +140,7 @@ for name in macro-views route-gpf_slice route-gpf_top check-floorplan check-floo
     check-route) grep -E "^(FAIL|OPEN) " build/ci/check-route.log ;;
     check-floorplan|check-scan-final|check-scan-eco) grep -E "^OPEN " "build/ci/$name.log" ;;
     bench) grep -E "FIGURE gathers_per_cycle|^total run time|BENCH FAIL" "build/ci/$name.log" ;;
+    mutant-tests) grep -E "MISS|mutants, " "build/ci/$name.log" ;;
     function-*) grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "build/ci/$name.log"
       grep -hE "^[0-9]+,[a-z]+,survived," build/signoff/ci_${name#function-}/mutants/mutants.csv 2>/dev/null ;;
   esac
