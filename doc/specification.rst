@@ -1322,9 +1322,12 @@ after both resets, so that the sign-off command's limit of twelve runs holds.
    * - ``errors``
      - error responses on offset, edge and property lines
    * - ``corners``
-     - degree 0, 4 KB straddles, v mod 16 = 15, tag reuse in the cycle after
-       its done transfer, 64 frontiers in flight, full queues, both ways of a
-       set busy
+     - every lane's miss request queue full and held without a pop (each
+       slice's ``arready`` at 0 for 240 cycles from its first edge burst,
+       while each lane has sixteen lines of its own to allocate, each of which
+       must be read once), degree 0, 4 KB straddles, v mod 16 = 15, tag reuse
+       in the cycle after its done transfer, 64 frontiers in flight, full
+       queues, both ways of a set busy
    * - ``toggle``
      - ``arready`` of all five AXI4 ports and ``fd_ready`` alternating 1 and 0
        each cycle under load
@@ -1335,7 +1338,10 @@ after both resets, so that the sign-off command's limit of twelve runs holds.
    * - ``config_refused``
      - base and ``AXI_ATTR`` writes while enabled, refused on the ``hclk``
        side and, after an AHB reset alone, in the core; new bases in the set
-       that clears ``ENABLE``; bases and ``ENABLE`` in one set
+       that clears ``ENABLE``; bases and ``ENABLE`` in one set; ``AXI_ATTR``
+       changed ten times with ``ENABLE`` at 0 while all four slices read, where
+       no slice may present the old value in or after the cycle in which any
+       slice presents the new one
    * - ``first_cycle``
      - a vertex, an AR handshake, an R beat and a credit cycle in the first
        cycle after a core reset, idle and in mid-traffic, and AHB-Lite
@@ -1357,6 +1363,18 @@ this manual (way state, pair FIFO, miss request queue, input queues, edge
 buffer, credit, register copies) read their reset values in the first cycle
 after each reset, and in the ``workload`` run count the cycles of each lane by
 what its stage 2 did and print them as ``FIGURE stall_`` lines.
+
+The lane unit bench (``make lane-bench``) checks the lane's rules in every
+cycle from its state: pair FIFO room and order, the walk's step rule in both
+directions with a lookup that can push as defined above, a draining hit in the
+start cycle on either way, the staging register against ``fill_ready``, and
+the valid flags, counts and way state after each reset edge.
+
+Mutants that the sign-off command's draw left alive are kept as patches to
+the RTL among the project's test cases. ``make mutant-tests`` builds the bench
+that each patch names on a patched copy of the RTL and requires the failure
+message that the patch names, or a pass where the patch records that the
+mutant survives and why.
 
 Further project scripts cover a scan shift through all chains, a four-state
 simulation in which no control output is unknown after reset, flat timing
