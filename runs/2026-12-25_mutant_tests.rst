@@ -145,5 +145,9 @@ SIGNOFF PARTIAL, as ``--only`` leaves the layout checks out):
      - 9, 14, 97, 104 (21 is caught)
      - 320.22 mW
 
+On the kit-update ECO's layouts, ``signoff run signoff/NAME.toml --only bench,gatesim,power -j 4`` on the
+same commit passed all three checks on both levels (gpf_slice-eco 74.694 mW, gpf_top-eco 322.44 mW, the
+figures of the whole ECO runs).
+
 The twelve runs of the testbench took 7.7 s together, built at -O1 as sign-off builds them. The ``corners``
 run now draws other random graphs after its new rounds, and still passes.
