@@ -54,12 +54,13 @@ Data flow
 A frontier is a set of vertices that share a 6-bit tag, the last of them
 flagged. The top accepts vertices into its intake FIFO. The offset reader
 fetches the line or lines that hold off[v] and off[v+1] over the offset AXI4
-port and writes them to the offset buffer. A line shared by consecutive
-vertices is read once. The distributor extracts the two offsets, from the R
-register when the line has just arrived and from the offset buffer otherwise,
-splits the edge range into chunks and sends each chunk as a command to a
-slice. It adds the edge count of each chunk to the issued count of the
-frontier.
+port and writes them to the offset buffer. A vertex whose off[v] lies in the
+line that the reader requested last, and still holds, takes it from the offset
+buffer instead of reading it again (section Top level). The distributor
+extracts the two offsets, from the R register when the line has just arrived
+and from the offset buffer otherwise, splits the edge range into chunks and
+sends each chunk as a command to a slice. It adds the edge count of each chunk
+to the issued count of the frontier.
 
 In the slice the edge streamer reads the chunk's edge lines over the slice's
 AXI4 port. The edge dispatch unpacks each line into up to 16 gathers and places
