@@ -678,8 +678,10 @@ Outside reset, ``arvalid`` stays at 1 with a stable request until
 full.
 
 On the offset port the AR outputs come from registers, and ``arready`` only
-loads them. The R inputs are sampled into registers at every edge, and
-``rready`` comes from a register. ``rready`` falls while the offset buffer
+loads them. ``rvalid`` is sampled into a register at every edge, and the
+other R inputs at every edge while a read is open: from the cycle after the
+reader allocates the read's line, before its AR request is loaded, until the
+cycle after its last beat is sampled. ``rready`` comes from a register. ``rready`` falls while the offset buffer
 still has room for two more beats, the one sampled at that edge and one more,
 and it is 0 while the core is in reset and rises in the second cycle after
 the core leaves reset.

@@ -192,8 +192,9 @@ one for each ``cmd_credit`` pulse. A vertex of degree 0 produces no command and
 completes without reaching a slice.
 
 The top's own ports keep to the port rule of the Timing budgets section. The
-intake's inputs, the AHB-Lite inputs and the offset port's R channel load port
-registers at every edge, and the logic works from those registers.
+intake's inputs, the AHB-Lite inputs and the offset port's ``rvalid`` load port
+registers at every edge, the offset port's other R inputs at every edge while
+a read is open, and the logic works from those registers.
 ``fi_ready`` and ``axi_off_rready`` leave from registers, so two transfers can
 still arrive after either of them falls: the one in the port registers and the
 one at the pins. The intake therefore lowers ``fi_ready`` while its FIFO still
@@ -211,7 +212,13 @@ port registers, a line in the R register or the skid buffer, a read of the
 distributor that has waited a cycle, and a copy of the reader's vertex flags
 that is set a cycle before the reader can allocate a slot. A read that meets a
 stopped clock is granted a cycle later, when the waiting read has opened the
-gate. The reset term stays in the enable.
+gate. The reset term stays in the enable. The port registers of the R data,
+ID, last flag and response sit behind a gate of their own, enabled by a flag
+registered from a count of the beats of allocated reads not yet sampled. A
+line is allocated in the cycle before its AR request is loaded, so the flag
+rises at least a cycle before the first beat can arrive, and it falls in the
+cycle after the last beat was sampled. These registers have no reset, and
+their gate has no reset term.
 The credit pulses cross the die from the slices, so the distributor registers
 them before it counts them, and a credit is available again two cycles after
 its pulse leaves the slice. The chosen slice is itself a register. In each
@@ -668,6 +675,9 @@ the first edge after it.
        of commit a442a52
    * - configuration copy (one for each slice)
      - a flag registered from the master's update and the slice's reset
+   * - offset port R data
+     - a flag registered from the count of beats of allocated offset reads
+       not yet sampled in the port registers; no reset term
 
 At the top, the tree builder may copy a clock gate, so that each copy drives a
 part of the gate's registers through a smaller tree and is clocked closer to

@@ -40,6 +40,12 @@ module gpf_offset_buffer (
   logic         gated_clk;
   logic         clock_on;
   logic         lines_held;
+  logic         port_clk;
+
+  // beats of allocated reads not yet sampled
+  logic [6:0]   beats_open;
+  logic [6:0]   beats_open_next;
+  logic         reads_open;
 
   // port registers
   logic         port_valid;
@@ -81,15 +87,30 @@ module gpf_offset_buffer (
   logic         macro_enable;
   logic [5:0]   alloc_next_slot;
 
-  // port registers
+  // port registers: valid and ready at every edge, the beat while a read is open
   always_ff @(posedge clk) begin
     port_valid <= r_valid;
+    port_ready <= r_ready;
+  end
+
+  always_ff @(posedge port_clk) begin
     port_data <= r_data;
     port_id <= r_id;
     port_last <= r_last;
     port_error <= r_error;
-    port_ready <= r_ready;
   end
+
+  // A line is allocated in the cycle before its AR request is loaded, so reads_open is 1 from at least a
+  // cycle before its first beat can arrive and falls in the cycle after its last beat was sampled.
+  assign beats_open_next = beats_open + (alloc_valid ? {6'd0, 1'b1} + {6'd0, alloc_two_beat} : 7'd0)
+                           - {6'd0, beat};
+
+  gpf_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(reads_open),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
 
   // clock gate, opened a cycle ahead by registers alone: a beat in the port registers, a line in the r
   // register or the skid buffer, a read that waited, or a vertex in the reader that may allocate
@@ -130,6 +151,17 @@ module gpf_offset_buffer (
       r_ready <= stored <= {2'd1, write_now};
       read_waited <= read_request & !read_grant;
       lines_held <= hold_valid_next | (skid_count_next != 2'd0);
+    end
+  end
+
+  // open beats; alloc_valid comes with alloc_armed and a beat with port_valid, so the gated clock runs
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      beats_open <= '0;
+      reads_open <= 1'b0;
+    end else begin
+      beats_open <= beats_open_next;
+      reads_open <= beats_open_next != 7'd0;
     end
   end
 
