@@ -1,5 +1,6 @@
 #!/bin/bash
-# Each tests/cases/mutants/*.patch changes a copy of rtl/ the way one mutant of the sign-off draw does. The
+# Each tests/cases/mutants/*.patch changes a copy of rtl/ the way one mutant of the sign-off draw does, or,
+# where its name starts with gate_, as one fault of a power-saving enable that no draw holds. The
 # bench that its header names is built on that copy and must fail with the header's message, or pass where
 # the header says that the mutant survives, as signoff/pending lists it. A patch that does not apply, a bench
 # that does not build and any other outcome are misses.
