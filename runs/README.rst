@@ -393,6 +393,42 @@ each run that decided something.
      - none left
      - 0
      - 5,332
+   * - make signoff on commit 4f21bde, slice again on commit c6dd47e: slice of commit 8348efc, SIGNOFF PASS
+     - slice
+     - sign-off
+     - +34.4
+     - 0
+     - +7.6
+     - none left
+     - 0
+     - 17,006
+   * - the same: kit-update ECO of the slice, SIGNOFF OPEN (frozen, tool item)
+     - slice
+     - sign-off, updated kit
+     - +29.9
+     - 0
+     - +6.7
+     - none left
+     - 0
+     - 17,006
+   * - top of commit 4f21bde (offset port R data gate) on commit c6dd47e, SIGNOFF PASS
+     - top
+     - sign-off
+     - +8.6
+     - 0
+     - +10.4
+     - none left
+     - 0
+     - 8,599 (synthesis estimate)
+   * - make signoff on commit 4f21bde: kit-update ECO of that top, SIGNOFF OPEN (levels)
+     - top
+     - sign-off, updated kit
+     - +1.7
+     - 0
+     - +10.8
+     - none left
+     - 0
+     - 8,599 (synthesis estimate)
 
 From the routed rows on, WNS, TNS and hold are at the slow corner with propagated clocks and extracted
 parasitics, and area stays the synthesized standard-cell area unless noted.
@@ -405,7 +441,7 @@ Records: ``2026-12-22-sizing.rst``, ``2026-12-22-first-placement.rst``, ``2026-1
 ``2026-12-23_top_noise_repair_and_corner.rst``, ``2026-12-24_top_equivalence.rst``,
 ``2026-12-24_slice_budget_trial.rst``, ``2026-12-24_lane_rules_review.rst``, ``2026-12-24_lookup_rate.rst``,
 ``2026-12-24_extraction_via_resistance.rst``, ``2026-12-25_drain_start_and_busy.rst``,
-``2026-12-25_whole_signoff_runs.rst``.
+``2026-12-25_whole_signoff_runs.rst``, ``2026-12-25_mutant_tests.rst``, ``2026-12-25_offset_port_gate.rst``.
 The pictures ``gpf_slice_place.png`` and ``gpf_top_place.png`` are drawn by ``make picture`` from the
-placements of commit 6ed9b3c, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
-``make picture-route`` from the routed slice of commit 8348efc and the routed top of commit 430f4ab.
+placements of commit 4f21bde, and ``gpf_slice_route.png`` and ``gpf_top_route.png`` by
+``make picture-route`` from the routed slice of commit 8348efc and the routed top of commit 4f21bde.

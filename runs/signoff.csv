@@ -1,4 +1,9 @@
 name,figure,value
+gpf_slice,bench_attribute_switch_count,10
+gpf_slice,bench_attribute_switch_exposed_s0,9
+gpf_slice,bench_attribute_switch_exposed_s1,10
+gpf_slice,bench_attribute_switch_exposed_s2,10
+gpf_slice,bench_attribute_switch_exposed_s3,10
 gpf_slice,bench_gathers_per_cycle,16
 gpf_slice,bench_gathers_per_cycle_s0,4
 gpf_slice,bench_gathers_per_cycle_s1,4
@@ -13,6 +18,8 @@ gpf_slice,bench_load_begin_ns,135.135
 gpf_slice,bench_load_end_ns,5207.02
 gpf_slice,bench_load_start_ns,657.02
 gpf_slice,bench_offset_to_edge_cycles,9
+gpf_slice,bench_queue_hold_lanes_full,16
+gpf_slice,bench_queue_hold_lead_cycles_min,157
 gpf_slice,bench_random_gathers_per_cycle,1.40645
 gpf_slice,cell_area_um2,20878.6
 gpf_slice,core_area_um2,35259.6
@@ -26,6 +33,11 @@ gpf_slice,setup_slack_ns,0.034373
 gpf_slice,synth_cells,117483
 gpf_slice,timed_endpoints,136658
 gpf_slice,wire_length_um,1.02094e+06
+gpf_slice-eco,bench_attribute_switch_count,10
+gpf_slice-eco,bench_attribute_switch_exposed_s0,9
+gpf_slice-eco,bench_attribute_switch_exposed_s1,10
+gpf_slice-eco,bench_attribute_switch_exposed_s2,10
+gpf_slice-eco,bench_attribute_switch_exposed_s3,10
 gpf_slice-eco,bench_gathers_per_cycle,16
 gpf_slice-eco,bench_gathers_per_cycle_s0,4
 gpf_slice-eco,bench_gathers_per_cycle_s1,4
@@ -40,6 +52,8 @@ gpf_slice-eco,bench_load_begin_ns,135.135
 gpf_slice-eco,bench_load_end_ns,5207.02
 gpf_slice-eco,bench_load_start_ns,657.02
 gpf_slice-eco,bench_offset_to_edge_cycles,9
+gpf_slice-eco,bench_queue_hold_lanes_full,16
+gpf_slice-eco,bench_queue_hold_lead_cycles_min,157
 gpf_slice-eco,bench_random_gathers_per_cycle,1.40645
 gpf_slice-eco,cell_area_um2,20878.6
 gpf_slice-eco,core_area_um2,35259.6
@@ -53,6 +67,11 @@ gpf_slice-eco,setup_slack_ns,0.029895
 gpf_slice-eco,synth_cells,117483
 gpf_slice-eco,timed_endpoints,136658
 gpf_slice-eco,wire_length_um,1.02094e+06
+gpf_top,bench_attribute_switch_count,10
+gpf_top,bench_attribute_switch_exposed_s0,9
+gpf_top,bench_attribute_switch_exposed_s1,10
+gpf_top,bench_attribute_switch_exposed_s2,10
+gpf_top,bench_attribute_switch_exposed_s3,10
 gpf_top,bench_gathers_per_cycle,16
 gpf_top,bench_gathers_per_cycle_s0,4
 gpf_top,bench_gathers_per_cycle_s1,4
@@ -67,21 +86,28 @@ gpf_top,bench_load_begin_ns,135.135
 gpf_top,bench_load_end_ns,5207.02
 gpf_top,bench_load_start_ns,657.02
 gpf_top,bench_offset_to_edge_cycles,9
+gpf_top,bench_queue_hold_lanes_full,16
+gpf_top,bench_queue_hold_lead_cycles_min,157
 gpf_top,bench_random_gathers_per_cycle,1.40645
-gpf_top,cell_area_um2,8210.44
+gpf_top,cell_area_um2,8165.79
 gpf_top,core_area_um2,183235
 gpf_top,die_area_um2,184187
-gpf_top,excepted_endpoints,19250
+gpf_top,excepted_endpoints,19278
 gpf_top,exceptions,19
-gpf_top,hold_slack_ns,0.0078
+gpf_top,hold_slack_ns,0.010354
 gpf_top,lookups_per_lane_cycle,1
 gpf_top,max_delays_ns,13.409
 gpf_top,period_ns,0.909
-gpf_top,power_mw,320.218
-gpf_top,setup_slack_ns,0.03716
-gpf_top,synth_cells,36221
-gpf_top,timed_endpoints,58042
-gpf_top,wire_length_um,685605
+gpf_top,power_mw,319.052
+gpf_top,setup_slack_ns,0.008605
+gpf_top,synth_cells,36135
+gpf_top,timed_endpoints,58100
+gpf_top,wire_length_um,680569
+gpf_top-eco,bench_attribute_switch_count,10
+gpf_top-eco,bench_attribute_switch_exposed_s0,9
+gpf_top-eco,bench_attribute_switch_exposed_s1,10
+gpf_top-eco,bench_attribute_switch_exposed_s2,10
+gpf_top-eco,bench_attribute_switch_exposed_s3,10
 gpf_top-eco,bench_gathers_per_cycle,16
 gpf_top-eco,bench_gathers_per_cycle_s0,4
 gpf_top-eco,bench_gathers_per_cycle_s1,4
@@ -96,18 +122,20 @@ gpf_top-eco,bench_load_begin_ns,135.135
 gpf_top-eco,bench_load_end_ns,5207.02
 gpf_top-eco,bench_load_start_ns,657.02
 gpf_top-eco,bench_offset_to_edge_cycles,9
+gpf_top-eco,bench_queue_hold_lanes_full,16
+gpf_top-eco,bench_queue_hold_lead_cycles_min,157
 gpf_top-eco,bench_random_gathers_per_cycle,1.40645
-gpf_top-eco,cell_area_um2,8210.51
+gpf_top-eco,cell_area_um2,8165.79
 gpf_top-eco,core_area_um2,183235
 gpf_top-eco,die_area_um2,184187
-gpf_top-eco,excepted_endpoints,19250
+gpf_top-eco,excepted_endpoints,19278
 gpf_top-eco,exceptions,19
-gpf_top-eco,hold_slack_ns,0.002749
+gpf_top-eco,hold_slack_ns,0.010797
 gpf_top-eco,lookups_per_lane_cycle,1
 gpf_top-eco,max_delays_ns,13.409
 gpf_top-eco,period_ns,0.909
-gpf_top-eco,power_mw,322.438
-gpf_top-eco,setup_slack_ns,0.024304
-gpf_top-eco,synth_cells,36221
-gpf_top-eco,timed_endpoints,58042
-gpf_top-eco,wire_length_um,685608
+gpf_top-eco,power_mw,321.26
+gpf_top-eco,setup_slack_ns,0.001658
+gpf_top-eco,synth_cells,36135
+gpf_top-eco,timed_endpoints,58100
+gpf_top-eco,wire_length_um,680555
