@@ -11,11 +11,10 @@ Postville-GPF interface specification, and the design, its floorplan and its
 budgets in the Postville-GPF specification.
 
 The figures below come from the routed databases of both levels that commit
-fe5155a builds, whose slice is the slice of commit abf0527 byte for byte,
-unless a figure names another run. The slice's whole sign-off run ended in
-SIGNOFF PASS. The top misses setup at SS by 6.2 ps on 23 inputs of the offset
-port, which is listed under Open items with the other misses. The block is
-not signed off.
+4f21bde builds, whose slice is the slice of commit 8348efc byte for byte,
+unless a figure names another run. The whole sign-off runs of these layouts
+are in the record ``runs/2026-12-25_offset_port_gate.rst``, and the items
+that stay open are listed under Open items.
 
 
 Clocks
@@ -51,7 +50,7 @@ through logic alone: the AXI4 ports (north) and the output ports (south) of the
 slice, and the frontier, offset-port and AHB-Lite ports of the top.
 
 The figures are from the clock report script (``scripts/clock_report.tcl``, the
-script of ``make clock-report``) run on the routed databases of commit abf0527
+script of ``make clock-report``) run on the routed databases of commit 4f21bde
 with their SPEF, one corner a session.
 
 .. list-table:: Insertion delay at SS (ps)
@@ -69,91 +68,91 @@ with their SPEF, one corner a session.
    * - slice
      - ``clk``
      - all registers
-     - 26,323
-     - 398.6
-     - 414.4
-     - 460.8
-     - 62.2
+     - 26,327
+     - 359.5
+     - 376.2
+     - 396.7
+     - 37.3
    * - slice
      - ``clk``
      - north band
      - 594
-     - 416.6
-     - 436.0
-     - 439.5
-     - 22.9
+     - 369.1
+     - 376.1
+     - 388.3
+     - 19.2
    * - slice
      - ``clk``
      - south band
      - 572
-     - 399.8
-     - 404.0
-     - 410.4
-     - 10.6
+     - 359.5
+     - 364.6
+     - 368.9
+     - 9.4
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 402.9
-     - 412.3
-     - 441.8
-     - 38.9
+     - 362.8
+     - 377.7
+     - 388.7
+     - 25.9
    * - top
      - ``clk``
      - all registers
-     - 8,790
-     - 787.3
-     - 805.0
-     - 861.8
-     - 74.5
+     - 8,869
+     - 765.8
+     - 788.0
+     - 827.5
+     - 61.7
    * - top
      - ``clk``
      - frontier band
      - 51
-     - 788.5
-     - 796.9
-     - 811.9
-     - 23.4
+     - 782.2
+     - 789.8
+     - 801.7
+     - 19.6
    * - top
      - ``clk``
      - offset-port band
      - 586
-     - 792.2
-     - 812.2
-     - 818.9
-     - 26.7
+     - 776.4
+     - 789.5
+     - 807.5
+     - 31.0
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 769.9
-     - 777.7
-     - 793.9
-     - 24.1
+     - 758.8
+     - 767.9
+     - 791.5
+     - 32.7
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 404.7
-     - 416.3
-     - 429.5
-     - 24.8
+     - 430.8
+     - 445.8
+     - 461.7
+     - 30.9
    * - top
      - ``hclk``
      - all registers
-     - 357
-     - 145.7
-     - 151.3
-     - 153.3
-     - 7.6
+     - 8,869
+     - 765.8
+     - 788.0
+     - 827.5
+     - 61.7
    * - top
      - ``hclk``
      - AHB-Lite band
      - 229
-     - 145.7
-     - 151.2
-     - 153.3
-     - 7.6
+     - 147.3
+     - 148.7
+     - 150.0
+     - 2.7
 
 .. list-table:: Insertion delay at FF (ps)
    :header-rows: 1
@@ -170,91 +169,91 @@ with their SPEF, one corner a session.
    * - slice
      - ``clk``
      - all registers
-     - 26,323
-     - 214.4
-     - 225.2
-     - 246.0
-     - 31.7
+     - 26,327
+     - 196.1
+     - 207.2
+     - 222.1
+     - 26.0
    * - slice
      - ``clk``
      - north band
      - 594
-     - 223.4
-     - 229.8
-     - 235.8
-     - 12.4
+     - 200.3
+     - 206.1
+     - 213.1
+     - 12.8
    * - slice
      - ``clk``
      - south band
      - 572
-     - 218.3
-     - 221.7
-     - 224.5
-     - 6.2
+     - 197.7
+     - 199.9
+     - 204.3
+     - 6.6
    * - slice
      - ``clk``
      - macro clock pins
      - 20
-     - 219.4
-     - 224.5
-     - 232.5
-     - 13.1
+     - 201.6
+     - 209.8
+     - 218.7
+     - 17.1
    * - top
      - ``clk``
      - all registers
-     - 8,790
-     - 431.9
-     - 445.5
-     - 476.2
-     - 44.3
+     - 8,869
+     - 432.9
+     - 447.8
+     - 469.8
+     - 36.9
    * - top
      - ``clk``
      - frontier band
      - 51
-     - 434.2
-     - 437.2
-     - 442.8
-     - 8.6
+     - 447.0
+     - 450.9
+     - 457.7
+     - 10.7
    * - top
      - ``clk``
      - offset-port band
      - 586
-     - 433.3
-     - 448.4
-     - 452.6
-     - 19.3
+     - 443.9
+     - 451.3
+     - 456.5
+     - 12.5
    * - top
      - ``clk``
      - macro clock pins
      - 4
-     - 430.4
-     - 436.5
-     - 441.0
-     - 10.6
+     - 435.1
+     - 439.4
+     - 446.8
+     - 11.6
    * - top
      - ``clk``
      - slice clock pins
      - 4
-     - 228.9
-     - 239.2
-     - 246.2
-     - 17.3
+     - 260.7
+     - 266.3
+     - 277.9
+     - 17.2
    * - top
      - ``hclk``
      - all registers
-     - 357
-     - 76.9
-     - 81.6
-     - 83.2
-     - 6.3
+     - 8,869
+     - 432.9
+     - 447.8
+     - 469.8
+     - 36.9
    * - top
      - ``hclk``
      - AHB-Lite band
      - 229
-     - 76.9
-     - 81.2
-     - 83.2
-     - 6.3
+     - 77.6
+     - 82.1
+     - 83.9
+     - 6.4
 
 The port registers of the NoC and array ports of slice k sit inside that
 slice, so their insertion delay from the block's ``clk`` pin is the latency of
@@ -273,37 +272,37 @@ the two runs above at the same corner.
      - North, FF
      - South, FF
    * - ``u_slice0``
-     - 404.7
-     - 840.7
-     - 808.7
-     - 228.9
-     - 458.7
-     - 450.6
+     - 461.7
+     - 837.8
+     - 826.3
+     - 277.9
+     - 484.0
+     - 477.8
    * - ``u_slice1``
-     - 419.7
-     - 855.7
-     - 823.7
-     - 240.7
-     - 470.5
-     - 462.4
+     - 449.7
+     - 825.8
+     - 814.3
+     - 262.8
+     - 468.9
+     - 462.7
    * - ``u_slice2``
-     - 429.5
-     - 865.5
-     - 833.5
-     - 246.2
-     - 476.0
-     - 467.9
+     - 441.2
+     - 817.3
+     - 805.8
+     - 263.9
+     - 470.0
+     - 463.8
    * - ``u_slice3``
-     - 411.4
-     - 847.4
-     - 815.4
-     - 241.1
-     - 470.9
-     - 462.8
+     - 430.8
+     - 806.9
+     - 795.4
+     - 260.7
+     - 466.8
+     - 460.6
 
-The bands of the four slices therefore span 808.7 to 865.5 ps at SS, against
-the top's own port bands at 796.9 and 812.2 ps. The slices' clock pins are reached
-404.7 to 429.5 ps after ``clk``. The chip's tree must balance each of these
+The bands of the four slices therefore span 795.4 to 837.8 ps at SS, against
+the top's own port bands at 789.8 and 789.5 ps. The slices' clock pins are reached
+430.8 to 461.7 ps after ``clk``. The chip's tree must balance each of these
 groups against the registers at the other end of its ports.
 
 
@@ -313,11 +312,11 @@ Port budgets
 The I/O delays of the block are counted from the clock's mean arrival, not
 from the clock port. The constraints take as reference the register whose
 arrival is nearest the mean arrival of all registers of the clock, macros and
-clock gates left out, which is 414.4 ps in the slice and 805.0 ps at the top
+clock gates left out, which is 376.2 ps in the slice and 788.0 ps at the top
 at SS. The hand-off SDC names that register's clock pin in every
-``-reference_pin`` (on the routed layouts of commit abf0527, the clock pin of
-``u_regs.cfg_arcache[0]`` for ``clk`` and of ``u_regs.arcache[0]`` for ``hclk`` at the top,
-and of ``u_output_merger.counted_error[0]`` in the slice). The port registers lie within 30 ps of the mean of
+``-reference_pin`` (on the routed layouts of commit 4f21bde, the clock pin of
+``u_distributor.apply_count[0]`` for ``clk`` and of ``u_regs.port_wdata[17]`` for ``hclk`` at the top,
+and of ``edge_base[10]`` in the slice). The port registers lie within 30 ps of the mean of
 their group, as the tables above show. The chip must therefore launch and
 capture each port within the outside delay below, measured from its own
 registers' clock and balanced against that reference.
@@ -468,16 +467,16 @@ figures are estimates.
      - Run
    * - slice, M6 straps to cells
      - 1
-     - 0.78, 0.74
-     - slice run, commit 7e7ce02
+     - 0.62, 0.77
+     - slice run, commit c6dd47e
    * - top, bumps to slice straps and top cells
      - 2
-     - 1.67, 1.61
-     - top IR run, commit 0443765
+     - 1.83, 1.76
+     - top run, commit c6dd47e
    * - both levels, bumps to every cell
      - 3
-     - 1.31, 1.34
-     - ``make targets-ir``, build of commit e985ec8
+     - 1.29, 1.69
+     - ``make targets-ir``, layouts of commit 4f21bde
 
 With the power of the macros' Liberty views added to the specification's
 figure, the top's whole run (commit a66e01b) reads 2.96% and 2.85%, above its
@@ -490,8 +489,8 @@ Test modes and scan
 The block has two modes. In the functional mode ``scan_en`` is 0. In the shift
 mode ``scan_en`` is 1, every clock gate is open through its test enable, and
 both clocks run at 10 ns. The block has 34 scan chains, each ending in a
-lockup latch that opens on the falling edge. The lengths come from the scan
-stitch of the placed levels.
+lockup latch that opens on the falling edge. The lengths come from the chain
+check of the routed levels (``make check-scan-final`` on commit 4f21bde).
 
 .. list-table::
    :header-rows: 1
@@ -504,15 +503,15 @@ stitch of the placed levels.
    * - 8k + j, j = 0 to 7
      - ``clk``
      - 32
-     - chain j of slice k, 2,612 (even j) or 2,613 (odd j)
+     - chain j of slice k, 3,289 (j = 0) or 3,290
    * - 32
      - ``clk``
      - 1
-     - 6,617, the top's ``clk`` registers
+     - 8,846, the top's ``clk`` registers
    * - 33
      - ``hclk``
      - 1
-     - 333, the top's ``hclk`` registers
+     - 348, the top's ``hclk`` registers
 
 The reset synchronizers and the clock-domain synchronizers are left off the
 chains.
@@ -558,15 +557,15 @@ layout than the one handed off.
      - complete
    * - sign-off
      - each level's ``report.json`` and a summary of each check
-     - slice PASS (slice of commit a442a52), top FAIL on the levels check and
-       the lookup goal only
+     - slice and top SIGNOFF PASS; the kit-update ECO's runs SIGNOFF OPEN on
+       the frozen check's tool item, listed under Open items
 
 
 Open items
 ----------
 
 These are the rows of ``signoff/pending`` that stay open on the layouts of
-commit fe5155a.
+commit 4f21bde. The file gives each with its figures and cause.
 
 .. list-table::
    :header-rows: 1
@@ -574,29 +573,28 @@ commit fe5155a.
 
    * - Key
      - Item
-   * - ``gpf_top:slack:setup/func/SS``
-     - setup at SS misses by 6.2 ps on 23 inputs ``axi_off_rdata`` of the
-       offset port, whose hold buffers from the route stage leave more hold
-       than the fast corner needs; the kit-update ECO misses by 9.2 ps on the
-       same inputs
-   * - ``gpf_top:clocks:port_skew/func/SS/clk``
-     - three of the top's 645 port registers lie up to 56.1 ps from the mean
-       at SS against 45.5 ps (``slice_port_open[3]`` the latest)
-   * - ``gpf_top:levels``
-     - the top's whole run judged the levels check before the slice's run
-       beside it had ended; the check alone passes afterwards
-   * - ``idle-power``
-     - the top's idle standard-cell share reads 16.19% against 15%; the slice
-       reads 3.05% and the block 3.95%
-   * - ``targets-outline``
-     - the routed slice's utilization reads 82.7% against 80%
+   * - ``gpf_slice-eco:frozen``
+     - the sign-off command's frozen check stops on the slice's kit-update
+       ECO, which leaves the slice unchanged; ``make eco-unchanged`` finds
+       the ECO's DEF and netlist equal to the frozen slice's. The top ECO's
+       levels check is open only because it reads that verdict
+   * - ``targets-flat-timing``
+     - with both levels flat, setup at SS misses by 4.8 ps on
+       ``axi_off_rdata[444]`` and by 2.9 ps on ``axi_s0_arready``, within the
+       move of the port budgets' reference between the flat netlist and the
+       slices' timing views; flat hold passes
+   * - ``targets-outline``, ``floorplan:gpf_slice:starting_utilization``,
+       ``floorplan:gpf_slice:placed_utilization``
+     - the slice reads 71.7% at the start, 80.4% placed and 83.1% routed in
+       its frozen outline, against 62% and 80%
    * - ``clock-insertion``
-     - insertion delay at SS of 414.4 ps (mean) in the slice against an aim
-       of 300 ps, and 805.0 ps at the top against 600 ps
-   * - ``check-floorplan``
-     - the slice's starting utilization reads 71.0% against 62% in its frozen
-       outline, after the lane's staging register and deeper pair FIFO
+     - insertion delay at SS of 376.2 ps (mean) in the slice against an aim
+       of 300 ps, and 788.0 ps at the top against 600 ps
    * - ``slice-port-budgets``
      - the slice's constraints keep their own port budgets, because the
        budgets derived from the routed top leave the AXI4 read data no
        window between setup and hold
+   * - ``mutant-survivors``
+     - both mutant checks pass their bars; the survivors that no test
+       catches move only cycles that the specification does not fix or,
+       read from the RTL, change nothing
